@@ -1,0 +1,261 @@
+fltx microarchitecture
+======================
+
+This document describes the units of fltx and the signals between them. The
+behaviour seen at the ports is fixed by the specification. Everything here is
+internal and may change with the RTL, but every unit's author works to these
+interfaces.
+
+Conventions
+-----------
+
+Every unit in the core domain has ``clk`` (``core_clk``) and ``rst``, the
+active-high synchronous functional reset from ``fltx_reset_sync``. A pulse is
+high for one cycle. A ``valid``/``ready`` pair transfers in a cycle with
+both high, and a raised ``valid`` holds its payload until the transfer. Buses
+are little-endian. One module is in each file, named after the module.
+
+``LANES`` is the top's parameter L (3 to 10, default 8). No other unit has a
+parameter that the top overrides except through ``LANES``.
+
+Hierarchy and instance names
+----------------------------
+
+The floorplan finds macros through these instance names, so they are fixed.
+
+==========================================  ===================================
+Instance                                    Contents
+==========================================  ===================================
+u_mac_reset, u_core_reset, u_axil_reset     fltx_reset_sync
+u_ingress                                   fltx_ingress, asynchronous FIFO
+u_payload                                   fltx_payload_buffer
+u_payload/u_bank0, u_bank1                  fltx_sram_256x32, macro ``u_ram``
+u_rs_encoder, u_conv_encoder                encoders
+u_interleaver                               fltx_interleaver
+u_interleaver/u_bank0_lo, u_bank0_hi,       fltx_sram_256x32, macro ``u_ram``
+u_bank1_lo, u_bank1_hi                      (lo holds bits 31:0 of a word)
+u_mapper                                    fltx_mapper
+u_subcarrier                                fltx_subcarrier_buffer
+u_subcarrier/u_bank0, u_bank1               fltx_sram_64x28, macro ``u_ram``
+u_solver                                    fltx_cc_solver
+u_solver/g_lane[l].u_lane                   fltx_cc_lane
+u_solver/g_lane[l].u_lane/u_table           fltx_sram_256x32, macro ``u_ram``
+u_ifft                                      fltx_ifft64
+u_window                                    fltx_cp_window
+u_window/g_tail[j].u_tail                   fltx_sram_256x32, j = 0 to 5,
+                                            macro ``u_ram``
+u_egress                                    fltx_egress
+u_regs                                      fltx_regs
+u_frame_ctrl                                fltx_frame_ctrl
+==========================================  ===================================
+
+Wrappers
+--------
+
+``fltx_sram_256x32`` and ``fltx_sram_64x28`` hold the macro (``u_ram``),
+an input register stage (the address register) and a data register at the
+macro's pins.
+
+=========  ====  ===================================================
+Port       Dir   Function
+=========  ====  ===================================================
+clk        in
+req        in    access this cycle (registered, then the macro is enabled)
+we         in    write (with req)
+addr       in    word address
+wdata      in    write data
+rdata      out   read data, READ_LATENCY cycles after req
+rvalid     out   rdata holds a read's result (one cycle)
+=========  ====  ===================================================
+
+``READ_LATENCY`` is a parameter, 3 from ``req`` to ``rdata`` (the address
+register, the macro and the data register). The data register loads only on
+a read, so it never takes the macro's undefined output. An assertion in the
+wrapper checks that ``rvalid`` follows each read request by exactly
+``READ_LATENCY`` cycles. A store that selects between banks adds at most
+one register after ``rdata``, so every read gives registered data within
+three cycles of the address register, bank select included.
+
+``fltx_sync`` is a plain two-stage synchronizer (``d``, ``q``, no reset).
+``fltx_reset_sync`` takes a reset pin (``rst_n``), its clock and
+``test_mode``, and gives the functional reset ``rst`` (active high): two
+flip-flops with asynchronous clear, then a ``fltx_sync``, then a test-mode
+selection of the pin. ``fltx_clock_gate`` holds an ICG cell (``clk``,
+``enable``, ``test_enable`` on ``scan_en``, ``gclk``).
+
+Bank control
+------------
+
+``fltx_bank_ctrl`` keeps the state of one ping-pong buffer of two banks.
+``fltx_frame_ctrl`` holds three: payload, interleaver and subcarrier. Each
+bank is FREE, FULL or TAKEN, and both pointers advance 0, 1, 0, 1 in order.
+
+==============  ====  ===========================================================
+Signal          Dir   Function
+==============  ====  ===========================================================
+wr_ready        out   the writer's bank ``wr_bank`` is FREE
+wr_bank         out   bank that the writer fills
+wr_commit       in    pulse: ``wr_bank`` becomes FULL with ``wr_header``
+wr_header       in    HEADER_WIDTH bits
+rd_valid        out   the reader's bank ``rd_bank`` is FULL
+rd_bank         out   bank that the reader uses
+rd_header       out   header of ``rd_bank``
+rd_take         in    pulse: ``rd_bank`` becomes TAKEN, the read pointer advances
+rel_valid       out   the oldest TAKEN bank, ``rel_bank``, exists
+rel_bank        out
+rel_release     in    pulse: ``rel_bank`` becomes FREE
+==============  ====  ===========================================================
+
+A single-reader buffer pulses ``rd_take`` and ``rel_release`` together when
+its reader is done. The subcarrier buffer has two readers in turn: the
+solver pulses ``rd_take`` when it has read a symbol's carriers, and the IFFT
+pulses ``rel_release`` when it has read the same bank. Headers:
+
+==============  ======  =========================================
+Buffer          Width   Header
+==============  ======  =========================================
+payload         11      10:8 scheme, 7:0 channel
+interleaver     11      10:8 scheme, 7:0 channel
+subcarrier      14      13:8 frame symbol index, 7:0 channel
+==============  ======  =========================================
+
+Data flow
+---------
+
+Ingress (mac and core)
+~~~~~~~~~~~~~~~~~~~~~~
+
+``fltx_ingress`` registers the ``s_axis_`` ports, writes each accepted beat
+with its first-beat mark into a 16-entry asynchronous FIFO (Gray pointers,
+flip-flop storage), and on the core side checks the header and writes the
+payload into the payload buffer, one 32-bit word a cycle (word w holds bytes
+4w to 4w + 3, byte 4w in bits 7:0). It takes a new frame only while
+``enable`` is high and ``wr_ready`` is high. A valid frame ends with
+``wr_commit`` and a ``frame_stored`` pulse; a dropped one with a
+``frame_dropped`` pulse and no commit.
+
+The FIFO's stop and clear between the two clocks works as follows. Each
+side's stop is its own reset or the other side's reset, brought over by a
+``fltx_sync``. A side that is stopped neither reads nor writes. The write side
+clears its pointer only once it sees that the read side has stopped, and the
+read side clears its pointer only once it sees that the write side has
+stopped. A side runs again only when it and the other side are both out of
+stop. ``s_axis_tready`` is low whenever the write side is stopped or sees the
+read side stopped.
+
+Payload buffer
+~~~~~~~~~~~~~~
+
+``fltx_payload_buffer`` has a write port (``wr_req``, ``wr_bank``,
+``wr_addr[7:0]``, ``wr_data[31:0]``) and a read port (``rd_req``,
+``rd_bank``, ``rd_addr[7:0]``, ``rd_data[31:0]``, ``rd_valid``). Each bank's
+macro takes the write port when it is the write bank and the read port
+otherwise. The read data is registered once more after the bank select.
+
+Encoders
+~~~~~~~~
+
+``fltx_rs_encoder`` takes a FULL payload bank, reads its words, and sends
+the RS output bytes in order (``byte_valid``, ``byte_ready``,
+``byte_data[7:0]``, ``byte_last``), with the frame's scheme and channel held
+on ``frame_header`` from the first byte to the last. When it has read the
+last word it pulses ``rd_take`` and ``rel_release`` on the payload control.
+
+``fltx_conv_encoder`` takes bytes, encodes most significant bit first,
+appends the six tail bits, punctures, and packs the coded bits into 64-bit
+words for the interleaver's write bank (``il_req``, ``il_bank``,
+``il_addr[7:0]``, ``il_data[63:0]``), bit i of the frame in bit i mod 64 of
+word i div 64. It fills the bank with zeros up to the capacity, rounded up to
+a whole word, then pulses ``wr_commit`` with the header. It waits for
+``wr_ready`` before a frame's first word.
+
+Interleaver
+~~~~~~~~~~~
+
+``fltx_interleaver`` holds the two banks (four 256x32 macros). Its write port
+is the encoder's. Its read port takes a bit request per cycle (``rd_req``,
+``rd_bank``, ``rd_symbol[5:0]``, the data symbol s from 0 to 51, and
+``rd_bit[7:0]``, r) and returns ``rd_bit_valid`` and ``rd_bit_data`` a fixed
+``BIT_LATENCY`` of 5 cycles later, in request order. It computes the index
+52 r + ((s + r) mod 52), reads its word and selects the bit.
+
+Mapper
+~~~~~~
+
+``fltx_mapper`` takes a FULL interleaver bank and builds the frame's 54
+symbols in order. For each symbol it waits for the subcarrier writer's
+``wr_ready``, writes the 64 entries (``sc_req``, ``sc_bank``,
+``sc_addr[5:0]`` = bitrev6(bin), ``sc_data[27:0]``), and pulses
+``wr_commit`` with the header {symbol, channel}. After symbol 53 it pulses
+``rd_take`` and ``rel_release`` on the interleaver control.
+
+Subcarrier buffer
+~~~~~~~~~~~~~~~~~
+
+``fltx_subcarrier_buffer`` holds two 64x28 macros. It has the mapper's write
+port and two read ports, A for the solver and B for the IFFT (``req``,
+``bank``, ``addr[5:0]``, ``data[27:0]``, ``valid``). The protocol never puts
+two ports on one bank in one cycle, and an assertion checks it.
+
+Solver
+~~~~~~
+
+``fltx_cc_solver`` takes a FULL subcarrier bank (``rd_valid``, ``rd_bank``,
+``rd_header``), reads the 46 carriers through port A once for each of its p
+point slots, and pulses ``rd_take`` after the last read. It samples
+``mu_shift`` and ``limit`` at the start of each symbol. It holds the L lanes,
+the reduction, the update and clip, and the broadcast register. The final
+weights leave on ``w_valid``, ``w_ready``, ``w_data[111:0]`` (w(k) in bits
+28k + 27 .. 28k, Q above I, 14 bits each), ``w_bank`` and ``w_header``.
+
+The solver serves kernel table accesses from the register block on a
+four-phase handshake in the core domain: ``tbl_req`` (level), ``tbl_we``,
+``tbl_addr[7:0]``, ``tbl_wdata[23:0]``; ``tbl_ack`` rises when the access is
+done (written in every lane, or read from lane 0 into ``tbl_rdata``) and
+falls after ``tbl_req`` falls. An access is done only in a cycle in which no
+lane reads its table.
+
+``fltx_cc_lane`` is one lane: its table wrapper (``u_table``), the point
+accumulators and the multiply-accumulate pipeline. Its inputs are the
+broadcast operand (a carrier value or a weight), the table address and the
+phase controls from the solver's sequencer. Its outputs are the lane sums
+of G(k).
+
+IFFT
+~~~~
+
+``fltx_ifft64`` takes the weights and bank from the solver, reads the bank
+through port B at addresses 0 to 63, puts the weights into the four
+cancellation-carrier bins, and pulses ``rel_release`` on the subcarrier
+control after its last read. It starts a symbol only while the window's
+``sym_ready`` is high, and then sends the 64 samples of that symbol
+(``smp_valid``, ``smp_data[23:0]`` with y(t), Q above I, ``smp_index[5:0]``
+= t, ``smp_header[13:0]``) without a stall; the window must take them.
+
+Window
+~~~~~~
+
+``fltx_cp_window`` stores a symbol's 64 samples, sends its 75 output samples
+to the egress (``out_valid``, ``out_ready``, ``out_data[23:0]``,
+``out_user[15:0]``, ``out_last``), keeps the tail of the last symbol in
+registers, reads the stored tail at a frame's first symbol, and writes the
+tail at a frame's last symbol (six 256x32 macros and the 256-bit valid
+register). ``sym_ready`` is high when the store is empty and the window can
+take a whole symbol. It pulses ``frame_sent`` when a frame's last sample is
+taken by the egress.
+
+Egress
+~~~~~~
+
+``fltx_egress`` is a two-entry skid buffer whose outputs are registers at the
+``m_axis_`` pins.
+
+Registers
+~~~~~~~~~
+
+``fltx_regs`` holds the AXI4-Lite slave and the registers of the
+``axil_clk`` domain, and a core-domain part with STATUS, the counters and
+the kernel access. The two parts exchange requests on a four-phase
+handshake, since the clocks are synchronous and a core pulse could fall
+between two ``axil_clk`` edges. Configuration (``enable``, ``mu_shift``,
+``limit``) is read by the core straight from the ``axil_clk`` registers.

@@ -1,0 +1,528 @@
+fltx specification
+==================
+
+fltx is the forward-link OFDM transmitter of the LDACS ground-station baseband.
+One instance builds forward-link frames for up to 256 cell channels, one whole
+frame per channel at a time, and sends each frame as 12-bit complex samples at
+the east edge. Payload arrives from the MAC on a 64-bit AXI4-Stream at the west
+edge. Registers and the solver's kernel table load over a 32-bit AXI4-Lite
+slave at the north edge.
+
+The block is implemented flat on ASAP7 with the new memory release, at
+1.35 GHz at the slow corner (SS, 0.63 V, 100 C). The top module and the
+sign-off level are both named ``fltx``.
+
+The numerology follows the L-DACS1 forward link (L-DACS1 System Definition
+Proposal: Deliverable D2, physical layer chapter). This document fixes every
+format and every number that the reference model, the RTL and the testbench
+share. Where the document gives a formula in integer arithmetic, ``>>`` is an
+arithmetic shift right (floor division by a power of two) and every sum is
+exact, without intermediate rounding.
+
+Numerology
+----------
+
+============================  ==============================================
+Item                          Value
+============================  ==============================================
+FFT size                      64, spacing 9.765625 kHz, 625 kHz sample rate
+Used subcarriers              50 (-25 to -1 and 1 to 25)
+Null subcarriers              DC and 13 guard carriers (26 to 38 as bins)
+Cancellation carriers (CC)    4, on subcarriers -25, -24, 24 and 25
+Data and pilot carriers       the other 46 (-23 to -1 and 1 to 23)
+Symbol                        64 samples plus a cyclic prefix of 11 (75)
+Window                        raised cosine over 8 samples, overlapped
+Frame                         54 OFDM symbols: 2 synchronization, 52 data
+Pilots                        subcarriers -21, -7, 7 and 21 of data symbols
+Data carriers                 42 a data symbol, 2,184 a frame
+============================  ==============================================
+
+A subcarrier ``n`` is held in FFT bin ``n mod 64``. The hub needs 256
+channels times 8,333 symbols/s, 2.133 M symbols/s. One symbol every 576 core
+cycles gives 2.344 M symbols/s, a margin of 9.9%.
+
+Clocks, resets and modes
+------------------------
+
+==========  ===========  ==========================================
+Clock       Period       Source
+==========  ===========  ==========================================
+core_clk    740.7 ps     baseband common clock, 1.35 GHz
+axil_clk    1481.4 ps    core clock divided by 2 outside the block,
+                         rising edges aligned with every second
+                         core_clk rising edge at the ports
+mac_clk     1000 ps      MAC clock, asynchronous to both
+==========  ===========  ==========================================
+
+``axil_clk`` and ``core_clk`` are timed as synchronous clocks. Their rising
+edges may arrive at the ports up to 20 ps apart in either direction. This
+skew is added to the setup and hold uncertainty of every path between the two
+clocks. ``mac_clk`` is asynchronous, and every crossing with it lies inside
+the payload FIFO of the ingress.
+
+Each clock has an active-low reset: ``core_rst_n``, ``axil_rst_n`` and
+``mac_rst_n``. A reset pin is first taken by a reset synchronizer whose two
+flip-flops clear asynchronously and release on the domain's clock. Its output
+then passes through a plain two-stage synchronizer, so the reset that the
+functional flip-flops see both asserts and releases on a clock edge. It
+asserts two clock cycles after the pin falls, once the clock runs, and
+releases four cycles after the pin rises. All functional flip-flops use this
+synchronous reset or none. In ``test_mode`` the functional reset of each
+domain is taken straight from its port, so the tester controls it.
+
+Each reset must be held low for at least 64 ns with all three clocks running.
+That is 64 ``mac_clk``, 86 ``core_clk`` and 43 ``axil_clk`` cycles, long
+enough for the synchronizers and for the payload FIFO's stop and clear
+handshake between its two clocks.
+
+Reset of each domain
+~~~~~~~~~~~~~~~~~~~~
+
+============  ==============================================================
+Reset         Effect
+============  ==============================================================
+mac_rst_n     The FIFO's write side stops at once and ``s_axis_tready`` falls.
+              The core side is told and stops reading. Both FIFO pointers are
+              cleared once both sides have stopped. The frame that the core
+              side was storing is abandoned, and the core side discards beats
+              until the next first beat of a frame. Everything downstream of
+              the payload buffer goes on.
+core_rst_n    Every core flip-flop is reset: the FIFO read side, the payload
+              writer, the encoder, the mapper, the solver, the IFFT, the
+              window, the egress and the status counters. Every tail becomes
+              invalid. ``m_axis_tvalid`` falls in the cycle after the reset
+              reaches the egress. The FIFO's write side is told and stops
+              (``s_axis_tready`` low), and both pointers are cleared. New
+              AXI4-Lite requests are refused while the core is in reset.
+              SRAM contents, among them the kernel tables, are kept.
+axil_rst_n    The AXI4-Lite slave and the registers of the ``axil_clk``
+              domain return to their reset values (CONTROL.enable becomes 0,
+              so no new frame is taken from the FIFO once the frame being
+              stored is complete). Frames already in the core go on.
+============  ==============================================================
+
+``s_axis_tready`` is low while either side of the FIFO is stopped, and rises
+again only when both sides are out of reset and both pointers are clear. The
+first beat of a frame is the first beat after reset of the MAC side, or the
+beat after a beat with ``tlast``. The MAC side marks it, so a core-only reset
+in the middle of a frame does not turn the rest of that frame into a new one.
+
+The AXI4-Lite slave accepts no new request (``awready``, ``wready`` and
+``arready`` stay low) while ``axil_rst_n`` or the core's reset is active.
+An accepted request is always answered exactly once. If the core enters
+reset while a kernel table access is waiting for the solver, the access is
+completed with SLVERR. A response that is already offered (``bvalid`` or
+``rvalid`` high) stays offered until its handshake, through a core-only reset.
+
+Modes
+~~~~~
+
+==========  ====================================================================
+Mode        Definition
+==========  ====================================================================
+func        the clocks as above, ``test_mode`` and ``scan_en`` at 0
+shift       every clock port driven at 200 MHz (5.0 ns) by the tester, each a
+            plain clock on its port, ``test_mode`` and ``scan_en`` at 1
+==========  ====================================================================
+
+The setup uncertainty is 22 ps and the hold uncertainty 8 ps on every clock
+in both modes. Hold is met at the fast corner as well as at the slow one.
+
+Ports
+-----
+
+=================  ====  =========  ===========================================
+Port               Dir   Clock      Function
+=================  ====  =========  ===========================================
+mac_clk            in               MAC clock
+mac_rst_n          in               MAC-side reset, active low
+s_axis_tdata[63:0] in    mac_clk    payload bytes, byte 0 in bits 7:0
+s_axis_tkeep[7:0]  in    mac_clk    byte enables, all ones except on a last
+                                    beat
+s_axis_tuser[31:0] in    mac_clk    frame header, read on the first beat only
+s_axis_tlast       in    mac_clk    last beat of a frame
+s_axis_tvalid      in    mac_clk    beat valid
+s_axis_tready      out   mac_clk    beat accepted
+core_clk           in               core clock
+core_rst_n         in               core reset, active low
+m_axis_tdata[23:0] out   core_clk   sample, Q in 23:12, I in 11:0
+m_axis_tuser[15:0] out   core_clk   sample header
+m_axis_tlast       out   core_clk   last sample of a frame
+m_axis_tvalid      out   core_clk   sample valid
+m_axis_tready      in    core_clk   sample accepted
+axil_clk           in               register clock
+axil_rst_n         in               register reset, active low
+s_axil_awaddr[15:0] in   axil_clk   AXI4-Lite write address
+s_axil_awprot[2:0] in    axil_clk   ignored
+s_axil_awvalid     in    axil_clk
+s_axil_awready     out   axil_clk
+s_axil_wdata[31:0] in    axil_clk
+s_axil_wstrb[3:0]  in    axil_clk   byte strobes
+s_axil_wvalid      in    axil_clk
+s_axil_wready      out   axil_clk
+s_axil_bresp[1:0]  out   axil_clk   OKAY (0) or SLVERR (2)
+s_axil_bvalid      out   axil_clk
+s_axil_bready      in    axil_clk
+s_axil_araddr[15:0] in   axil_clk   AXI4-Lite read address
+s_axil_arprot[2:0] in    axil_clk   ignored
+s_axil_arvalid     in    axil_clk
+s_axil_arready     out   axil_clk
+s_axil_rdata[31:0] out   axil_clk
+s_axil_rresp[1:0]  out   axil_clk   OKAY (0) or SLVERR (2)
+s_axil_rvalid      out   axil_clk
+s_axil_rready      in    axil_clk
+irq                out   axil_clk   level interrupt
+scan_in[7:0]       in    test       scan chain inputs
+scan_out[7:0]      out   test       scan chain outputs, low until stitched
+scan_en            in    test       scan shift enable
+test_mode          in    test       test mode
+=================  ====  =========  ===========================================
+
+Every port transfer goes through a register next to its pin. The AXI4-Stream
+and AXI4-Lite ports follow the AMBA rules: a valid, once raised, stays high
+with stable payload until its handshake.
+
+Payload input
+-------------
+
+A frame is a sequence of beats ended by ``tlast``. Bytes are taken in the
+order byte 0 (``tdata[7:0]``) to byte 7 of each beat. On every beat but the
+last, ``tkeep`` is all ones. On the last beat it holds ones from bit 0
+upward, at least one. The first beat carries the frame header in ``tuser``:
+
+=========  ======================================================
+Bits       Field
+=========  ======================================================
+7:0        channel, 0 to 255
+10:8       scheme, 0 to 5 (see the scheme table)
+31:11      reserved, must be 0
+=========  ======================================================
+
+A frame is dropped, and counted in FRAMES_DROPPED and STATUS.dropped, when
+its scheme is 6 or 7, a reserved bit is set, its byte count differs from the
+scheme's payload, or ``tkeep`` breaks the rule above. Its beats are still
+accepted, so the stream is never stalled by a bad frame.
+
+Schemes
+~~~~~~~
+
+======  ==========  ====  ==========  =====  =======  =========  ==========
+Scheme  Modulation  Rate  Codewords   k      Payload  Coded      Capacity
+                          B                  bytes    bits       bits
+======  ==========  ====  ==========  =====  =======  =========  ==========
+0       QPSK        1/2   3           80     240      4,332      4,368
+1       QPSK        3/4   4           92     368      4,360      4,368
+2       16-QAM      1/2   5           99     495      8,732      8,736
+3       16-QAM      3/4   8           92     736      8,712      8,736
+4       64-QAM      2/3   10          99     990      13,089     13,104
+5       64-QAM      3/4   8           128    1,024    11,784     13,104
+======  ==========  ====  ==========  =====  =======  =========  ==========
+
+The capacity is 2,184 data carriers times the bits per carrier. Coded bits
+beyond the coded count, up to the capacity, are zero. The largest payload
+fills one 256x32 payload macro, and the largest capacity fits one
+interleaver bank of 256 words of 64 bits.
+
+Channel coding
+--------------
+
+Reed-Solomon code
+~~~~~~~~~~~~~~~~~
+
+The payload is split in order into B codewords of k bytes. Each is encoded
+by the shortened systematic RS(k+10, k) code over GF(2^8), t = 5, derived
+from RS(255, 245). The field polynomial is x^8 + x^4 + x^3 + x^2 + 1 and
+alpha = 2. The generator polynomial is the product of (x - alpha^i) for i
+from 0 to 9. The first data byte is the coefficient of the highest degree.
+The 10 parity bytes are the remainder of d(x) x^10 divided by g(x), highest
+degree first, and follow the k data bytes. The encoder's output is codeword
+0 (data, then parity), codeword 1 and so on, B (k + 10) bytes.
+
+Convolutional code and puncturing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RS output is serialized most significant bit first, and six zero tail
+bits follow. The information bits u(i) enter a rate-1/2 code with K = 7,
+starting from the zero state:
+
+- X(i) = u(i) xor u(i-1) xor u(i-2) xor u(i-3) xor u(i-6) (171 octal)
+- Y(i) = u(i) xor u(i-2) xor u(i-3) xor u(i-5) xor u(i-6) (133 octal)
+
+For each input bit, X(i) is emitted and then Y(i), each only if the
+puncturing pattern keeps it at position i mod P:
+
+======  ===  =============  =============
+Rate    P    X kept         Y kept
+======  ===  =============  =============
+1/2     1    1              1
+2/3     2    1 1            1 0
+3/4     3    1 1 0          1 0 1
+======  ===  =============  =============
+
+The emitted bits are the coded bits c(0), c(1) and so on, followed by zeros
+up to the capacity C.
+
+Helical interleaver
+-------------------
+
+Coded bit c(i) is stored in word i div 64, bit i mod 64, of an interleaver
+bank. Data symbol s (0 to 51, the frame's symbol s + 2) carries the
+interleaved bits b(s, r) for r = 0 to 42 bpc - 1, where bpc is the bits per
+carrier:
+
+    b(s, r) = c(52 r + ((s + r) mod 52))
+
+Each column of the 52-column array thus starts one symbol later than the
+row before it.
+
+Mapping
+-------
+
+Each OFDM symbol is written into the subcarrier buffer as 64 entries, one
+for each FFT bin, at the bit-reversed address ``bitrev6(bin)``. An entry
+holds I in bits 13:0 and Q in bits 27:14, two's complement. Null bins and
+the four cancellation-carrier bins are written as zero.
+
+Synchronization symbols
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Frame symbols 0 and 1 are synchronization symbols. Their 46 data and pilot
+carriers, in the order n = -23 to -1, then 1 to 23 (index j = 0 to 45),
+carry QPSK points from a PRBS9 sequence q(0), q(1) and so on, with q(0) to
+q(8) equal to 1 and q(k) = q(k-9) xor q(k-5) for k of 9 or more. Symbol 0
+takes I from q(2j) and Q from q(2j+1). Symbol 1 takes I from q(92+2j) and Q
+from q(93+2j). A bit of 1 gives +1448 and a bit of 0 gives -1448.
+
+Data symbols
+~~~~~~~~~~~~
+
+Frame symbols 2 to 53 are data symbols. The pilots on -21, -7, 7 and 21 are
+(+2048, 0) on even frame symbols and (-2048, 0) on odd ones. The 42 data
+carriers, in the order n = -23 to 23 without 0 and the pilots (index j = 0
+to 41), take bits b(s, j bpc) to b(s, j bpc + bpc - 1), named b0 upward.
+
+=========  ======================  ==================  ======
+Scheme     I from                  Q from              Scale
+=========  ======================  ==================  ======
+QPSK       b0                      b1                  1448
+16-QAM     b0 b1                   b2 b3               648
+64-QAM     b0 b1 b2                b3 b4 b5            316
+=========  ======================  ==================  ======
+
+The bits give a level that is multiplied by the scale. For QPSK, 0 gives -1
+and 1 gives +1. For 16-QAM, 00, 01, 11 and 10 give -3, -1, +1 and +3. For
+64-QAM, 000, 001, 011, 010, 110, 111, 101 and 100 give -7, -5, -3, -1, +1,
++3, +5 and +7. The first bit named is the most significant.
+
+Cancellation-carrier solver
+---------------------------
+
+The solver sets the weights w(k) of the cancellation carriers c(0) to c(3)
+= -25, -24, 24 and 25 to reduce the sidelobe spectrum at 36 points. Point m
+lies at F(m) half-carriers from the centre: F(m) = -68 + m for m = 0 to 17,
+and F(m) = 51 + (m - 18) for m = 18 to 35, that is -34.0 to -25.5 and 25.5
+to 34.0 carriers.
+
+Kernel table
+~~~~~~~~~~~~
+
+Each lane holds the same 256-entry kernel table K, the spectrum of the
+windowed symbol at half-carrier steps from -64 to +63.5. Entry a holds the
+real part in bits 11:0 and the imaginary part in bits 23:12, two's
+complement. The offset of a point F from a carrier n is read at address
+A(F, n) = F - 2n + 128, which lies between 8 and 248 for every point and
+carrier. Software writes the table with one broadcast write an entry (see
+the register map).
+
+Fixed-point iteration
+~~~~~~~~~~~~~~~~~~~~~
+
+Let d(n) be the 14-bit value of carrier n in the symbol's subcarrier buffer,
+and D the 46 data and pilot carriers. Products are exact complex products,
+and conj() negates the imaginary part.
+
+1. a(m) = sum over n in D of K(A(F(m), n)) d(n).
+2. w(k) = 0 for every k.
+3. Six iterations, each of:
+
+   - r(m) = a(m) + sum over k of K(A(F(m), c(k))) w(k)
+   - R(m) = sat14((r(m) + 2^10) >> 11), for each of I and Q
+   - G(k) = sum over m of conj(K(A(F(m), c(k)))) R(m)
+   - S(k) = (G(k) + 2^(s-1)) >> s, with s = 11 + SOLVER.mu_shift
+   - w(k) = clip(w(k) - S(k)), clamping I and Q each to -limit .. +limit,
+     limit = CLIP.limit
+
+4. The weights of the last iteration are the symbol's cancellation carriers.
+
+sat14 clamps to -8192 .. 8191. The accumulators hold a(m) and r(m) exactly
+in 34 bits and G(k) in 38 bits, so no sum can overflow. SOLVER and CLIP are
+sampled when the solver starts a symbol.
+
+Lanes and schedule
+~~~~~~~~~~~~~~~~~~
+
+The solver has L lanes, the sizing parameter (3 to 10). Lane l owns the
+points m with m mod L = l, at most p = ceil(36 / L) of them. Each lane is a
+pipelined 12 x 14-bit complex multiply-accumulate beside its own copy of the
+kernel table. Per symbol a lane forms a(m) for its points in 46 p cycles.
+Each iteration then forms r(m) in 4 p cycles and its part of G(k) in 4 p
+cycles, and waits 5 cycles for the multiply-accumulate pipeline to drain.
+The lane sums of G(k) are reduced over all lanes, and the update, clip and
+broadcast of w(k) take 8 cycles from the last lane sum to the broadcast
+register. The next symbol's table reads start during the last iteration's
+reduction. A symbol therefore takes 46 p + 6 (8 p + 5) + 5 x 8 cycles.
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+L      3     4     5     6     7     8     9     10
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+p      12    9     8     6     6     5     4     4
+cycles 1198  916   822   634   634   540   446   446
+limit  1536  1152  921   768   658   576   512   460
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The limit row is 4,608 / L, rounded down. The chosen L is given by
+CAPABILITY.lanes. Every other stage is built with margin over this rate, so
+with ``m_axis_tready`` held high and frames waiting, a symbol starts on
+``m_axis_`` every ``cycles`` core cycles.
+
+IFFT
+----
+
+The IFFT is a 64-point radix-2^2 single-delay-feedback pipeline in
+decimation in time. It reads the subcarrier buffer at addresses 0 to 63 in
+order, so its input x(a) is the entry of bin bitrev6(a), with the four
+cancellation-carrier bins replaced by w(0) to w(3) (bins 39, 40, 24 and 25).
+It computes, in 16-bit signed I and Q:
+
+::
+
+    for p in 0, 1, 2:
+        M = 4^p, B = 4 M
+        if p > 0: for each block base, quarter q (0..3), k (0..M-1):
+            x(base + q M + k) = twiddle(x(base + q M + k), B, rev2(q) k)
+        for each block base, k (0..M-1):
+            butterfly(base + k, base + M + k)
+            butterfly(base + 2M + k, base + 3M + k)
+        for each block base, k (0..M-1):
+            butterfly(base + k, base + 2M + k)
+            x(base + 3M + k) = j x(base + 3M + k)      (I, Q) -> (-Q, I)
+            butterfly(base + M + k, base + 3M + k)
+
+``butterfly(i, j)`` sets x(i) = (x(i) + x(j) + 1) >> 1 and x(j) = (x(i) -
+x(j) + 1) >> 1, from the old values, for I and Q. ``rev2`` reverses two
+bits (0, 2, 1, 3). ``twiddle(v, B, e)`` multiplies by the coefficient (c, s)
+= (round(1024 cos(2 pi e / B)), round(1024 sin(2 pi e / B))):
+I = (vI c - vQ s + 512) >> 10 and Q = (vI s + vQ c + 512) >> 10. The output
+x(0) to x(63) is the time-domain symbol in natural order, scaled by 1/64.
+The input is 14 bits and each twiddle stage can grow a value by at most a
+factor of the square root of 2, so 16 bits cannot overflow. The samples are
+then saturated to 12 bits: y(t) = sat12(x(t)), -2048 .. 2047.
+
+Cyclic prefix and window
+------------------------
+
+A symbol leaves as 75 samples u = 0 to 74, with v(u) = y((u + 53) mod 64).
+The window coefficients for t = 0 to 7 are wr(t) = round(1024 (1 - cos(pi
+(t + 0.5) / 8)) / 2), that is 10, 86, 228, 412, 612, 796, 938 and 1014, and
+wf(t) = 1024 - wr(t).
+
+- For u below 8: out(u) = sat12(((v(u) wr(u) + 512) >> 10) + T(u)).
+- For u of 8 or more: out(u) = v(u).
+- The symbol's tail is T'(t) = (y(t) wf(t) + 512) >> 10, for t = 0 to 7.
+
+T is the tail of the previous symbol of the same frame. For a frame's first
+symbol T is the tail stored for the frame's channel, or zero if none is
+valid. The tail of a frame's last symbol is stored for its channel in the
+tail memory (8 samples of 24 bits, sample t in bits 24t + 23 .. 24t, Q in
+the upper 12), and the channel's tail-valid bit is set. ``core_rst_n``
+clears all 256 valid bits.
+
+When a frame of channel c follows directly after a frame of the same
+channel, its first symbol uses the tail that the previous frame just wrote,
+whatever the order of the memory accesses. A frame always uses the most
+recent tail of its channel.
+
+Sample output
+-------------
+
+Each sample is one ``m_axis_`` transfer. ``tdata`` holds out(u), Q in 23:12
+and I in 11:0. ``tuser`` is:
+
+=========  ===================================================
+Bits       Field
+=========  ===================================================
+7:0        channel
+8          frame start, on the first sample of symbol 0
+9          symbol start, on the first sample of every symbol
+15:10      frame symbol index, 0 to 53
+=========  ===================================================
+
+``tlast`` marks the last sample of symbol 53. A frame is 54 x 75 = 4,050
+samples. Frames leave in the order in which they were accepted.
+``m_axis_tready`` may be low for any number of cycles. The block then
+holds its output and stalls internally, without losing or reordering a
+sample.
+
+Register map
+------------
+
+Addresses are byte addresses, and only aligned 32-bit accesses are defined.
+``wstrb`` must be all ones. A write with another strobe, or to an address
+that is not listed, is answered with SLVERR and changes nothing. A read of an
+address that is not listed returns 0 with SLVERR.
+
+======  ===============  ====  ========  ==============================================
+Offset  Name             Type  Reset     Fields
+======  ===============  ====  ========  ==============================================
+0x0000  ID               RO    464C5801  block identifier and version 1
+0x0004  CAPABILITY       RO              3:0 lanes L, 15:8 symbols per frame (54),
+                                         23:16 schemes (6)
+0x0008  CONTROL          RW    0         0 enable: the payload writer takes new frames
+0x000C  STATUS           W1C   0         0 dropped (a frame was dropped),
+                                         1 sent (a frame's last sample left)
+0x0010  IRQ_ENABLE       RW    0         1:0 enables for the STATUS bits
+0x0014  SOLVER           RW    2         3:0 mu_shift
+0x0018  CLIP             RW    4096      12:0 limit
+0x001C  FRAMES_IN        RO    0         frames stored in the payload buffer
+0x0020  FRAMES_OUT       RO    0         frames whose last sample left
+0x0024  FRAMES_DROPPED   RO    0         frames dropped
+0x1000  KERNEL[0..255]   RW              23:0 entry (0x1000 + 4 a), 31:24 read as 0
+======  ===============  ====  ========  ==============================================
+
+``irq`` is high while (STATUS and IRQ_ENABLE) is not zero. The counters wrap
+at 2^32. STATUS and the counters belong to the core domain and are cleared by
+``core_rst_n``. CONTROL, IRQ_ENABLE, SOLVER and CLIP belong to the AXI4-Lite
+domain and are cleared by ``axil_rst_n``.
+
+A write to KERNEL[a] writes entry a of every lane's table. The write waits
+for a cycle in which no lane reads its table: while the solver is idle, or in
+a reduction gap between iterations. Its response follows once all tables are
+written. A symbol whose solve starts after the response uses the new entry.
+A symbol that is being solved while the entry is written may use the old
+entry in some steps and the new one in later steps. A read of KERNEL[a]
+returns lane 0's entry and waits for a gap in the same way.
+
+The slave serves one request at a time. When a write (address and data) and
+a read are both waiting in the same cycle, the read is served first. A read
+of a register returns its value after every earlier write, including a write
+to the same register whose response has been given.
+
+Frame latency
+-------------
+
+The frame latency is counted in core cycles, from the first ``core_clk``
+rising edge after the ``s_axis_`` handshake of a frame's first beat to the
+first ``m_axis_`` cycle with ``tvalid`` for that frame. It is defined for an
+idle block, CONTROL.enable set, ``m_axis_tready`` high, and the reference
+frame: scheme 5 (1,024 bytes), channel 0, sent without gaps, with its first
+beat at a ``mac_clk`` rising edge that coincides with a ``core_clk`` rising
+edge (the clocks realign every 20 ns, 27 core and 20 MAC cycles). The figure
+is set below once L is fixed after trial synthesis, and it does not change
+after that.
+
+Throughput
+----------
+
+With frames waiting and ``m_axis_tready`` high, one symbol leaves every
+46 p + 6 (8 p + 5) + 40 core cycles (see the schedule table), and the
+testbench reports the mean as ``FIGURE symbol_cycles``.

@@ -1,0 +1,31 @@
+module fltx_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic [1:0] release_q;
+  logic       release_sync;
+
+  // asynchronous assertion, release on the clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_q <= 2'b00;
+    end else begin
+      release_q <= {release_q[0], 1'b1};
+    end
+  end
+
+  // the functional flip-flops use synchronous reset, so assertion is
+  // synchronized too before any of them sees it
+  fltx_sync u_sync (
+    .clk(clk),
+    .d  (release_q[1]),
+    .q  (release_sync)
+  );
+
+  // the tester drives the reset directly in test mode
+  assign rst = test_mode ? !rst_n : !release_sync;
+
+endmodule

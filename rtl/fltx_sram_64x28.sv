@@ -1,0 +1,81 @@
+module fltx_sram_64x28 #(
+  parameter int READ_LATENCY = 3
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        req,
+  input  logic        we,
+  input  logic [5:0]  addr,
+  input  logic [27:0] wdata,
+  output logic [27:0] rdata,
+  output logic        rvalid
+);
+
+  logic        req_q;
+  logic        we_q;
+  logic [5:0]  addr_q;
+  logic [27:0] wdata_q;
+  logic        read_q;
+  logic [27:0] ram_rdata;
+
+  // address register at the macro's pins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_q <= 1'b0;
+      we_q <= 1'b0;
+    end else begin
+      req_q <= req;
+      we_q <= we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_q <= addr;
+    wdata_q <= wdata;
+  end
+
+  fakeram7_64x28 u_ram (
+    .clk    (clk),
+    .ce_in  (req_q),
+    .we_in  (we_q),
+    .addr_in(addr_q),
+    .wd_in  (wdata_q),
+    .rd_out (ram_rdata)
+  );
+
+  // data register, loaded only after a read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_q <= 1'b0;
+      rvalid <= 1'b0;
+    end else begin
+      read_q <= req_q && !we_q;
+      rvalid <= read_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      rdata <= ram_rdata;
+    end
+  end
+
+  // read latency check against the parameter
+  logic [READ_LATENCY-1:0] read_history;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_history <= '0;
+    end else begin
+      read_history <= {read_history[READ_LATENCY-2:0], req && !we};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (rvalid == read_history[READ_LATENCY-1])
+        else $error("fltx_sram_64x28: read data not %0d cycles after its request", READ_LATENCY);
+    end
+  end
+
+endmodule
