@@ -334,6 +334,16 @@ A(F, n) = F - 2n + 128, which lies between 8 and 248 for every point and
 carrier. Software writes the table with one broadcast write an entry (see
 the register map).
 
+The reference model's table is the spectrum of the transmitted symbol,
+windowed over its 83 samples u = 0 to 82 (prefix, body and the 8-sample
+tail), with time counted from the body's first sample:
+
+    K(delta) = round(2047 / 75 x sum over u of win(u) exp(-j 2 pi delta (u - 11) / 64))
+
+where win(u) is wr(u) / 1024 below 8, 1 from 8 to 74 and wf(u - 75) / 1024
+from 75 to 82, and delta = (a - 128) / 2. Entry 128 is then (2047, 0). The
+negative exponent follows from the IFFT's positive one.
+
 Fixed-point iteration
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -357,6 +367,17 @@ and conj() negates the imaginary part.
 sat14 clamps to -8192 .. 8191. The accumulators hold a(m) and r(m) exactly
 in 34 bits and G(k) in 38 bits, so no sum can overflow. SOLVER and CLIP are
 sampled when the solver starts a symbol.
+
+Convergence
+~~~~~~~~~~~
+
+Six fixed-step iterations do not reach the least-squares weights. Over 100
+random data symbols of each scheme with the model's table, the sidelobe power
+at the 36 points falls by about 1.0 dB at mu_shift 2, 1.4 dB at 1 and 1.7 dB
+at 0, against about 8.3 dB for an exact solve. The normal equations have
+eigenvalues of about 0.36 and 0.011 (each twice), so a fixed step that is
+stable in the strong directions moves little in the weak ones. No symbol got
+worse. The iteration count and the step form are fixed by the plan.
 
 Lanes and schedule
 ~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by reviewers who had no part in
+it and read only the requirements and the plan. Each worked concrete cases
+through the plan and reported only faults that a failing case shows. A second
+reading of the plan later added cases S1 to S4. The plan and the specification
+carry every fix below. The last column names the test or run that covers the
+finding. What has been run so far is listed under Status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The 16 FIFO entries are written on ``mac_clk`` and read through a 16:1
+       mux into a ``core_clk`` register. Only the pointers were bounded, so
+       the storage paths were timed as synchronous, with 31.7 ps between the
+       closest edges, and the crossing check found an unlisted crossing.
+     - serious
+     - The storage-to-read-register paths get ``set_max_delay
+       -ignore_clock_latency`` of 740 ps and ``set_false_path -hold``, and are
+       a qualified crossing behind the synchronized write pointer.
+     - ``signoff run --early`` and the full run's crossings, constrained and
+       slack checks in ``func``
+   * - R2
+     - Frame latency was counted from an internal event and moved with L and
+       with the frame length (446 to 634 cycles of solve, about 960 cycles
+       between a 256-byte and a 1,024-byte frame).
+     - serious
+     - Counted at the ports for a named reference frame (scheme 5, channel
+       0, first beat on a common clock edge), and set once L is fixed.
+     - testbench run ``latency``, which prints ``FIGURE
+       frame_latency_cycles`` and fails on any other figure
+   * - R3
+     - A reset of one domain alone left the payload FIFO half written: the
+       MAC side overwrote unread entries, or the core side read phantom
+       entries and took a mid-frame beat as a header.
+     - serious
+     - Either reset stops both sides and clears both pointers once both have
+       stopped; ``s_axis_tready`` stays low until both sides run; the core
+       side discards beats until the next first beat.
+     - testbench reset runs (each reset alone with the FIFO full, minimum
+       length, phase sweep, access in the first cycle after the reset) and
+       the ingress unit test
+   * - R4
+     - Ten 8.36 um macros a row with their channels needed 187.6 um of a
+       188.8 um core, and a 14 um channel held less than a lane's scan
+       flip-flops.
+     - serious
+     - Tails move to two columns of three in an east zone; the rows keep
+       seven macros, paired face to face across shared channels; a lane's
+       SRAM interface registers sit in its channel.
+     - first placement at full size, the floorplan check in CI, and the
+       committed layout picture
+   * - R5
+     - With 40 points, L = 9 gave p = 5 and 540 cycles a symbol against a
+       limit of 512.
+     - moderate
+     - 36 points, 18 a side, so that every L from 3 to 10 meets 4,608 / L.
+     - the schedule table of the specification, the model, the solver unit
+       test at L = 3, 8 and 10, and the goal on ``bench_symbol_cycles *
+       bench_lanes``
+   * - R6
+     - After reset the window read tail word 0 for channel 0, which holds X
+       in simulation and random data in silicon. After a core-only reset,
+       tails from before the reset were used.
+     - moderate
+     - A 256-bit tail-valid register, cleared by ``core_rst_n`` and set on
+       each tail write; an invalid tail counts as zero.
+     - testbench run ``channels`` (first frames of several channels, back to
+       back on one channel, core reset between two frames of one channel),
+       and gate simulation from random starts
+   * - R7
+     - The outline, sized from synthesis, landed at 70 to 81% after scan and
+       repair instead of 66%.
+     - moderate
+     - Utilization is measured on the final routed layout, and the outline is
+       sized at RTL freeze from the first full pass.
+     - the floorplan check, at placement and on the final layout
+   * - R8
+     - A reset synchronizer has no scan version of its flip-flop, and a
+       divided ``axil_clk`` in ``shift`` mode got 10 ns against the tester's
+       5 ns.
+     - moderate
+     - Synchronizers stay off the chains, ``test_mode`` takes each
+       synchronized reset from its port, and every clock is a plain 5 ns clock
+       in ``shift``.
+     - the scan shift simulation, ``signoff`` in ``shift``, and equivalence
+       with ``scan_en`` at 0
+   * - R9
+     - The west input budget used the core period instead of ``mac_clk``.
+     - minor
+     - 1,000 - 450 - 22 ps less setup.
+     - ``signoff`` port budgets in ``func``
+   * - S1
+     - A reset asserted asynchronously changes the synchronous reset inputs of
+       flip-flops inside their setup window, while logic of another domain
+       that is not in reset reads them.
+     - serious
+     - Each domain's reset passes through a plain two-stage synchronizer after
+       its reset synchronizer, so it asserts and releases on a clock edge;
+       another domain sees it only through ``fltx_sync``; the FIFO stops
+       both sides before either pointer is cleared.
+     - the ingress unit test and the testbench reset runs; the crossing check
+       on the final netlist
+   * - S2
+     - A core-only reset lost an accepted AXI4-Lite request, so the response
+       never came, or withdrew an offered response before its handshake.
+     - serious
+     - No new request is accepted while the core is in reset; accepted
+       requests and offered responses live in the ``axil_clk`` domain; an
+       access that the core lost completes with SLVERR.
+     - the register unit test and the testbench core-reset run
+   * - S3
+     - Paths between ``core_clk`` and ``axil_clk`` were signed off with the
+       two clocks exactly aligned at their ports, although the AXI4-Lite clock
+       comes through its own divider and tree.
+     - moderate
+     - The integration notes allow 20 ps between the two clock ports, and the
+       SDC adds it to the setup and hold uncertainty between the two clocks
+       in both directions.
+     - ``signoff`` slack in ``func`` at both corners
+   * - S4
+     - A kernel table write during traffic collided with lane reads of the
+       single-port macro, with no defined outcome.
+     - moderate
+     - A table access waits for a cycle in which no lane reads (idle or a
+       reduction gap) and is answered after it is done; symbols solved after
+       the response use the new entry.
+     - the solver unit test (writes during traffic) and the testbench run
+       ``table``
