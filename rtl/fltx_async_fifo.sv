@@ -1,0 +1,187 @@
+module fltx_async_fifo #(
+  parameter int WIDTH = 81
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_valid,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_run,
+  output logic [4:0]       wr_used,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  output logic             rd_stop,
+  output logic             rd_valid,
+  output logic [WIDTH-1:0] rd_data,
+  input  logic             rd_take
+);
+
+  logic [WIDTH-1:0] storage [16];
+
+  logic             wr_stop;
+  logic             wr_clear;
+  logic             wr_stopped;
+  logic [4:0]       wr_ptr;
+  logic [4:0]       wr_ptr_next;
+  logic [4:0]       wr_gray;
+  logic             read_reset;
+  logic             read_stopped;
+  logic [4:0]       read_gray;
+  logic [4:0]       read_binary;
+
+  logic             rd_run;
+  logic             rd_clear;
+  logic             rd_stopped;
+  logic             rd_load;
+  logic [4:0]       rd_ptr;
+  logic [4:0]       rd_ptr_next;
+  logic [4:0]       rd_gray;
+  logic             write_reset;
+  logic             write_stopped;
+  logic [4:0]       write_gray;
+
+  // read side state seen on the write clock
+  fltx_sync u_read_reset_sync (
+    .clk(wr_clk),
+    .d  (rd_rst),
+    .q  (read_reset)
+  );
+
+  fltx_sync u_read_stopped_sync (
+    .clk(wr_clk),
+    .d  (rd_stopped),
+    .q  (read_stopped)
+  );
+
+  fltx_sync #(
+    .WIDTH(5)
+  ) u_read_gray_sync (
+    .clk(wr_clk),
+    .d  (rd_gray),
+    .q  (read_gray)
+  );
+
+  // write side stop and clear. each side clears its pointer only after
+  // the other side has stopped, because the jump to zero is not a Gray
+  // step and must never be read by a running side
+  assign wr_stop = wr_rst || read_reset;
+  assign wr_run = !wr_stop && !read_stopped;
+  assign wr_clear = wr_stop && read_stopped;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst) begin
+      wr_stopped <= 1'b1;
+    end else begin
+      wr_stopped <= read_reset;
+    end
+  end
+
+  // write pointer
+  assign wr_ptr_next = wr_ptr + 5'd1;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      wr_ptr <= '0;
+      wr_gray <= '0;
+    end else if (wr_run && wr_valid) begin
+      wr_ptr <= wr_ptr_next;
+      wr_gray <= wr_ptr_next ^ (wr_ptr_next >> 1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_run && wr_valid) begin
+      storage[wr_ptr[3:0]] <= wr_data;
+    end
+  end
+
+  // entries in use, against the synchronized read pointer
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      read_binary[i] = ^(read_gray >> i);
+    end
+  end
+
+  assign wr_used = wr_ptr - read_binary;
+
+  // write side state seen on the read clock
+  fltx_sync u_write_reset_sync (
+    .clk(rd_clk),
+    .d  (wr_rst),
+    .q  (write_reset)
+  );
+
+  fltx_sync u_write_stopped_sync (
+    .clk(rd_clk),
+    .d  (wr_stopped),
+    .q  (write_stopped)
+  );
+
+  fltx_sync #(
+    .WIDTH(5)
+  ) u_write_gray_sync (
+    .clk(rd_clk),
+    .d  (wr_gray),
+    .q  (write_gray)
+  );
+
+  // read side stop and clear
+  assign rd_stop = rd_rst || write_reset;
+  assign rd_run = !rd_stop && !write_stopped;
+  assign rd_clear = rd_stop && write_stopped;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst) begin
+      rd_stopped <= 1'b1;
+    end else begin
+      rd_stopped <= write_reset;
+    end
+  end
+
+  // read pointer, moved only over published entries
+  assign rd_load = rd_run && (rd_gray != write_gray) && (!rd_valid || rd_take);
+  assign rd_ptr_next = rd_ptr + 5'd1;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear) begin
+      rd_ptr <= '0;
+      rd_gray <= '0;
+    end else if (rd_load) begin
+      rd_ptr <= rd_ptr_next;
+      rd_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
+    end
+  end
+
+  // read register after the storage mux
+  always_ff @(posedge rd_clk) begin
+    if (rd_stop) begin
+      rd_valid <= 1'b0;
+    end else if (rd_load) begin
+      rd_valid <= 1'b1;
+    end else if (rd_take) begin
+      rd_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_load) begin
+      rd_data <= storage[rd_ptr[3:0]];
+    end
+  end
+
+  // overflow and underflow
+  always_ff @(posedge wr_clk) begin
+    if (wr_run && wr_valid) begin
+      assert (wr_used < 5'd16)
+        else $error("fltx_async_fifo: write into a full fifo");
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_stop && rd_take) begin
+      assert (rd_valid)
+        else $error("fltx_async_fifo: take without a valid entry");
+    end
+  end
+
+endmodule
