@@ -1,0 +1,13 @@
+THREADS ?= 4
+
+# synthesis: a Tcl script, its settings in the environment
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# layout: OpenROAD scripts under the router
+LAYOUT = laypnr -exit -no_splash -no_init -threads $(THREADS)
+
+# simulation
+SIMULATE = poppy sim
+
+# equivalence: tools/equivalence.sh FOLDER NETLIST STAGES REFERENCE
+EQUIVALENCE = sh tools/equivalence.sh
