@@ -7,6 +7,7 @@ module fltx_reset_sync (
 
   logic [1:0] release_q;
   logic       release_sync;
+  (* keep *) logic pin_reset;
 
   // asynchronous assertion, release on the clock
   always_ff @(posedge clk or negedge rst_n) begin
@@ -25,7 +26,9 @@ module fltx_reset_sync (
     .q  (release_sync)
   );
 
-  // the tester drives the reset directly in test mode
-  assign rst = test_mode ? !rst_n : !release_sync;
+  // the tester drives the reset directly in test mode; the pin term is kept
+  // apart so that in functional mode the pin reaches only the synchronizer
+  assign pin_reset = test_mode && !rst_n;
+  assign rst = pin_reset || (!test_mode && !release_sync);
 
 endmodule

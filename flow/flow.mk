@@ -1,0 +1,196 @@
+flow_default_goal := $(.DEFAULT_GOAL)
+
+DESIGN_JSON ?= design.json
+ifndef DESIGN_TOP
+DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
+endif
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+endif
+
+FLOW_RUN ?= main
+FLOW_DIR := build/flow/$(FLOW_RUN)
+MEMORY_DIR := build/memories
+
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+
+# slow corner, LVT first and SLVT allowed
+SLOW_LIBERTY := $(foreach vt,LVT SLVT, \
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+FUNC_SDC := constraints/func.sdc
+
+export DESIGN_TOP FLOW_DIR MEMORY_DIR PLATFORM_DIR THREADS FUNC_SDC
+
+# synthesis
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*
+
+# floorplan
+CORE_UTILIZATION ?= 0.66
+CORE_ASPECT ?= 1.4
+CELL_AREA_GROWTH ?= 1.25
+CORE_MARGIN ?= 2.16
+MACRO_HALO ?= 2
+MACRO_CHANNEL ?= 14
+TAP_DISTANCE ?= 25
+export CORE_UTILIZATION CORE_ASPECT CELL_AREA_GROWTH CORE_MARGIN MACRO_HALO MACRO_CHANNEL TAP_DISTANCE
+
+# pins
+PIN_LAYERS_HORIZONTAL ?= M6
+PIN_LAYERS_VERTICAL ?= M5 M7
+export PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL
+
+# placement and repair
+PLACE_DENSITY ?= 0.72
+DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG*
+SIGNAL_LAYERS ?= M2-M7
+CLOCK_LAYERS ?= M4-M7
+export PLACE_DENSITY DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
+
+# pictures, in um a pixel
+PICTURE_RESOLUTION ?= 0.25
+
+FORCE:
+
+# content stamps: a stage is redone only when its inputs or settings change
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call layout,SCRIPT,INPUT,OUTPUT): one router session on a saved stage
+define layout
+	@echo "layout: $(3)"
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@IN_DB=$(FLOW_DIR)/$(2).odb OUT=$(FLOW_DIR)/$(3) \
+	  LIBERTY="$(SLOW_LIBERTY) $$(ls $(MEMORY_DIR)/*.lib)" LEF="$(TECH_LEF) $(CELL_LEF) $$(ls $(MEMORY_DIR)/*.lef)" \
+	  $(LAYOUT) -log $(FLOW_DIR)/logs/$(notdir $(3)).log flow/$(1).tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/logs/$(notdir $(3)).log; exit 1; }
+endef
+
+# memory release
+$(MEMORY_DIR)/release.txt: flow/release_memories.sh
+	@echo "memories: $(MEMORY_DIR)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) sh flow/release_memories.sh $(MEMORY_DIR)
+
+# synthesis, after every memory instance is found in the release
+$(FLOW_DIR)/1_synth.stamp: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(MEMORY_DIR)/release.txt \
+    flow/check_memories.py flow/count_cells.py FORCE
+	$(call stamp,$(DESIGN_TOP) $(SYNTH_DONT_USE) $(SLOW_LIBERTY))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
+	@echo "synthesis: $@"
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@python3 flow/check_memories.py $(MEMORY_DIR) $(RTL_FILES)
+	@SYNTH_DIR=$(FLOW_DIR) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_LIBERTY="$(SLOW_LIBERTY) $$(ls $(MEMORY_DIR)/*.lib)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $$(ls $(MEMORY_DIR)/*.lef)" \
+	  $(SYNTHESIZE) > $(FLOW_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
+	@mv $(FLOW_DIR)/synth.v $@
+	@python3 flow/count_cells.py $@ > $(FLOW_DIR)/reports/synth_units.txt
+	@tail -1 $(FLOW_DIR)/reports/synth_units.txt
+
+# floorplan: outline, rows, macros and taps
+$(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(MEMORY_DIR)/release.txt \
+    flow/read_design.tcl flow/floorplan.tcl flow/macros.tcl FORCE
+	$(call stamp,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CELL_AREA_GROWTH) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(TAP_DISTANCE))
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
+	$(call layout,floorplan,none,2_floorplan)
+
+# power grid
+$(FLOW_DIR)/3_grid.stamp: $(FLOW_DIR)/2_floorplan.odb flow/read_design.tcl flow/grid.tcl FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/3_grid.stamp
+	$(call layout,grid,2_floorplan,3_grid)
+
+# pins by edge
+$(FLOW_DIR)/4_pins.stamp: $(FLOW_DIR)/3_grid.odb flow/read_design.tcl flow/pins.tcl FORCE
+	$(call stamp,$(PIN_LAYERS_HORIZONTAL) $(PIN_LAYERS_VERTICAL))
+
+$(FLOW_DIR)/4_pins.odb: $(FLOW_DIR)/4_pins.stamp
+	$(call layout,pins,3_grid,4_pins)
+
+# scan flip-flops
+$(FLOW_DIR)/5_scan.stamp: $(FLOW_DIR)/4_pins.odb flow/read_design.tcl flow/scan_swap.tcl FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/5_scan.odb: $(FLOW_DIR)/5_scan.stamp
+	$(call layout,scan_swap,4_pins,5_scan)
+
+# global placement
+$(FLOW_DIR)/6_place.stamp: $(FLOW_DIR)/5_scan.odb flow/read_design.tcl flow/global_place.tcl FORCE
+	$(call stamp,$(PLACE_DENSITY) $(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/6_place.stamp
+	$(call layout,global_place,5_scan,6_place)
+
+# scan chains by place
+$(FLOW_DIR)/7_stitch.stamp: $(FLOW_DIR)/6_place.odb flow/read_design.tcl flow/scan_stitch.tcl FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/7_stitch.stamp
+	$(call layout,scan_stitch,6_place,7_stitch)
+
+# electrical repair and detailed placement
+$(FLOW_DIR)/8_detail.stamp: $(FLOW_DIR)/7_stitch.odb flow/read_design.tcl flow/detail_place.tcl FORCE
+	$(call stamp,$(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(FLOW_DIR)/8_detail.odb: $(FLOW_DIR)/8_detail.stamp
+	$(call layout,detail_place,7_stitch,8_detail)
+
+# placed timing, congestion and pictures
+$(FLOW_DIR)/reports/placed_timing.txt: $(FLOW_DIR)/8_detail.odb flow/read_design.tcl flow/report_timing.tcl
+	$(call layout,report_timing,8_detail,reports/placed)
+	@cat $@
+
+$(FLOW_DIR)/reports/congestion.txt: $(FLOW_DIR)/8_detail.odb flow/read_design.tcl flow/congestion.tcl
+	$(call layout,congestion,8_detail,reports/congestion)
+	@{ sed -n '/Final congestion report/,/^Total/p' $(FLOW_DIR)/logs/congestion.log; \
+	  grep -E 'GRT-0018' $(FLOW_DIR)/logs/congestion.log; } > $@
+	@grep '^Total' $@
+
+# OpenROAD draws the pictures from the DEF, as it can't read the router's database
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/8_detail.odb flow/picture.tcl
+	@echo "pictures: $@"
+	@DEF=$(FLOW_DIR)/8_detail.def OUT=$(FLOW_DIR)/placed PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) LEF="$(TECH_LEF) $(CELL_LEF) $$(ls $(MEMORY_DIR)/*.lef)" \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_DIR)/logs/picture.log flow/picture.tcl > /dev/null
+
+# floorplan and scan targets on the placed design
+$(FLOW_DIR)/reports/floorplan_check.txt: $(FLOW_DIR)/8_detail.odb scripts/check_floorplan.py flow/flow.mk
+	@python3 scripts/check_floorplan.py --def $(FLOW_DIR)/8_detail.def \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MEMORY_DIR)/*.lef > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
+# synthesized netlist against the RTL
+$(FLOW_DIR)/equivalence/report.json: $(FLOW_DIR)/1_synth.v
+	@echo "equivalence: $(FLOW_DIR)/1_synth.v"
+	@LIBERTY="$(SLOW_LIBERTY) $$(ls $(MEMORY_DIR)/*.lib)" \
+	  $(EQUIVALENCE) $(FLOW_DIR)/equivalence $< $(FLOW_DIR)/stages $(FLOW_DIR)/reference.v
+
+.PHONY: memories synth synth-equivalence floorplan place placed-reports floorplan-check early
+memories: $(MEMORY_DIR)/release.txt
+synth: $(FLOW_DIR)/1_synth.v
+synth-equivalence: $(FLOW_DIR)/equivalence/report.json
+floorplan: $(FLOW_DIR)/4_pins.odb
+place: $(FLOW_DIR)/8_detail.odb
+placed-reports: $(FLOW_DIR)/reports/placed_timing.txt $(FLOW_DIR)/reports/congestion.txt $(FLOW_DIR)/placed.png
+floorplan-check: $(FLOW_DIR)/reports/floorplan_check.txt
+
+# constraints and taps before routing
+early: $(FLOW_DIR)/8_detail.odb
+	signoff run signoff/fltx.toml -D run=$(FLOW_RUN) --early $(FLOW_DIR)/8_detail.def
+
+# the includer's own first target stays the default
+.DEFAULT_GOAL := $(flow_default_goal)
