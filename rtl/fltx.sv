@@ -1,5 +1,5 @@
 module fltx #(
-  parameter int LANES = 8
+  parameter int LANES = 10
 ) (
   input  logic        mac_clk,
   input  logic        mac_rst_n,

@@ -87,25 +87,27 @@ module fltx_cc_lane #(
   logic        table_req;
   logic        table_we;
   logic [7:0]  table_addr;
-  logic [31:0] table_word;
+  logic [23:0] table_word;
 
   assign command_read = (carrier_stage[0] || residual_stage[0] || gradient_stage[0]) && slot_valid[slot_stage[0]];
   assign table_req = command_read || access_write || (LANE == 0 && access_read);
   assign table_we = access_write;
   assign table_addr = command_read ? base[slot_stage[0]] + offset : access_addr;
 
-  fltx_sram_256x32 u_table (
+  fltx_sram_256x32 #(
+    .WIDTH(24)
+  ) u_table (
     .clk   (clk),
     .rst   (rst),
     .req   (table_req),
     .we    (table_we),
     .addr  (table_addr),
-    .wdata ({8'd0, access_wdata}),
+    .wdata (access_wdata),
     .rdata (table_word),
     .rvalid()
   );
 
-  assign table_rdata = table_word[23:0];
+  assign table_rdata = table_word;
 
   // point sums a(m) + 2^10 and rounded residuals R(m), one per slot
   logic signed [33:0] a_re [SLOTS];

@@ -1,21 +1,23 @@
 module fltx_sram_256x32 #(
-  parameter int READ_LATENCY = 3
+  parameter int READ_LATENCY = 3,
+  parameter int WIDTH = 32
 ) (
   input  logic        clk,
   input  logic        rst,
   input  logic        req,
   input  logic        we,
   input  logic [7:0]  addr,
-  input  logic [31:0] wdata,
-  output logic [31:0] rdata,
+  input  logic [WIDTH-1:0] wdata,
+  output logic [WIDTH-1:0] rdata,
   output logic        rvalid
 );
 
   logic        req_q;
   logic        we_q;
   logic [7:0]  addr_q;
-  logic [31:0] wdata_q;
+  logic [WIDTH-1:0] wdata_q;
   logic        read_q;
+  logic [31:0] ram_wdata;
   logic [31:0] ram_rdata;
 
   // address register at the macro's pins
@@ -34,12 +36,15 @@ module fltx_sram_256x32 #(
     wdata_q <= wdata;
   end
 
+  // unused upper bits stay zero
+  assign ram_wdata = 32'(wdata_q);
+
   fakeram7_256x32 u_ram (
     .clk    (clk),
     .ce_in  (req_q),
     .we_in  (we_q),
     .addr_in(addr_q),
-    .wd_in  (wdata_q),
+    .wd_in  (ram_wdata),
     .rd_out (ram_rdata)
   );
 
@@ -56,7 +61,7 @@ module fltx_sram_256x32 #(
 
   always_ff @(posedge clk) begin
     if (read_q) begin
-      rdata <= ram_rdata;
+      rdata <= ram_rdata[WIDTH-1:0];
     end
   end
 
