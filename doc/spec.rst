@@ -401,8 +401,11 @@ cycles 1198  916   822   634   634   540   446   446
 limit  1536  1152  921   768   658   576   512   460
 =====  ====  ====  ====  ====  ====  ====  ====  ====
 
-The limit row is 4,608 / L, rounded down. The chosen L is given by
-CAPABILITY.lanes. Every other stage is built with margin over this rate, so
+The limit row is 4,608 / L, rounded down. The block is built with L = 10,
+the largest permitted value, because trial synthesis of the whole design gave
+65,601 logic cells at L = 8, 68,504 at L = 9 and 72,017 at L = 10, and L = 10
+comes nearest the planned 80,000. A symbol then takes 446 cycles against a
+limit of 460, a margin of 3.2%. The chosen L is given by CAPABILITY.lanes. Every other stage is built with margin over this rate, so
 with ``m_axis_tready`` held high and frames waiting, a symbol starts on
 ``m_axis_`` every ``cycles`` core cycles.
 
@@ -537,9 +540,14 @@ first ``m_axis_`` cycle with ``tvalid`` for that frame. It is defined for an
 idle block, CONTROL.enable set, ``m_axis_tready`` high, and the reference
 frame: scheme 5 (1,024 bytes), channel 0, sent without gaps, with its first
 beat at a ``mac_clk`` rising edge that coincides with a ``core_clk`` rising
-edge (the clocks realign every 20 ns, 27 core and 20 MAC cycles). The figure
-is set below once L is fixed after trial synthesis, and it does not change
-after that.
+edge (the clocks realign every 20 ns, 27 core and 20 MAC cycles).
+
+With L = 10 the frame latency is 9,853 core cycles. It was set when L was
+fixed after trial synthesis, and it does not change after that. The first
+beat's handshake passes the FIFO's synchronizers, so at other phases of
+``mac_clk`` the figure is 9,853 or 9,854 (20 phases over one MAC period were
+measured). Most of it is the encoding of the whole frame, one information
+bit a cycle, before its first symbol is mapped.
 
 Throughput
 ----------
