@@ -125,9 +125,13 @@ Data flow
 Ingress (mac and core)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``fltx_ingress`` registers the ``s_axis_`` ports, writes each accepted beat
-with its first-beat mark into a 16-entry asynchronous FIFO (Gray pointers,
-flip-flop storage), and on the core side checks the header and writes the
+``fltx_ingress`` registers the ``s_axis_`` ports, checks the header and the
+byte enables on the MAC side, and writes each accepted beat into a 16-entry
+asynchronous FIFO (Gray pointers, flip-flop storage). An entry holds 81 bits:
+the data, header bits 10:0, the first-beat mark, ``tlast``, one error flag
+(reserved bits, scheme 6 or 7, or a byte-enable fault) and the top byte lane
+of a last beat, which is enough for the core side's length check. The
+ingress and on the core side checks the header and writes the
 payload into the payload buffer, one 32-bit word a cycle (word w holds bytes
 4w to 4w + 3, byte 4w in bits 7:0). It takes a new frame only while
 ``enable`` is high and ``wr_ready`` is high. A valid frame ends with
@@ -216,15 +220,21 @@ falls after ``tbl_req`` falls. An access is done only in a cycle in which no
 lane reads its table.
 
 ``fltx_cc_lane`` is one lane: its table wrapper (``u_table``), the point
-accumulators and the multiply-accumulate pipeline. Its inputs are the
-broadcast operand (a carrier value or a weight), the table address and the
-phase controls from the solver's sequencer. Its outputs are the lane sums
-of G(k).
+accumulators and the multiply-accumulate pipeline. The solver's sequencer
+sends each lane a slot and a table offset, and the lane forms its own table
+address from its points. The broadcast operand is a carrier value or a
+weight. The lane's product takes two stages, the 34-bit accumulate a third,
+so a lane sum is ready 6 cycles after its table read request. The a(m) and
+R(m) words of each slot sit behind their own clock gate, and the lane takes
+``test_enable`` for them. Its outputs are the lane sums of G(k). The
+broadcast register of the weights is duplicated in every lane.
 
 IFFT
 ~~~~
 
-``fltx_ifft64`` takes the weights and bank from the solver, reads the bank
+``fltx_ifft64`` takes a symbol only when it is idle. The first sample leaves
+80 cycles after the weights are taken and the 64th at 143. It takes the
+weights and bank from the solver, reads the bank
 through port B at addresses 0 to 63, puts the weights into the four
 cancellation-carrier bins, and pulses ``rel_release`` on the subcarrier
 control after its last read. It starts a symbol only while the window's
@@ -241,7 +251,9 @@ to the egress (``out_valid``, ``out_ready``, ``out_data[23:0]``,
 registers, reads the stored tail at a frame's first symbol, and writes the
 tail at a frame's last symbol (six 256x32 macros and the 256-bit valid
 register). ``sym_ready`` is high when the store is empty and the window can
-take a whole symbol. It pulses ``frame_sent`` when a frame's last sample is
+take a whole symbol. Output starts once all 64 samples are stored. A frame's
+last tail is written while its later samples are still leaving, so the next
+frame's tail read always comes after it. It pulses ``frame_sent`` when a frame's last sample is
 taken by the egress.
 
 Egress

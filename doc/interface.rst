@@ -1,0 +1,233 @@
+fltx interface
+==============
+
+This document gives everything that can be seen at the ports and registers of
+fltx, with the outcome wherever two requests can meet on one address or
+resource. The function behind it (coding, mapping, solver, IFFT and window)
+and the clocks are in the specification. A testbench needs both.
+
+Ports
+-----
+
+=====================  ====  =========  ============================================
+Port                   Dir   Clock      Function
+=====================  ====  =========  ============================================
+mac_clk                in               MAC clock
+mac_rst_n              in               MAC-side reset, active low
+s_axis_tdata[63:0]     in    mac_clk    payload bytes, byte 0 in bits 7:0
+s_axis_tkeep[7:0]      in    mac_clk    byte enables, all ones except on a last
+                                        beat
+s_axis_tuser[31:0]     in    mac_clk    frame header, read on the first beat only
+s_axis_tlast           in    mac_clk    last beat of a frame
+s_axis_tvalid          in    mac_clk    beat valid
+s_axis_tready          out   mac_clk    beat accepted
+core_clk               in               core clock
+core_rst_n             in               core reset, active low
+m_axis_tdata[23:0]     out   core_clk   sample, Q in 23:12, I in 11:0
+m_axis_tuser[15:0]     out   core_clk   sample header
+m_axis_tlast           out   core_clk   last sample of a frame
+m_axis_tvalid          out   core_clk   sample valid
+m_axis_tready          in    core_clk   sample accepted
+axil_clk               in               register clock
+axil_rst_n             in               register reset, active low
+s_axil_awaddr[15:0]    in    axil_clk   AXI4-Lite write address
+s_axil_awprot[2:0]     in    axil_clk   ignored
+s_axil_awvalid         in    axil_clk
+s_axil_awready         out   axil_clk
+s_axil_wdata[31:0]     in    axil_clk
+s_axil_wstrb[3:0]      in    axil_clk   byte strobes
+s_axil_wvalid          in    axil_clk
+s_axil_wready          out   axil_clk
+s_axil_bresp[1:0]      out   axil_clk   OKAY (0) or SLVERR (2)
+s_axil_bvalid          out   axil_clk
+s_axil_bready          in    axil_clk
+s_axil_araddr[15:0]    in    axil_clk   AXI4-Lite read address
+s_axil_arprot[2:0]     in    axil_clk   ignored
+s_axil_arvalid         in    axil_clk
+s_axil_arready         out   axil_clk
+s_axil_rdata[31:0]     out   axil_clk
+s_axil_rresp[1:0]      out   axil_clk   OKAY (0) or SLVERR (2)
+s_axil_rvalid          out   axil_clk
+s_axil_rready          in    axil_clk
+irq                    out   axil_clk   level interrupt
+scan_in[7:0]           in    test       scan chain inputs
+scan_out[7:0]          out   test       scan chain outputs (tied low in the RTL,
+                                        driven once the layout stitches them)
+scan_en                in    test       scan shift enable
+test_mode              in    test       test mode
+=====================  ====  =========  ============================================
+
+Every port transfer goes through a register next to its pin. The AXI4-Stream
+and AXI4-Lite ports follow the AMBA rules: a valid, once raised, stays high
+with stable payload until its handshake.
+
+Payload input
+-------------
+
+A frame is a sequence of beats ended by ``tlast``. Bytes are taken in the
+order byte 0 (``tdata[7:0]``) to byte 7 of each beat. On every beat but the
+last, ``tkeep`` is all ones. On the last beat it holds ones from bit 0
+upward, at least one. The first beat carries the frame header in ``tuser``:
+
+=========  ======================================================
+Bits       Field
+=========  ======================================================
+7:0        channel, 0 to 255
+10:8       scheme, 0 to 5 (Schemes, in the specification)
+31:11      reserved, must be 0
+=========  ======================================================
+
+A frame is dropped, and counted in FRAMES_DROPPED and STATUS.dropped, when
+its scheme is 6 or 7, a reserved bit is set, its byte count differs from the
+scheme's payload (Schemes, in the specification), or ``tkeep`` breaks the rule above. Its beats are still
+accepted, so the stream is never stalled by a bad frame.
+
+Sample output
+-------------
+
+Each sample is one ``m_axis_`` transfer. ``tdata`` holds out(u), Q in 23:12
+and I in 11:0. ``tuser`` is:
+
+=========  ===================================================
+Bits       Field
+=========  ===================================================
+7:0        channel
+8          frame start, on the first sample of symbol 0
+9          symbol start, on the first sample of every symbol
+15:10      frame symbol index, 0 to 53
+=========  ===================================================
+
+``tlast`` marks the last sample of symbol 53. A frame is 54 x 75 = 4,050
+samples. Frames leave in the order in which they were accepted.
+``m_axis_tready`` may be low for any number of cycles. The block then
+holds its output and stalls internally, without losing or reordering a
+sample.
+
+Reset of each domain
+--------------------
+
+============  ==============================================================
+Reset         Effect
+============  ==============================================================
+mac_rst_n     The FIFO's write side stops at once and ``s_axis_tready`` falls.
+              The core side is told and stops reading. Both FIFO pointers are
+              cleared once both sides have stopped. The frame that the core
+              side was storing is abandoned, and the core side discards beats
+              until the next first beat of a frame. Everything downstream of
+              the payload buffer goes on.
+core_rst_n    Every core flip-flop is reset: the FIFO read side, the payload
+              writer, the encoder, the mapper, the solver, the IFFT, the
+              window, the egress and the status counters. Every tail becomes
+              invalid. ``m_axis_tvalid`` falls in the cycle after the reset
+              reaches the egress. The FIFO's write side is told and stops
+              (``s_axis_tready`` low), and both pointers are cleared. New
+              AXI4-Lite requests are refused while the core is in reset.
+              SRAM contents, among them the kernel tables, are kept.
+axil_rst_n    The AXI4-Lite slave and the registers of the ``axil_clk``
+              domain return to their reset values (CONTROL.enable becomes 0,
+              so no new frame is taken from the FIFO once the frame being
+              stored is complete). Frames already in the core go on.
+============  ==============================================================
+
+``s_axis_tready`` is low while either side of the FIFO is stopped, and rises
+again only when both sides are out of reset and both pointers are clear. The
+first beat of a frame is the first beat after reset of the MAC side, or the
+beat after a beat with ``tlast``. The MAC side marks it, so a core-only reset
+in the middle of a frame does not turn the rest of that frame into a new one.
+
+The AXI4-Lite slave accepts no new request (``awready``, ``wready`` and
+``arready`` stay low) while ``axil_rst_n`` or the core's reset is active.
+An accepted request is always answered exactly once. If the core enters
+reset while a kernel table access is waiting for the solver, the access is
+completed with SLVERR. A response that is already offered (``bvalid`` or
+``rvalid`` high) stays offered until its handshake, through a core-only reset.
+
+Register map
+------------
+
+Addresses are byte addresses, and only aligned 32-bit accesses are defined.
+``wstrb`` must be all ones. A write with another strobe, or to an address
+that is not listed, is answered with SLVERR and changes nothing. A read of an
+address that is not listed returns 0 with SLVERR.
+
+======  ===============  ====  ========  ==============================================
+Offset  Name             Type  Reset     Fields
+======  ===============  ====  ========  ==============================================
+0x0000  ID               RO    464C5801  block identifier and version 1
+0x0004  CAPABILITY       RO              3:0 lanes L, 15:8 symbols per frame (54),
+                                         23:16 schemes (6)
+0x0008  CONTROL          RW    0         0 enable: the payload writer takes new frames
+0x000C  STATUS           W1C   0         0 dropped (a frame was dropped),
+                                         1 sent (a frame's last sample left)
+0x0010  IRQ_ENABLE       RW    0         1:0 enables for the STATUS bits
+0x0014  SOLVER           RW    2         3:0 mu_shift
+0x0018  CLIP             RW    4096      12:0 limit
+0x001C  FRAMES_IN        RO    0         frames stored in the payload buffer
+0x0020  FRAMES_OUT       RO    0         frames whose last sample left
+0x0024  FRAMES_DROPPED   RO    0         frames dropped
+0x1000  KERNEL[0..255]   RW              23:0 entry (0x1000 + 4 a), 31:24 read as 0
+======  ===============  ====  ========  ==============================================
+
+``irq`` is high while (STATUS and IRQ_ENABLE) is not zero. The counters wrap
+at 2^32. STATUS and the counters belong to the core domain and are cleared by
+``core_rst_n``. CONTROL, IRQ_ENABLE, SOLVER and CLIP belong to the AXI4-Lite
+domain and are cleared by ``axil_rst_n``.
+
+A write to KERNEL[a] writes entry a of every lane's table. The write waits
+for a cycle in which no lane reads its table: while the solver is idle, or in
+a reduction gap between iterations. Its response follows once all tables are
+written. A symbol whose solve starts after the response uses the new entry.
+A symbol that is being solved while the entry is written may use the old
+entry in some steps and the new one in later steps. A read of KERNEL[a]
+returns lane 0's entry and waits for a gap in the same way.
+
+Access rules
+~~~~~~~~~~~~
+
+===================================  ==========================================
+Case                                 Outcome
+===================================  ==========================================
+write to a read-only register        OKAY, nothing changes
+unaligned address                    treated as not listed: SLVERR
+write address and data               taken together, once both are valid, in
+                                     either order
+read latency                         ``rvalid`` three ``axil_clk`` cycles after
+                                     ``arvalid`` is accepted, for registers
+                                     other than KERNEL
+STATUS event and W1C in one cycle    the event wins, the bit stays set
+counter update                       one core cycle after the event
+STATUS write lost to a core reset    SLVERR, as for a kernel access
+===================================  ==========================================
+
+Ordering
+--------
+
+The slave serves one request at a time. When a write (address and data) and
+a read are both waiting in the same cycle, the read is served first. A read
+of a register returns its value after every earlier write, including a write
+to the same register whose response has been given.
+
+Where other requests meet on one resource, the outcome is as follows.
+
+==========================================  ========================================
+Case                                        Outcome
+==========================================  ========================================
+tail write of a frame and tail read of the  the next frame uses the tail that the
+next frame of the same channel              previous frame wrote, however close the
+                                            two frames are
+ping-pong handovers (payload, interleaver,  a stage waits for a full bank and the
+subcarrier buffers)                         writer for a free one; frames leave in
+                                            the order they were accepted, and no
+                                            frame or sample is lost or reordered;
+                                            back-pressure reaches ``s_axis_tready``
+kernel write during traffic                 as in the register map: symbols whose
+                                            solve starts after the response use the
+                                            new entry
+SOLVER or CLIP written during traffic       each symbol uses the values sampled when
+                                            its solve starts
+CONTROL.enable cleared during a frame       the frame being stored completes; no new
+                                            frame is taken until enable is set
+``m_axis_tready`` low                       the block holds the sample and stalls;
+                                            no sample is lost
+==========================================  ========================================
+
