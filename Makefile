@@ -30,7 +30,7 @@ $(UNIT_BUILD)/%.pass: tests/unit/%.sv tests/unit/%.f $(RTL_FILES)
 
 # the top-level bench as the sign-off command runs it
 bench:
-	signoff run signoff/fltx.toml --only lock,design,bench
+	signoff run signoff/fltx.toml --only lock,design,bench --out build/signoff/bench
 
 # what every landing runs: the bench, the flow through placement, the
 # floorplan and scan check, early sign-off and equivalence of the netlist

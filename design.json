@@ -73,10 +73,21 @@
     "data": [
       "tests/cases/bench"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_mac",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=reset_short",
+      "+test=reset_sweep",
+      "+test=reset_regs",
+      "+test=channels",
+      "+test=backpressure",
+      "+test=table",
+      "+test=malformed"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,4 +1,4 @@
-include = "signoff/fltx.limits.toml"
+include = ["signoff/fltx.limits.toml", "signoff/verification.toml"]
 design = "design.json"
 
 [vars]

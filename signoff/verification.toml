@@ -1,0 +1,1 @@
+# coverage exclusions and mutant settings of the testbench
