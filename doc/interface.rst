@@ -141,6 +141,26 @@ An accepted request is always answered exactly once. If the core enters
 reset while a kernel table access is waiting for the solver, the access is
 completed with SLVERR. A response that is already offered (``bvalid`` or
 ``rvalid`` high) stays offered until its handshake, through a core-only reset.
+A request that needs no core logic (a register of the ``axil_clk`` domain,
+such as ID) and was accepted before the core reset is answered OKAY with its
+value. A kernel access cut by a core reset may be answered OKAY, if it was
+done before the reset, or SLVERR.
+
+The ports answer a reset within these bounds, counted in rising edges of the
+named clock after the reset pin falls:
+
+=====================================  ==========  ======================
+Port                                   Reset       Low within
+=====================================  ==========  ======================
+``s_axis_tready``                      mac_rst_n   5 ``mac_clk`` cycles
+``s_axis_tready``                      core_rst_n  8 ``mac_clk`` cycles
+``m_axis_tvalid``                      core_rst_n  4 ``core_clk`` cycles
+``awready``, ``wready``, ``arready``   axil_rst_n  4 ``axil_clk`` cycles
+``awready``, ``wready``, ``arready``   core_rst_n  6 ``axil_clk`` cycles
+=====================================  ==========  ======================
+
+After the last reset pin rises, ``s_axis_tready`` returns within 10 ``mac_clk`` cycles
+and the core side reads again within 10 ``core_clk`` cycles.
 
 Register map
 ------------
