@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 PYTHON ?= python3
 UNIT_BUILD := build/unit
@@ -36,5 +37,6 @@ bench:
 # floorplan and scan check, early sign-off and equivalence of the netlist
 ci: bench unit place placed-reports floorplan-check early synth-equivalence
 
-signoff:
+# the whole sign-off run and the project's own checks on the final layout
+signoff: project-checks
 	signoff run signoff/fltx.toml

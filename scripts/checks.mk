@@ -1,0 +1,155 @@
+checks_default_goal := $(.DEFAULT_GOAL)
+
+# checked stage; one before routing, from 7_stitch on, takes estimated parasitics
+CHECK_STAGE ?= final
+CHECK_PARASITICS ?= extracted
+CHECK_DIR ?= build/checks/$(FLOW_RUN)
+CHECK_WORK = $(CHECK_DIR)/$(CHECK_STAGE)
+CHECK_REPORTS = $(FLOW_DIR)/reports
+CHECK_DATABASE = $(FLOW_DIR)/$(CHECK_STAGE).odb
+CHAIN_LIST = $(FLOW_DIR)/7_stitch_chains.txt
+
+CHECK_CORNERS := SS TT FF
+CHECK_MODES := func shift
+CHECK_SDC_func = $(FUNC_SDC)
+CHECK_SDC_shift = constraints/shift.sdc
+
+# the slow corner's libraries, and the same cells at the others
+CHECK_LIBERTY_SS = $(SLOW_LIBERTY)
+CHECK_LIBERTY_TT = $(subst _SS_,_TT_,$(SLOW_LIBERTY))
+CHECK_LIBERTY_FF = $(subst _SS_,_FF_,$(SLOW_LIBERTY))
+
+# models: the kit's cells, the project's memories
+KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+MEMORY_MODELS := tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x28.sv
+RTL_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv $(MEMORY_MODELS)
+CHECK_SIMULATION = sh tools/simulation.sh
+export SIMULATE
+
+ifeq ($(CHECK_PARASITICS),extracted)
+CHECK_SPEF = $(CHECK_WORK)/parasitics.spef
+else
+CHECK_SPEF =
+endif
+
+# the settings of the last run; a change redoes every report
+CHECK_SETTINGS = $(CHECK_DIR)/settings.txt
+
+$(CHECK_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo '$(CHECK_STAGE) $(CHECK_PARASITICS) $(CHAIN_LIST)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call check_session,SCRIPT,LOG,SETTINGS): one timing session on the checked stage
+define check_session
+	@mkdir -p $(CHECK_WORK)/logs
+	@DATABASE=$(CHECK_DATABASE) SPEF=$(CHECK_SPEF) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) $(3) \
+	  $(LAYOUT) -log $(CHECK_WORK)/logs/$(2).log scripts/$(1).tcl > /dev/null
+endef
+
+# netlist and parasitics of the checked stage
+$(CHECK_WORK)/netlist.v: $(CHECK_DATABASE) scripts/write_netlist.tcl
+	@echo "netlist: $@"
+	$(call check_session,write_netlist,write_netlist,OUT=$@) || { tail -20 $(CHECK_WORK)/logs/write_netlist.log; exit 1; }
+
+$(CHECK_WORK)/parasitics.spef: $(CHECK_DATABASE) scripts/extract.tcl
+	@echo "extraction: $@"
+	$(call check_session,extract,extract,SPEF=$@) || { tail -20 $(CHECK_WORK)/logs/extract.log; exit 1; }
+
+$(CHECK_WORK)/cells.v: $(CHECK_WORK)/netlist.v scripts/cell_models.py
+	@python3 scripts/cell_models.py --kit $(KIT_CELL_MODELS) --netlist $< --out $@
+
+$(CHECK_DIR)/1_synth_cells.v: $(FLOW_DIR)/1_synth.v scripts/cell_models.py
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/cell_models.py --kit $(KIT_CELL_MODELS) --netlist $< --out $@
+
+# each report ends on its verdict and is kept when the check fails, so that
+# every check runs; the targets at the end judge the verdicts
+
+# scan shift through every chain
+$(CHECK_REPORTS)/scan_shift.txt: $(CHECK_WORK)/netlist.v $(CHECK_WORK)/cells.v $(FLOW_DIR)/7_stitch.odb $(CHAIN_LIST) \
+    $(CHECK_SETTINGS) $(MEMORY_MODELS) tests/scan/fltx_scan_tb.sv scripts/scan_shift.py tools/simulation.sh
+	@echo "scan shift: $(CHECK_STAGE)"
+	@mkdir -p $(@D)
+	@python3 scripts/scan_shift.py --chains $(CHAIN_LIST) --netlist $< \
+	  --models $(CHECK_WORK)/cells.v $(MEMORY_MODELS) --bench tests/scan/fltx_scan_tb.sv \
+	  --simulate "$(CHECK_SIMULATION)" --work $(CHECK_WORK)/scan_shift > $@.new; \
+	  status=$$?; echo "scan shift $(CHECK_STAGE): $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $@.new
+	@mv $@.new $@
+
+# no control output unknown after reset, on the RTL and two netlists
+XPROP_RUN = python3 scripts/xprop.py --bench tests/xprop/fltx_xprop_tb.sv --simulate "$(CHECK_SIMULATION)"
+
+$(CHECK_REPORTS)/unknown_outputs.txt: $(RTL_FILES) $(RTL_MODELS) $(FLOW_DIR)/1_synth.v $(CHECK_DIR)/1_synth_cells.v \
+    $(CHECK_WORK)/netlist.v $(CHECK_WORK)/cells.v $(CHECK_SETTINGS) tests/xprop/fltx_xprop_tb.sv scripts/xprop.py \
+    tools/simulation.sh
+	@echo "unknown outputs: RTL, 1_synth, $(CHECK_STAGE)"
+	@mkdir -p $(@D)
+	@status=0; \
+	  $(XPROP_RUN) --name rtl --sources $(RTL_FILES) $(RTL_MODELS) --work $(CHECK_DIR)/xprop_rtl > $@.new || status=1; \
+	  $(XPROP_RUN) --name 1_synth --sources $(FLOW_DIR)/1_synth.v $(CHECK_DIR)/1_synth_cells.v $(MEMORY_MODELS) \
+	    --work $(CHECK_DIR)/xprop_1_synth >> $@.new || status=1; \
+	  $(XPROP_RUN) --name $(CHECK_STAGE) --sources $(CHECK_WORK)/netlist.v $(CHECK_WORK)/cells.v \
+	    $(MEMORY_MODELS) --work $(CHECK_WORK)/xprop >> $@.new || status=1; \
+	  echo "unknown outputs: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $@.new
+	@mv $@.new $@
+
+# clock-path slew at every pin of each tree, per corner and mode; a session
+# that stops early leaves a report without its verdict, which fails
+CHECK_TIMING_INPUTS = $(CHECK_DATABASE) $(CHECK_SPEF) $(CHECK_SETTINGS) scripts/read_timing.tcl scripts/clock_network.tcl
+
+$(CHECK_WORK)/clock_slew_%.txt: $(CHECK_TIMING_INPUTS) $(CHECK_SDC_func) $(CHECK_SDC_shift) scripts/clock_slew.tcl
+	@echo "clock slew: $*"
+	$(call check_session,clock_slew,clock_slew_$*,CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) \
+	  SDC=$(CHECK_SDC_$(word 2,$(subst _, ,$*))) OUT=$@ \
+	  LIBERTY="$(CHECK_LIBERTY_$(word 1,$(subst _, ,$*))) $$(ls $(MEMORY_DIR)/*.lib)") || true
+	@test -s $@ || echo "FAIL clock slew $*: no report, see $(CHECK_WORK)/logs/clock_slew_$*.log" > $@
+
+CLOCK_SLEW_PARTS = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECK_WORK)/clock_slew_$(corner)_$(mode).txt))
+
+$(CHECK_REPORTS)/clock_slew.txt: $(CLOCK_SLEW_PARTS) $(CHECK_SETTINGS)
+	@mkdir -p $(@D)
+	@{ cat $(CLOCK_SLEW_PARTS); \
+	  echo "clock slew $(CHECK_STAGE): $$([ $$(grep -l '^clock slew .*: PASS, 0 failures$$' $(CLOCK_SLEW_PARTS) | wc -l) \
+	    -eq $(words $(CLOCK_SLEW_PARTS)) ] \
+	    && echo PASS || echo FAIL)"; } > $@.new
+	@mv $@.new $@
+
+# final layout: the floorplan and scan check, then skew and insertion delay
+# per clock and corner in functional mode, held to the tree's own skew bound
+$(CHECK_WORK)/clock_skew_%.txt: $(CHECK_TIMING_INPUTS) $(CHECK_SDC_func) scripts/clock_skew.tcl
+	@echo "clock skew: $*"
+	$(call check_session,clock_skew,clock_skew_$*,CORNER=$* SDC=$(CHECK_SDC_func) MAX_SKEW=$(CTS_MAX_SKEW) OUT=$@ \
+	  LIBERTY="$(CHECK_LIBERTY_$*) $$(ls $(MEMORY_DIR)/*.lib)") || true
+	@test -s $@ || echo "FAIL clock skew $*: no report, see $(CHECK_WORK)/logs/clock_skew_$*.log" > $@
+
+CLOCK_SKEW_PARTS = $(foreach corner,$(CHECK_CORNERS),$(CHECK_WORK)/clock_skew_$(corner).txt)
+
+$(CHECK_REPORTS)/final_layout.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/check_floorplan.py $(CLOCK_SKEW_PARTS)
+	@echo "layout: $(CHECK_STAGE)"
+	@mkdir -p $(@D)
+	@python3 scripts/check_floorplan.py --def $(FLOW_DIR)/$(CHECK_STAGE).def \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MEMORY_DIR)/*.lef > $@.new; \
+	  status=$$?; cat $(CLOCK_SKEW_PARTS) >> $@.new; \
+	  echo "final layout $(CHECK_STAGE): $$([ $$status -eq 0 ] \
+	    && [ $$(grep -l '^clock skew .*: PASS, 0 failures$$' $(CLOCK_SKEW_PARTS) | wc -l) -eq $(words $(CLOCK_SKEW_PARTS)) ] \
+	    && echo PASS || echo FAIL)" >> $@.new
+	@mv $@.new $@
+
+# each target shows its report's failures and verdict, and fails with it
+.PHONY: scan-shift unknown-outputs clock-slew final-layout project-checks
+scan-shift: $(CHECK_REPORTS)/scan_shift.txt
+unknown-outputs: $(CHECK_REPORTS)/unknown_outputs.txt
+clock-slew: $(CHECK_REPORTS)/clock_slew.txt
+final-layout: $(CHECK_REPORTS)/final_layout.txt
+
+scan-shift unknown-outputs clock-slew final-layout:
+	@grep -hE '^(FAIL|worst|core |SLVT )' $< | head -24 || true
+	@tail -1 $<
+	@tail -1 $< | grep -q ': PASS$$'
+
+project-checks: $(foreach name,scan_shift unknown_outputs clock_slew final_layout,$(CHECK_REPORTS)/$(name).txt)
+	@for report in $^; do grep -h '^FAIL' $$report | head -8; tail -1 $$report; done
+	@! tail -qn1 $^ | grep -qv ': PASS$$'
+
+.DEFAULT_GOAL := $(checks_default_goal)
