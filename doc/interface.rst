@@ -212,8 +212,9 @@ unaligned address                    treated as not listed: SLVERR
 write address and data               taken together, once both are valid, in
                                      either order
 read latency                         ``rvalid`` three ``axil_clk`` cycles after
-                                     ``arvalid`` is accepted, for registers
-                                     other than KERNEL
+                                     ``arvalid`` rises on an idle slave (one
+                                     cycle after the address handshake), for
+                                     registers other than KERNEL
 STATUS event and W1C in one cycle    the event wins, the bit stays set
 counter update                       one core cycle after the event
 STATUS write lost to a core reset    SLVERR, as for a kernel access

@@ -45,6 +45,7 @@ class Run:
     mu_shift: int = DEFAULT_MU_SHIFT
     limit: int = DEFAULT_LIMIT
     kernel_writes: list = None
+    kernel: list = None
 
 
 def payload_length(case):
@@ -68,6 +69,13 @@ def apply_fault(beats, fault):
         tdata, tkeep, tuser, tlast = beats[-1]
         assert tkeep == 0x7F
         beats[-1] = (tdata, 0xBF, tuser, tlast)
+    elif fault == "keep_gap":
+        tdata, tkeep, tuser, tlast = beats[-1]
+        assert tkeep == 0xFF
+        beats[-1] = (tdata, 0xFE, tuser, tlast)
+    elif fault == "keep_inner_gap":
+        tdata, tkeep, tuser, tlast = beats[3]
+        beats[3] = (tdata, 0xEF, tuser, tlast)
     elif fault == "keep_empty":
         tdata, tkeep, tuser, tlast = beats[-1]
         beats[-1] = (tdata, tkeep, tuser, 0)
@@ -82,6 +90,12 @@ def is_valid(case):
     return case.fault is None and not model.frame_dropped(frame)
 
 
+# full-scale entries, so that residuals and steps saturate
+def full_scale_kernel(rng):
+    return [model.pack((rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)), 12)
+            for _ in range(model.KERNEL_ENTRIES)]
+
+
 def changed_kernel(kernel, writes):
     table = list(kernel)
     for address, data in writes:
@@ -94,6 +108,8 @@ def build(run, kernel, rng):
     samples = []
     words = []
     tails = model.TailMemory()
+    if run.kernel is not None:
+        kernel = run.kernel
     tables = {"default": kernel}
     if run.kernel_writes:
         tables["written"] = changed_kernel(kernel, run.kernel_writes)
@@ -125,7 +141,7 @@ def build(run, kernel, rng):
         beats += frame_beats
 
     settings = [len(run.cases), len(beats), len(samples), run.mu_shift, run.limit,
-                len(run.kernel_writes or [])]
+                len(run.kernel_writes or []), int(run.kernel is not None)]
     return words, beats, samples, settings
 
 
@@ -171,7 +187,7 @@ def runs(rng):
     # back to back on one channel, another channel, then one after a core reset
     result.append(Run("channels", [Case(7, 3), Case(7, 0), Case(9, 5),
                                    Case(7, 1, reset_tails_before=True)],
-                      mu_shift=0, limit=300))
+                      mu_shift=0, limit=300, kernel=full_scale_kernel(random.Random(20240612))))
 
     result.append(Run("backpressure", [Case(70, 5), Case(70, 2)], mu_shift=3, limit=90))
 
@@ -197,9 +213,14 @@ def runs(rng):
         Case(96, 0, length=248),
         Case(97, 5, length=1100),
         Case(98, 0, length=8),
-        Case(99, 0, fault="keep_inner"),
-        Case(100, 2, fault="keep_hole"),
-        Case(101, 0, fault="keep_empty"),
+        Case(99, 0, length=236),
+        Case(100, 2, length=491),
+        Case(101, 4, length=986),
+        Case(102, 0, fault="keep_inner"),
+        Case(103, 2, fault="keep_hole"),
+        Case(104, 0, fault="keep_empty"),
+        Case(105, 0, fault="keep_gap"),
+        Case(106, 1, fault="keep_inner_gap"),
     ]
     result.append(Run("malformed", [Case(90, 0)] + bad + [Case(90, 3)], mu_shift=9, limit=150))
     return result
@@ -220,6 +241,8 @@ def main():
         write_hex(OUT / (run.name + ".samples.hex"),
                   [(tlast << 40) | (tuser << 24) | tdata for tdata, tuser, tlast in samples], 11)
         write_hex(OUT / (run.name + ".settings.hex"), settings, 8)
+        if run.kernel is not None:
+            write_hex(OUT / (run.name + ".kernel.hex"), run.kernel, 6)
         if run.kernel_writes:
             write_hex(OUT / (run.name + ".writes.hex"),
                       [(address << 32) | data for address, data in run.kernel_writes], 10)
