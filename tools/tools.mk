@@ -11,3 +11,7 @@ SIMULATE = poppy sim
 
 # equivalence: tools/equivalence.sh FOLDER NETLIST STAGES REFERENCE
 EQUIVALENCE = sh tools/equivalence.sh
+
+# equivalence of a layout's netlist, with the scan ports and the chains:
+# tools/final_equivalence.sh FOLDER NETLIST STAGES RTL...
+FINAL_EQUIVALENCE = sh tools/final_equivalence.sh
