@@ -29,13 +29,14 @@ $(UNIT_BUILD)/%.pass: tests/unit/%.sv tests/unit/%.f $(RTL_FILES)
 	@! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(UNIT_BUILD)/$*.log
 	@touch $@
 
-# the top-level bench as the sign-off command runs it
+# the top-level bench as the sign-off command runs it, with coverage and mutants
 bench:
-	signoff run signoff/fltx.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/fltx.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# what every landing runs: the bench, the flow through placement, the
-# floorplan and scan check, early sign-off and equivalence of the netlist
-ci: bench unit place placed-reports floorplan-check early synth-equivalence
+# what every landing runs: the bench with coverage and mutants, the unit
+# benches, the flow at full size through detailed routing, the floorplan and
+# scan check, early sign-off, and equivalence of the last netlist to the RTL
+ci: bench unit route placed-reports floorplan-check early synth-equivalence final-equivalence
 
 # the whole sign-off run and the project's own checks on the final layout
 signoff: project-checks

@@ -7,6 +7,11 @@ create_clock -name mac_clk -period 5000 [get_ports mac_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock tree slew at every corner; the tree's buffers switch about 1.46 times
+# slower at the slow corner than at the typical one, so 80 ps here keeps each
+# clock pin under the 60 ps that the typical corner allows, with wire to spare
+set_max_transition -clock_path 80 [all_clocks]
+
 # shift mode: the tester holds test_mode and scan_en high
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
@@ -29,7 +34,7 @@ source /opt/signoff/sdc.tcl
 
 # every other port 40% of the period each way, on the clock of its domain
 set outside [at_mean_arrival mac_clk]
-set mac_inputs [get_ports {mac_rst_n s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid scan_in[0]}]
+set mac_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid scan_in[0]}]
 set mac_outputs [get_ports {s_axis_tready scan_out[0]}]
 set_input_delay {*}$outside -max 2000 $mac_inputs
 set_input_delay {*}$outside -min 0 $mac_inputs
@@ -37,7 +42,7 @@ set_output_delay {*}$outside -max 2000 $mac_outputs
 set_output_delay {*}$outside -min 0 $mac_outputs
 
 set outside [at_mean_arrival axil_clk]
-set register_inputs [get_ports {axil_rst_n s_axil_awaddr[*] s_axil_awprot[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arprot[*] s_axil_arvalid s_axil_rready scan_in[1]}]
+set register_inputs [get_ports {s_axil_awaddr[*] s_axil_awprot[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arprot[*] s_axil_arvalid s_axil_rready scan_in[1]}]
 set register_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq scan_out[1]}]
 set_input_delay {*}$outside -max 2000 $register_inputs
 set_input_delay {*}$outside -min 0 $register_inputs
@@ -45,9 +50,32 @@ set_output_delay {*}$outside -max 2000 $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
 
 set outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n m_axis_tready scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_inputs [get_ports {m_axis_tready scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$outside -max 2000 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 2000 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
+
+# reset pins
+# the tester holds each reset pin still while the chains shift; the pin
+# clears its reset synchronizer at once and, in test_mode, reaches the
+# functional flip-flops directly, so it keeps only a bound of one core period
+set reset_pins [get_ports {core_rst_n axil_rst_n mac_rst_n}]
+set_max_delay 740 -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins
+
+# crossings with mac_clk, all inside the payload FIFO
+# the tester's clocks keep no phase to one another at the FIFO, so its
+# crossings keep the bounds of the functional mode: the first stage of each
+# synchronizer, and the storage read once the synchronized write pointer
+# has passed it
+set first_stages [get_cells {u_ingress.*.meta*}]
+set_max_delay 740 -ignore_clock_latency -to $first_stages
+set_false_path -hold -to $first_stages
+
+# the storage entries, read only behind the synchronized write pointer
+set fifo_storage [get_cells {u_ingress.*storage*}]
+set fifo_read [get_cells {u_ingress.*rd_data*}]
+set_max_delay 740 -ignore_clock_latency -from $fifo_storage -to $fifo_read
+set_false_path -hold -from $fifo_storage -to $fifo_read

@@ -25,6 +25,9 @@ SLOW_LIBERTY := $(foreach vt,LVT SLVT, \
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
+# fast corner for hold, from the clock tree on; the memories have one view for both
+FAST_LIBERTY := $(subst _SS_,_FF_,$(SLOW_LIBERTY))
+
 FUNC_SDC := constraints/func.sdc
 
 export DESIGN_TOP FLOW_DIR MEMORY_DIR PLATFORM_DIR THREADS FUNC_SDC
@@ -54,8 +57,23 @@ SIGNAL_LAYERS ?= M2-M7
 CLOCK_LAYERS ?= M4-M7
 export PLACE_DENSITY DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
 
-# pictures, in um a pixel
+# clock tree
+CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
+CTS_BUFFERS ?= BUFx12f_ASAP7_75t_L
+CTS_MAX_SKEW ?= 30
+CLOCK_WIRE_LAYER ?= M5
+SETUP_SLACK_MARGIN ?= 0
+HOLD_SLACK_MARGIN ?= 5
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+
+# routing
+ROUTE_SEED ?= 1
+FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export ROUTE_SEED FILL_CELLS
+
+# pictures, in um a pixel; the final one is kept small for the README
 PICTURE_RESOLUTION ?= 0.25
+FINAL_PICTURE_RESOLUTION ?= 0.4
 
 FORCE:
 
@@ -66,14 +84,18 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# $(call layout,SCRIPT,INPUT,OUTPUT): one router session on a saved stage
+# both corners, and the clock wires on their own layer, from the clock tree on
+CORNERS = FAST_LIBERTY="$(FAST_LIBERTY) $$(ls $(MEMORY_DIR)/*.lib)" CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER)
+TREE = $(CORNERS) CLOCK_TREE_BUILT=1
+
+# $(call layout,SCRIPT,INPUT,OUTPUT[,SETTINGS]): one router session on a saved stage
 define layout
 	@echo "layout: $(3)"
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	@IN_DB=$(FLOW_DIR)/$(2).odb OUT=$(FLOW_DIR)/$(3) \
+	@IN_DB=$(FLOW_DIR)/$(2).odb OUT=$(FLOW_DIR)/$(3) $(4) \
 	  LIBERTY="$(SLOW_LIBERTY) $$(ls $(MEMORY_DIR)/*.lib)" LEF="$(TECH_LEF) $(CELL_LEF) $$(ls $(MEMORY_DIR)/*.lef)" \
-	  $(LAYOUT) -log $(FLOW_DIR)/logs/$(notdir $(3)).log flow/$(1).tcl > /dev/null \
-	  || { tail -20 $(FLOW_DIR)/logs/$(notdir $(3)).log; exit 1; }
+	  $(LAYOUT) -log $(FLOW_DIR)/logs/$(subst /,_,$(3)).log flow/$(1).tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/logs/$(subst /,_,$(3)).log; exit 1; }
 endef
 
 # memory release
@@ -173,13 +195,93 @@ $(FLOW_DIR)/reports/floorplan_check.txt: $(FLOW_DIR)/8_detail.odb scripts/check_
 	@mv $@.new $@
 	@tail -1 $@
 
+# clock tree, then setup and hold repair at both corners
+$(FLOW_DIR)/9_cts.stamp: $(FLOW_DIR)/8_detail.odb $(FUNC_SDC) flow/read_design.tcl flow/clock_tree.tcl FORCE
+	$(call stamp,$(DONT_USE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(FAST_LIBERTY))
+
+$(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/9_cts.stamp
+	$(call layout,clock_tree,8_detail,9_cts,$(CORNERS))
+
+# global route, and repair on its wires
+$(FLOW_DIR)/10_global_route.stamp: $(FLOW_DIR)/9_cts.odb flow/read_design.tcl flow/global_route.tcl FORCE
+	$(call stamp,$(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+
+$(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/10_global_route.stamp
+	$(call layout,global_route,9_cts,10_global_route,$(TREE))
+
+# detailed route
+$(FLOW_DIR)/11_route.stamp: $(FLOW_DIR)/10_global_route.odb flow/read_design.tcl flow/detail_route.tcl FORCE
+	$(call stamp,$(ROUTE_SEED))
+
+$(FLOW_DIR)/11_route.odb: $(FLOW_DIR)/11_route.stamp
+	$(call layout,detail_route,10_global_route,11_route,$(TREE))
+
+# fill, and the final database, DEF and netlist, written before any extraction
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/11_route.odb flow/read_design.tcl flow/finish.tcl FORCE
+	$(call stamp,$(FILL_CELLS))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
+	$(call layout,finish,11_route,final,$(TREE))
+
+# the cells' layouts merged into the routed DEF, of the flow or of its ECO;
+# the memories stay empty
+build/flow/%/final.gds: build/flow/%/final.odb flow/merge_gds.py
+	@echo "gds: $@"
+	@klayout -zz -rd def=$(@D)/final.def -rd out=$@ \
+	  -rd lef="$(TECH_LEF) $(CELL_LEF) $$(ls $(MEMORY_DIR)/*.lef)" \
+	  -rd gds="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -r flow/merge_gds.py > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
+
+# ECO on the routed database, in a run folder of its own
+ECO_RUN ?= $(FLOW_RUN)-eco
+ECO_DIR := build/flow/$(ECO_RUN)
+
+$(ECO_DIR)/final.stamp: $(FLOW_DIR)/final.odb flow/read_design.tcl flow/eco.tcl FORCE
+	$(call stamp,$(DONT_USE) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_SEED) $(FILL_CELLS))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
+	@echo "layout: $(ECO_DIR)/final"
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@cp $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v
+	@IN_DB=$(FLOW_DIR)/final.odb OUT=$(ECO_DIR)/final $(TREE) \
+	  LIBERTY="$(SLOW_LIBERTY) $$(ls $(MEMORY_DIR)/*.lib)" LEF="$(TECH_LEF) $(CELL_LEF) $$(ls $(MEMORY_DIR)/*.lef)" \
+	  $(LAYOUT) -log $(ECO_DIR)/logs/eco.log flow/eco.tcl > /dev/null \
+	  || { tail -20 $(ECO_DIR)/logs/eco.log; exit 1; }
+
+# timing by clock at both corners, on a saved stage
+$(FLOW_DIR)/reports/%_timing.txt: $(FLOW_DIR)/%.odb flow/read_design.tcl flow/report_timing.tcl
+	$(call layout,report_timing,$*,reports/$*,$(TREE))
+	@cat $@
+
+# router violations that signoff/pending does not list stop the route
+$(FLOW_DIR)/reports/route_check.txt: $(FLOW_DIR)/11_route.odb signoff/pending
+	@count=$$(grep -c '^ *violation type' $(FLOW_DIR)/11_route_drc.rpt || true); \
+	  echo "router violations: $$count" > $@; \
+	  if [ "$$count" -gt 0 ] && ! grep -q '^fltx:routing' signoff/pending; then cat $@; rm $@; exit 1; fi
+	@cat $@
+
 # synthesized netlist against the RTL
 $(FLOW_DIR)/equivalence/report.json: $(FLOW_DIR)/1_synth.v
 	@echo "equivalence: $(FLOW_DIR)/1_synth.v"
 	@LIBERTY="$(SLOW_LIBERTY) $$(ls $(MEMORY_DIR)/*.lib)" \
 	  $(EQUIVALENCE) $(FLOW_DIR)/equivalence $< $(FLOW_DIR)/stages $(FLOW_DIR)/reference.v
 
-.PHONY: memories synth synth-equivalence floorplan place placed-reports floorplan-check early
+# the final layout: die, macros, cell density and clock nets, and the congestion
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/final_picture.tcl
+	@echo "pictures: $@"
+	@DEF=$(FLOW_DIR)/final.def OUT=$(FLOW_DIR)/final PICTURE_RESOLUTION=$(FINAL_PICTURE_RESOLUTION) \
+	  LEF="$(TECH_LEF) $(CELL_LEF) $$(ls $(MEMORY_DIR)/*.lef)" \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_DIR)/logs/final_picture.log flow/final_picture.tcl > /dev/null
+
+# netlist of the routed layout against the RTL
+$(FLOW_DIR)/final_equivalence/report.json: $(FLOW_DIR)/final.odb
+	@echo "equivalence: $(FLOW_DIR)/final.v"
+	@LIBERTY="$(SLOW_LIBERTY) $$(ls $(MEMORY_DIR)/*.lib)" \
+	  $(FINAL_EQUIVALENCE) $(FLOW_DIR)/final_equivalence $(FLOW_DIR)/final.v $(FLOW_DIR)/stages $(RTL_FILES)
+
+.PHONY: memories synth synth-equivalence floorplan place placed-reports floorplan-check early \
+  cts global-route route final gds eco final-equivalence final-picture
 memories: $(MEMORY_DIR)/release.txt
 synth: $(FLOW_DIR)/1_synth.v
 synth-equivalence: $(FLOW_DIR)/equivalence/report.json
@@ -187,6 +289,14 @@ floorplan: $(FLOW_DIR)/4_pins.odb
 place: $(FLOW_DIR)/8_detail.odb
 placed-reports: $(FLOW_DIR)/reports/placed_timing.txt $(FLOW_DIR)/reports/congestion.txt $(FLOW_DIR)/placed.png
 floorplan-check: $(FLOW_DIR)/reports/floorplan_check.txt
+cts: $(FLOW_DIR)/reports/9_cts_timing.txt
+global-route: $(FLOW_DIR)/reports/10_global_route_timing.txt
+route: $(FLOW_DIR)/reports/route_check.txt
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+eco: $(ECO_DIR)/final.gds
+final-equivalence: $(FLOW_DIR)/final_equivalence/report.json
+final-picture: $(FLOW_DIR)/final.png
 
 # constraints and taps before routing
 early: $(FLOW_DIR)/8_detail.odb

@@ -68,7 +68,8 @@ proc height {name} {
 
 # north and south rows, west to east: the payload macro with its pins toward
 # the ingress, then pairs that face each other across a channel and stand
-# back to back with their neighbours
+# back to back with their neighbours; neighbours abut exactly, because a
+# sliver between their obstructions breaks the wide-metal spacing on M1 to M4
 proc place_row {names y toward_west toward_east} {
   global core_left channel halo face_gap site_width
   set x [expr {$core_left + $channel + $halo}]
@@ -76,7 +77,7 @@ proc place_row {names y toward_west toward_east} {
   foreach name $names {
     if {$facing eq "west"} {
       lassign [put $name $x $y $toward_west] left bottom right top
-      set x [expr {ceil($right / $site_width) * $site_width}]
+      set x $right
       set facing east
     } else {
       lassign [put $name $x $y $toward_east] left bottom right top
@@ -112,11 +113,15 @@ set column_bottom [expr {$core_bottom + round(($core_top - $core_bottom - 3 * $t
 if {$west_column - $halo - $channel - $halo < $row_end} {
   error [format "core too narrow: rows end at %.2f um, tails start at %.2f um" $row_end $west_column]
 }
+
+# stacked macros stand two M4 tracks apart, so that their obstructions and
+# the wire to a pin at a lower edge keep the wide-metal spacing on M4
+set stack_gap 0.096
 set west_y $column_bottom
 set east_y $column_bottom
 for {set j 0} {$j < 3} {incr j} {
-  set west_y [lindex [put "u_window.g_tail\[$j\].u_tail.u_ram" $west_column $west_y MY] 3]
-  set east_y [lindex [put "u_window.g_tail\[[expr {$j + 3}]\].u_tail.u_ram" $east_column $east_y R0] 3]
+  set west_y [expr {[lindex [put "u_window.g_tail\[$j\].u_tail.u_ram" $west_column $west_y MY] 3] + $stack_gap}]
+  set east_y [expr {[lindex [put "u_window.g_tail\[[expr {$j + 3}]\].u_tail.u_ram" $east_column $east_y R0] 3] + $stack_gap}]
 }
 
 # subcarrier pair stacked in the central band, at the east end of the lane
@@ -127,7 +132,7 @@ set subcarrier_width [width u_subcarrier.u_bank0.u_ram]
 set subcarrier_height [height u_subcarrier.u_bank0.u_ram]
 set x [expr {floor(($row_end - $face_gap - $subcarrier_width) / $site_width) * $site_width}]
 set y [expr {$band_bottom + round((($band_top - $band_bottom) / 2 - $subcarrier_height) / $row_height) * $row_height}]
-set y [lindex [put u_subcarrier.u_bank0.u_ram $x $y R0] 3]
+set y [expr {[lindex [put u_subcarrier.u_bank0.u_ram $x $y R0] 3] + $stack_gap}]
 put u_subcarrier.u_bank1.u_ram $x $y R0
 
 foreach name [dict keys $memories] {

@@ -1,5 +1,16 @@
-foreach liberty $::env(LIBERTY) {
-  read_liberty $liberty
+# two corners once the clock tree is built, one before
+if {[info exists ::env(FAST_LIBERTY)]} {
+  define_corners slow fast
+  foreach liberty $::env(LIBERTY) {
+    read_liberty -corner slow $liberty
+  }
+  foreach liberty $::env(FAST_LIBERTY) {
+    read_liberty -corner fast $liberty
+  }
+} else {
+  foreach liberty $::env(LIBERTY) {
+    read_liberty $liberty
+  }
 }
 
 if {[file exists $::env(IN_DB)]} {
@@ -12,8 +23,18 @@ if {[file exists $::env(IN_DB)]} {
   link_design $::env(DESIGN_TOP)
 }
 
-read_sdc $::env(FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# the constraints count port delays from the tree's mean arrival once it is built
+proc read_constraints {} {
+  read_sdc $::env(FUNC_SDC)
 
-# scan_en stays free in the layout, so that it gets a buffer tree
-unset_case_analysis [get_ports scan_en]
+  # scan_en stays free in the layout, so that it gets a buffer tree and
+  # the shift paths get hold repair
+  unset_case_analysis [get_ports scan_en]
+}
+
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}

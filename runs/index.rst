@@ -13,11 +13,20 @@ Record  Run                                      Stage reached                  
 001     ``main``                                 detailed placement                          +24.5      0          not timed  0         not run  30,386 core, 63.0%
 002     ``release_check``                        stopped at the memory check
 003     ``narrow``                               detailed placement, floorplan check failed  not timed  not timed  not timed  not run   not run  30,386 core, 62.9%
+004     ``main``, memories on leaf nets          clock tree and repair                       +5.5       0          +5.1      not run   not run  33,159 core
+004     ``main``, own memory clock buffers       clock tree and repair                       +13.1      0          +5.1      not run   not run  33,159 core, 65.0%
+005     ``main``, macros a site apart            detailed route                              not timed  not timed  not timed  0         37       33,159 core
+005     ``main``, stacks 0.048 um apart          detailed route                              not timed  not timed  not timed  0         5        33,159 core
+005     ``main``, stacks 0.096 um apart          GDS, sign-off (7 checks failed)             +19.3      0          +4.1      0         0        33,159 core, 65.1%
+006     ``main``, subcarrier grid                GDS, sign-off (ir failed)                   +18.3      0          +5.5      0         0        33,159 core, 65.1%
+006     ``main``, dense grid, 20 feed points     GDS, sign-off                               THIRD_WNS      0          THIRD_HOLD      0         0        33,159 core, THIRD_UTIL
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 
-WNS and TNS are the core clock's setup figures at the slow corner, with ideal
-clocks, 5% OCV and the uncertainty, on wires estimated from placement.
-Overflow is from a trial global route of the placed design. No run has been
-routed yet, so no DRC count exists, and a run that stopped early has no
-figures. Area is the core and its utilization (cells, taps and macros over
-the core).
+WNS and TNS are setup figures at the slow corner with 5% OCV and the
+uncertainty, and Hold is the worst hold slack. Up to the placed runs they are
+the core clock's, with ideal clocks on wires estimated from placement. At the
+clock tree they are the flow's own, over both corners and all clocks. For a
+run that reached sign-off they are sign-off's, over every mode and corner
+with extracted parasitics. Overflow is from a global route, and DRC is the
+router's count of markers. A run that stopped early has no figures. Area is
+the core and its utilization (cells, taps and macros over the core).

@@ -65,15 +65,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and are stitched by place after global placement; the RTL ties scan_out low"
 
-# supply feed points on the M9 straps, about 45 um apart on each rail
+# responses are OKAY or SLVERR only, so their low bits stay 0
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2), so bit 0 of bresp and rresp is always 0"
+
+# inputs that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]",
+  "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "the protection bits are ignored, and no register has a field above bit 23"
+
+# supply feed points on the M9 straps: bumps about 44 um apart on each rail
+# in x and 40 um in y, the two rails offset by 22 um
 [power]
 sources.VDD = [
-  ["M9", 29.6, 25.0], ["M9", 72.8, 25.0], ["M9", 116.0, 25.0], ["M9", 159.2, 25.0],
-  ["M9", 29.6, 75.0], ["M9", 72.8, 75.0], ["M9", 116.0, 75.0], ["M9", 159.2, 75.0],
-  ["M9", 29.6, 125.0], ["M9", 72.8, 125.0], ["M9", 116.0, 125.0], ["M9", 159.2, 125.0],
+  ["M9", 12.16, 19.8], ["M9", 51.2, 19.8], ["M9", 102.16, 19.8], ["M9", 144.16, 19.8], ["M9", 186.16, 19.8],
+  ["M9", 12.16, 59.3], ["M9", 51.2, 59.3], ["M9", 102.16, 59.3], ["M9", 144.16, 59.3], ["M9", 186.16, 59.3],
+  ["M9", 12.16, 98.9], ["M9", 51.2, 98.9], ["M9", 102.16, 98.9], ["M9", 144.16, 98.9], ["M9", 186.16, 98.9],
+  ["M9", 12.16, 138.4], ["M9", 51.2, 138.4], ["M9", 102.16, 138.4], ["M9", 144.16, 138.4], ["M9", 186.16, 138.4],
 ]
 sources.VSS = [
-  ["M9", 48.6, 25.0], ["M9", 91.8, 25.0], ["M9", 135.0, 25.0], ["M9", 178.2, 25.0],
-  ["M9", 48.6, 75.0], ["M9", 91.8, 75.0], ["M9", 135.0, 75.0], ["M9", 178.2, 75.0],
-  ["M9", 48.6, 125.0], ["M9", 91.8, 125.0], ["M9", 135.0, 125.0], ["M9", 178.2, 125.0],
+  ["M9", 27.0, 19.8], ["M9", 81.16, 19.8], ["M9", 123.16, 19.8], ["M9", 165.16, 19.8], ["M9", 207.16, 19.8],
+  ["M9", 27.0, 59.3], ["M9", 81.16, 59.3], ["M9", 123.16, 59.3], ["M9", 165.16, 59.3], ["M9", 207.16, 59.3],
+  ["M9", 27.0, 98.9], ["M9", 81.16, 98.9], ["M9", 123.16, 98.9], ["M9", 165.16, 98.9], ["M9", 207.16, 98.9],
+  ["M9", 27.0, 138.4], ["M9", 81.16, 138.4], ["M9", 123.16, 138.4], ["M9", 165.16, 138.4], ["M9", 207.16, 138.4],
 ]
