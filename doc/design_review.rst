@@ -135,3 +135,41 @@ finding. What has been run so far is listed under Status.
        the response use the new entry.
      - the solver unit test (writes during traffic) and the testbench run
        ``table``
+
+Status
+------
+
+============  ==================================================================
+Finding       What has been run
+============  ==================================================================
+R1            crossings, constrained and slack pass in ``func`` and ``shift``
+              in the whole sign-off runs of the routed layout (runs, 006)
+R2            the ``latency`` run passes with 9,853 cycles; the figure does not
+              move over 20 MAC phases but by one cycle (9,853 or 9,854)
+R3            the reset runs of the testbench and the ingress unit bench pass,
+              among them 80-reset sweeps at the minimum length
+R4            placed and routed on the designed floorplan; the floorplan check
+              passes at placement and on the final layout
+R5            the solver unit bench passes at every L from 3 to 10; the
+              workload gives 446 cycles a symbol at L = 10 (4,460 of 4,608)
+R6            the ``channels`` run passes; gate simulation from random starts
+              passes in sign-off (gatesim)
+R7            utilization measured on the final layout: 65.1%; the outline at
+              RTL freeze is derived from it (specification, RTL freeze)
+R8            the scan shift check passes on every chain of the final netlist;
+              sign-off passes ``shift`` timing; equivalence holds with
+              ``scan_en`` at 0
+R9            sign-off's port budgets (sdc, slack) pass in ``func``
+S1            the ingress unit bench and the reset runs pass; crossings pass
+              on the final netlist with the reset synchronizers as the only
+              path from the pins
+S2            the register unit bench and the ``reset_regs`` run pass
+S3            slack passes in ``func`` at SS, TT and FF with the extra 20 ps
+              between the two clocks
+S4            the solver unit bench (writes during traffic) and the ``table``
+              run pass
+============  ==================================================================
+
+The ingress unit bench does not model a synchronizer that resolves a cycle
+late, so three waits of the FIFO's stop and clear handshake are shown only by
+reasoning: their mutants were not caught in a zero-delay simulation.

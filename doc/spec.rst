@@ -381,3 +381,18 @@ Throughput
 With frames waiting and ``m_axis_tready`` high, one symbol leaves every
 46 p + 6 (8 p + 5) + 40 core cycles (see the schedule table), and the
 testbench reports the mean as ``FIGURE symbol_cycles``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit db75339, the last commit that changed a file of
+rtl/. After the freeze an RTL change needs a reason from a report, a review
+or a failing test.
+
+The first full pass routed the frozen RTL in a core of 215.46 x 153.90 um,
+at 65.1% utilization measured on the final layout (21,582 um2 of cells,
+buffers, clock tree, taps and macros, fill excluded). The outline that gives
+66% at 1.4:1 is therefore a core of 213.948 x 152.82 um (3,962 sites by 566
+rows, 32,695 um2) in a die of 218.268 x 157.14 um, with the 2.16 um margin
+on every side. The frame latency set by this specification is 9,853 core
+cycles at L = 10 (Frame latency).
