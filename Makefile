@@ -39,5 +39,5 @@ bench:
 ci: bench unit route placed-reports floorplan-check early synth-equivalence final-equivalence
 
 # the whole sign-off run and the project's own checks on the final layout
-signoff: project-checks
+signoff: gds project-checks
 	signoff run signoff/fltx.toml

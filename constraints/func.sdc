@@ -22,10 +22,9 @@ create_clock -name mac_clk -period 1000 [get_ports mac_clk]
 set_clock_uncertainty -setup 22 [get_clocks mac_clk]
 set_clock_uncertainty -hold 8 [get_clocks mac_clk]
 
-# clock tree slew at every corner; the tree's buffers switch about 1.46 times
-# slower at the slow corner than at the typical one, so 80 ps here keeps each
-# clock pin under the 60 ps that the typical corner allows, with wire to spare
-set_max_transition -clock_path 80 [all_clocks]
+# clock tree slew: the 60 ps that sign-off allows at the typical corner, held
+# at every corner, since no pin of the tree switches faster at the slow one
+set_max_transition -clock_path 60 [all_clocks]
 
 # functional mode: scan and test logic held off
 set_case_analysis 0 [get_ports test_mode]

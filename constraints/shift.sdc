@@ -7,10 +7,9 @@ create_clock -name mac_clk -period 5000 [get_ports mac_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# clock tree slew at every corner; the tree's buffers switch about 1.46 times
-# slower at the slow corner than at the typical one, so 80 ps here keeps each
-# clock pin under the 60 ps that the typical corner allows, with wire to spare
-set_max_transition -clock_path 80 [all_clocks]
+# clock tree slew: the 60 ps that sign-off allows at the typical corner, held
+# at every corner, since no pin of the tree switches faster at the slow one
+set_max_transition -clock_path 60 [all_clocks]
 
 # shift mode: the tester holds test_mode and scan_en high
 set_case_analysis 1 [get_ports test_mode]

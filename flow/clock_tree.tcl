@@ -3,8 +3,6 @@ source flow/read_design.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set tree_buffer [lindex $::env(CTS_BUFFERS) 0]
 
 # the memories leave their clock nets while the tree is built, because the
 # builder would give them a macro tree of their own, clocked well before the
@@ -22,8 +20,9 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 
 # a memory's clock pin loads a leaf net with 25 fF and lies at the macro's
 # edge, far from the leaf buffer; so each memory gets a tree buffer of its
-# own at the pin, fed from the net above the leaf that clocks most of its
-# wrapper's registers, and sees about the registers' latency
+# own, fed from the net above the leaf that clocks most of its wrapper's
+# registers, so that it sees about the registers' latency; the buffer stands
+# halfway to the pin, which splits the wire between the two nets' slews
 proc leaf_of {wrapper} {
   set leaves {}
   foreach register [[ord::get_db_block] getInsts] {
@@ -50,20 +49,25 @@ proc driver_of {net} {
   error "clock net [$net getName] has no driving cell"
 }
 
+set tree_buffer [lindex $::env(CTS_BUFFERS) 0]
 set master [[ord::get_db] findMaster $tree_buffer]
 set index 0
 foreach inst $memories {
   set leaf [leaf_of [string range [$inst getName] 0 end-[string length .u_ram]]]
-  set feed [[[driver_of $leaf] findITerm A] getNet]
+  set leaf_buffer [driver_of $leaf]
+  set feed [[$leaf_buffer findITerm A] getNet]
   set clock_pin [$inst findITerm clk]
-  lassign [$clock_pin getAvgXY] found x y
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set x [expr {($leaf_x + $pin_x) / 2}]
+  set y [expr {($leaf_y + $pin_y) / 2}]
   set buffer [odb::dbInst_create $block $master memory_clock_buffer_$index]
   set net [odb::dbNet_create $block memory_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $clock_pin connect $net
-  $buffer setLocation [expr {max($x - 2 * $dbu, [[$block getCoreArea] xMin])}] $y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "memory [$inst getName] on [$feed getName]"
   incr index
@@ -91,6 +95,7 @@ proc mean_latency {clock} {
   return [expr {$total / $count}]
 }
 
+set dbu [$block getDbUnitsPerMicron]
 set root_net [[$block findBTerm axil_clk] getNet]
 lassign [[$block findBTerm axil_clk] getFirstPinLocation] found x y
 set step 0

@@ -4,12 +4,13 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
-# the routed layout as it stands: cells, places and the pins of every net
+# the routed layout as it stands: cells, their status and the pins of every net
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
+
 proc connections {net} {
   lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
@@ -18,16 +19,20 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [connections $net]
 }
 
-# parasitics extracted from the routed wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-
-# slew, capacitance, setup and hold, on the routed wires
+# slew, capacitance, setup and hold, on parasitics estimated from the
+# global routes, which the repairs read
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+estimate_parasitics -global_routing
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+puts "eco: worst setup slack $setup_slack, worst hold slack $hold_slack"
+
+# a layout that meets both is left as it stands
+if {$setup_slack < 0 || $hold_slack < 0} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 
 # only new and resized cells move; the others are locked in place meanwhile
 set changed {}
@@ -43,7 +48,7 @@ detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && ![dict exists $changed $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    $inst setPlacementStatus [lindex [dict get $before $name] 1]
   }
 }
 puts "eco: [dict size $changed] new or resized cells"

@@ -1,6 +1,7 @@
 source flow/read_design.tcl
 
-# core from the synthesized area, with room for scan, tree and repair
+# core of the frozen outline in sites and rows, or else from the synthesized
+# area, with room for scan, tree and repair
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -14,11 +15,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area * $::env(CELL_AREA_GROWTH) + $macro_area) / $::env(CORE_UTILIZATION)}]
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $::env(CORE_ASPECT) / $row_height) * $row_height}]
+if {$::env(CORE_SITES) ne "" && $::env(CORE_ROWS) ne ""} {
+  set core_width [expr {$::env(CORE_SITES) * $site_width}]
+  set core_height [expr {$::env(CORE_ROWS) * $row_height}]
+} else {
+  set core_area [expr {($cell_area * $::env(CELL_AREA_GROWTH) + $macro_area) / $::env(CORE_UTILIZATION)}]
+  set core_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_width / $::env(CORE_ASPECT) / $row_height) * $row_height}]
+}
 puts [format "core %.3f x %.3f um: cells %.0f um2, macros %.0f um2" $core_width $core_height $cell_area $macro_area]
 
 set margin $::env(CORE_MARGIN)

@@ -35,7 +35,10 @@ export DESIGN_TOP FLOW_DIR MEMORY_DIR PLATFORM_DIR THREADS FUNC_SDC
 # synthesis
 SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*
 
-# floorplan
+# floorplan: the outline frozen with the RTL, 66% of the first routed pass's
+# area at 1.4:1; with CORE_SITES and CORE_ROWS empty it is derived again
+CORE_SITES ?= 3962
+CORE_ROWS ?= 566
 CORE_UTILIZATION ?= 0.66
 CORE_ASPECT ?= 1.4
 CELL_AREA_GROWTH ?= 1.25
@@ -43,7 +46,7 @@ CORE_MARGIN ?= 2.16
 MACRO_HALO ?= 2
 MACRO_CHANNEL ?= 14
 TAP_DISTANCE ?= 25
-export CORE_UTILIZATION CORE_ASPECT CELL_AREA_GROWTH CORE_MARGIN MACRO_HALO MACRO_CHANNEL TAP_DISTANCE
+export CORE_SITES CORE_ROWS CORE_UTILIZATION CORE_ASPECT CELL_AREA_GROWTH CORE_MARGIN MACRO_HALO MACRO_CHANNEL TAP_DISTANCE
 
 # pins
 PIN_LAYERS_HORIZONTAL ?= M6
@@ -123,7 +126,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 # floorplan: outline, rows, macros and taps
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(MEMORY_DIR)/release.txt \
     flow/read_design.tcl flow/floorplan.tcl flow/macros.tcl FORCE
-	$(call stamp,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CELL_AREA_GROWTH) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(TAP_DISTANCE))
+	$(call stamp,$(CORE_SITES) $(CORE_ROWS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CELL_AREA_GROWTH) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(TAP_DISTANCE))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
 	$(call layout,floorplan,none,2_floorplan)
@@ -253,11 +256,14 @@ $(FLOW_DIR)/reports/%_timing.txt: $(FLOW_DIR)/%.odb flow/read_design.tcl flow/re
 	$(call layout,report_timing,$*,reports/$*,$(TREE))
 	@cat $@
 
-# router violations that signoff/pending does not list stop the route
-$(FLOW_DIR)/reports/route_check.txt: $(FLOW_DIR)/11_route.odb signoff/pending
+# router violations, and endpoints that miss at global route, stop the
+# route unless signoff/pending lists them
+$(FLOW_DIR)/reports/route_check.txt: $(FLOW_DIR)/11_route.odb $(FLOW_DIR)/reports/10_global_route_timing.txt signoff/pending
 	@count=$$(grep -c '^ *violation type' $(FLOW_DIR)/11_route_drc.rpt || true); \
-	  echo "router violations: $$count" > $@; \
-	  if [ "$$count" -gt 0 ] && ! grep -q '^fltx:routing' signoff/pending; then cat $@; rm $@; exit 1; fi
+	  missed=$$(awk 'NR > 1 && $$6 > 0 { n += $$6 } END { print n + 0 }' $(FLOW_DIR)/reports/10_global_route_timing.txt); \
+	  { echo "router violations: $$count"; echo "endpoints missing at global route: $$missed"; } > $@; \
+	  if [ "$$count" -gt 0 ] && ! grep -q '^fltx:routing' signoff/pending; then cat $@; rm $@; exit 1; fi; \
+	  if [ "$$missed" -gt 0 ] && ! grep -q '^fltx:slack' signoff/pending; then cat $@; rm $@; exit 1; fi
 	@cat $@
 
 # synthesized netlist against the RTL

@@ -28,5 +28,6 @@ neighbours abut, stacks 0.096 um apart   0               PASS
 =======================================  ==============  ===============
 
 The detailed route takes about 20 seconds on four threads, and the whole
-flow from synthesis to the GDS about four minutes. The clean route has
-434,871 um of wire and 790,440 vias.
+flow from synthesis to the GDS about four minutes. The route of the final
+layout (record 006) is clean as well, with 436,072 um of wire and 796,213
+vias.

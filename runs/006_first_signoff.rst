@@ -1,9 +1,10 @@
 006: first sign-off of the routed layout
 ========================================
 
-The routed and filled layout of ``main`` went through sign-off three times:
-once with ``--only slack,electrical,clocks`` and twice in whole. Each run
-read ``final.def``, ``final.gds`` and ``1_synth.v`` of ``build/flow/main``.
+The routed and filled layout of ``main`` went through sign-off five times:
+once with ``--only slack,electrical,clocks`` and four times in whole. Each
+run read ``final.def``, ``final.gds`` and ``1_synth.v`` of
+``build/flow/main``. The last one gave SIGNOFF PASS.
 
 Shift mode
 ----------
@@ -71,27 +72,52 @@ and the two rails' points 22 um apart                           2.3%          2.
 
 The last line is the grid now built (``flow/grid.tcl``) and the feed points
 now given to sign-off: five columns about 44 um apart and four rows 40 um
-apart on each rail. The remaining worst points are the subcarrier macro and
-the cells at the die's edges. M5 to M7 give more tracks to the grid than
-before (M7 about 20%), and the routes stayed clean, with 13.5% of the
-routing resources used at global route and no router marker.
+apart on each rail. M5 to M7 give more tracks to the grid than before (M7
+about 20%), and the routes stayed clean, with 13.5% of the routing resources
+used at global route and no router marker.
+
+The third whole run passed VSS but could not run VDD, because one
+feed point had been read off the analysis of the old grid and lay on a VSS
+strap (``power.sources: ['M9', 51.2, 19.8] lies on no wire of VDD``). Every
+point now lies on a strap of its own net, as read from the final DEF. The
+fourth whole run, on the layout with the 60 ps clock-path limit (record
+004), passed every check::
+
+    drop/VDD pass 2.1696 % (at most 3), 15.2 mV at u_subcarrier.u_bank0.u_ram (132.325, 76.176)
+    drop/VSS pass 2.2386 % (at most 3), 15.7 mV at clkbuf_5_12_0_core_clk (37.584, 135.54)
+    SIGNOFF PASS fltx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Figures
 -------
 
-=====================  ==============  ==============  ==============
-Sign-off figure        First whole     Second whole    Third whole
-                       run             run             run
-=====================  ==============  ==============  ==============
-setup slack (ns)       +0.0193         +0.0183         THIRD_SETUP
-hold slack (ns)        +0.0041         +0.0055         THIRD_HOLD
-power (mW)             199.6           199.6           THIRD_POWER
-IR drop VDD / VSS      not run         29.2% / 20.9%   THIRD_IR
-failed checks          7               1               THIRD_FAILED
-=====================  ==============  ==============  ==============
+==========================  ============  ============  ============  ============
+Sign-off figure             First whole   Second whole  Third whole   Fourth whole
+==========================  ============  ============  ============  ============
+setup slack (ns)            +0.0193       +0.0183       +0.0192       +0.0174
+hold slack (ns)             +0.0041       +0.0055       +0.0054       +0.0055
+power (mW)                  199.6         199.6         199.7         199.8
+IR drop VDD / VSS           not run       29.2% / 20.9% error / pass  2.2% / 2.2%
+failed checks               7             1             1             0
+==========================  ============  ============  ============  ============
 
-Cell area, utilization and the timing of the final layout are in the runs
-table. Hold between ``core_clk`` and ``axil_clk`` is closer at sign-off
-than the flow's own report shows (see the tools' notes). The drop is an
-estimate, since the memories' power is the specification's allowance and
-not a model.
+Worst slack by clock in the fourth run, in ``func`` (ns):
+
+========  ==========  ==========  ==========  ==========  ==========  ==========
+Clock     Setup SS    Setup TT    Setup FF    Hold SS     Hold TT     Hold FF
+========  ==========  ==========  ==========  ==========  ==========  ==========
+core_clk  +0.0174     +0.1711     +0.2228     +0.0182     +0.0119     +0.0062
+axil_clk  +0.3348     +0.4368     +0.4870     +0.0289     +0.0127     +0.0061
+mac_clk   +0.4047     +0.4422     +0.4617     +0.0232     +0.0117     +0.0055
+========  ==========  ==========  ==========  ==========  ==========  ==========
+
+No endpoint misses, so the total negative slack is 0 in every mode and
+corner. The clock check read 27 ps of skew, a typical-corner clock-pin slew
+of 34.8 ps and port-register skew within 8.5 ps. The final layout holds
+82,625 cells (fill excluded) with 13,537 um2 of cell area and 7,900 um2 of
+macros in a core of 215.46 x 153.90 um, 65.2% utilization, and the figures
+are recorded in ``runs/signoff.csv``.
+
+Hold between ``core_clk`` and ``axil_clk`` is closer at sign-off than the
+flow's own report shows (see the tools' notes). Timing of paths through the
+memories and the drop are estimates, since the memories have a typical
+view only and their power is the specification's allowance, not a model.

@@ -19,7 +19,10 @@ Record  Run                                      Stage reached                  
 005     ``main``, stacks 0.048 um apart          detailed route                              not timed  not timed  not timed  0         5        33,159 core
 005     ``main``, stacks 0.096 um apart          GDS, sign-off (7 checks failed)             +19.3      0          +4.1      0         0        33,159 core, 65.1%
 006     ``main``, subcarrier grid                GDS, sign-off (ir failed)                   +18.3      0          +5.5      0         0        33,159 core, 65.1%
-006     ``main``, dense grid, 20 feed points     GDS, sign-off                               THIRD_WNS      0          THIRD_HOLD      0         0        33,159 core, THIRD_UTIL
+006     ``main``, dense grid, 20 feed points     GDS, sign-off (ir could not run)            +19.2      0          +5.4      0         0        33,159 core, 65.2%
+006     ``main``, 60 ps clock-path slew          GDS, SIGNOFF PASS                           +17.4      0          +5.5      0         0        33,159 core, 65.2%
+007     ``main-eco``, guarded ECO                ECO, GDS (not signed off)                   not timed  not timed  not timed  not run   0        33,159 core, 65.2%
+008     ``main``, frozen outline                 GDS, SIGNOFF PASS                           +24.6      0          +4.9      0         0        32,696 core, 66.4%
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 
 WNS and TNS are setup figures at the slow corner with 5% OCV and the

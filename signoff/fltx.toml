@@ -82,14 +82,14 @@ reason = "the protection bits are ignored, and no register has a field above bit
 # in x and 40 um in y, the two rails offset by 22 um
 [power]
 sources.VDD = [
-  ["M9", 12.16, 19.8], ["M9", 51.2, 19.8], ["M9", 102.16, 19.8], ["M9", 144.16, 19.8], ["M9", 186.16, 19.8],
-  ["M9", 12.16, 59.3], ["M9", 51.2, 59.3], ["M9", 102.16, 59.3], ["M9", 144.16, 59.3], ["M9", 186.16, 59.3],
-  ["M9", 12.16, 98.9], ["M9", 51.2, 98.9], ["M9", 102.16, 98.9], ["M9", 144.16, 98.9], ["M9", 186.16, 98.9],
-  ["M9", 12.16, 138.4], ["M9", 51.2, 138.4], ["M9", 102.16, 138.4], ["M9", 144.16, 138.4], ["M9", 186.16, 138.4],
+  ["M9", 12.16, 19.8], ["M9", 54.16, 19.8], ["M9", 102.16, 19.8], ["M9", 144.16, 19.8], ["M9", 186.16, 19.8],
+  ["M9", 12.16, 59.3], ["M9", 54.16, 59.3], ["M9", 102.16, 59.3], ["M9", 144.16, 59.3], ["M9", 186.16, 59.3],
+  ["M9", 12.16, 98.9], ["M9", 54.16, 98.9], ["M9", 102.16, 98.9], ["M9", 144.16, 98.9], ["M9", 186.16, 98.9],
+  ["M9", 12.16, 138.4], ["M9", 54.16, 138.4], ["M9", 102.16, 138.4], ["M9", 144.16, 138.4], ["M9", 186.16, 138.4],
 ]
 sources.VSS = [
-  ["M9", 27.0, 19.8], ["M9", 81.16, 19.8], ["M9", 123.16, 19.8], ["M9", 165.16, 19.8], ["M9", 207.16, 19.8],
-  ["M9", 27.0, 59.3], ["M9", 81.16, 59.3], ["M9", 123.16, 59.3], ["M9", 165.16, 59.3], ["M9", 207.16, 59.3],
-  ["M9", 27.0, 98.9], ["M9", 81.16, 98.9], ["M9", 123.16, 98.9], ["M9", 165.16, 98.9], ["M9", 207.16, 98.9],
-  ["M9", 27.0, 138.4], ["M9", 81.16, 138.4], ["M9", 123.16, 138.4], ["M9", 165.16, 138.4], ["M9", 207.16, 138.4],
+  ["M9", 27.16, 19.8], ["M9", 81.16, 19.8], ["M9", 123.16, 19.8], ["M9", 165.16, 19.8], ["M9", 207.16, 19.8],
+  ["M9", 27.16, 59.3], ["M9", 81.16, 59.3], ["M9", 123.16, 59.3], ["M9", 165.16, 59.3], ["M9", 207.16, 59.3],
+  ["M9", 27.16, 98.9], ["M9", 81.16, 98.9], ["M9", 123.16, 98.9], ["M9", 165.16, 98.9], ["M9", 207.16, 98.9],
+  ["M9", 27.16, 138.4], ["M9", 81.16, 138.4], ["M9", 123.16, 138.4], ["M9", 165.16, 138.4], ["M9", 207.16, 138.4],
 ]
