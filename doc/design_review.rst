@@ -154,8 +154,9 @@ R5            the solver unit bench passes at every L from 3 to 10; the
               workload gives 446 cycles a symbol at L = 10 (4,460 of 4,608)
 R6            the ``channels`` run passes; gate simulation from random starts
               passes in sign-off (gatesim)
-R7            utilization measured on the final layout: 65.1%; the outline at
-              RTL freeze is derived from it (specification, RTL freeze)
+R7            utilization measured on the final layout: 65.1% in the first
+              pass, and 66.4% in the outline frozen from it (specification,
+              RTL freeze)
 R8            the scan shift check passes on every chain of the final netlist;
               sign-off passes ``shift`` timing; equivalence holds with
               ``scan_en`` at 0

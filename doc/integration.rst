@@ -65,4 +65,10 @@ Power
 -----
 
 The block has one supply, VDD and VSS, on M9. M8 and M9 carry power only,
-and signals use M1 to M7.
+and signals use M1 to M7. The block draws about 200 mW at the typical corner
+on the sign-off workload, with 3 mW allowed for each 256x32 macro and 1 mW
+for each 64x28. Its static drop of 2.2% assumes that each rail is fed from
+20 points on its M9 straps, about 44 um by 40 um apart, as the hub's bumps
+must provide; fewer feed points raise the drop.
+
+The die is 218.268 x 157.14 um with a core of 213.948 x 152.82 um.

@@ -394,5 +394,7 @@ at 65.1% utilization measured on the final layout (21,582 um2 of cells,
 buffers, clock tree, taps and macros, fill excluded). The outline that gives
 66% at 1.4:1 is therefore a core of 213.948 x 152.82 um (3,962 sites by 566
 rows, 32,695 um2) in a die of 218.268 x 157.14 um, with the 2.16 um margin
-on every side. The frame latency set by this specification is 9,853 core
+on every side. The flow now takes this outline, and the layout routed in it
+measures 66.4% on the final layout, because the hold repair grew with the
+smaller core. The frame latency set by this specification is 9,853 core
 cycles at L = 10 (Frame latency).
