@@ -180,8 +180,8 @@ $(FLOW_DIR)/reports/placed_timing.txt: $(FLOW_DIR)/8_detail.odb flow/read_design
 
 $(FLOW_DIR)/reports/congestion.txt: $(FLOW_DIR)/8_detail.odb flow/read_design.tcl flow/congestion.tcl
 	$(call layout,congestion,8_detail,reports/congestion)
-	@{ sed -n '/Final congestion report/,/^Total/p' $(FLOW_DIR)/logs/congestion.log; \
-	  grep -E 'GRT-0018' $(FLOW_DIR)/logs/congestion.log; } > $@
+	@{ sed -n '/Final congestion report/,/^Total/p' $(FLOW_DIR)/logs/reports_congestion.log; \
+	  grep -E 'GRT-0018' $(FLOW_DIR)/logs/reports_congestion.log; } > $@
 	@grep '^Total' $@
 
 # OpenROAD draws the pictures from the DEF, as it can't read the router's database
