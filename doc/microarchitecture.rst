@@ -15,7 +15,7 @@ high for one cycle. A ``valid``/``ready`` pair transfers in a cycle with
 both high, and a raised ``valid`` holds its payload until the transfer. Buses
 are little-endian. One module is in each file, named after the module.
 
-``LANES`` is the top's parameter L (3 to 10, default 8). No other unit has a
+``LANES`` is the top's parameter L (3 to 10, default 10, set from trial synthesis). No other unit has a
 parameter that the top overrides except through ``LANES``.
 
 Hierarchy and instance names

@@ -27,10 +27,20 @@ if {$::env(CORE_SITES) ne "" && $::env(CORE_ROWS) ne ""} {
 }
 puts [format "core %.3f x %.3f um: cells %.0f um2, macros %.0f um2" $core_width $core_height $cell_area $macro_area]
 
-set margin $::env(CORE_MARGIN)
+# the die, not only the core, is 1.4:1 for integration, so the west and east
+# margins are widened to the nearest site that gives the ratio
+set margin_y $::env(CORE_MARGIN)
+set margin_x [expr {round(($::env(CORE_ASPECT) * ($core_height + 2 * $margin_y) - $core_width) / 2 / $site_width) * $site_width}]
+if {$margin_x < $margin_y} {
+  error [format "core %.3f um wide leaves no west and east margin for a %.2f:1 die" $core_width $::env(CORE_ASPECT)]
+}
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "die %.3f x %.3f um, aspect %.4f, margins %.3f um west and east, %.3f um south and north" \
+  $die_width $die_height [expr {$die_width / $die_height}] $margin_x $margin_y]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 source flow/macros.tcl

@@ -35,8 +35,10 @@ export DESIGN_TOP FLOW_DIR MEMORY_DIR PLATFORM_DIR THREADS FUNC_SDC
 # synthesis
 SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*
 
-# floorplan: the outline frozen with the RTL, 66% of the first routed pass's
-# area at 1.4:1; with CORE_SITES and CORE_ROWS empty it is derived again
+# floorplan: the core frozen with the RTL, 66% of the first routed pass's
+# area at 1.4:1, with CORE_SITES and CORE_ROWS empty derived again;
+# CORE_MARGIN is the south and north margin, and the west and east ones
+# follow from a 1.4:1 die
 CORE_SITES ?= 3962
 CORE_ROWS ?= 566
 CORE_UTILIZATION ?= 0.66

@@ -13,8 +13,10 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# the router's extraction reaches the timer only with -for_timing; without it
+# the routed stages were once timed with no wires at all
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 } elseif {$guided} {
   estimate_parasitics -global_routing
 } else {

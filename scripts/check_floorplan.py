@@ -12,6 +12,7 @@ EDGES = [
     (r'^(s_axil_|axil_clk$|axil_rst_n$|irq$)', 'north', {'M5', 'M7'}),
     (r'^(scan_|test_mode$|core_clk$|core_rst_n$)', 'south', {'M5', 'M7'}),
 ]
+SITE_WIDTH = 0.054
 CHAIN_CLOCKS = ['mac_clk', 'axil_clk'] + ['core_clk'] * 6
 SIGNAL_TOP = 7
 SUPPLY_LAYER = 'M9'
@@ -142,6 +143,7 @@ def main():
     parser.add_argument('--aspect', type=float, default=1.4)
     parser.add_argument('--halo', type=float, default=2.0)
     parser.add_argument('--channel', type=float, default=14.0)
+    parser.add_argument('--final', action='store_true')
     parser.add_argument('--slvt', type=float, default=0.25)
     arguments = parser.parse_args()
 
@@ -156,6 +158,16 @@ def main():
     aspect = width / height
     check.expect(abs(aspect - arguments.aspect) <= 0.02 * arguments.aspect,
                  'core aspect %.3f, not %.2f' % (aspect, arguments.aspect))
+
+    # the die is what integration sees, so it holds the ratio to one site
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    die_aspect = die_width / die_height
+    print('die %.3f x %.3f um, aspect %.4f, area %.0f um2; core margins west %.3f east %.3f south %.3f north %.3f um'
+          % (die_width, die_height, die_aspect, die_width * die_height,
+             core[0] - die[0], die[2] - core[2], core[1] - die[1], die[3] - core[3]))
+    check.expect(abs(die_width - arguments.aspect * die_height) <= SITE_WIDTH + epsilon / 10,
+                 'die aspect %.4f, not %.2f: width %.3f um against %.3f um' %
+                 (die_aspect, arguments.aspect, die_width, arguments.aspect * die_height))
     cell_area = 0.0
     macro_area = 0.0
     macros = {}
@@ -178,6 +190,11 @@ def main():
           % (width, height, aspect, cell_area, macro_area, 100 * utilization))
     check.expect(utilization <= arguments.utilization + 0.005,
                  'utilization %.1f%% over %.0f%%' % (100 * utilization, 100 * arguments.utilization))
+
+    # the tree and repair are in only on the final layout, where the target is exact
+    if arguments.final:
+        check.expect(utilization >= arguments.utilization - 0.005,
+                     'utilization %.1f%% under %.0f%%' % (100 * utilization, 100 * arguments.utilization))
 
     # threshold mix
     logic = [master for master, _ in cells.values() if not master.startswith('TAPCELL')]

@@ -128,7 +128,7 @@ CLOCK_SKEW_PARTS = $(foreach corner,$(CHECK_CORNERS),$(CHECK_WORK)/clock_skew_$(
 $(CHECK_REPORTS)/final_layout.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/check_floorplan.py $(CLOCK_SKEW_PARTS)
 	@echo "layout: $(CHECK_STAGE)"
 	@mkdir -p $(@D)
-	@python3 scripts/check_floorplan.py --def $(FLOW_DIR)/$(CHECK_STAGE).def \
+	@python3 scripts/check_floorplan.py --def $(FLOW_DIR)/$(CHECK_STAGE).def --final \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MEMORY_DIR)/*.lef > $@.new; \
 	  status=$$?; cat $(CLOCK_SKEW_PARTS) >> $@.new; \
 	  echo "final layout $(CHECK_STAGE): $$([ $$status -eq 0 ] \
