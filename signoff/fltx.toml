@@ -1,4 +1,4 @@
-include = ["signoff/fltx.limits.toml", "signoff/verification.toml"]
+include = ["signoff/fltx.limits.toml", "signoff/verification.toml", "signoff/faults.toml"]
 design = "design.json"
 
 [vars]
@@ -79,17 +79,18 @@ names = ["s_axil_awprot", "s_axil_arprot", "s_axil_wdata[24]", "s_axil_wdata[25]
 reason = "the protection bits are ignored, and no register has a field above bit 23"
 
 # supply feed points on the M9 straps: bumps about 44 um apart on each rail
-# in x and 40 um in y, the two rails offset by 22 um
+# in x and 40 um in y, the two rails offset by 22 um; x counts from the die's
+# west edge, 3.024 um from the core
 [power]
 sources.VDD = [
-  ["M9", 12.16, 19.8], ["M9", 54.16, 19.8], ["M9", 102.16, 19.8], ["M9", 144.16, 19.8], ["M9", 186.16, 19.8],
-  ["M9", 12.16, 59.3], ["M9", 54.16, 59.3], ["M9", 102.16, 59.3], ["M9", 144.16, 59.3], ["M9", 186.16, 59.3],
-  ["M9", 12.16, 98.9], ["M9", 54.16, 98.9], ["M9", 102.16, 98.9], ["M9", 144.16, 98.9], ["M9", 186.16, 98.9],
-  ["M9", 12.16, 138.4], ["M9", 54.16, 138.4], ["M9", 102.16, 138.4], ["M9", 144.16, 138.4], ["M9", 186.16, 138.4],
+  ["M9", 13.024, 19.8], ["M9", 55.024, 19.8], ["M9", 103.024, 19.8], ["M9", 145.024, 19.8], ["M9", 187.024, 19.8],
+  ["M9", 13.024, 59.3], ["M9", 55.024, 59.3], ["M9", 103.024, 59.3], ["M9", 145.024, 59.3], ["M9", 187.024, 59.3],
+  ["M9", 13.024, 98.9], ["M9", 55.024, 98.9], ["M9", 103.024, 98.9], ["M9", 145.024, 98.9], ["M9", 187.024, 98.9],
+  ["M9", 13.024, 138.4], ["M9", 55.024, 138.4], ["M9", 103.024, 138.4], ["M9", 145.024, 138.4], ["M9", 187.024, 138.4],
 ]
 sources.VSS = [
-  ["M9", 27.16, 19.8], ["M9", 81.16, 19.8], ["M9", 123.16, 19.8], ["M9", 165.16, 19.8], ["M9", 207.16, 19.8],
-  ["M9", 27.16, 59.3], ["M9", 81.16, 59.3], ["M9", 123.16, 59.3], ["M9", 165.16, 59.3], ["M9", 207.16, 59.3],
-  ["M9", 27.16, 98.9], ["M9", 81.16, 98.9], ["M9", 123.16, 98.9], ["M9", 165.16, 98.9], ["M9", 207.16, 98.9],
-  ["M9", 27.16, 138.4], ["M9", 81.16, 138.4], ["M9", 123.16, 138.4], ["M9", 165.16, 138.4], ["M9", 207.16, 138.4],
+  ["M9", 28.024, 19.8], ["M9", 82.024, 19.8], ["M9", 124.024, 19.8], ["M9", 166.024, 19.8], ["M9", 208.024, 19.8],
+  ["M9", 28.024, 59.3], ["M9", 82.024, 59.3], ["M9", 124.024, 59.3], ["M9", 166.024, 59.3], ["M9", 208.024, 59.3],
+  ["M9", 28.024, 98.9], ["M9", 82.024, 98.9], ["M9", 124.024, 98.9], ["M9", 166.024, 98.9], ["M9", 208.024, 98.9],
+  ["M9", 28.024, 138.4], ["M9", 82.024, 138.4], ["M9", 124.024, 138.4], ["M9", 166.024, 138.4], ["M9", 208.024, 138.4],
 ]

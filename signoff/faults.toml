@@ -1,0 +1,58 @@
+# Each build edits the final layout in the copy and writes its database and DEF
+# again. The copy lacks the flow's earlier databases, so make -o keeps the
+# stages that would be remade from them, and the check reads the layout as built.
+
+# scan shift: one flip-flop left out of its chain
+[[fault]]
+name = "skipped_scan_flop"
+build = "make -f tests/cases/faults/faults.mk skipped_scan_flop"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.stamp scan-shift"
+says = "FAIL chain"
+needs = ["build/flow/main/final.odb"]
+
+# unknown outputs: the egress valid register without reset
+[[fault]]
+patch = "tests/cases/faults/egress_valid_unreset.patch"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.stamp unknown-outputs"
+says = "FAIL rtl: m_axis_tvalid"
+needs = ["build/flow/main/final.odb"]
+
+# final layout: SLVT over its share
+[[fault]]
+name = "slvt_over_share"
+build = "make -f tests/cases/faults/faults.mk slvt_over_share"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.stamp final-layout"
+says = "SLVT share over"
+needs = ["build/flow/main/final.odb"]
+
+# final layout: a die 10% wider than 1.4:1
+[[fault]]
+name = "die_off_aspect"
+build = "make -f tests/cases/faults/faults.mk die_off_aspect"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.stamp final-layout"
+says = "FAIL die aspect"
+needs = ["build/flow/main/final.odb"]
+
+# final layout: a macro pushed 1 um into its halo
+[[fault]]
+name = "macro_in_halo"
+build = "make -f tests/cases/faults/faults.mk macro_in_halo"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.stamp final-layout"
+says = "toward no rows"
+needs = ["build/flow/main/final.odb"]
+
+# final layout: a core clock branch delayed by a delay cell
+[[fault]]
+name = "delayed_clock_branch"
+build = "make -f tests/cases/faults/faults.mk delayed_clock_branch"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.stamp final-layout"
+says = "core_clk: skew"
+needs = ["build/flow/main/final.odb"]
+
+# clock-path slew: a core clock leaf driven by the weakest buffer
+[[fault]]
+name = "weak_clock_driver"
+build = "make -f tests/cases/faults/faults.mk weak_clock_driver"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.stamp clock-slew"
+says = "core_clk: slew"
+needs = ["build/flow/main/final.odb"]
