@@ -232,6 +232,7 @@ def main():
             gap_x = max(a[0] - b[2], b[0] - a[2])
             gap_y = max(a[1] - b[3], b[1] - a[3])
             gap = max(gap_x, gap_y)
+            check.expect(gap > -epsilon, 'macros %s and %s overlap' % (first, second))
             check.expect(gap < 0.1 or gap >= 2 * arguments.halo + arguments.channel - epsilon,
                          'macros %s and %s %.2f um apart: neither abutting nor a channel' % (first, second, gap))
 
