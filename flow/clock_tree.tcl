@@ -115,10 +115,10 @@ report_clock_latency -corner slow
 report_clock_skew -setup
 report_clock_skew -hold
 
-# setup and hold at both corners
+# setup at both corners; hold is repaired on routed wires, because padding it
+# here on placement estimates gave 6,428 buffers, most at ends that met hold
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 detailed_placement
 check_placement -verbose

@@ -200,14 +200,14 @@ $(FLOW_DIR)/reports/floorplan_check.txt: $(FLOW_DIR)/8_detail.odb scripts/check_
 	@mv $@.new $@
 	@tail -1 $@
 
-# clock tree, then setup and hold repair at both corners
+# clock tree, then setup repair at both corners
 $(FLOW_DIR)/9_cts.stamp: $(FLOW_DIR)/8_detail.odb $(FUNC_SDC) flow/read_design.tcl flow/clock_tree.tcl FORCE
 	$(call stamp,$(DONT_USE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(FAST_LIBERTY))
 
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/9_cts.stamp
 	$(call layout,clock_tree,8_detail,9_cts,$(CORNERS))
 
-# global route, and repair on its wires
+# global route, and setup and hold repair on its wires
 $(FLOW_DIR)/10_global_route.stamp: $(FLOW_DIR)/9_cts.odb flow/read_design.tcl flow/global_route.tcl FORCE
 	$(call stamp,$(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
 
@@ -221,12 +221,19 @@ $(FLOW_DIR)/11_route.stamp: $(FLOW_DIR)/10_global_route.odb flow/read_design.tcl
 $(FLOW_DIR)/11_route.odb: $(FLOW_DIR)/11_route.stamp
 	$(call layout,detail_route,10_global_route,11_route,$(TREE))
 
+# hold on extracted wires, at the ends that miss, and their nets routed again
+$(FLOW_DIR)/12_hold.stamp: $(FLOW_DIR)/11_route.odb flow/read_design.tcl flow/route_hold.tcl FORCE
+	$(call stamp,$(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(HOLD_SLACK_MARGIN) $(ROUTE_SEED))
+
+$(FLOW_DIR)/12_hold.odb: $(FLOW_DIR)/12_hold.stamp
+	$(call layout,route_hold,11_route,12_hold,$(TREE))
+
 # fill, and the final database, DEF and netlist, written before any extraction
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/11_route.odb flow/read_design.tcl flow/finish.tcl FORCE
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/12_hold.odb flow/read_design.tcl flow/finish.tcl FORCE
 	$(call stamp,$(FILL_CELLS))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
-	$(call layout,finish,11_route,final,$(TREE))
+	$(call layout,finish,12_hold,final,$(TREE))
 
 # the cells' layouts merged into the routed DEF, of the flow or of its ECO;
 # the memories stay empty
@@ -258,14 +265,23 @@ $(FLOW_DIR)/reports/%_timing.txt: $(FLOW_DIR)/%.odb flow/read_design.tcl flow/re
 	$(call layout,report_timing,$*,reports/$*,$(TREE))
 	@cat $@
 
-# router violations, and endpoints that miss at global route, stop the
-# route unless signoff/pending lists them
-$(FLOW_DIR)/reports/route_check.txt: $(FLOW_DIR)/11_route.odb $(FLOW_DIR)/reports/10_global_route_timing.txt signoff/pending
-	@count=$$(grep -c '^ *violation type' $(FLOW_DIR)/11_route_drc.rpt || true); \
+# router violations after the last detailed route, and endpoints that miss
+# at global route, stop the route unless signoff/pending lists them
+$(FLOW_DIR)/reports/route_check.txt: $(FLOW_DIR)/12_hold.odb $(FLOW_DIR)/reports/10_global_route_timing.txt signoff/pending
+	@count=$$(grep -c '^ *violation type' $(FLOW_DIR)/12_hold_drc.rpt || true); \
 	  missed=$$(awk 'NR > 1 && $$6 > 0 { n += $$6 } END { print n + 0 }' $(FLOW_DIR)/reports/10_global_route_timing.txt); \
 	  { echo "router violations: $$count"; echo "endpoints missing at global route: $$missed"; } > $@; \
 	  if [ "$$count" -gt 0 ] && ! grep -q '^fltx:routing' signoff/pending; then cat $@; rm $@; exit 1; fi; \
 	  if [ "$$missed" -gt 0 ] && ! grep -q '^fltx:slack' signoff/pending; then cat $@; rm $@; exit 1; fi
+	@cat $@
+
+# hold buffers of the final layout by the class of their ends, and by stage
+$(FLOW_DIR)/reports/hold_buffers.txt: $(FLOW_DIR)/final.odb flow/read_design.tcl flow/hold_buffers.tcl
+	$(call layout,hold_buffers,final,reports/hold,$(TREE))
+	@for stage in 9_cts 10_global_route 12_hold; do \
+	  printf '%-44s %8d\n' "inserted at $$stage" \
+	    $$(grep -h 'Inserted .* hold buffers' $(FLOW_DIR)/logs/$$stage.log | awk '{ n += $$4 } END { print n + 0 }'); \
+	done >> $(FLOW_DIR)/reports/hold_buffers.txt
 	@cat $@
 
 # synthesized netlist against the RTL
@@ -289,7 +305,7 @@ $(FLOW_DIR)/final_equivalence/report.json: $(FLOW_DIR)/final.odb
 	  $(FINAL_EQUIVALENCE) $(FLOW_DIR)/final_equivalence $(FLOW_DIR)/final.v $(FLOW_DIR)/stages $(RTL_FILES)
 
 .PHONY: memories synth synth-equivalence floorplan place placed-reports floorplan-check early \
-  cts global-route route final gds eco final-equivalence final-picture
+  cts global-route route final gds eco final-equivalence final-picture hold-report
 memories: $(MEMORY_DIR)/release.txt
 synth: $(FLOW_DIR)/1_synth.v
 synth-equivalence: $(FLOW_DIR)/equivalence/report.json
@@ -305,6 +321,7 @@ gds: $(FLOW_DIR)/final.gds
 eco: $(ECO_DIR)/final.gds
 final-equivalence: $(FLOW_DIR)/final_equivalence/report.json
 final-picture: $(FLOW_DIR)/final.png
+hold-report: $(FLOW_DIR)/reports/hold_buffers.txt
 
 # constraints and taps before routing
 early: $(FLOW_DIR)/8_detail.odb

@@ -10,7 +10,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# hold only at the ends that miss the margin, which leaves the ends that meet
+# it without padding
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)_congestion.rpt
 
