@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
 
 PYTHON ?= python3
 UNIT_BUILD := build/unit
@@ -38,6 +39,7 @@ bench:
 # scan check, early sign-off, and equivalence of the last netlist to the RTL
 ci: bench unit route placed-reports floorplan-check early synth-equivalence final-equivalence
 
-# the whole sign-off run and the project's own checks on the final layout
-signoff: gds project-checks
+# the whole sign-off run and the project's own checks on the final layout;
+# the views come first, since sign-off holds the kept ones to them
+signoff: gds project-checks views
 	signoff run signoff/fltx.toml

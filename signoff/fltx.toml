@@ -1,4 +1,4 @@
-include = ["signoff/fltx.limits.toml", "signoff/verification.toml", "signoff/faults.toml"]
+include = ["signoff/fltx.limits.toml", "signoff/verification.toml", "signoff/faults.toml", "signoff/views.toml"]
 design = "design.json"
 
 [vars]

@@ -1,0 +1,3 @@
+source flow/views_read.tcl
+
+write_port_slacks $::env(SLACKS)
