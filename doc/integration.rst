@@ -1,74 +1,243 @@
 Integration notes
 =================
 
-fltx is delivered as a flat hard block with its netlist, layout and timing
-views. This page lists what the baseband around it must provide and what it
-can rely on. Port functions, formats and the register map are in the
-interface description, and the function is in the specification.
+fltx is delivered as a flat hard block on ASAP7. The die is 219.996 x
+157.14 um (1.4:1), and the core of 213.948 x 152.82 um has its lower left
+corner at (3.024, 2.16) um. Coordinates on this page are in um from the
+lower left corner of the die. The block has one supply, VDD and VSS, with
+its pins on M9, and uses M1 to M7 for signals. Port functions, formats and
+the register map are in the interface description, and the function is in
+the specification.
+
+Figures that come from a run are collected under Run figures at the end of
+this page, which names the run.
+
+Views
+-----
+
+``make views`` builds every view into ``build/views/`` from the final
+layout. The LEF and the three Liberty files are also kept under
+``views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``fltx.gds``
+     - The merged layout with fill. The memories are empty cells named
+       after their shapes (``fakeram7_256x32``, ``fakeram7_64x28``), so the
+       GDS merge at chip level must supply their layouts.
+   * - Abstract
+     - ``views/fltx.lef``
+     - The outline of the die, every signal pin on its edge and layer,
+       VDD and VSS on M9, and obstructions over M1 to M7.
+   * - Timing models
+     - ``views/fltx_SS.lib``, ``views/fltx_TT.lib``,
+       ``views/fltx_FF.lib``
+     - Models of the block in ``func`` at SS (0.63 V, 100 C), TT (0.7 V,
+       25 C) and FF (0.77 V, 0 C), each from the extracted parasitics of
+       its corner with the clock tree as built. The inputs have no driving
+       cell, so the chip-level timer counts the drivers of the hub. There is
+       no model of ``shift``.
+   * - Netlists
+     - ``fltx.v``, ``fltx_physical.v``
+     - The final netlist without and with the physical-only cells (taps
+       and fill). The second also has the supply pins.
+   * - Parasitics
+     - ``fltx_SS.spef``, ``fltx_TT.spef``, ``fltx_FF.spef``
+     - The sign-off extraction of the final layout at each corner.
+   * - Constraints
+     - ``fltx_func_SS.sdc``, ``fltx_func_TT.sdc``, ``fltx_func_FF.sdc``,
+       ``fltx_shift_SS.sdc``, ``fltx_shift_TT.sdc``, ``fltx_shift_FF.sdc``
+     - Plain SDC for each mode and corner, with the comments of the project
+       constraints. The port budgets, which the project constraints place
+       from the mean clock arrival in the layout, are written as numbers.
+       That arrival differs by up to 90 ps between corners, so each corner
+       has its own file. ``make views`` checks that no file times a port
+       more loosely than the project constraints do.
+   * - Scan
+     - ``fltx_scan.txt``
+     - The ports, clock, length, order and inversion of each chain.
+
+For timing at chip level the Liberty model of a corner stands for the
+block. Its clocks must be propagated at chip level: with ideal clocks the
+timer leaves out the block's internal clock latency. The models include the
+5% on-chip variation of the constraints and the memories' 10% derate. To time through it flat, read the netlist with the SPEF of the
+corner, the SDC of the mode, the ASAP7 cell Liberty of the corner and the
+memory Liberty of the release.
 
 Clocks
 ------
 
-==========  ==========  ==============================================
-Clock       Period      Requirement at the block's ports
-==========  ==========  ==============================================
-core_clk    740.7 ps    baseband common clock
-axil_clk    1481.4 ps   core clock divided by 2, rising edges aligned
-                        with every second core_clk rising edge
-mac_clk     1000 ps     any phase and frequency offset to the others
-==========  ==========  ==============================================
+==========  ==========  ============  ===============================================
+Clock       Period      Port          Requirement at the block's ports
+==========  ==========  ============  ===============================================
+core_clk    740.7 ps    south, M7     baseband common clock, 1.35 GHz
+axil_clk    1481.4 ps   north, M5     core clock divided by 2 outside the block,
+                                      rising edges aligned with every second
+                                      core_clk rising edge
+mac_clk     1000 ps     west, M6      any phase and frequency offset to the others
+==========  ==========  ============  ===============================================
 
-The rising edges of ``axil_clk`` and ``core_clk`` may differ by at most 20 ps
-at the block's ports, in either direction. The block's timing already allows
-for this skew on every path between the two clocks. A larger skew is not
-covered by sign-off and would need the block to be timed again.
+The rising edges of ``axil_clk`` and ``core_clk`` may differ by at most
+20 ps at the block's ports, in either direction. The constraints add this
+skew to the uncertainty of every path between the two clocks (42 ps for
+setup, 28 ps for hold), and a larger skew is not covered by sign-off. All
+paths with ``mac_clk`` stay inside the payload FIFO, so the hub needs no
+constraint between ``mac_clk`` and the other clocks.
 
-All paths with ``mac_clk`` stay inside the block's payload FIFO. The hub needs
-no constraint between ``mac_clk`` and the other clocks.
+The port budgets are counted from the clock edge as the registers of the
+block see it on average. The registers of the hub on the far side of a port
+should therefore switch at that time, which is the mean insertion delay of
+the clock (Run figures) after the edge at its port.
 
 Resets
 ------
 
-The three resets are active low and may be asserted at any time, in any
-order, alone or together. Each must be held low for at least 64 ns with all
-three clocks running. The effect of each is given in the specification. A
-reset of one domain alone does not need the others: the block stops and
-clears its payload FIFO on its own, and keeps AXI4-Lite responses that are
-already owed.
+``core_rst_n``, ``axil_rst_n`` and ``mac_rst_n`` are active low and may be
+asserted at any time, in any order, alone or together. Each must be held
+low for at least 64 ns with all three clocks running (specification, Clocks,
+resets and modes). Assertion is asynchronous, and each pin is synchronized
+to its own clock inside the block, so its release needs no timing relation
+to any clock. The outcome of each reset at the ports, and how soon each
+port answers it, are in the interface description (Reset of each domain).
+
+In ``test_mode`` each pin reaches the functional flip-flops of its domain
+directly, so the tester holds the reset pins still while the chains shift.
 
 Port timing
 -----------
 
-==================  ==========  ===========  ======================
-Ports               Edge        Clock        Outside delay
-==================  ==========  ===========  ======================
-``s_axis_*``        west        mac_clk      450 ps in and out
-``m_axis_*``        east        core_clk     330 ps in and out
-``s_axil_*``, irq   north       axil_clk     740 ps in and out
-``scan_*``          south       test clock   40% of 5 ns
-==================  ==========  ===========  ======================
+Delays are the outside part of each path, counted as above. Every input is
+driven as by a ``BUFx4_ASAP7_75t_L`` in sign-off, and every port transfer
+goes through a register next to its pin.
 
-Inputs are driven as by a ``BUFx4_ASAP7_75t_L``. The loads are 3 fF on the
-west edge, 5 fF on the east edge and 10 fF on the north edge and the test
-ports. Every port has a register next to its pin.
+=========================  ============  ==========  ==================  =========
+Ports                      Edge, layer   Clock       Outside delay,      Load (fF)
+                                                     max / min (ps)
+=========================  ============  ==========  ==================  =========
+``s_axis_*``               west, M6      mac_clk     450 / 0 each way    3
+``m_axis_*``               east, M6      core_clk    330 / 0 each way    5
+``s_axil_*``, ``irq``      north,        axil_clk    740 / 0 each way    10
+                           M5 and M7
+``scan_in[0]``,            south,        mac_clk     400 / 0             10
+``scan_out[0]``            M5 and M7
+``scan_in[1]``,            south,        axil_clk    593 / 0             10
+``scan_out[1]``            M5 and M7
+``scan_in[7:2]``,          south,        core_clk    297 / 0             10
+``scan_out[7:2]``          M5 and M7
+=========================  ============  ==========  ==================  =========
 
-Test
-----
-
-In ``shift`` mode every clock port is driven at 200 MHz by the tester,
-``test_mode`` and ``scan_en`` are 1, and the eight chains shift from
-``scan_in`` to ``scan_out``: one on ``mac_clk``, one on ``axil_clk`` and six
-on ``core_clk``. Each chain inverts. ``scan_out`` is low until the chains are
-stitched in the layout.
+The table gives ``func``. In ``shift`` every data and scan port has
+2,000 ps each way (40% of the 5 ns period) on the clock of its domain, and
+the outputs other than ``scan_out`` carry 3 fF. Each reset pin sits beside
+its clock port, and ``scan_en`` and ``test_mode`` are on the south edge.
 
 Power
 -----
 
-The block has one supply, VDD and VSS, on M9. M8 and M9 carry power only,
-and signals use M1 to M7. The block draws about 200 mW at the typical corner
-on the sign-off workload, with 3 mW allowed for each 256x32 macro and 1 mW
-for each 64x28. Its static drop of 2.2% assumes that each rail is fed from
-20 points on its M9 straps, about 44 um by 40 um apart, as the hub's bumps
-must provide; fewer feed points raise the drop.
+VDD and VSS reach the block on its M9 straps, which run north to south over
+the whole core. The straps are 2 um wide, and the two rails alternate every
+3 um. M8 and M9 carry power only.
 
-The die is 218.268 x 157.14 um with a core of 213.948 x 152.82 um.
+The drop (Run figures) assumes that each rail is fed from 20 points on its
+M9 straps, as the bumps of the hub must provide. Each point is a 2 x 2 um
+area centred at the coordinates below. Fewer or more distant feed points
+raise the drop.
+
+==========  ==================================================
+Rail        Feed points, x at each y = 19.8, 59.3, 98.9, 138.4
+==========  ==================================================
+VDD         13.024, 55.024, 103.024, 145.024, 187.024
+VSS         28.024, 82.024, 124.024, 166.024, 208.024
+==========  ==================================================
+
+The drop analysis takes the power of every cell and macro from its TT
+Liberty view on the sign-off workload, and adds the specification's
+allowance of 3 mW for each of the 22 macros of 256x32 and 1 mW for each of
+the two of 64x28, 68 mW in all.
+
+Test
+----
+
+In ``shift`` the tester drives every clock port at 200 MHz (5.0 ns) as a
+plain clock on its port, ``test_mode`` and ``scan_en`` are 1, and the eight
+chains shift from ``scan_in`` to ``scan_out``. A full load takes 2,688
+shift cycles, the length of the longest chain.
+
+=======  ================  ==========  ===========  ==============
+Chain    Ports             Clock       Flip-flops   ``scan_out``
+=======  ================  ==========  ===========  ==============
+0        ``[0]``           mac_clk     1,415        inverted
+1        ``[1]``           axil_clk    167          inverted
+2 to 7   ``[2]`` to        core_clk    2,688 each   not inverted
+         ``[7]``
+=======  ================  ==========  ===========  ==============
+
+The lengths follow from the stitching by place and hold for every layout
+of this RTL. Every scan flip-flop inverts,
+because the ASAP7 scan flip-flop has only a QN output, so a chain of odd
+length returns its input inverted. Every flip-flop is on a chain except the
+synchronizers and reset synchronizers. The memories have no test access of
+their own.
+
+Only ``func`` and ``shift`` are timed. Capture cycles (``test_mode`` high,
+``scan_en`` low) have no constraints of their own. The final netlist is
+proved equal to the RTL with ``scan_en`` at 0.
+
+Estimates
+---------
+
+The memories are abstract views with a typical timing view only (0.7 V,
+25 C). They are timed at every corner from that view with a 10% derate on
+their own delays, which puts their 218 ps access at 240 ps. The memory
+power, and so the drop, rests on the Liberty view and the specification's
+allowance. Every figure that depends on the memories is therefore an
+estimate.
+
+What the block guarantees
+-------------------------
+
+=======================  ==============================================================
+Item                     Guarantee
+=======================  ==============================================================
+frame latency            9,853 ``core_clk`` cycles for the specification's reference
+                         frame, and 9,853 or 9,854 at other ``mac_clk`` phases
+                         (specification, Frame latency)
+symbol rate              one OFDM symbol every 446 core cycles with frames waiting and
+                         ``m_axis_tready`` high, at L = 10 lanes
+rebanked read latency    registered data within three core cycles of the address
+                         register, bank select included (fltx memories, Read latency)
+=======================  ==============================================================
+
+Run figures
+-----------
+
+From the whole sign-off run of the layout built from commit 11f6491 (the
+218.268 um die), in ``func``.
+
+=================================  ============  ============  ============
+Figure                             SS            TT            FF
+=================================  ============  ============  ============
+worst setup slack (ps)             +24.6         +194.6        +240.5
+worst hold slack (ps)              +17.8         +10.8         +4.9
+core_clk mean insertion (ps)       233.1         174.4         141.7
+axil_clk mean insertion (ps)       233.0         174.7         141.8
+mac_clk mean insertion (ps)        97.0          72.1          58.3
+=================================  ============  ============  ============
+
+==========================================  =====================================
+Figure                                      Value
+==========================================  =====================================
+clock skew                                  16.7 ps
+skew at the port registers                  5.4 ps
+power on the sign-off workload, TT          200.1 mW (132.1 mW from Liberty,
+                                            90.4 mW of it in the memories, and
+                                            68 mW of memory allowance)
+static drop at 0.7 V                        VDD 2.10% (14.7 mV), VSS 2.17%
+                                            (15.2 mV)
+==========================================  =====================================
