@@ -5,7 +5,11 @@ include flow/views.mk
 
 PYTHON ?= python3
 UNIT_BUILD := build/unit
-UNIT_BENCHES := fltx_cc_solver_tb fltx_ifft64_tb fltx_cp_window_tb fltx_encoder_chain_tb fltx_ingress_tb fltx_regs_tb
+UNIT_BENCHES := fltx_cc_solver_tb fltx_ifft64_tb fltx_cp_window_tb fltx_encoder_chain_tb fltx_ingress_tb \
+  fltx_ingress_late_tb fltx_regs_tb
+UNIT_TOP_fltx_ingress_late_tb := fltx_ingress_tb
+UNIT_STARTS := zeros,ones,seed1,seed2,seed3
+UNIT_FLAGS = $(VERILATOR_FLAGS) --x-initial unique --x-assign unique
 VERILATOR_FLAGS := --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS)
 
 .PHONY: all cases unit bench ci signoff
@@ -17,18 +21,56 @@ cases:
 	$(PYTHON) model/gen_unit_cases.py --out tests/cases/unit
 	$(PYTHON) tests/cases/gen_bench_cases.py --out tests/cases/bench
 
-# unit benches, each in Verilator; a bench passes on a zero exit and its own pass line
+# unit benches in Verilator, each from zeros, ones and three random start
+# states; a run passes on a zero exit and its own pass line
+unit_top = $(or $(UNIT_TOP_$*),$*)
+
 unit: $(UNIT_BENCHES:%=$(UNIT_BUILD)/%.pass)
 
-$(UNIT_BUILD)/%.pass: tests/unit/%.sv tests/unit/%.f $(RTL_FILES)
+$(UNIT_BUILD)/%.pass: tests/unit/%.f $(wildcard tests/unit/*.sv) tests/unit/run_starts.py $(RTL_FILES)
 	@mkdir -p $(UNIT_BUILD)/$*
-	verilator $(VERILATOR_FLAGS) -f tests/unit/$*.f --top-module $* -Mdir $(UNIT_BUILD)/$* -o sim > $(UNIT_BUILD)/$*.build.log 2>&1 \
+	@echo 'bind $(unit_top) fltx_start_probe start_probe();' > $(UNIT_BUILD)/$*/start_probe.sv
+	verilator $(UNIT_FLAGS) -f tests/unit/$*.f tests/unit/fltx_start_probe.sv $(UNIT_BUILD)/$*/start_probe.sv \
+	  --top-module $(unit_top) -Mdir $(UNIT_BUILD)/$* -o sim > $(UNIT_BUILD)/$*.build.log 2>&1 \
 	  || { tail -20 $(UNIT_BUILD)/$*.build.log; exit 1; }
-	$(UNIT_BUILD)/$*/sim > $(UNIT_BUILD)/$*.log 2>&1 || { tail -20 $(UNIT_BUILD)/$*.log; exit 1; }
-	@tail -3 $(UNIT_BUILD)/$*.log
-	@grep -qE 'PASS|[^0-9]0 failed' $(UNIT_BUILD)/$*.log
-	@! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(UNIT_BUILD)/$*.log
+	$(PYTHON) tests/unit/run_starts.py --sim $(UNIT_BUILD)/$*/sim --logs $(UNIT_BUILD)/$* --run $* \
+	  --starts $(UNIT_STARTS) --pass-line 'PASS|[^0-9]0 failed' --jobs $(THREADS)
 	@touch $@
+
+# the top-level bench in Verilator with sign-off's runs and clock period, from
+# all ones and three random start states
+BENCH_STARTS_BUILD := build/bench_starts
+BENCH_STARTS := ones,seed1,seed2,seed3
+
+.PHONY: bench-starts handshake-mutants mutant-proof
+
+bench-starts: $(RTL_FILES) tb/fltx_tb.sv tests/unit/fltx_start_probe.sv tests/unit/run_starts.py
+	@mkdir -p $(BENCH_STARTS_BUILD)
+	@echo 'bind fltx_tb fltx_start_probe start_probe();' > $(BENCH_STARTS_BUILD)/start_probe.sv
+	verilator $(UNIT_FLAGS) $(wildcard tb/models/*.sv) $(RTL_FILES) tb/fltx_tb.sv tests/unit/fltx_start_probe.sv \
+	  $(BENCH_STARTS_BUILD)/start_probe.sv --top-module fltx_tb -Mdir $(BENCH_STARTS_BUILD)/obj -o sim \
+	  > $(BENCH_STARTS_BUILD)/build.log 2>&1 || { tail -20 $(BENCH_STARTS_BUILD)/build.log; exit 1; }
+	$(PYTHON) tests/unit/run_starts.py --sim $(BENCH_STARTS_BUILD)/obj/sim --logs $(BENCH_STARTS_BUILD) \
+	  --design $(DESIGN_JSON) --starts $(BENCH_STARTS) --jobs $(THREADS)
+
+# mutants of the payload FIFO's stop and clear handshake, each of which the
+# late-synchronizer ingress bench must catch
+HANDSHAKE_BUILD := build/handshake_mutants
+
+handshake-mutants:
+	THREADS=$(THREADS) sh tests/unit/handshake_mutants.sh $(HANDSHAKE_BUILD) $(wildcard tests/cases/mutants/*.patch)
+
+# proof that the carrier mutant of the mapper changes no subcarrier write
+PROOF_BUILD := build/mutant_proof
+
+mutant-proof:
+	@rm -rf $(PROOF_BUILD)
+	@mkdir -p $(PROOF_BUILD)
+	cp rtl/fltx_mapper.sv tests/cases/mutant_proof/mapper_carrier_miter.sv tests/cases/mutant_proof/mapper_carrier.sby $(PROOF_BUILD)/
+	cd $(PROOF_BUILD) && patch -s -o fltx_mapper_mutant.sv fltx_mapper.sv < $(CURDIR)/tests/cases/mutant_proof/mapper_carrier.patch
+	sed -i 's/^module fltx_mapper (/module fltx_mapper_mutant (/' $(PROOF_BUILD)/fltx_mapper_mutant.sv
+	cd $(PROOF_BUILD) && sby -f mapper_carrier.sby proof > proof.log 2>&1 || { tail -20 proof.log; exit 1; }
+	@grep 'DONE' $(PROOF_BUILD)/proof.log
 
 # the top-level bench as the sign-off command runs it, with coverage and mutants
 bench:

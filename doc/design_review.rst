@@ -107,8 +107,9 @@ finding. What has been run so far is listed under Status.
        its reset synchronizer, so it asserts and releases on a clock edge;
        another domain sees it only through ``fltx_sync``; the FIFO stops
        both sides before either pointer is cleared.
-     - the ingress unit test and the testbench reset runs; the crossing check
-       on the final netlist
+     - the ingress unit test, also with synchronizers that resolve a cycle
+       late; the testbench reset runs; the crossing check on the final
+       netlist
    * - S2
      - A core-only reset lost an accepted AXI4-Lite request, so the response
        never came, or withdrew an offered response before its handshake.
@@ -163,7 +164,10 @@ R8            the scan shift check passes on every chain of the final netlist;
 R9            sign-off's port budgets (sdc, slack) pass in ``func``
 S1            the ingress unit bench and the reset runs pass; crossings pass
               on the final netlist with the reset synchronizers as the only
-              path from the pins
+              path from the pins; with late synchronizers the ingress bench
+              keeps every beat, tready and pointer check, but tready returns
+              after up to 12 ``mac_clk`` cycles against the 10 of the
+              interface description
 S2            the register unit bench and the ``reset_regs`` run pass
 S3            slack passes in ``func`` at SS, TT and FF with the extra 20 ps
               between the two clocks
@@ -171,6 +175,16 @@ S4            the solver unit bench (writes during traffic) and the ``table``
               run pass
 ============  ==================================================================
 
-The ingress unit bench does not model a synchronizer that resolves a cycle
-late, so three waits of the FIFO's stop and clear handshake are shown only by
-reasoning: their mutants were not caught in a zero-delay simulation.
+Three waits of the FIFO's stop and clear handshake survive as mutants in a
+zero-delay simulation. The ingress bench built with ``FLTX_SYNC_LATE``, in
+which each synchronizer may take a change one cycle late at random, catches
+the read side that clears its pointer before the write side has stopped.
+The write side then sees the read pointer jump to zero and writes while it
+counts the FIFO as full, which the FIFO's overflow assertion reports. The other two waits are still shown only by reasoning. The
+write side waits for the read side's stop flag before it clears, which
+matters only when the write reset reaches the read side more than a
+``mac_clk`` cycle after the cleared pointer. That takes the routed delay
+allowed on the crossing as well as a late resolution, which the bench does
+not model. The read side waits for the write side's stop flag to fall before
+it runs again, which matters only for a reset shorter than the handshake,
+and the minimum reset length rules that out.

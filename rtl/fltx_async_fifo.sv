@@ -169,19 +169,38 @@ module fltx_async_fifo #(
     end
   end
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because simulation may begin in any state
+  logic wr_reset_applied = 1'b0;
+
+  always @(posedge wr_clk) begin
+    if (wr_rst) begin
+      wr_reset_applied <= 1'b1;
+    end
+  end
+
   // overflow and underflow
-  always_ff @(posedge wr_clk) begin
-    if (wr_run && wr_valid) begin
+  always @(posedge wr_clk) begin
+    if (wr_reset_applied && wr_run && wr_valid) begin
       assert (wr_used < 5'd16)
         else $error("fltx_async_fifo: write into a full fifo");
     end
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (!rd_stop && rd_take) begin
+  logic rd_reset_applied = 1'b0;
+
+  always @(posedge rd_clk) begin
+    if (rd_rst) begin
+      rd_reset_applied <= 1'b1;
+    end
+  end
+
+  always @(posedge rd_clk) begin
+    if (rd_reset_applied && !rd_stop && rd_take) begin
       assert (rd_valid)
         else $error("fltx_async_fifo: take without a valid entry");
     end
   end
+`endif
 
 endmodule

@@ -69,9 +69,19 @@ module fltx_bank_ctrl #(
     end
   end
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because simulation may begin in any state
+  logic reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // handshake rules
-  always_ff @(posedge clk) begin
-    if (!rst) begin
+  always @(posedge clk) begin
+    if (reset_applied && !rst) begin
       assert (!wr_commit || wr_ready)
         else $error("fltx_bank_ctrl: commit into a bank that is not free");
       assert (!rd_take || rd_valid)
@@ -80,5 +90,6 @@ module fltx_bank_ctrl #(
         else $error("fltx_bank_ctrl: release of a bank that is not taken");
     end
   end
+`endif
 
 endmodule

@@ -313,12 +313,23 @@ module fltx_cc_lane #(
     end
   end
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because simulation may begin in any state
+  logic reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // the solver places table accesses where no command reads
-  always_ff @(posedge clk) begin
-    if (!rst) begin
+  always @(posedge clk) begin
+    if (reset_applied && !rst) begin
       assert (!(command_read && (access_write || access_read)))
         else $error("fltx_cc_lane: table access during a command read");
     end
   end
+`endif
 
 endmodule

@@ -533,14 +533,25 @@ module fltx_cc_solver #(
     assign w_data[28 * i +: 28] = {w_im[i], w_re[i]};
   end
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because simulation may begin in any state
+  logic reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // checks
-  always_ff @(posedge clk) begin
-    if (!rst) begin
+  always @(posedge clk) begin
+    if (reset_applied && !rst) begin
       assert (!carrier_stage[2] || sc_valid)
         else $error("fltx_cc_solver: carrier not returned four cycles after its read");
       assert (!(step_valid && update_k == 2'd0 && update_iteration == '0 && w_valid))
         else $error("fltx_cc_solver: weights overwritten before they were taken");
     end
   end
+`endif
 
 endmodule

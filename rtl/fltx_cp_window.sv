@@ -170,14 +170,25 @@ module fltx_cp_window (
     end
   end
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because simulation may begin in any state
+  logic reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // a frame's last tail is written before the store frees, so the read of
   // a following frame of the same channel always comes after it
-  always_ff @(posedge clk) begin
-    if (!rst) begin
+  always @(posedge clk) begin
+    if (reset_applied && !rst) begin
       assert (!(tail_read && tail_write))
         else $error("fltx_cp_window: tail read and write in one cycle");
     end
   end
+`endif
 
   // output pipeline, held while the egress is full
   assign advance = !out_valid || out_ready;

@@ -118,12 +118,23 @@ module fltx_ingress_writer (
     pay_data <= phase ? beat_data[63:32] : beat_data[31:0];
   end
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because simulation may begin in any state
+  logic reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (stop) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // the fifo marks a first beat only after a last one
-  always_ff @(posedge clk) begin
-    if (!stop && beat_valid && in_frame) begin
+  always @(posedge clk) begin
+    if (reset_applied && !stop && beat_valid && in_frame) begin
       assert (!beat_first || beat_index == 7'd0)
         else $error("fltx_ingress_writer: first beat inside a frame");
     end
   end
+`endif
 
 endmodule

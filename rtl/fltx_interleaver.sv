@@ -157,12 +157,23 @@ module fltx_interleaver (
   assign rd_bit_valid = |bank_rvalid;
   assign rd_bit_data = |(bank_rvalid & bank_bit);
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because simulation may begin in any state
+  logic reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // the bank control keeps the encoder and the mapper on different banks
-  always_ff @(posedge clk) begin
-    if (!rst) begin
+  always @(posedge clk) begin
+    if (reset_applied && !rst) begin
       assert (!(wr_req && read_valid && wr_bank == read_bank))
         else $error("fltx_interleaver: write and read on one bank");
     end
   end
+`endif
 
 endmodule

@@ -67,12 +67,23 @@ module fltx_payload_buffer (
     end
   end
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because simulation may begin in any state
+  logic reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // the bank control keeps writer and reader on different banks
-  always_ff @(posedge clk) begin
-    if (!rst) begin
+  always @(posedge clk) begin
+    if (reset_applied && !rst) begin
       assert (!(write0 && read0) && !(write1 && read1))
         else $error("fltx_payload_buffer: write and read on one bank");
     end
   end
+`endif
 
 endmodule

@@ -145,11 +145,22 @@ module fltx_regs_core (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst) begin
+`ifndef SYNTHESIS
+  // checks start after the first reset, because simulation may begin in any state
+  logic reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_applied && !rst) begin
       assert (!tbl_ack || state != IDLE)
         else $error("fltx_regs_core: table acknowledge without a request");
     end
   end
+`endif
 
 endmodule

@@ -76,11 +76,22 @@ module fltx_sram_256x32 #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst) begin
+`ifndef SYNTHESIS
+  // checks start after the first reset, because simulation may begin in any state
+  logic reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_applied && !rst) begin
       assert (rvalid == read_history[READ_LATENCY-1])
         else $error("fltx_sram_256x32: read data not %0d cycles after its request", READ_LATENCY);
     end
   end
+`endif
 
 endmodule

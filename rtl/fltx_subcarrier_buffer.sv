@@ -100,9 +100,19 @@ module fltx_subcarrier_buffer (
     end
   end
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, because simulation may begin in any state
+  logic reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // the bank control gives each port its own bank
-  always_ff @(posedge clk) begin
-    if (!rst) begin
+  always @(posedge clk) begin
+    if (reset_applied && !rst) begin
       assert ($countones({write0, read_a0, read_b0}) <= 1 && $countones({write1, read_a1, read_b1}) <= 1)
         else $error("fltx_subcarrier_buffer: two ports on one bank");
       assert (!a_pending[2] || (a_bank_delay[2] ? rvalid1 : rvalid0))
@@ -111,5 +121,6 @@ module fltx_subcarrier_buffer (
         else $error("fltx_subcarrier_buffer: port b read data missing");
     end
   end
+`endif
 
 endmodule

@@ -8,6 +8,23 @@ module fltx_ingress_tb;
   localparam realtime RESET_MINIMUM = 64000.0;
   localparam realtime SWEEP_STEP = 53.0;
 
+  // port bounds after a reset pin falls or the last one rises, in mac cycles
+  localparam int STOP_MAC_LIMIT = 5;
+  localparam int STOP_CORE_LIMIT = 8;
+  localparam int RESTART_LIMIT = 10;
+
+  // mac edges, as a mask of the sampled core reset, at which tready must be low
+`ifdef FLTX_SYNC_LATE
+  // a synchronizer may take one cycle more, so the core reset stops the write
+  // side one mac cycle later but never releases it earlier, and the sweep
+  // covers a whole round trip of a pointer
+  localparam logic [3:0] CORE_STOPPED = 4'b1100;
+  localparam int SWEEP_STEPS = 160;
+`else
+  localparam logic [3:0] CORE_STOPPED = 4'b0100;
+  localparam int SWEEP_STEPS = 80;
+`endif
+
   // a beat taken up to EXPOSED_BEFORE after a reset pin falls can still
   // be cleared, and a commit or drop up to EXPOSED_AFTER after the fall
   // can still come from a frame that began before it
@@ -308,6 +325,8 @@ module fltx_ingress_tb;
   int         stop_edges;
   int         restart_edges;
   bit         stop_pending;
+  int         stop_limit;
+  int         restart_limit = RESTART_LIMIT;
   bit         restart_pending;
   int         stop_minimum = 1000;
   int         stop_maximum;
@@ -319,7 +338,7 @@ module fltx_ingress_tb;
       if ($isunknown(s_axis_tready)) begin
         fail("s_axis_tready unknown");
       end
-      if (s_axis_tready && (mac_rst_history != 4'd0 || core_rst_history[2])) begin
+      if (s_axis_tready && (mac_rst_history != 4'd0 || (core_rst_history & CORE_STOPPED) == CORE_STOPPED)) begin
         fail("s_axis_tready high while a side is stopped");
       end
     end
@@ -329,6 +348,9 @@ module fltx_ingress_tb;
       stop_edges++;
       if (!s_axis_tready) begin
         stop_pending = 1'b0;
+        if (stop_edges > stop_limit) begin
+          fail($sformatf("s_axis_tready low only %0d mac cycles after the reset pin fell", stop_edges));
+        end
         stop_minimum = stop_edges < stop_minimum ? stop_edges : stop_minimum;
         stop_maximum = stop_edges > stop_maximum ? stop_edges : stop_maximum;
       end
@@ -337,10 +359,33 @@ module fltx_ingress_tb;
       restart_edges++;
       if (s_axis_tready) begin
         restart_pending = 1'b0;
+        if (restart_edges > restart_limit) begin
+          fail($sformatf("s_axis_tready back only %0d mac cycles after the reset pins rose", restart_edges));
+        end
         restart_minimum = restart_edges < restart_minimum ? restart_edges : restart_minimum;
         restart_maximum = restart_edges > restart_maximum ? restart_edges : restart_maximum;
       end
     end
+  end
+
+  // both pointers are clear whenever a side starts to run again
+  logic write_running = 1'b0;
+  logic read_running = 1'b0;
+
+  always @(posedge mac_clk) begin
+    if (checks_armed && dut.u_fifo.wr_run && !write_running
+        && (dut.u_fifo.wr_ptr != '0 || dut.u_fifo.read_gray != '0)) begin
+      fail($sformatf("write side runs again with pointers %0d and %0d", dut.u_fifo.wr_ptr, dut.u_fifo.read_binary));
+    end
+    write_running <= dut.u_fifo.wr_run;
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && dut.u_fifo.rd_run && !read_running
+        && (dut.u_fifo.rd_ptr != '0 || dut.u_fifo.rd_valid)) begin
+      fail($sformatf("read side runs again with pointer %0d", dut.u_fifo.rd_ptr));
+    end
+    read_running <= dut.u_fifo.rd_run;
   end
 
   // payload bank control and consumer
@@ -492,6 +537,7 @@ module fltx_ingress_tb;
     end
     if (s_axis_tready) begin
       stop_edges = 0;
+      stop_limit = mac ? STOP_MAC_LIMIT : STOP_CORE_LIMIT;
       stop_pending = 1'b1;
     end
     if (mac) begin
@@ -608,13 +654,13 @@ module fltx_ingress_tb;
   int random_resets;
 
   initial begin
-    $assertoff(0, dut);
     seed = 1;
-    sweep_steps = 80;
+    sweep_steps = SWEEP_STEPS;
     random_resets = 12;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sweep_steps=%d", sweep_steps));
     void'($value$plusargs("random_resets=%d", random_resets));
+    void'($value$plusargs("restart_limit=%d", restart_limit));
     random_state = mix(seed);
     for (int frame = 0; frame < FRAMES_MAX; frame++) begin
       frame_complete[frame] = 1'b0;
@@ -645,7 +691,6 @@ module fltx_ingress_tb;
       core_rst_n = 1'b1;
     end
     mac_cycles(12);
-    $asserton(0, dut);
     checks_armed = 1'b1;
     enable = 1'b1;
 

@@ -267,7 +267,8 @@ module fltx_regs_tb #(
     table_wdata_q <= tbl_wdata;
   end
 
-  // AXI4-Lite monitor
+  // AXI4-Lite monitor, judging only after the axil reset has acted
+  logic       axil_reset_applied = 1'b0;
   logic       blocked_q;
   logic       axil_rst_q;
   logic       write_offered_q;
@@ -283,16 +284,16 @@ module fltx_regs_tb #(
   int         accepted_writes;
 
   always @(posedge axil_clk) begin
-    if (axil_rst_q === 1'b0 && $isunknown({s_axil_arready, s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_rvalid, s_axil_rresp, irq, enable, mu_shift, limit})) begin
+    if (axil_reset_applied && axil_rst_q === 1'b0 && $isunknown({s_axil_arready, s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_rvalid, s_axil_rresp, irq, enable, mu_shift, limit})) begin
       fail("control output unknown after the axil reset");
     end
-    if (blocked_q && (s_axil_arready || s_axil_awready || s_axil_wready)) begin
+    if (axil_reset_applied && blocked_q && (s_axil_arready || s_axil_awready || s_axil_wready)) begin
       fail("ready raised while a reset is active");
     end
-    if (!axil_rst_q && write_offered_q && (!s_axil_bvalid || s_axil_bresp != bresp_q)) begin
+    if (axil_reset_applied && !axil_rst_q && write_offered_q && (!s_axil_bvalid || s_axil_bresp != bresp_q)) begin
       fail("write response withdrawn or changed before its handshake");
     end
-    if (!axil_rst_q && read_offered_q && (!s_axil_rvalid || s_axil_rresp != rresp_q || s_axil_rdata != rdata_q)) begin
+    if (axil_reset_applied && !axil_rst_q && read_offered_q && (!s_axil_rvalid || s_axil_rresp != rresp_q || s_axil_rdata != rdata_q)) begin
       fail("read response withdrawn or changed before its handshake");
     end
     if (!axil_rst && s_axil_bvalid && writes_outstanding == 0) begin
@@ -335,6 +336,7 @@ module fltx_regs_tb #(
       end
     end
 
+    axil_reset_applied <= axil_reset_applied || axil_rst;
     blocked_q <= axil_rst || rst;
     axil_rst_q <= axil_rst;
     write_offered_q <= s_axil_bvalid && !s_axil_bready;
