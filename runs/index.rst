@@ -13,16 +13,23 @@ Record  Run                                      Stage reached                  
 001     ``main``                                 detailed placement                          +24.5      0          not timed  0         not run  30,386 core, 63.0%
 002     ``release_check``                        stopped at the memory check
 003     ``narrow``                               detailed placement, floorplan check failed  not timed  not timed  not timed  not run   not run  30,386 core, 62.9%
-004     ``main``, memories on leaf nets          clock tree and repair                       +5.5       0          +5.1      not run   not run  33,159 core
-004     ``main``, own memory clock buffers       clock tree and repair                       +13.1      0          +5.1      not run   not run  33,159 core, 65.0%
+004     ``main``, memories on leaf nets          clock tree and repair                       +5.5       0          +5.1       not run   not run  33,159 core
+004     ``main``, own memory clock buffers       clock tree and repair                       +13.1      0          +5.1       not run   not run  33,159 core, 65.0%
 005     ``main``, macros a site apart            detailed route                              not timed  not timed  not timed  0         37       33,159 core
 005     ``main``, stacks 0.048 um apart          detailed route                              not timed  not timed  not timed  0         5        33,159 core
-005     ``main``, stacks 0.096 um apart          GDS, sign-off (7 checks failed)             +19.3      0          +4.1      0         0        33,159 core, 65.1%
-006     ``main``, subcarrier grid                GDS, sign-off (ir failed)                   +18.3      0          +5.5      0         0        33,159 core, 65.1%
-006     ``main``, dense grid, 20 feed points     GDS, sign-off (ir could not run)            +19.2      0          +5.4      0         0        33,159 core, 65.2%
-006     ``main``, 60 ps clock-path slew          GDS, SIGNOFF PASS                           +17.4      0          +5.5      0         0        33,159 core, 65.2%
+005     ``main``, stacks 0.096 um apart          GDS, sign-off (7 checks failed)             +19.3      0          +4.1       0         0        33,159 core, 65.1%
+006     ``main``, subcarrier grid                GDS, sign-off (ir failed)                   +18.3      0          +5.5       0         0        33,159 core, 65.1%
+006     ``main``, dense grid, 20 feed points     GDS, sign-off (ir could not run)            +19.2      0          +5.4       0         0        33,159 core, 65.2%
+006     ``main``, 60 ps clock-path slew          GDS, SIGNOFF PASS                           +17.4      0          +5.5       0         0        33,159 core, 65.2%
 007     ``main-eco``, guarded ECO                ECO, GDS (not signed off)                   not timed  not timed  not timed  not run   0        33,159 core, 65.2%
-008     ``main``, frozen outline                 GDS, SIGNOFF PASS                           +24.6      0          +4.9      0         0        32,696 core, 66.4%
+008     ``main``, frozen outline                 GDS, SIGNOFF PASS                           +24.6      0          +4.9       0         0        32,696 core, 66.4%
+010     ``v_base``, 1.4:1 die, old hold repair   GDS, sign-off slack only                    +16.4      0          +5.7       0         0        32,696 core
+010     ``v_missed``, hold at missed ends        GDS, sign-off slack only                    +17.5      0          +1.5       0         0        32,696 core
+010     ``v_late``, hold after global route      GDS, sign-off slack only                    +15.5      0          +1.6       0         0        32,696 core
+010     ``v_late8``, as v_late with 8 ps         GDS                                         not timed  not timed  not timed  0         0        32,696 core
+010     ``v_late_post``, and after routing       GDS, sign-off slack only                    +15.5      0          +3.8       0         0        32,696 core, 65.8%
+011     ``main``, 1.4:1 die, new hold repair     GDS, sign-off (electrical failed)           +15.5      0          +3.8       0         0        32,696 core, 65.8%
+011     ``main``, port buffers kept              GDS, SIGNOFF PASS                           +12.5      0          +3.7       0         0        32,696 core, 65.7%
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 
 WNS and TNS are setup figures at the slow corner with 5% OCV and the
