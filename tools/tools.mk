@@ -3,8 +3,11 @@ THREADS ?= 4
 # synthesis: a Tcl script, its settings in the environment
 SYNTHESIZE = gatesyn tools/synth.tcl
 
-# layout: OpenROAD scripts under the router
+# layout: OpenROAD scripts under the router, with its own options behind
+# the flow's procs
 LAYOUT = laypnr -exit -no_splash -no_init -threads $(THREADS)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 
 # simulation
 SIMULATE = poppy sim
