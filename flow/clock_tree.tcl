@@ -15,8 +15,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW)
+build_clock_tree $::env(CTS_ROOT_BUFFER) $::env(CTS_BUFFERS) $::env(CTS_MAX_SKEW)
 
 # a memory's clock pin loads a leaf net with 25 fF and lies at the macro's
 # edge, far from the leaf buffer; so each memory gets a tree buffer of its

@@ -127,60 +127,60 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 
 # floorplan: outline, rows, macros and taps
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(MEMORY_DIR)/release.txt \
-    flow/read_design.tcl flow/floorplan.tcl flow/macros.tcl FORCE
+    flow/read_design.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl flow/macros.tcl FORCE
 	$(call stamp,$(CORE_SITES) $(CORE_ROWS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CELL_AREA_GROWTH) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(TAP_DISTANCE))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
 	$(call layout,floorplan,none,2_floorplan)
 
 # power grid
-$(FLOW_DIR)/3_grid.stamp: $(FLOW_DIR)/2_floorplan.odb flow/read_design.tcl flow/grid.tcl FORCE
+$(FLOW_DIR)/3_grid.stamp: $(FLOW_DIR)/2_floorplan.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/grid.tcl FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/3_grid.stamp
 	$(call layout,grid,2_floorplan,3_grid)
 
 # pins by edge
-$(FLOW_DIR)/4_pins.stamp: $(FLOW_DIR)/3_grid.odb flow/read_design.tcl flow/pins.tcl FORCE
+$(FLOW_DIR)/4_pins.stamp: $(FLOW_DIR)/3_grid.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/pins.tcl FORCE
 	$(call stamp,$(PIN_LAYERS_HORIZONTAL) $(PIN_LAYERS_VERTICAL))
 
 $(FLOW_DIR)/4_pins.odb: $(FLOW_DIR)/4_pins.stamp
 	$(call layout,pins,3_grid,4_pins)
 
 # scan flip-flops
-$(FLOW_DIR)/5_scan.stamp: $(FLOW_DIR)/4_pins.odb flow/read_design.tcl flow/scan_swap.tcl FORCE
+$(FLOW_DIR)/5_scan.stamp: $(FLOW_DIR)/4_pins.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/scan_swap.tcl FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/5_scan.odb: $(FLOW_DIR)/5_scan.stamp
 	$(call layout,scan_swap,4_pins,5_scan)
 
 # global placement
-$(FLOW_DIR)/6_place.stamp: $(FLOW_DIR)/5_scan.odb flow/read_design.tcl flow/global_place.tcl FORCE
+$(FLOW_DIR)/6_place.stamp: $(FLOW_DIR)/5_scan.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/global_place.tcl FORCE
 	$(call stamp,$(PLACE_DENSITY) $(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/6_place.stamp
 	$(call layout,global_place,5_scan,6_place)
 
 # scan chains by place
-$(FLOW_DIR)/7_stitch.stamp: $(FLOW_DIR)/6_place.odb flow/read_design.tcl flow/scan_stitch.tcl FORCE
+$(FLOW_DIR)/7_stitch.stamp: $(FLOW_DIR)/6_place.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/scan_stitch.tcl FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/7_stitch.stamp
 	$(call layout,scan_stitch,6_place,7_stitch)
 
 # electrical repair and detailed placement
-$(FLOW_DIR)/8_detail.stamp: $(FLOW_DIR)/7_stitch.odb flow/read_design.tcl flow/detail_place.tcl FORCE
+$(FLOW_DIR)/8_detail.stamp: $(FLOW_DIR)/7_stitch.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/detail_place.tcl FORCE
 	$(call stamp,$(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(FLOW_DIR)/8_detail.odb: $(FLOW_DIR)/8_detail.stamp
 	$(call layout,detail_place,7_stitch,8_detail)
 
 # placed timing, congestion and pictures
-$(FLOW_DIR)/reports/placed_timing.txt: $(FLOW_DIR)/8_detail.odb flow/read_design.tcl flow/report_timing.tcl
+$(FLOW_DIR)/reports/placed_timing.txt: $(FLOW_DIR)/8_detail.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/report_timing.tcl
 	$(call layout,report_timing,8_detail,reports/placed)
 	@cat $@
 
-$(FLOW_DIR)/reports/congestion.txt: $(FLOW_DIR)/8_detail.odb flow/read_design.tcl flow/congestion.tcl
+$(FLOW_DIR)/reports/congestion.txt: $(FLOW_DIR)/8_detail.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/congestion.tcl
 	$(call layout,congestion,8_detail,reports/congestion)
 	@{ sed -n '/Final congestion report/,/^Total/p' $(FLOW_DIR)/logs/reports_congestion.log; \
 	  grep -E 'GRT-0018' $(FLOW_DIR)/logs/reports_congestion.log; } > $@
@@ -201,35 +201,35 @@ $(FLOW_DIR)/reports/floorplan_check.txt: $(FLOW_DIR)/8_detail.odb scripts/check_
 	@tail -1 $@
 
 # clock tree, then setup repair at both corners
-$(FLOW_DIR)/9_cts.stamp: $(FLOW_DIR)/8_detail.odb $(FUNC_SDC) flow/read_design.tcl flow/clock_tree.tcl FORCE
+$(FLOW_DIR)/9_cts.stamp: $(FLOW_DIR)/8_detail.odb $(FUNC_SDC) flow/read_design.tcl $(LAYOUT_HOOKS) flow/clock_tree.tcl FORCE
 	$(call stamp,$(DONT_USE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(FAST_LIBERTY))
 
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/9_cts.stamp
 	$(call layout,clock_tree,8_detail,9_cts,$(CORNERS))
 
 # global route, and setup and hold repair on its wires
-$(FLOW_DIR)/10_global_route.stamp: $(FLOW_DIR)/9_cts.odb flow/read_design.tcl flow/global_route.tcl FORCE
+$(FLOW_DIR)/10_global_route.stamp: $(FLOW_DIR)/9_cts.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/global_route.tcl FORCE
 	$(call stamp,$(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
 
 $(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/10_global_route.stamp
 	$(call layout,global_route,9_cts,10_global_route,$(TREE))
 
 # detailed route
-$(FLOW_DIR)/11_route.stamp: $(FLOW_DIR)/10_global_route.odb flow/read_design.tcl flow/detail_route.tcl FORCE
+$(FLOW_DIR)/11_route.stamp: $(FLOW_DIR)/10_global_route.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/detail_route.tcl FORCE
 	$(call stamp,$(ROUTE_SEED))
 
 $(FLOW_DIR)/11_route.odb: $(FLOW_DIR)/11_route.stamp
 	$(call layout,detail_route,10_global_route,11_route,$(TREE))
 
 # hold on extracted wires, at the ends that miss, and their nets routed again
-$(FLOW_DIR)/12_hold.stamp: $(FLOW_DIR)/11_route.odb flow/read_design.tcl flow/route_hold.tcl FORCE
+$(FLOW_DIR)/12_hold.stamp: $(FLOW_DIR)/11_route.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/route_hold.tcl FORCE
 	$(call stamp,$(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(HOLD_SLACK_MARGIN) $(ROUTE_SEED))
 
 $(FLOW_DIR)/12_hold.odb: $(FLOW_DIR)/12_hold.stamp
 	$(call layout,route_hold,11_route,12_hold,$(TREE))
 
 # fill, and the final database, DEF and netlist, written before any extraction
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/12_hold.odb flow/read_design.tcl flow/finish.tcl FORCE
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/12_hold.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/finish.tcl FORCE
 	$(call stamp,$(FILL_CELLS))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
@@ -248,7 +248,7 @@ build/flow/%/final.gds: build/flow/%/final.odb flow/merge_gds.py
 ECO_RUN ?= $(FLOW_RUN)-eco
 ECO_DIR := build/flow/$(ECO_RUN)
 
-$(ECO_DIR)/final.stamp: $(FLOW_DIR)/final.odb flow/read_design.tcl flow/eco.tcl FORCE
+$(ECO_DIR)/final.stamp: $(FLOW_DIR)/final.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/eco.tcl FORCE
 	$(call stamp,$(DONT_USE) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_SEED) $(FILL_CELLS))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
@@ -261,7 +261,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
 	  || { tail -20 $(ECO_DIR)/logs/eco.log; exit 1; }
 
 # timing by clock at both corners, on a saved stage
-$(FLOW_DIR)/reports/%_timing.txt: $(FLOW_DIR)/%.odb flow/read_design.tcl flow/report_timing.tcl
+$(FLOW_DIR)/reports/%_timing.txt: $(FLOW_DIR)/%.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/report_timing.tcl
 	$(call layout,report_timing,$*,reports/$*,$(TREE))
 	@cat $@
 
@@ -276,7 +276,7 @@ $(FLOW_DIR)/reports/route_check.txt: $(FLOW_DIR)/12_hold.odb $(FLOW_DIR)/reports
 	@cat $@
 
 # hold buffers of the final layout by the class of their ends, and by stage
-$(FLOW_DIR)/reports/hold_buffers.txt: $(FLOW_DIR)/final.odb flow/read_design.tcl flow/hold_buffers.tcl
+$(FLOW_DIR)/reports/hold_buffers.txt: $(FLOW_DIR)/final.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/hold_buffers.tcl
 	$(call layout,hold_buffers,final,reports/hold,$(TREE))
 	@for stage in 9_cts 10_global_route 12_hold; do \
 	  printf '%-44s %8d\n' "inserted at $$stage" \

@@ -12,7 +12,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 # hold only at the ends that miss the margin, which leaves the ends that meet
 # it without padding
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)_congestion.rpt
 

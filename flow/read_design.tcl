@@ -38,3 +38,23 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 }
+
+# steps whose options differ between layout tools, in plain OpenROAD; the
+# tool's own versions replace them from LAYOUT_HOOKS
+proc build_clock_tree {root buffers max_skew} {
+  clock_tree_synthesis -root_buf $root -buf_list $buffers
+}
+
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+
+proc extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $::env(OUT).spef
+  read_spef $::env(OUT).spef
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}

@@ -13,10 +13,10 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-# the router's extraction reaches the timer only with -for_timing; without it
-# the routed stages were once timed with no wires at all
+# the extraction must reach the timer, or the routed stages are timed with
+# no wires at all, as they once were
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 } elseif {$guided} {
   estimate_parasitics -global_routing
 } else {

@@ -20,10 +20,10 @@ foreach net [$block getNets] {
 
 # hold on the extracted wires, which time as sign-off does within a few ps;
 # only the ends that miss the margin get buffers
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 puts "route hold: worst hold slack [worst_slack -min], worst setup slack [worst_slack -max]"
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+repair_hold $::env(HOLD_SLACK_MARGIN)
 
 # only new and resized cells move; the others are locked in place meanwhile
 set changed {}

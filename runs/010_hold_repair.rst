@@ -20,25 +20,20 @@ stood: two corners in one session and the router's extraction.
 Timer and parasitics                              Launch      Capture     Hold
                                                   clock (ps)  clock (ps)  slack (ps)
 ================================================  ==========  ==========  ==========
-flow report, extraction without ``-for_timing``   83.8        139.1       -29.8
-flow report, extraction with ``-for_timing``      129.3       149.4       +19.6
+flow report, extraction not passed to the timer   83.8        139.1       -29.8
+flow report, extraction passed to the timer       129.3       149.4       +19.6
 placement estimate, two corners                   132.9       151.8       +21.9
 sign-off, fast corner alone, its own SPEF         131.6       150.9       +19.2
 ================================================  ==========  ==========  ==========
 
-The report's log said why::
-
-   [INFO LPN-0014] Timing and power see no wires until write_spef and
-   read_spef bring them this extraction; -for_timing brings it at once.
-   [WARNING STA-9772] The design is placed, but its wires have no parasitics
-
-The router's extraction does not reach its timer unless it is asked with
-``-for_timing``, so the flow's report on the routed stages timed every net
-with pin capacitance only. The ``core_clk`` tree, with its long trunks,
-lost 48 ps of latency, while the ``axil_clk`` root delay chain, a string of
-abutting buffers, lost 12 ps. Hold between the two clocks then read about
-35 ps worse than it is. With ``-for_timing`` the flow agrees with sign-off
-within 0.4 ps on this path, so sign-off was right. The corner mixing of a
+The report's log said why (``tools/logs/010_hold_repair.txt``): the
+router's extraction does not reach its timer unless it is asked to pass it
+on, so the flow's report on the routed stages timed every net with pin
+capacitance only. The ``core_clk`` tree, with its long trunks, lost 48 ps
+of latency, while the ``axil_clk`` root delay chain, a string of abutting
+buffers, lost 12 ps. Hold between the two clocks then read about
+35 ps worse than it is. With the extraction passed on, the flow agrees
+with sign-off within 0.4 ps on this path, so sign-off was right. The corner mixing of a
 generated clock was ruled out as well: ``axil_clk`` is divided outside the
 block, its source latency is zero at both corners, and the one-corner and
 two-corner sessions agree.
@@ -88,9 +83,10 @@ Fix
 
 The clock tree stage now repairs setup only. Hold is repaired after global
 route, on its wires, at the ends that miss the 5 ps margin and no others
-(``-hold_missed_only``), and once more after detailed route on extracted
-wires (stage ``12_hold``), whose touched nets are routed again. The
-routed stages' timing report extracts with ``-for_timing``. All variants
+(the flow's ``repair_hold``, tools/README.rst, Hooks), and once more after
+detailed route on extracted wires (stage ``12_hold``), whose touched nets
+are routed again. The routed stages' timing report passes its extraction
+to the timer. All variants
 started from the same placement on the 1.4:1 die:
 
 =========================================  ========  ========  ========  ========
