@@ -108,8 +108,8 @@ finding. What has been run so far is listed under Status.
        another domain sees it only through ``fltx_sync``; the FIFO stops
        both sides before either pointer is cleared.
      - the ingress unit test, also with synchronizers that resolve a cycle
-       late; the testbench reset runs; the crossing check on the final
-       netlist
+       late behind crossings of up to 740 ps; the testbench reset runs; the
+       crossing check on the final netlist
    * - S2
      - A core-only reset lost an accepted AXI4-Lite request, so the response
        never came, or withdrew an offered response before its handshake.
@@ -145,29 +145,33 @@ Finding       What has been run
 ============  ==================================================================
 R1            crossings, constrained and slack pass in ``func`` and ``shift``
               in the whole sign-off runs of the routed layout (runs, 006)
-R2            the ``latency`` run passes with 9,853 cycles; the figure does not
-              move over 20 MAC phases but by one cycle (9,853 or 9,854)
+R2            the ``latency`` run passes with 9,853 cycles, which sign-off
+              also holds as a locked goal; the figure does not move over 20
+              MAC phases but by one cycle (9,853 or 9,854)
 R3            the reset runs of the testbench and the ingress unit bench pass,
               among them 80-reset sweeps at the minimum length
 R4            placed and routed on the designed floorplan; the floorplan check
-              passes at placement and on the final layout
+              passes at placement and on the final layout, and is seen to fail
+              on a macro pushed into its halo and on a die off 1.4:1 (sign-off
+              faults)
 R5            the solver unit bench passes at every L from 3 to 10; the
               workload gives 446 cycles a symbol at L = 10 (4,460 of 4,608)
 R6            the ``channels`` run passes; gate simulation from random starts
               passes in sign-off (gatesim)
 R7            utilization measured on the final layout: 65.1% in the first
-              pass, and 66.4% in the outline frozen from it (specification,
-              RTL freeze)
-R8            the scan shift check passes on every chain of the final netlist;
-              sign-off passes ``shift`` timing; equivalence holds with
-              ``scan_en`` at 0
+              pass, 66.4% in the outline frozen from it, and 65.7% with the
+              1.4:1 die and the hold repair on routed wires (runs, 011)
+R8            the scan shift check passes on every chain of the final netlist
+              and is seen to fail on a chain missing a flip-flop (sign-off
+              faults); sign-off passes ``shift`` timing; equivalence holds
+              with ``scan_en`` at 0
 R9            sign-off's port budgets (sdc, slack) pass in ``func``
 S1            the ingress unit bench and the reset runs pass; crossings pass
               on the final netlist with the reset synchronizers as the only
-              path from the pins; with late synchronizers the ingress bench
-              keeps every beat, tready and pointer check, but tready returns
-              after up to 12 ``mac_clk`` cycles against the 10 of the
-              interface description
+              path from the pins; with late synchronizers and 740 ps
+              crossings the ingress bench keeps every beat, tready and
+              pointer check and the return bounds of the interface
+              description (14 ``mac_clk`` and 16 ``core_clk`` cycles)
 S2            the register unit bench and the ``reset_regs`` run pass
 S3            slack passes in ``func`` at SS, TT and FF with the extra 20 ps
               between the two clocks
@@ -176,15 +180,19 @@ S4            the solver unit bench (writes during traffic) and the ``table``
 ============  ==================================================================
 
 Three waits of the FIFO's stop and clear handshake survive as mutants in a
-zero-delay simulation. The ingress bench built with ``FLTX_SYNC_LATE``, in
-which each synchronizer may take a change one cycle late at random, catches
-the read side that clears its pointer before the write side has stopped.
-The write side then sees the read pointer jump to zero and writes while it
-counts the FIFO as full, which the FIFO's overflow assertion reports. The other two waits are still shown only by reasoning. The
-write side waits for the read side's stop flag before it clears, which
-matters only when the write reset reaches the read side more than a
-``mac_clk`` cycle after the cleared pointer. That takes the routed delay
-allowed on the crossing as well as a late resolution, which the bench does
-not model. The read side waits for the write side's stop flag to fall before
-it runs again, which matters only for a reset shorter than the handshake,
-and the minimum reset length rules that out.
+zero-delay simulation with the port and pointer checks alone. The ingress
+bench built with ``FLTX_SYNC_LATE`` models each synchronizer as resolving a
+cycle late at random and each bit of a crossing as arriving up to 740 ps
+late, the crossing's maximum delay. It catches the read side that clears its
+pointer before the write side has stopped, because the write side then sees
+the read pointer jump to zero and writes while it counts the FIFO as full,
+which the FIFO's overflow assertion reports. The write side that clears
+before the read side has stopped is caught by a second assertion, that every
+entry the read side loads was written after the write side's last clear,
+in the zero-delay bench as well. Within the specified delays its jump
+reaches a running read side at most one core cycle ahead of the stop, so
+the one stale entry loaded is cleared before the payload writer takes it,
+and no port shows it. The read side that runs before the write side's stop
+flag falls is shown only by reasoning and is listed as a survivor. It
+matters only for a reset shorter than the handshake, and the minimum reset
+length rules that out.

@@ -159,8 +159,14 @@ Port                                   Reset       Low within
 ``awready``, ``wready``, ``arready``   core_rst_n  6 ``axil_clk`` cycles
 =====================================  ==========  ======================
 
-After the last reset pin rises, ``s_axis_tready`` returns within 10 ``mac_clk`` cycles
-and the core side reads again within 10 ``core_clk`` cycles.
+After the last reset pin rises, ``s_axis_tready`` is high at the 14th rising
+edge of ``mac_clk`` at the latest, and the core side reads again from the 16th
+rising edge of ``core_clk`` at the latest. Each bound follows its slowest
+return path (a MAC reset for ``s_axis_tready``, a core reset for the core
+side), which is the reset synchronizer's four stages, two crossings of at most
+740 ps that each wait for the next edge and take two synchronizer stages, the
+stop flag register between them and, for ``s_axis_tready``, its port register,
+with one cycle more at each of the three synchronizers for a late resolution.
 
 Register map
 ------------

@@ -201,6 +201,28 @@ module fltx_async_fifo #(
         else $error("fltx_async_fifo: take without a valid entry");
     end
   end
+
+  // an entry that the read side loads was written after the write side's
+  // last clear. A clear while the read side still runs lets it load a stale
+  // entry, which its stop in the next cycle may hide at the ports
+  int unsigned wr_clears = 0;
+  int unsigned entry_clears [16];
+
+  always @(posedge wr_clk) begin
+    if (wr_clear) begin
+      wr_clears <= wr_clears + 1;
+    end
+    if (wr_run && wr_valid) begin
+      entry_clears[wr_ptr[3:0]] <= wr_clears;
+    end
+  end
+
+  always @(posedge rd_clk) begin
+    if (rd_reset_applied && rd_load) begin
+      assert (entry_clears[rd_ptr[3:0]] == wr_clears)
+        else $error("fltx_async_fifo: load of an entry written before the last clear");
+    end
+  end
 `endif
 
 endmodule

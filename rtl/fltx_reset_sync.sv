@@ -26,6 +26,11 @@ module fltx_reset_sync (
     .q  (release_sync)
   );
 
+`ifdef FLTX_SYNC_LATE
+  // the input comes from this clock's own flip-flop, so it takes no crossing delay
+  defparam u_sync.CROSSING = 1'b0;
+`endif
+
   // the tester drives the reset directly in test mode; the pin term is kept
   // apart so that in functional mode the pin reaches only the synchronizer
   assign pin_reset = test_mode && !rst_n;

@@ -55,30 +55,99 @@ cycles, against 10 in the interface description, so the configuration fails:
 
    fltx_ingress_tb: s_axis_tready back only 12 mac cycles after the reset pins rose
 
-The zero-delay bench reaches exactly 10. Three crossings lie on the return
-path after a MAC reset (the MAC reset synchronizer, the write reset into the
-core and the read side's stop flag back), and each may resolve a cycle late,
-so a bound that allows for that is 13. Because the RTL is frozen, the bound
-in the interface description has to change.
+The zero-delay bench reaches exactly 10. Three synchronizers lie on the
+return path after a MAC reset (the MAC reset synchronizer, the write reset
+into the core and the read side's stop flag back), and each may resolve a
+cycle late, which accounts for the 12. Because the RTL is frozen, the bound
+in the interface description has to change (see below).
 
 ``make handshake-mutants`` patches a copy of the RTL with each mutant under
-``tests/cases/mutants`` and runs the late bench from three seeds, with the
-return bound at 13 so that only the handshake counts. The unchanged RTL
-passes it.
+``tests/cases/mutants`` and runs the late bench from three seeds. The
+unchanged RTL must pass it.
+
+Crossing delay and the return bounds
+------------------------------------
+
+The late model alone still let every input bit of a synchronizer arrive at
+once. The constraints allow each ``mac_clk`` crossing up to 740 ps, so under
+``FLTX_SYNC_LATE`` each input bit of a crossing synchronizer now reaches the
+first stage after its own transport delay of 0 to 740 ps, drawn at every
+change. The reset synchronizer's own ``fltx_sync`` takes no delay, because
+its input comes from a flip-flop on the same clock. The delay stays below the
+740.7 ps core period, so the changes of one bit keep their order, and the
+synthesized text is unchanged (the preprocessed RTL with ``SYNTHESIS``
+defined is identical to the frozen one).
+
+With the delay in, two checks of the ingress bench failed on the unchanged
+RTL. ``tready`` came back 13 and 14 ``mac_clk`` cycles after release, and the
+bench's mask for a stopped core side was one MAC cycle too early:
+
+.. code-block:: text
+
+   fltx_ingress_tb: s_axis_tready back only 13 mac cycles after the reset pins rose
+   fltx_ingress_tb: s_axis_tready high while a side is stopped
+
+The mask now requires the core reset to have been sampled at the third,
+fourth and fifth MAC edge back. The return bounds are derived from the
+crossings on the way back, each with its 740 ps, the wait for the next edge,
+two stages and one late cycle:
+
+==========================================  =====================  =====================
+Step                                        ``s_axis_tready``      core side reads
+                                            (MAC reset)            (core reset)
+==========================================  =====================  =====================
+reset synchronizer, 4 stages and 1 late     5 ``mac_clk`` edges    5 ``core_clk`` edges
+first crossing (740 ps, next edge, 1 late,  740 + 4 x 740.7 ps     740 + 4 x 1,000 ps
+2nd stage) and the stop flag register
+second crossing, 740 ps                     4,443 ps, first        5,480 ps, first
+                                            sampled at edge 10     sampled at edge 13
+late cycle and 2nd stage                    edges 11 and 12        edges 14 and 15
+port register, then sampled                 edges 13 and 14        read at edge 16
+bound                                       14                     16
+zero delay, the same sum                    10                     11
+==========================================  =====================  =====================
+
+The same sum gives the zero-delay figures that the bench measures, 10 and
+11. The core side's 11 was already over the 10 cycles of the interface
+description, which no bench had measured. The interface description now
+states 14 ``mac_clk`` and 16 ``core_clk`` cycles, the ingress bench checks
+both (the core side through the FIFO's run signal), and the top-level
+testbench checks 14. Its counter also allowed one cycle more than it stated,
+because it compared before counting the edge, and now counts first.
+
+Mutants
+-------
 
 ==========================================  ==========  =========================================
-Mutant                                      Zero delay  Late synchronizers
+Mutant                                      Zero delay  Late synchronizers and crossing delay
 ==========================================  ==========  =========================================
 ``read_clear``: read side clears at once    survived    caught, 3 of 3 seeds (FIFO overflow
                                                         assertion)
-``write_clear``: write side clears at once  survived    survived
-``read_run``: read side runs at once        survived    survived
+``write_clear``: write side clears at once  caught      caught, 3 of 3 seeds (stale load
+                                                        assertion)
+``read_run``: read side runs at once        survived    survived, listed with its reason
 ==========================================  ==========  =========================================
 
-The two survivors are explained in the design review. The write side's
-clear follows its reset by a ``mac_clk`` cycle, more than one late core
-sample can make up, and the read side's early start needs a reset shorter
-than the handshake.
+``write_clear`` survived the delay model with the old checks. A MAC reset's
+write reset leaves a ``mac_clk`` cycle before the pointer jump, and even with
+the reset at 740 ps and late, and the pointer at no delay, the jump reaches
+the read side at most one core cycle before the stop. The read side then
+loads one entry, and the stop in the next cycle clears it before the payload
+writer can take it, so nothing changes at the ports. The FIFO now asserts,
+in code that synthesis does not read, that every entry the read side loads
+was written after the write side's last clear. The mutant clears the write
+side while the read side still runs, so its next load fails that assertion
+from every seed, in the zero-delay bench as well. The catch rests on the
+assertion of the handshake's rule and not on a port failure, which the
+specified delays cannot produce.
+
+``read_run`` lets the read side run as soon as its own stop falls. That
+matters only when the write side has not yet cleared its pointer, which
+takes a reset shorter than the round trip of the handshake (under 10 ns), and
+the minimum reset length is 64 ns. It is listed in
+``tests/cases/mutants/survivors.txt`` with that reason, and the target prints
+it as a listed survivor on every run. A formal proof under a reset-length
+assumption was not attempted.
 
 Mutant 107
 ----------
@@ -99,23 +168,27 @@ the difference in the subcarrier address at step 202 after 11 minutes.
 Figures
 -------
 
-==============================================  ==================  =========================
-Check                                           Before              After
-==============================================  ==================  =========================
-top-level bench, all ones and seeds 1 to 3      24 of 48 runs fail  48 of 48 pass
-unit benches, five starts each                  regs bench fails    6 of 7 pass, the late
-                                                from ones, seed 2,  configuration fails on
-                                                seed 3              the return bound
-handshake mutants caught                        0 of 3              1 of 3
-sign-off ``lock,design,bench,mutants``          mutants 30 of 30,   the same draw and result,
-                                                control 19 of 20    107 proved equivalent
-==============================================  ==================  =========================
+==============================================  ==================  ===================  ======================
+Check                                           Before              Late synchronizers   With crossing delay
+==============================================  ==================  ===================  ======================
+top-level bench, all ones and seeds 1 to 3      24 of 48 runs fail  48 of 48 pass        48 of 48 pass
+unit benches, five starts each                  regs bench fails    6 of 7 pass, the     7 of 7 pass
+                                                from ones, seed 2,  late configuration
+                                                seed 3              fails on the return
+                                                                    bound
+``s_axis_tready`` return, late bench            10 (zero delay)     up to 12             up to 14 (bound 14)
+core side reads again, late bench               11 (zero delay)     not measured         up to 16 (bound 16)
+handshake mutants caught                        0 of 3              1 of 3               2 of 3, ``read_run``
+                                                                                         listed
+sign-off ``lock,design,bench``                  pass                pass                 pass
+==============================================  ==================  ===================  ======================
 
-On four threads ``make unit`` took 1 min 26 s, ``make bench-starts`` 2 min
-17 s, ``make handshake-mutants`` 54 s and ``make mutant-proof`` 2 s. The
-sign-off run took 5 min 6 s.
+On four threads ``make unit`` took 1 min 8 s, ``make bench-starts`` 2 min
+1 s and ``make handshake-mutants`` 48 s, and ``signoff run --only
+lock,design,bench`` took 1 min 1 s. Earlier, with late synchronizers only,
+``make mutant-proof`` took 2 s and the sign-off run with mutants 5 min 6 s,
+with mutants 30 of 30 and control 19 of 20 (107 proved equivalent).
 
-Not checked: the two surviving handshake mutants, a synchronizer that resolves
-more than a cycle late or a crossing routed to its full delay bound, the
-core side's return within 10 ``core_clk`` cycles, and the gate-level runs
-from random starts, which only sign-off's whole run does.
+Not checked: ``read_run`` (by reasoning only), a synchronizer that resolves
+more than a cycle late, sign-off's mutants after the new assertion, and the
+gate-level runs from random starts, which only sign-off's whole run does.

@@ -8,20 +8,22 @@ module fltx_ingress_tb;
   localparam realtime RESET_MINIMUM = 64000.0;
   localparam realtime SWEEP_STEP = 53.0;
 
-  // port bounds after a reset pin falls or the last one rises, in mac cycles
+  // bounds after a reset pin falls or the last one rises, in mac cycles
+  // except the core side's return, which is in core cycles
   localparam int STOP_MAC_LIMIT = 5;
   localparam int STOP_CORE_LIMIT = 8;
-  localparam int RESTART_LIMIT = 10;
+  localparam int RESTART_LIMIT = 14;
+  localparam int READ_RESTART_LIMIT = 16;
 
   // mac edges, as a mask of the sampled core reset, at which tready must be low
 `ifdef FLTX_SYNC_LATE
-  // a synchronizer may take one cycle more, so the core reset stops the write
-  // side one mac cycle later but never releases it earlier, and the sweep
-  // covers a whole round trip of a pointer
-  localparam logic [3:0] CORE_STOPPED = 4'b1100;
+  // a synchronizer may take one cycle more and its input up to 740 ps, so the
+  // core reset stops the write side up to two mac cycles later but never
+  // releases it earlier, and the sweep covers a whole round trip of a pointer
+  localparam logic [4:0] CORE_STOPPED = 5'b11100;
   localparam int SWEEP_STEPS = 160;
 `else
-  localparam logic [3:0] CORE_STOPPED = 4'b0100;
+  localparam logic [4:0] CORE_STOPPED = 5'b00100;
   localparam int SWEEP_STEPS = 80;
 `endif
 
@@ -320,13 +322,12 @@ module fltx_ingress_tb;
 
   // ready while stopped, and the stop and restart times in mac cycles
   logic [3:0] mac_rst_history = '0;
-  logic [3:0] core_rst_history = '0;
+  logic [4:0] core_rst_history = '0;
   bit         checks_armed;
   int         stop_edges;
   int         restart_edges;
   bit         stop_pending;
   int         stop_limit;
-  int         restart_limit = RESTART_LIMIT;
   bit         restart_pending;
   int         stop_minimum = 1000;
   int         stop_maximum;
@@ -343,7 +344,7 @@ module fltx_ingress_tb;
       end
     end
     mac_rst_history <= {mac_rst_history[2:0], mac_rst};
-    core_rst_history <= {core_rst_history[2:0], rst};
+    core_rst_history <= {core_rst_history[3:0], rst};
     if (stop_pending) begin
       stop_edges++;
       if (!s_axis_tready) begin
@@ -359,11 +360,31 @@ module fltx_ingress_tb;
       restart_edges++;
       if (s_axis_tready) begin
         restart_pending = 1'b0;
-        if (restart_edges > restart_limit) begin
+        if (restart_edges > RESTART_LIMIT) begin
           fail($sformatf("s_axis_tready back only %0d mac cycles after the reset pins rose", restart_edges));
         end
         restart_minimum = restart_edges < restart_minimum ? restart_edges : restart_minimum;
         restart_maximum = restart_edges > restart_maximum ? restart_edges : restart_maximum;
+      end
+    end
+  end
+
+  // the core side reads again, in core cycles after the reset pins rise
+  int read_restart_edges;
+  bit read_restart_pending;
+  int read_restart_minimum = 1000;
+  int read_restart_maximum;
+
+  always @(posedge clk) begin
+    if (read_restart_pending) begin
+      read_restart_edges++;
+      if (dut.u_fifo.rd_run) begin
+        read_restart_pending = 1'b0;
+        if (read_restart_edges > READ_RESTART_LIMIT) begin
+          fail($sformatf("core side reads again only %0d core cycles after the reset pins rose", read_restart_edges));
+        end
+        read_restart_minimum = read_restart_edges < read_restart_minimum ? read_restart_edges : read_restart_minimum;
+        read_restart_maximum = read_restart_edges > read_restart_maximum ? read_restart_edges : read_restart_maximum;
       end
     end
   end
@@ -551,18 +572,24 @@ module fltx_ingress_tb;
     core_rst_n = 1'b1;
     restart_edges = 0;
     restart_pending = 1'b1;
+    read_restart_edges = 0;
+    read_restart_pending = 1'b1;
   endtask
 
   task automatic wait_restart();
     int count;
     count = 0;
-    while (restart_pending && count < 200) begin
+    while ((restart_pending || read_restart_pending) && count < 200) begin
       @(posedge mac_clk);
       count++;
     end
     if (restart_pending) begin
       fail("s_axis_tready did not rise after a reset");
       restart_pending = 1'b0;
+    end
+    if (read_restart_pending) begin
+      fail("core side did not read again after a reset");
+      read_restart_pending = 1'b0;
     end
   endtask
 
@@ -660,7 +687,6 @@ module fltx_ingress_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sweep_steps=%d", sweep_steps));
     void'($value$plusargs("random_resets=%d", random_resets));
-    void'($value$plusargs("restart_limit=%d", restart_limit));
     random_state = mix(seed);
     for (int frame = 0; frame < FRAMES_MAX; frame++) begin
       frame_complete[frame] = 1'b0;
@@ -808,6 +834,8 @@ module fltx_ingress_tb;
              scheme_stored[0], scheme_stored[1], scheme_stored[2], scheme_stored[3], scheme_stored[4], scheme_stored[5]);
     $display("fltx_ingress_tb: mac cycles from pin fall to ready low %0d..%0d, from release to ready high %0d..%0d",
              stop_minimum, stop_maximum, restart_minimum, restart_maximum);
+    $display("fltx_ingress_tb: core cycles from release to reading again %0d..%0d",
+             read_restart_minimum, read_restart_maximum);
     if (errors == 0 && frames_stored > 0 && frames_dropped > 0) begin
       $display("BENCH PASS");
     end else begin

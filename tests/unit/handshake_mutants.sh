@@ -5,11 +5,6 @@ build=$1
 shift
 flags="--binary --timing -Wno-fatal --timescale 1ns/1ps -j ${THREADS:-4} --x-initial unique --x-assign unique"
 
-# late synchronizers can return s_axis_tready up to 13 mac cycles after the
-# reset pins rise, three more than the interface description allows, so the
-# bound is raised here to let only the handshake's own faults count
-plusargs="+restart_limit=13"
-
 run() {
   name=$1
   patch=$2
@@ -30,9 +25,12 @@ run() {
     echo "$name: build failed"
     return 2
   fi
-  python3 tests/unit/run_starts.py --sim "$work/obj/sim" --logs "$work" --run "late=$plusargs" \
+  python3 tests/unit/run_starts.py --sim "$work/obj/sim" --logs "$work" --run late \
     --starts seed1,seed2,seed3 --jobs "${THREADS:-4}" > "$work/runs.txt"
 }
+
+# mutants that no run within the specified environment can catch, with the reason
+survivors=tests/cases/mutants/survivors.txt
 
 status=0
 if ! run unchanged ""; then
@@ -46,8 +44,14 @@ for patch in "$@"; do
   name=$(basename "$patch" .patch)
   run "$name" "$patch"
   result=$?
-  if [ $result -eq 1 ]; then
+  listed=$(sed -n "s/^$name  *//p" "$survivors")
+  if [ $result -eq 1 ] && [ -n "$listed" ]; then
+    echo "$name: caught, but listed as a survivor; remove it from $survivors"
+    status=1
+  elif [ $result -eq 1 ]; then
     echo "$name: caught, $(grep -m1 '^FAIL' "$build/$name/runs.txt" | cut -c50-200)"
+  elif [ $result -eq 0 ] && [ -n "$listed" ]; then
+    echo "$name: SURVIVED, listed survivor: $listed"
   elif [ $result -eq 0 ]; then
     echo "$name: SURVIVED"
     status=1
