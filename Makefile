@@ -54,7 +54,8 @@ bench-starts: $(RTL_FILES) tb/fltx_tb.sv tests/unit/fltx_start_probe.sv tests/un
 	  --design $(DESIGN_JSON) --starts $(BENCH_STARTS) --jobs $(THREADS)
 
 # mutants of the payload FIFO's stop and clear handshake, each of which the
-# late-synchronizer ingress bench must catch
+# late-synchronizer ingress bench must catch, or else list with its reason in
+# tests/cases/mutants/survivors.txt
 HANDSHAKE_BUILD := build/handshake_mutants
 
 handshake-mutants:
@@ -77,9 +78,12 @@ bench:
 	signoff run signoff/fltx.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # what every landing runs: the bench with coverage and mutants, the unit
-# benches, the flow at full size through detailed routing, the floorplan and
-# scan check, early sign-off, and equivalence of the last netlist to the RTL
-ci: bench unit route placed-reports floorplan-check early synth-equivalence final-equivalence
+# benches and the bench from random starts, the handshake mutants and the
+# mutant proof, the flow at full size through detailed routing, the
+# floorplan and scan check, early sign-off, and equivalence of the last
+# netlist to the RTL
+ci: bench unit bench-starts handshake-mutants mutant-proof route placed-reports floorplan-check early \
+  synth-equivalence final-equivalence
 
 # the whole sign-off run and the project's own checks on the final layout;
 # the views come first, since sign-off holds the kept ones to them
