@@ -217,27 +217,28 @@ rebanked read latency    registered data within three core cycles of the address
 Run figures
 -----------
 
-From the whole sign-off run of the layout built from commit 11f6491 (the
-218.268 um die), in ``func``.
+From the whole sign-off run of the release layout (``make signoff`` from an
+empty build folder at commit c9b1f3b, the layout also built at fe5aa30), in
+``func``. The insertion is the mean clock arrival at the port registers,
+from which the port budgets count.
 
 =================================  ============  ============  ============
 Figure                             SS            TT            FF
 =================================  ============  ============  ============
-worst setup slack (ps)             +24.6         +194.6        +240.5
-worst hold slack (ps)              +17.8         +10.8         +4.9
-core_clk mean insertion (ps)       233.1         174.4         141.7
-axil_clk mean insertion (ps)       233.0         174.7         141.8
-mac_clk mean insertion (ps)        97.0          72.1          58.3
+worst setup slack (ps)             +12.5         +211.8        +255.5
+worst hold slack (ps)              +13.7         +8.7          +3.7
+core_clk mean insertion (ps)       235.2         174.6         140.7
+axil_clk mean insertion (ps)       234.8         176.0         142.9
+mac_clk mean insertion (ps)        98.2          72.9          58.9
 =================================  ============  ============  ============
 
 ==========================================  =====================================
 Figure                                      Value
 ==========================================  =====================================
-clock skew                                  16.7 ps
-skew at the port registers                  5.4 ps
-power on the sign-off workload, TT          200.1 mW (132.1 mW from Liberty,
-                                            90.4 mW of it in the memories, and
-                                            68 mW of memory allowance)
-static drop at 0.7 V                        VDD 2.10% (14.7 mV), VSS 2.17%
-                                            (15.2 mV)
+clock skew, core_clk (project check)        18.1 ps at SS
+skew at the port registers                  4.6 ps
+power on the sign-off workload, TT          200.0 mW, of which 68 mW is the
+                                            memories' allowance
+static drop at 0.7 V                        VDD 2.10% (14.7 mV), VSS 2.12%
+                                            (14.8 mV)
 ==========================================  =====================================

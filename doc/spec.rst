@@ -385,16 +385,19 @@ testbench reports the mean as ``FIGURE symbol_cycles``.
 RTL freeze
 ----------
 
-The RTL is frozen at commit db75339, the last commit that changed a file of
-rtl/. After the freeze an RTL change needs a reason from a report, a review
-or a failing test.
+The RTL is frozen at commit db75339, the last commit that changed the logic
+of rtl/. After the freeze an RTL change needs a reason from a report, a review
+or a failing test. Later commits changed only code that synthesis does not
+read (assertions that wait for their domain's reset, and a simulation option
+of the synchronizer), and the synthesized netlist stays byte for byte the
+same.
 
 The first full pass routed the frozen RTL in a core of 215.46 x 153.90 um,
 at 65.1% utilization measured on the final layout (21,582 um2 of cells,
 buffers, clock tree, taps and macros, fill excluded). The outline that gives
 66% at 1.4:1 is therefore a core of 213.948 x 152.82 um (3,962 sites by 566
-rows, 32,695 um2) in a die of 218.268 x 157.14 um, with the 2.16 um margin
-on every side. The flow now takes this outline, and the layout routed in it
-measures 66.4% on the final layout, because the hold repair grew with the
-smaller core. The frame latency set by this specification is 9,853 core
+rows, 32,695 um2). The die around it is 1.4:1 as well, 219.996 x 157.14 um
+(34,570 um2), with margins of 3.024 um at the west and east edges and
+2.16 um at the south and north. The layout routed in this outline measures
+65.7% on the final layout. The frame latency set by this specification is 9,853 core
 cycles at L = 10 (Frame latency).
