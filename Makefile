@@ -37,6 +37,23 @@ $(UNIT_BUILD)/%.pass: tests/unit/%.f $(wildcard tests/unit/*.sv) tests/unit/run_
 	  --starts $(UNIT_STARTS) --pass-line 'PASS|[^0-9]0 failed' --jobs $(THREADS)
 	@touch $@
 
+# the ingress bench with reset pulses of 1 to 10 cycles, below the specified
+# minimum, judged on the fifo's own rules only. The error limit is raised so
+# that every failing pulse is counted. The frozen fifo breaks its pointer rules
+# for pulses shorter than its handshake, so this target is not part of unit or ci.
+SHORT_RESETS_BUILD := build/short_resets
+
+.PHONY: short-resets
+
+short-resets: tests/unit/fltx_ingress_short_tb.f tests/unit/fltx_ingress_tb.sv tests/unit/run_starts.py $(RTL_FILES)
+	@mkdir -p $(SHORT_RESETS_BUILD)
+	@echo 'bind fltx_ingress_tb fltx_start_probe start_probe();' > $(SHORT_RESETS_BUILD)/start_probe.sv
+	verilator $(UNIT_FLAGS) -f tests/unit/fltx_ingress_short_tb.f tests/unit/fltx_start_probe.sv \
+	  $(SHORT_RESETS_BUILD)/start_probe.sv --top-module fltx_ingress_tb -Mdir $(SHORT_RESETS_BUILD)/obj -o sim \
+	  > $(SHORT_RESETS_BUILD)/build.log 2>&1 || { tail -20 $(SHORT_RESETS_BUILD)/build.log; exit 1; }
+	$(PYTHON) tests/unit/run_starts.py --sim $(SHORT_RESETS_BUILD)/obj/sim --logs $(SHORT_RESETS_BUILD) \
+	  --run 'short=+verilator+error+limit+1000000' --starts $(UNIT_STARTS) --jobs $(THREADS)
+
 # the top-level bench in Verilator with sign-off's runs and clock period, from
 # all ones and three random start states
 BENCH_STARTS_BUILD := build/bench_starts

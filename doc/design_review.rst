@@ -171,7 +171,9 @@ S1            the ingress unit bench and the reset runs pass; crossings pass
               path from the pins; with late synchronizers and 740 ps
               crossings the ingress bench keeps every beat, tready and
               pointer check and the return bounds of the interface
-              description (14 ``mac_clk`` and 16 ``core_clk`` cycles)
+              description (14 ``mac_clk`` and 16 ``core_clk`` cycles);
+              reset pulses below the minimum break the FIFO's pointer rules
+              (``make short-resets`` fails, outside CI)
 S2            the register unit bench and the ``reset_regs`` run pass
 S3            slack passes in ``func`` at SS, TT and FF with the extra 20 ps
               between the two clocks
@@ -193,6 +195,10 @@ in the zero-delay bench as well. Within the specified delays its jump
 reaches a running read side at most one core cycle ahead of the stop, so
 the one stale entry loaded is cleared before the payload writer takes it,
 and no port shows it. The read side that runs before the write side's stop
-flag falls is shown only by reasoning and is listed as a survivor. It
-matters only for a reset shorter than the handshake, and the minimum reset
-length rules that out.
+flag falls is listed as a survivor. It matters only for a reset shorter
+than the handshake, and the minimum reset length rules that out. A sweep of
+reset pulses of 1 to 10 cycles (``make short-resets``) shows it, but the
+frozen FIFO also breaks its own pointer rules there, for MAC pulses up to 5
+``mac_clk`` cycles, core pulses up to 8 ``core_clk`` cycles and joint pulses
+up to 2 cycles, so the FIFO keeps its rules only for resets longer than the
+handshake's round trip, as the minimum reset length provides.

@@ -149,6 +149,71 @@ the minimum reset length is 64 ns. It is listed in
 it as a listed survivor on every run. A formal proof under a reset-length
 assumption was not attempted.
 
+Reset pulses below the minimum
+------------------------------
+
+The ``fltx_ingress_short_tb`` configuration is the late-synchronizer bench
+with a sweep of reset pulses of 1 to 10 cycles of the reset's clock (MAC,
+core, and both with the length in ``mac_clk`` cycles), each length at the 160
+start times of the minimum-length sweep after a handshake, with traffic. The
+pulses are below the specified minimum of 64 ns, so the interface promises
+nothing at the ports for them, and the port bounds and frame checks are off
+during the sweep. It judges only the FIFO's own rules: no write into a full
+FIFO, no take without a valid entry, no load of an entry written before the
+last clear (the FIFO's assertions), and both pointers clear whenever a side
+starts to run again (the bench's pointer checks). After the sweep a reset of
+the minimum length on both pins is followed by whole frames with every check
+on. ``make short-resets`` runs it from zeros, all ones and seeds 1 to 3 and
+counts every failing pulse.
+
+The frozen RTL fails it from every start. The count is of pulses after which
+a pointer check failed, out of 160, as the lowest and highest over the five
+starts:
+
+=======  ================  ================  ================
+Cycles   MAC reset         core reset        both resets
+=======  ================  ================  ================
+1        148 to 156        144 to 147        47 to 69
+2        144 to 158        134 to 146        0 to 8
+3        117 to 130        154 to 158        0
+4        48 to 67          147 to 154        0
+5        9 to 17           122 to 130        0
+6        0                 76 to 105         0
+7        0                 31 to 54          0
+8        0                 2 to 10           0
+9, 10    0                 0                 0
+=======  ================  ================  ================
+
+.. code-block:: text
+
+   fltx_ingress_tb: write side runs again with pointers 3 and 0
+   fltx_async_fifo: load of an entry written before the last clear
+   fltx_async_fifo: write into a full fifo
+   fltx_ingress_writer: first beat inside a frame
+
+A side clears its pointer only while its own stop and the other side's
+stopped flag are both high, and that flag comes back through two
+synchronizers and a register. When the synchronized reset of one side ends
+before the flag arrives, that side keeps its pointer, while the other side,
+which saw both the reset and the stopped flag, clears its own. The two sides
+then run with different pointers, and the read side loads stale entries
+(about 15,000 stale-load reports a run). Within the specification this
+cannot happen, because 64 ns is several times the round trip, and the
+minimum reset that follows the sweep restores the FIFO from every start.
+Keeping the rules for any pulse would need a change to the FIFO, for example
+holding each side's stop until it has seen the other side's stopped flag,
+and the RTL is frozen. The configuration is therefore not part of ``make
+unit`` or CI.
+
+The ``read_run`` mutant fails the same sweep, and from seeds 1 to 3, with
+lengths up to 20 cycles, it also fails one length beyond the frozen RTL
+(in one or more seeds at MAC 6 and 7, core 9 and both 3 cycles, 1 to 6
+pulses of 160 each), first on
+the read-side pointer check and then on the stale-load assertion. Those
+lengths are where the frozen RTL passed in these runs, not a bound derived
+from the design, so no configuration that the frozen RTL passes is built on
+them, and ``read_run`` stays listed as a survivor.
+
 Mutant 107
 ----------
 
@@ -189,6 +254,6 @@ lock,design,bench`` took 1 min 1 s. Earlier, with late synchronizers only,
 ``make mutant-proof`` took 2 s and the sign-off run with mutants 5 min 6 s,
 with mutants 30 of 30 and control 19 of 20 (107 proved equivalent).
 
-Not checked: ``read_run`` (by reasoning only), a synchronizer that resolves
+Not checked: ``read_run`` by any bench that the frozen RTL passes, a synchronizer that resolves
 more than a cycle late, sign-off's mutants after the new assertion, and the
 gate-level runs from random starts, which only sign-off's whole run does.

@@ -324,6 +324,7 @@ module fltx_ingress_tb;
   logic [3:0] mac_rst_history = '0;
   logic [4:0] core_rst_history = '0;
   bit         checks_armed;
+  bit         port_checks = 1'b1;
   int         stop_edges;
   int         restart_edges;
   bit         stop_pending;
@@ -335,7 +336,7 @@ module fltx_ingress_tb;
   int         restart_maximum;
 
   always @(posedge mac_clk) begin
-    if (checks_armed) begin
+    if (checks_armed && port_checks) begin
       if ($isunknown(s_axis_tready)) begin
         fail("s_axis_tready unknown");
       end
@@ -501,7 +502,7 @@ module fltx_ingress_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (!rst && checks_armed) begin
+    if (!rst && checks_armed && port_checks) begin
       if ($isunknown({wr_commit, frame_stored, frame_dropped, pay_req})) begin
         fail("core control output unknown");
       end
@@ -658,6 +659,33 @@ module fltx_ingress_tb;
     end
   endtask
 
+`ifdef FLTX_SHORT_RESETS
+  // a pin pulse of any length, without the port bookkeeping of reset_pins
+  task automatic short_pulse(input bit mac, input bit core, input realtime length);
+    if (mac) begin
+      mac_rst_n = 1'b0;
+    end
+    if (core) begin
+      core_rst_n = 1'b0;
+    end
+    #(length);
+    mac_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_running();
+    int count;
+    count = 0;
+    while (!(dut.u_fifo.wr_run && dut.u_fifo.rd_run && !mac_rst && !rst) && count < 200) begin
+      @(posedge mac_clk);
+      count++;
+    end
+    if (count == 200) begin
+      fail("fifo sides not both running 200 mac cycles after a short reset");
+    end
+  endtask
+`endif
+
   function automatic void check_lost();
     for (int frame = match_next; frame < frames_made; frame++) begin
       if (frame_complete[frame] && !exposed(frame, $realtime)) begin
@@ -679,6 +707,10 @@ module fltx_ingress_tb;
   // sequence
   int sweep_steps;
   int random_resets;
+  int short_steps;
+  int short_first;
+  int short_last;
+  int short_resets;
 
   initial begin
     seed = 1;
@@ -687,6 +719,12 @@ module fltx_ingress_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sweep_steps=%d", sweep_steps));
     void'($value$plusargs("random_resets=%d", random_resets));
+    short_steps = SWEEP_STEPS;
+    void'($value$plusargs("short_steps=%d", short_steps));
+    short_first = 1;
+    short_last = 10;
+    void'($value$plusargs("short_first=%d", short_first));
+    void'($value$plusargs("short_last=%d", short_last));
     random_state = mix(seed);
     for (int frame = 0; frame < FRAMES_MAX; frame++) begin
       frame_complete[frame] = 1'b0;
@@ -823,6 +861,54 @@ module fltx_ingress_tb;
     end
     make_mixed_frames(6, 30);
     drain();
+
+`ifdef FLTX_SHORT_RESETS
+    // Reset pulses of 1 to 10 cycles of the reset's clock are below the
+    // specified minimum, so the interface promises nothing at the ports and
+    // the port and frame checks are off. Only the fifo's own rules are
+    // judged, by its assertions and the pointer checks above.
+    check_lost();
+    port_checks = 1'b0;
+    for (int which = 0; which < 3; which++) begin
+      $display("fltx_ingress_tb: short resets %0s, below the specified minimum", which == 0 ? "mac" : (which == 1 ? "core" : "both"));
+      release_maximum = 20;
+      gap_percent = 10;
+      for (int cycles = short_first; cycles <= short_last; cycles++) begin
+        int failing;
+        failing = 0;
+        for (int step = 0; step < short_steps; step++) begin
+          int errors_before;
+          errors_before = errors;
+          if (frames_made - drive_next < 3) begin
+            make_mixed_frames(4, 20);
+          end
+          wait_handshakes(1 + random_below(12));
+          #(SWEEP_STEP * step);
+          short_pulse(which != 1, which != 0, cycles * (which == 1 ? 740.7 : 1000.0));
+          short_resets++;
+          wait_running();
+          failing += errors > errors_before;
+        end
+        if (failing > 0) begin
+          $display("fltx_ingress_tb: %0d of %0d short resets of %0d cycles fail a pointer check", failing, short_steps, cycles);
+        end
+      end
+    end
+
+    // a reset of the minimum length, then whole frames with every check
+    mac_pause = 1'b1;
+    mac_cycles(20);
+    #(real'(random_below(1000)));
+    reset_pins(1'b1, 1'b1, RESET_MINIMUM);
+    wait_restart();
+    drive_next = frames_made;
+    match_next = frames_made;
+    port_checks = 1'b1;
+    mac_pause = 1'b0;
+    $display("fltx_ingress_tb: %0d short resets, traffic after a minimum reset", short_resets);
+    make_mixed_frames(8, 30);
+    drain();
+`endif
 
     check_lost();
     $display("fltx_ingress_tb: %0d frames, %0d stored, %0d dropped, %0d abandoned, %0d resets",
