@@ -30,6 +30,7 @@ Record  Run                                      Stage reached                  
 010     ``v_late_post``, and after routing       GDS, sign-off slack only                    +15.5      0          +3.8       0         0        32,696 core, 65.8%
 011     ``main``, 1.4:1 die, new hold repair     GDS, sign-off (electrical failed)           +15.5      0          +3.8       0         0        32,696 core, 65.8%
 011     ``main``, port buffers kept              GDS, SIGNOFF PASS                           +12.5      0          +3.7       0         0        32,696 core, 65.7%
+012     ``main``, release 1.0, fresh clone       GDS, SIGNOFF PASS, release run              +12.5      0          +3.7       0         0        32,696 core, 65.7%
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 
 WNS and TNS are setup figures at the slow corner with 5% OCV and the
