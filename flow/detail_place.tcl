@@ -25,5 +25,28 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# the spares keep the place that legalization gave them, and the map records
+# it; the spare check holds the final layout to this map
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set map [open $::env(OUT)_spares.txt w]
+puts $map "# instance cell cluster x y orientation (um, lower left corner)"
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares [list [$inst getName] $inst]
+  }
+}
+foreach entry [lsort -index 0 $spares] {
+  set inst [lindex $entry 1]
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  regexp {^(spare_c[0-9]+)_} [$inst getName] -> cluster
+  puts $map [format "%s %s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] $cluster \
+    [expr {$x / $dbu}] [expr {$y / $dbu}] [$inst getOrient]]
+}
+close $map
+puts "spares: [llength $spares] placed and kept"
+
 write_db $::env(OUT).odb
 write_def $::env(OUT).def

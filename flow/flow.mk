@@ -71,6 +71,16 @@ SETUP_SLACK_MARGIN ?= 0
 HOLD_SLACK_MARGIN ?= 5
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 
+# spare cells: the plan's reach from a flip-flop to a cluster in um, the
+# units around which the grid is denser, and a cluster's cells and tie
+SPARE_REACH ?= 20
+SPARE_DENSE ?= u_ingress u_regs u_frame_ctrl
+SPARE_CELLS ?= SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AND2x2_ASAP7_75t_L \
+  OR2x2_ASAP7_75t_L XOR2x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_L
+SPARE_TIE ?= TIELOx1_ASAP7_75t_L
+export SPARE_REACH SPARE_DENSE SPARE_CELLS SPARE_TIE
+
 # routing
 ROUTE_SEED ?= 1
 FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
@@ -168,12 +178,20 @@ $(FLOW_DIR)/7_stitch.stamp: $(FLOW_DIR)/6_place.odb flow/read_design.tcl $(LAYOU
 $(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/7_stitch.stamp
 	$(call layout,scan_stitch,6_place,7_stitch)
 
-# electrical repair and detailed placement
-$(FLOW_DIR)/8_detail.stamp: $(FLOW_DIR)/7_stitch.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/detail_place.tcl FORCE
+# spare cells, after the chains and ahead of legalization
+$(FLOW_DIR)/7_spares.stamp: $(FLOW_DIR)/7_stitch.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/spares.tcl FORCE
+	$(call stamp,$(SPARE_REACH) $(SPARE_DENSE) $(SPARE_CELLS) $(SPARE_TIE) $(MACRO_HALO))
+
+$(FLOW_DIR)/7_spares.odb: $(FLOW_DIR)/7_spares.stamp
+	$(call layout,spares,7_stitch,7_spares)
+	@grep '^spares:' $(FLOW_DIR)/logs/7_spares.log
+
+# electrical repair and detailed placement; the spares' map
+$(FLOW_DIR)/8_detail.stamp: $(FLOW_DIR)/7_spares.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/detail_place.tcl FORCE
 	$(call stamp,$(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(FLOW_DIR)/8_detail.odb: $(FLOW_DIR)/8_detail.stamp
-	$(call layout,detail_place,7_stitch,8_detail)
+	$(call layout,detail_place,7_spares,8_detail)
 
 # placed timing, congestion and pictures
 $(FLOW_DIR)/reports/placed_timing.txt: $(FLOW_DIR)/8_detail.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/report_timing.tcl

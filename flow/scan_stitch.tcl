@@ -29,7 +29,8 @@ proc clock_port {net} {
 # scan flip-flops by clock domain, with their places
 set domains {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  # spare flip-flops stay off every chain, whenever they are inserted
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y

@@ -312,8 +312,13 @@ def main():
             net = connections[source[0]].get('A')
         return None
 
-    scan = {name for name, (master, _) in cells.items() if master.startswith('SDFH')}
-    plain = {name for name, (master, _) in cells.items() if re.match(r'DFFH', master)}
+    # spare flip-flops are off the chains by design; the spare check counts them
+    spares = {name for name in cells if name.startswith('spare_')}
+    spare_area = sum(masters[cells[name][0]]['size'][0] * masters[cells[name][0]]['size'][1] for name in spares)
+    print('spares: %d cells, %.1f um2 counted in the utilization, %d flip-flops left out of the scan check'
+          % (len(spares), spare_area, sum(1 for name in spares if re.match(r'(SDFH|DFFH)', cells[name][0]))))
+    scan = {name for name, (master, _) in cells.items() if master.startswith('SDFH') and name not in spares}
+    plain = {name for name, (master, _) in cells.items() if re.match(r'DFFH', master) and name not in spares}
     for name in sorted(plain):
         check.expect(SYNCHRONIZER.search(name), 'flip-flop %s is neither scanned nor a synchronizer stage' % name)
     for name in sorted(scan):
@@ -353,6 +358,7 @@ def main():
             last = following[0]
             if not check.expect(last not in on_chain, 'chain %d loops at %s' % (index, last)):
                 break
+            check.expect(last not in spares, 'chain %d holds spare %s' % (index, last))
             on_chain.add(last)
             length += 1
             check.expect(clock_of(last) == clock, 'chain %d (%s) holds %s on %s' % (index, clock, last, clock_of(last)))
