@@ -37,7 +37,7 @@ CHECK_SETTINGS = $(CHECK_DIR)/settings.txt
 
 $(CHECK_SETTINGS): FORCE
 	@mkdir -p $(@D)
-	@echo '$(CHECK_STAGE) $(CHECK_PARASITICS) $(CHAIN_LIST)' > $@.new
+	@echo '$(CHECK_STAGE) $(CHECK_PARASITICS) $(CHAIN_LIST) $(SPARE_MAP)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(call check_session,SCRIPT,LOG,SETTINGS): one timing session on the checked stage
@@ -136,19 +136,54 @@ $(CHECK_REPORTS)/final_layout.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/c
 	    && echo PASS || echo FAIL)" >> $@.new
 	@mv $@.new $@
 
+# spare cells: each of the map in the checked layout with its cell, place and
+# orientation, inputs on the cluster's tie, outputs unread, and every placed
+# flip-flop within reach of a cluster. The map is the one that detailed
+# placement wrote, unless SPARE_MAP names another run's
+SPARE_MAP ?= $(FLOW_DIR)/8_detail_spares.txt
+
+$(CHECK_REPORTS)/spares.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/check_spares.py scripts/check_floorplan.py
+	@echo "spares: $(CHECK_STAGE) against $(SPARE_MAP)"
+	@mkdir -p $(@D)
+	@python3 scripts/check_spares.py --def $(FLOW_DIR)/$(CHECK_STAGE).def --map $(SPARE_MAP) --reach $(SPARE_REACH) \
+	  --halo $(MACRO_HALO) --lef $(TECH_LEF) $(CELL_LEF) $(MEMORY_DIR)/*.lef > $@.new 2>&1; \
+	  status=$$?; echo "spares $(CHECK_STAGE): $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $@.new
+	@mv $@.new $@
+
+# the room for a metal-only change of the payload FIFO's stop and clear
+# handshake: worst setup at SS and hold at FF around its registers on each
+# clock, and the spare clusters within reach of them
+FIFO_ROOM_CORNERS := SS FF
+FIFO_ROOM_PARTS = $(FIFO_ROOM_CORNERS:%=$(CHECK_WORK)/fifo_room_%.txt)
+
+$(CHECK_WORK)/fifo_room_%.txt: $(CHECK_TIMING_INPUTS) $(CHECK_SDC_func) scripts/fifo_room.tcl
+	@echo "fifo room: $*"
+	$(call check_session,fifo_room,fifo_room_$*,CORNER=$* SDC=$(CHECK_SDC_func) OUT=$@ SPARE_REACH=$(SPARE_REACH) \
+	  LIBERTY="$(CHECK_LIBERTY_$*) $$(ls $(MEMORY_DIR)/*.lib)") || true
+	@test -s $@ || echo "FAIL fifo room $*: no report, see $(CHECK_WORK)/logs/fifo_room_$*.log" > $@
+
+$(CHECK_REPORTS)/fifo_room.txt: $(FIFO_ROOM_PARTS) $(CHECK_SETTINGS)
+	@mkdir -p $(@D)
+	@{ cat $(FIFO_ROOM_PARTS); \
+	  echo "fifo room $(CHECK_STAGE): $$([ $$(grep -l '^fifo room .*: PASS$$' $(FIFO_ROOM_PARTS) | wc -l) \
+	    -eq $(words $(FIFO_ROOM_PARTS)) ] && echo PASS || echo FAIL)"; } > $@.new
+	@mv $@.new $@
+
 # each target shows its report's failures and verdict, and fails with it
-.PHONY: scan-shift unknown-outputs clock-slew final-layout project-checks
+.PHONY: scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room project-checks
 scan-shift: $(CHECK_REPORTS)/scan_shift.txt
 unknown-outputs: $(CHECK_REPORTS)/unknown_outputs.txt
 clock-slew: $(CHECK_REPORTS)/clock_slew.txt
 final-layout: $(CHECK_REPORTS)/final_layout.txt
+spare-check: $(CHECK_REPORTS)/spares.txt
+fifo-room: $(CHECK_REPORTS)/fifo_room.txt
 
-scan-shift unknown-outputs clock-slew final-layout:
-	@grep -hE '^(FAIL|worst|core |SLVT )' $< | head -24 || true
+scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room:
+	@grep -hE '^(FAIL|worst|core |SLVT |spares: |reach: |mac_clk|core_clk)' $< | head -24 || true
 	@tail -1 $<
 	@tail -1 $< | grep -q ': PASS$$'
 
-project-checks: $(foreach name,scan_shift unknown_outputs clock_slew final_layout,$(CHECK_REPORTS)/$(name).txt)
+project-checks: $(foreach name,scan_shift unknown_outputs clock_slew final_layout spares,$(CHECK_REPORTS)/$(name).txt)
 	@for report in $^; do grep -h '^FAIL' $$report | head -8; tail -1 $$report; done
 	@! tail -qn1 $^ | grep -qv ': PASS$$'
 

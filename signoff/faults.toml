@@ -56,3 +56,19 @@ build = "make -f tests/cases/faults/faults.mk weak_clock_driver"
 command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.stamp clock-slew"
 says = "core_clk: slew"
 needs = ["build/flow/main/final.odb"]
+
+# spare cells: a spare gate of the map removed from the final layout
+[[fault]]
+name = "spare_removed"
+build = "make -f tests/cases/faults/faults.mk spare_removed"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.stamp spare-check"
+says = "FAIL spare spare_c10_xor2 of the map is not in the layout"
+needs = ["build/flow/main/final.odb", "build/flow/main/8_detail_spares.txt"]
+
+# spare cells: a spare input moved from its tie onto a signal net
+[[fault]]
+name = "spare_input_on_signal"
+build = "make -f tests/cases/faults/faults.mk spare_input_on_signal"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.stamp spare-check"
+says = "FAIL spare input spare_c10_nand2/A on"
+needs = ["build/flow/main/final.odb", "build/flow/main/8_detail_spares.txt"]
