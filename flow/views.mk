@@ -11,12 +11,12 @@ VIEWS_SIGNAL_LAYERS := M1 M2 M3 M4 M5 M6 M7
 VIEWS_SUPPLY_LAYER := M9
 VIEWS_SDC_func = $(FUNC_SDC)
 VIEWS_SDC_shift = constraints/shift.sdc
-VIEWS_COMMITTED := views/fltx.lef $(VIEWS_CORNERS:%=views/fltx_%.lib)
+VIEWS_COMMITTED := views/fltx.lef $(VIEWS_CORNERS:%=views/fltx_%.lib) views/fltx_spares.csv
 
 VIEWS_FILES := $(VIEWS_DIR)/fltx.gds $(VIEWS_DIR)/fltx.lef $(VIEWS_DIR)/fltx.v $(VIEWS_DIR)/fltx_physical.v \
   $(VIEWS_CORNERS:%=$(VIEWS_DIR)/fltx_%.lib) $(VIEWS_CORNERS:%=$(VIEWS_DIR)/fltx_%.spef) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS_DIR)/fltx_$(mode)_%.sdc)) \
-  $(VIEWS_DIR)/fltx_scan.txt
+  $(VIEWS_DIR)/fltx_scan.txt $(VIEWS_DIR)/fltx_spares.csv
 
 views_corner = $(word 2,$(subst _, ,$(1)))
 views_mode = $(word 1,$(subst _, ,$(1)))
@@ -107,6 +107,12 @@ $(VIEWS_DIR)/fltx_scan.txt: $(FLOW_DIR)/final.odb $(CHAIN_LIST) flow/views_scan.
 	@echo "scan: $@"
 	$(call views_session,views_scan,scan,CHAIN_LIST=$(CHAIN_LIST) OUT=$@)
 	@grep '^chain' $@
+
+# the spare map, from the final DEF
+$(VIEWS_DIR)/fltx_spares.csv: $(FLOW_DIR)/final.odb scripts/views_spares.py scripts/check_floorplan.py
+	@mkdir -p $(@D)
+	@python3 scripts/views_spares.py --def $(FLOW_DIR)/final.def --out $@.new || { rm -f $@.new $@; exit 1; }
+	@mv $@.new $@
 
 .SECONDARY: $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS_WORK)/arrivals_$(mode)_%.txt))
 

@@ -163,6 +163,9 @@ dict for {index chain} $listed {
   }
   foreach flop $flops {
     set inst [lindex $flop 0]
+    if {[string match spare_* [$inst getName]]} {
+      lappend failures "chain $index holds spare [$inst getName]"
+    }
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       lappend failures "chain $index: [$inst getName] is no rising-edge scan flip-flop"
     }
@@ -184,6 +187,15 @@ dict for {index chain} $listed {
   }
   puts $out "end chain $index"
 }
+
+# spare flip-flops are on no chain, and the description leaves them out
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    incr spares
+  }
+}
+puts $out "# $spares spare flip-flops (spare_*) are on no chain and left out"
 close $out
 
 foreach failure [lrange $failures 0 19] {

@@ -14,3 +14,7 @@ built = "build/views/fltx_TT.lib"
 [[rebuilt]]
 committed = "views/fltx_FF.lib"
 built = "build/views/fltx_FF.lib"
+
+[[rebuilt]]
+committed = "views/fltx_spares.csv"
+built = "build/views/fltx_spares.csv"
