@@ -103,6 +103,7 @@ ci: bench unit bench-starts handshake-mutants mutant-proof route placed-reports 
   synth-equivalence final-equivalence
 
 # the whole sign-off run and the project's own checks on the final layout;
-# the views come first, since sign-off holds the kept ones to them
+# the views come first, since sign-off holds the kept ones to them.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 signoff: gds project-checks views
-	signoff run signoff/fltx.toml
+	signoff run signoff/fltx.toml $(SIGNOFF_ARGS)

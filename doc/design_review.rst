@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work, by reviewers who had no part in
 it and read only the requirements and the plan. Each worked concrete cases
 through the plan and reported only faults that a failing case shows. A second
-reading of the plan later added cases S1 to S4. The plan and the specification
+reading of the plan later added cases S1 to S4, and a reading of its section
+on spare cells and metal-only changes, with the released flow, added T1 to
+T3. The plan and the specification
 carry every fix below. The last column names the test or run that covers the
 finding. What has been run so far is listed under Status.
 
@@ -136,6 +138,54 @@ finding. What has been run so far is listed under Status.
        the response use the new entry.
      - the solver unit test (writes during traffic) and the testbench run
        ``table``
+   * - T1
+     - About 150 spare scan flip-flops with clock, scan enable and scan input
+       tied. Inserted before stitching, the stitcher follows each one's
+       clock back to a port, finds a tie cell and stops. Inserted after it,
+       the scan check reports each spare as not enabled by ``scan_en`` and
+       on no chain. The design-for-test rule also put every flip-flop but
+       the synchronizers on a chain.
+     - serious
+     - Spares are inserted after scan stitching, ahead of detailed
+       placement, and named ``spare_*``. The stitcher, the scan check and
+       the scan description leave them out, the spare check counts them
+       against the spare map, and the design-for-test rule names them as off
+       the chains.
+     - the floorplan and scan check and the scan shift check on the 1.1
+       layout (CI and sign-off), and the spare check with its two fault
+       entries
+   * - T2
+     - The flow's ECO stage removes and re-places fill, runs detailed
+       placement and, on any miss in the global-route estimate, repair,
+       which once added 1,308 hold buffers to a passing layout. A plain
+       incremental route also moves neighbouring wires and the
+       ``core_clk`` trunks (about 48 ps of wire delay) where hold at FF has
+       +3.7 ps, so a frozen check of the base layers, or hold, fails.
+     - serious
+     - The metal-only change gets its own script: every instance locked, no
+       fill removal, no repair and no placement; in a session on the base
+       DEF the unchanged nets' wires are held as special wiring, only the
+       changed nets are routed, and their wiring is spliced into the base
+       DEF. The frozen check starts from the 1.1 DEF.
+     - release 1.2: its sign-off with the frozen base layers, pins, pin
+       order and outline, and the counts of rerouted nets and changed cells
+       in its record
+   * - T3
+     - The ECO stage takes the base's synthesized netlist, so sign-off's
+       equivalence would compare the changed layout with the old netlist and
+       the RTL folder with the new RTL. Pointing synthesis at the new RTL
+       rebuilds the base from it, and the project's checks read the run
+       folder's stitch database and chain list, so for the change they
+       would rebuild and judge a whole new layout.
+     - serious
+     - The base is built from the 1.1 RTL in its own run folder, the new
+       RTL is synthesized in a folder of its own, and the change has a run
+       folder and a sign-off configuration that name its netlist and RTL.
+       The project's checks take a run's database, chain list and spare map
+       as variables.
+     - release 1.2: ``make signoff`` from a clean checkout building both
+       layouts, and the change's sign-off passing equivalence against the
+       new RTL
 
 Status
 ------
@@ -179,6 +229,17 @@ S3            slack passes in ``func`` at SS, TT and FF with the extra 20 ps
               between the two clocks
 S4            the solver unit bench (writes during traffic) and the ``table``
               run pass
+T1            on the 1.1 layout the floorplan and scan check passes with the
+              152 spare flip-flops left out and the eight chains unchanged,
+              the scan shift check passes on every chain, and the spare
+              check passes and fails on a removed spare and on a spare input
+              moved onto a signal net (sign-off faults; runs, 013)
+T2            not run: covered in release 1.2, which makes the first
+              metal-only change
+T3            not run: covered in release 1.2. In 1.1 the project's checks
+              already take the checked stage, the chain list and the spare
+              map as make variables (``CHECK_STAGE``, ``CHAIN_LIST``,
+              ``SPARE_MAP``)
 ============  ==================================================================
 
 Three waits of the FIFO's stop and clear handshake survive as mutants in a

@@ -16,8 +16,8 @@ Views
 -----
 
 ``make views`` builds every view into ``build/views/`` from the final
-layout. The LEF and the three Liberty files are also kept under
-``views/``.
+layout. The LEF, the three Liberty files and the spare map are also kept
+under ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,13 @@ layout. The LEF and the three Liberty files are also kept under
        more loosely than the project constraints do.
    * - Scan
      - ``fltx_scan.txt``
-     - The ports, clock, length, order and inversion of each chain.
+     - The ports, clock, length, order and inversion of each chain. The
+       spare flip-flops are on no chain and left out.
+   * - Spare map
+     - ``views/fltx_spares.csv``
+     - Every spare cell with its instance, cell, cluster, lower left corner
+       in um and DEF orientation, written from the final DEF (Spare cells
+       and metal-only changes).
 
 For timing at chip level the Liberty model of a corner stands for the
 block. Its clocks must be propagated at chip level: with ideal clocks the
@@ -182,12 +188,60 @@ The lengths follow from the stitching by place and hold for every layout
 of this RTL. Every scan flip-flop inverts,
 because the ASAP7 scan flip-flop has only a QN output, so a chain of odd
 length returns its input inverted. Every flip-flop is on a chain except the
-synchronizers and reset synchronizers. The memories have no test access of
-their own.
+synchronizers, the reset synchronizers and the 152 spare flip-flops, whose
+clock, scan enable and scan input are tied low. The memories have no test
+access of their own.
 
 Only ``func`` and ``shift`` are timed. Capture cycles (``test_mode`` high,
 ``scan_en`` low) have no constraints of their own. The final netlist is
 proved equal to the RTL with ``scan_en`` at 0.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.1 the layout carries 76 clusters of spare cells, 988 cells
+and 133.0 um2 in all, about 1% of the standard-cell area and counted in the
+utilization. Their derivation, placement and checks are in the spare cells
+description.
+
+=======================  ===========  ======
+Cell                     Per cluster  Total
+=======================  ===========  ======
+``SDFHx1_ASAP7_75t_L``   2            152
+``NAND2x1_ASAP7_75t_L``  1            76
+``NOR2x1_ASAP7_75t_L``   1            76
+``AND2x2_ASAP7_75t_L``   1            76
+``OR2x2_ASAP7_75t_L``    1            76
+``XOR2x1_ASAP7_75t_L``   1            76
+``AOI22x1_ASAP7_75t_L``  1            76
+``OAI22x1_ASAP7_75t_L``  1            76
+``INVx1_ASAP7_75t_L``    2            152
+``BUFx2_ASAP7_75t_L``    1            76
+``TIELOx1_ASAP7_75t_L``  1            76
+=======================  ===========  ======
+
+The clusters stand on a grid of 8 columns by 6 rows over the core, at a pitch
+of 26.744 x 25.470 um from the core's lower left corner (3.024, 2.16), one at
+the centre of each grid cell, with 28 more on the half-pitch lattice over
+the ingress, the register block and the frame controller. Clusters whose
+grid point falls in a macro row stand in the nearest channel or in the
+central band; none is in a halo. Every placed flip-flop lies within 20 um
+of a cluster's centre (18.59 um at most). The spare map (Views) gives every
+cell's place.
+
+Every spare input, the flip-flops' clock, scan enable and scan input
+included, is on the tie-low net of its cluster (``spare_cNN_low``), and
+every output is open. The gates, the tie and its net are ``dont_touch``; the
+flip-flops are on no clock tree and no scan chain.
+
+A metal-only change on this layout may alter signal wires and vias on M1 to
+M7: it may take spare inputs off their tie and connect spare outputs. It
+keeps every cell with its master, place and orientation, spares included,
+the fill cells, the M8 and M9 power grid and the pins with their places and
+layers, so the abstract (``views/fltx.lef``) stays valid. A spare flip-flop
+that a change uses is clocked from the nearest leaf buffer of its domain's
+tree and is not scanned; the change's record states the scan coverage
+lost, and the timing models are written again from the changed layout.
 
 Estimates
 ---------

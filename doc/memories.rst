@@ -162,8 +162,8 @@ The block holds 22 macros of 256x32 rather than the 20 planned at L = 8,
 because L was set to 10 after trial synthesis. Each lane carries its own kernel
 table, so each lane adds one 256x32. Trial synthesis gave 65,601 logic
 cells at L = 8, 68,504 at L = 9 and 72,017 at L = 10, and L = 10 comes
-nearest the planned 80,000 cells (specification, Lanes and schedule, and
-run record "Lane count from trial synthesis").
+nearest the block's size of about 80,000 cells (specification, Lanes and
+schedule, and run record "Lane count from trial synthesis").
 
 The 128x64 pair
 ---------------

@@ -268,7 +268,16 @@ at the 36 points falls by about 1.0 dB at mu_shift 2, 1.4 dB at 1 and 1.7 dB
 at 0, against about 8.3 dB for an exact solve. The normal equations have
 eigenvalues of about 0.36 and 0.011 (each twice), so a fixed step that is
 stable in the strong directions moves little in the weak ones. No symbol got
-worse. The iteration count and the step form are fixed by the plan.
+worse.
+
+These two are the specification's own choices: six iterations and a step
+that is a power of two, 2^-(11 + mu_shift). A seventh iteration would add
+8 p + 5 cycles and one more update of 8 cycles, 45 cycles at L = 10, and
+take a symbol from 446 to 491 cycles, over the limit of 460 (Lanes and
+schedule). A step that is not a power of two would need a multiplier for
+each weight in the update, where a rounding shift serves now. The figures
+above, 1.0 to 1.7 dB of the 8.3 dB that an exact solve reaches, are the
+price of these choices.
 
 Lanes and schedule
 ~~~~~~~~~~~~~~~~~~
@@ -295,7 +304,7 @@ limit   1536  1152  921   768   658   576   512   460
 The limit row is 4,608 / L, rounded down. The block is built with L = 10,
 the largest permitted value, because trial synthesis of the whole design gave
 65,601 logic cells at L = 8, 68,504 at L = 9 and 72,017 at L = 10, and L = 10
-comes nearest the planned 80,000. A symbol then takes 446 cycles against a
+comes nearest the block's size of about 80,000 cells. A symbol then takes 446 cycles against a
 limit of 460, a margin of 3.2%. The chosen L is given by CAPABILITY.lanes. Every other stage is built with margin over this rate, so
 with ``m_axis_tready`` held high and frames waiting, a symbol starts on
 ``m_axis_`` every ``cycles`` core cycles.
@@ -401,3 +410,18 @@ rows, 32,695 um2). The die around it is 1.4:1 as well, 219.996 x 157.14 um
 2.16 um at the south and north. The layout routed in this outline measures
 65.7% on the final layout. The frame latency set by this specification is 9,853 core
 cycles at L = 10 (Frame latency).
+
+Spare cells
+-----------
+
+From release 1.1 the layout carries spare cells for metal-only changes, on
+the frozen RTL and the unchanged die. They are about 1% of the standard-cell
+area, counted in the utilization, which stays at 66% within half a
+percentage point. They stand in clusters, each of two scan flip-flops of the
+design's type and one each of NAND2, NOR2, AND2, OR2, XOR2, AOI22 and OAI22,
+two inverters and a buffer of drive 2 to 4, all LVT, with every input on a
+tie-low cell of the cluster and every output open. Every placed flip-flop
+lies within 20 um of a cluster's centre, and the grid is denser around the
+ingress, the register block and the frame controller. No spare lies in a
+macro's halo. Spare flip-flops are on no scan chain. The derivation and the
+checks are in the spare cells description.
