@@ -210,7 +210,8 @@ R6            the ``channels`` run passes; gate simulation from random starts
               passes in sign-off (gatesim)
 R7            utilization measured on the final layout: 65.1% in the first
               pass, 66.4% in the outline frozen from it, and 65.7% with the
-              1.4:1 die and the hold repair on routed wires (runs, 011)
+              1.4:1 die and the hold repair on routed wires (runs, 011),
+              66.0% with the spare cells of release 1.1 (runs, 013)
 R8            the scan shift check passes on every chain of the final netlist
               and is seen to fail on a chain missing a flip-flop (sign-off
               faults); sign-off passes ``shift`` timing; equivalence holds

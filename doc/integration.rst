@@ -271,28 +271,31 @@ rebanked read latency    registered data within three core cycles of the address
 Run figures
 -----------
 
-From the whole sign-off run of the release layout (``make signoff`` from an
-empty build folder at commit c9b1f3b, the layout also built at fe5aa30), in
-``func``. The insertion is the mean clock arrival at the port registers,
-from which the port budgets count.
+From the whole sign-off run of release 1.1 (``make signoff`` from an empty
+build folder at commit f4a4486, runs 013), in ``func``. The insertion is
+the mean clock arrival at the port registers, from which the port budgets
+count.
 
 =================================  ============  ============  ============
 Figure                             SS            TT            FF
 =================================  ============  ============  ============
-worst setup slack (ps)             +12.5         +211.8        +255.5
-worst hold slack (ps)              +13.7         +8.7          +3.7
-core_clk mean insertion (ps)       235.2         174.6         140.7
-axil_clk mean insertion (ps)       234.8         176.0         142.9
-mac_clk mean insertion (ps)        98.2          72.9          58.9
+worst setup slack (ps)             +14.1         +213.3        +256.5
+worst hold slack (ps)              +14.3         +8.6          +3.0
+core_clk mean insertion (ps)       233.1         174.5         141.5
+axil_clk mean insertion (ps)       234.0         175.5         142.6
+mac_clk mean insertion (ps)        97.0          72.1          58.1
 =================================  ============  ============  ============
 
 ==========================================  =====================================
 Figure                                      Value
 ==========================================  =====================================
-clock skew, core_clk (project check)        18.1 ps at SS
-skew at the port registers                  4.6 ps
+clock skew, core_clk (project check)        22.0 ps at SS
+skew at the port registers                  6.0 ps
 power on the sign-off workload, TT          200.0 mW, of which 68 mW is the
                                             memories' allowance
-static drop at 0.7 V                        VDD 2.10% (14.7 mV), VSS 2.12%
-                                            (14.8 mV)
+static drop at 0.7 V                        VDD 2.10% (14.7 mV), VSS 2.80%
+                                            (19.6 mV)
+spare cells                                 76 clusters, 988 cells, 133.0 um2;
+                                            every flip-flop within 18.59 um of
+                                            a cluster
 ==========================================  =====================================

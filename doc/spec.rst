@@ -408,7 +408,7 @@ buffers, clock tree, taps and macros, fill excluded). The outline that gives
 rows, 32,695 um2). The die around it is 1.4:1 as well, 219.996 x 157.14 um
 (34,570 um2), with margins of 3.024 um at the west and east edges and
 2.16 um at the south and north. The layout routed in this outline measures
-65.7% on the final layout. The frame latency set by this specification is 9,853 core
+65.7% on the final layout, and 66.0% with the spare cells of release 1.1. The frame latency set by this specification is 9,853 core
 cycles at L = 10 (Frame latency).
 
 Spare cells
