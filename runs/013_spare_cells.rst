@@ -121,10 +121,13 @@ wrong way, and each has a cause found in the runs:
   0.55 mW in 1.1 and 0.56 mW in 1.0, so the rise is not more current. The
   buffer ``memory_clock_buffer_6`` was legalized one row higher (y 129.60
   against 129.06 um); the end cap of its new row read 11.5 mV in 1.0 and
-  reads 19.5 mV now, so the rise follows the buffer into that row. Why
-  that row's rail end is weaker than its neighbour's was not analysed.
-  Elsewhere the drop at the rows' end caps moved by at most 4.7 mV either
-  way.
+  reads 19.5 mV now, so the rise follows the buffer into that row. The two
+  rails have the same via stacks to the M5 straps (x = 41.9 and 47.3 um),
+  and the cells on the last 4.6 um of each rail draw the same 35 uW in its
+  layout; still the drop rises by 7.0 mV from the last via stack to the
+  row end in 1.1 against 3.3 mV in 1.0. What makes the difference was not
+  found. Elsewhere the drop at the rows' end caps moved by at most 4.7 mV
+  either way.
 - The core_clk skew at SS rose from 18.1 to 22.0 ps, under the tree's 30 ps
   bound; port skew at sign-off is 6.0 ps at most.
 
