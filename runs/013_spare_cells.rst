@@ -209,4 +209,4 @@ build after the recorded figures were committed (commit 4f871f1), took
 
 Nothing was open: signoff/pending is empty. CI (``.ci/run``) passed on a
 fresh clone of f4a4486 in 16 min 14 s, with the sign-off runs of this record
-going on beside it.
+going on beside it, and on a fresh clone of e01a9fb, alone, in 16 min 6 s.
