@@ -41,6 +41,34 @@ def read_map(path):
     return spares
 
 
+FIXED_STATUS = {'FIRM', 'LOCKED', 'FIXED', 'COVER'}
+
+
+def read_status(path, check):
+    instances = {}
+    nets = {}
+    ended = False
+    try:
+        with open(path) as status:
+            for line in status:
+                words = line.split()
+                if not words or words[0].startswith('#'):
+                    continue
+                if words[0] == 'end' and len(words) == 2:
+                    ended = int(words[1]) == len(instances)
+                elif words[0] == 'instance' and len(words) == 4 and words[2] in ('0', '1'):
+                    instances[words[1]] = (words[2] == '1', words[3])
+                elif words[0] == 'net' and len(words) == 4 and words[2] in ('0', '1'):
+                    nets[words[1]] = words[2] == '1'
+                else:
+                    check.expect(False, 'spare status: unread line %r' % line.strip())
+    except OSError as error:
+        check.expect(False, 'spare status: %s' % error)
+        return None
+    check.expect(ended, 'spare status %s is not complete' % path)
+    return instances, nets
+
+
 # DEF orientations against the database's
 ORIENTATION = {'R0': 'N', 'MX': 'FS', 'MY': 'FN', 'R180': 'S', 'N': 'N', 'FS': 'FS', 'FN': 'FN', 'S': 'S'}
 
@@ -54,6 +82,7 @@ def main():
     parser.add_argument('--halo', type=float, default=2.0)
     parser.add_argument('--share', type=float, default=0.01, help='planned spare share of the cell area')
     parser.add_argument('--share-tolerance', type=float, default=0.25, help='relative')
+    parser.add_argument('--status', help='dont_touch flags and placement status read from the database')
     arguments = parser.parse_args()
 
     masters = read_lef(arguments.lef)
@@ -116,6 +145,27 @@ def main():
                     readers = [member for member in nets[net] if member != (name, pin)]
                     check.expect(not readers, 'spare output %s/%s is read by %s' % (
                         name, pin, ' '.join('%s/%s' % member for member in readers[:3])))
+
+    # protection, as the database holds it: gates, ties and tie nets
+    # dont_touch, flip-flops free, every spare fixed in place
+    if arguments.status is not None:
+        status = read_status(arguments.status, check)
+        if status is not None:
+            instances, nets_status = status
+            for name in sorted(placed):
+                if not check.expect(name in instances, 'spare %s has no status in %s' % (name, arguments.status)):
+                    continue
+                dont_touch, placement = instances[name]
+                if function(placed[name][0])[0] == 'SDFH':
+                    check.expect(not dont_touch, 'spare flip-flop %s is dont_touch' % name)
+                else:
+                    check.expect(dont_touch, 'spare %s is not dont_touch' % name)
+                check.expect(placement in FIXED_STATUS, 'spare %s is %s, not fixed in place' % (name, placement))
+            for cluster in sorted(clusters):
+                net = cluster + '_low'
+                check.expect(nets_status.get(net) is True, 'spare tie net %s is not dont_touch' % net)
+            print('protection: %d spares and %d tie nets read from the database'
+                  % (len(instances), len(nets_status)))
 
     # the mix of each cluster, in LVT
     counts = collections.Counter()

@@ -137,15 +137,23 @@ $(CHECK_REPORTS)/final_layout.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/c
 	@mv $@.new $@
 
 # spare cells: each of the map in the checked layout with its cell, place and
-# orientation, inputs on the cluster's tie, outputs unread, and every placed
+# orientation, inputs on the cluster's tie, outputs unread, gates, ties and
+# tie nets dont_touch and every spare fixed in the database, and every placed
 # flip-flop within reach of a cluster. The map is the one that detailed
 # placement wrote, unless SPARE_MAP names another run's
 SPARE_MAP ?= $(FLOW_DIR)/8_detail_spares.txt
 
-$(CHECK_REPORTS)/spares.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/check_spares.py scripts/check_floorplan.py
+$(CHECK_WORK)/spare_status.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/spare_status.tcl
+	@echo "spare status: $(CHECK_STAGE)"
+	@rm -f $@
+	$(call check_session,spare_status,spare_status,OUT=$@) || true
+
+$(CHECK_REPORTS)/spares.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) $(CHECK_WORK)/spare_status.txt scripts/check_spares.py \
+    scripts/check_floorplan.py
 	@echo "spares: $(CHECK_STAGE) against $(SPARE_MAP)"
 	@mkdir -p $(@D)
 	@python3 scripts/check_spares.py --def $(FLOW_DIR)/$(CHECK_STAGE).def --map $(SPARE_MAP) --reach $(SPARE_REACH) \
+	  --status $(CHECK_WORK)/spare_status.txt \
 	  --halo $(MACRO_HALO) --lef $(TECH_LEF) $(CELL_LEF) $(MEMORY_DIR)/*.lef > $@.new 2>&1; \
 	  status=$$?; echo "spares $(CHECK_STAGE): $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $@.new
 	@mv $@.new $@

@@ -72,3 +72,11 @@ build = "make -f tests/cases/faults/faults.mk spare_input_on_signal"
 command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.stamp spare-check"
 says = "FAIL spare input spare_c10_nand2/A on"
 needs = ["build/flow/main/final.odb", "build/flow/main/8_detail_spares.txt"]
+
+# spare cells: a spare gate left without dont_touch in the final database
+[[fault]]
+name = "spare_unprotected"
+build = "make -f tests/cases/faults/faults.mk spare_unprotected"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.stamp spare-check"
+says = "FAIL spare spare_c10_buf is not dont_touch"
+needs = ["build/flow/main/final.odb", "build/flow/main/8_detail_spares.txt"]
