@@ -152,7 +152,7 @@ finding. What has been run so far is listed under Status.
        against the spare map, and the design-for-test rule names them as off
        the chains.
      - the floorplan and scan check and the scan shift check on the 1.1
-       layout (CI and sign-off), and the spare check with its two fault
+       layout (CI and sign-off), and the spare check with its three fault
        entries
    * - T2
      - The flow's ECO stage removes and re-places fill, runs detailed
@@ -233,8 +233,9 @@ S4            the solver unit bench (writes during traffic) and the ``table``
 T1            on the 1.1 layout the floorplan and scan check passes with the
               152 spare flip-flops left out and the eight chains unchanged,
               the scan shift check passes on every chain, and the spare
-              check passes and fails on a removed spare and on a spare input
-              moved onto a signal net (sign-off faults; runs, 013)
+              check passes and fails on a removed spare, on a spare input
+              moved onto a signal net and on a spare gate without
+              ``dont_touch`` (sign-off faults; runs, 013)
 T2            not run: covered in release 1.2, which makes the first
               metal-only change
 T3            not run: covered in release 1.2. In 1.1 the project's checks

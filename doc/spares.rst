@@ -125,15 +125,20 @@ and the spare map and fails unless:
 - every input of a spare is on its cluster's tie, the tie drives nothing
   else, and no output of a spare is read;
 - each cluster holds the mix above, all LVT, with a buffer of drive 2 to 4;
+- every gate, tie and tie net is ``dont_touch``, no spare flip-flop is, and
+  every spare is fixed in place, as the final database holds them (a
+  router session lists the flags, ``spare_status.txt``, and a list that is
+  missing or cut short fails);
 - no spare lies in a macro's halo;
 - the spares are 1% of the other cells' area within a quarter of it;
 - every placed flip-flop lies within ``SPARE_REACH`` (20 um) of a cluster's
   centre.
 
 It prints the count of each cell, the spare area and share, and the largest
-distance from a flip-flop to its nearest cluster. Two sign-off fault entries
-plant a removed spare gate and a spare input moved from its tie onto a
-signal net in the final layout, and the check fails on each. The floorplan
+distance from a flip-flop to its nearest cluster. Three sign-off fault
+entries plant a removed spare gate, a spare input moved from its tie onto a
+signal net and a spare gate without ``dont_touch`` in the final layout, and
+the check fails on each. The floorplan
 check counts the spares in the utilization and prints their area.
 
 ``make fifo-room`` gives the room that the first metal-only change will

@@ -40,9 +40,13 @@ and the floorplan check::
    spares: 988 cells, 133.0 um2 counted in the utilization, 152 flip-flops left out of the scan check
    floorplan check: PASS, 0 failures
 
-A reading of the final database (by hand, not a kept check) found all 836
-spare gates and ties and all 76 tie nets ``dont_touch``, none of the 152
-spare flip-flops ``dont_touch``, and all 988 spares fixed (status firm).
+After the sign-off run below, the spare check gained the protection as the
+database holds it: all 836 spare gates and ties and all 76 tie nets are
+``dont_touch``, none of the 152 spare flip-flops is, and all 988 spares are
+fixed (status firm). On the same layout it passes (``protection: 988
+spares and 76 tie nets read from the database``), and a third fault entry,
+a spare gate without ``dont_touch``, fails it (see Faults after the
+record).
 
 The eight chains are as in 1.0 (1,415, 167 and six of 2,688 flip-flops).
 Sign-off's faults check planted a removed spare gate and a spare input
@@ -210,3 +214,18 @@ build after the recorded figures were committed (commit 4f871f1), took
 Nothing was open: signoff/pending is empty. CI (``.ci/run``) passed on a
 fresh clone of f4a4486 in 16 min 14 s, with the sign-off runs of this record
 going on beside it, and on a fresh clone of e01a9fb, alone, in 16 min 6 s.
+
+Faults after the record
+-----------------------
+
+The protection part of the spare check and its fault entry came after the
+runs above. ``signoff run signoff/fltx.toml --only faults`` on the same
+layout with them in place gave::
+
+   faults spare_input_on_signal pass the command exited with 2 and printed 'FAIL spare input spare_c10_nand2/A on'
+   faults spare_unprotected pass the command exited with 2 and printed 'FAIL spare spare_c10_buf is not dont_touch'
+   faults spare_removed pass the command exited with 2 and printed 'FAIL spare spare_c10_xor2 of the map is not in the layout'
+   PASS  faults       10 of 10 items passed, 150 s
+
+The whole sign-off and release runs above counted nine fault entries; this
+run is the only one that counts ten, and no whole run has been made since.
