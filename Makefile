@@ -97,10 +97,11 @@ bench:
 # what every landing runs: the bench with coverage and mutants, the unit
 # benches and the bench from random starts, the handshake mutants and the
 # mutant proof, the flow at full size through detailed routing, the
-# floorplan and scan check, early sign-off, and equivalence of the last
-# netlist to the RTL
+# floorplan and scan check, early sign-off, equivalence of the last
+# netlist to the RTL, and on the final layout the spare check and the scan
+# shift through every chain
 ci: bench unit bench-starts handshake-mutants mutant-proof route placed-reports floorplan-check early \
-  synth-equivalence final-equivalence
+  synth-equivalence final-equivalence spare-check scan-shift
 
 # the whole sign-off run and the project's own checks on the final layout;
 # the views come first, since sign-off holds the kept ones to them.
