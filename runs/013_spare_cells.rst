@@ -227,5 +227,35 @@ layout with them in place gave::
    faults spare_removed pass the command exited with 2 and printed 'FAIL spare spare_c10_xor2 of the map is not in the layout'
    PASS  faults       10 of 10 items passed, 150 s
 
-The whole sign-off and release runs above counted nine fault entries; this
-run is the only one that counts ten, and no whole run has been made since.
+The whole sign-off and release runs above counted nine fault entries.
+
+Sign-off at the release commit
+------------------------------
+
+With the protection check in place and CI extended to the spare check and
+the scan shift, ``make signoff`` ran again in a fresh clone of commit
+2cfe314 with an empty build folder, in 35 min 12 s. The final DEF is
+identical to that of the recorded run, and the run ended::
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  slack        42 of 42 items passed, 435 s
+   PASS  ir           2 of 2 items passed, 1326 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 98 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fltx: 31 passed; not applicable: frozen, antenna, levels
+
+The release run on that build, ``signoff run signoff/fltx.toml
+--release``, took 21 min 10 s and ended, with nothing open::
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  slack        42 of 42 items passed, 380 s
+   PASS  ir           2 of 2 items passed, 1169 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 85 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fltx: 31 passed; not applicable: frozen, antenna, levels
+
+CI (``.ci/run``) passed on another fresh clone of 2cfe314 in 16 min 34 s,
+with this sign-off run beside it; it now also runs the spare check and the
+scan shift on the final layout.

@@ -32,6 +32,7 @@ Record  Run                                      Stage reached                  
 011     ``main``, port buffers kept              GDS, SIGNOFF PASS                           +12.5      0          +3.7       0         0        32,696 core, 65.7%
 012     ``main``, release 1.0, fresh clone       GDS, SIGNOFF PASS, release run              +12.5      0          +3.7       0         0        32,696 core, 65.7%
 013     ``main``, release 1.1, spare cells       GDS, SIGNOFF PASS, release run              +14.1      0          +3.0       0         0        32,696 core, 66.0%
+013     ``main``, 1.1 again, fresh clone         GDS, SIGNOFF PASS, release run              +14.1      0          +3.0       0         0        32,696 core, 66.0%
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 
 WNS and TNS are setup figures at the slow corner with 5% OCV and the
