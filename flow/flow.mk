@@ -71,7 +71,7 @@ SETUP_SLACK_MARGIN ?= 0
 HOLD_SLACK_MARGIN ?= 5
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 
-# spare cells: the plan's reach from a flip-flop to a cluster in um, the
+# spare cells: the specification's reach from a flip-flop to a cluster in um, the
 # units around which the grid is denser, and a cluster's cells and tie
 SPARE_REACH ?= 20
 SPARE_DENSE ?= u_ingress u_regs u_frame_ctrl

@@ -23,7 +23,7 @@ adds about 3,100 cells and one 256x32 macro. L = 10 is the largest value that
 the architecture accepts and comes nearest 80,000, so the design is built
 with L = 10. The solver then needs 446 cycles a symbol against a limit of
 460.8, a margin of 3.2%, and the block holds 22 macros of 256x32 and two of
-64x28, two more than the plan's count at L = 8. The floorplan's rows hold
+64x28, two more than the 20 that L = 8 would need. The floorplan's rows hold
 eight macros each (payload, interleaver pair and five lanes).
 
 The L = 10 design was placed once before the change was committed (run
