@@ -3,10 +3,13 @@
 
 Every spare of the map must be in the layout with its cell, place and
 orientation, every spare input on its cluster's tie, every spare output unread,
-each cluster of the planned mix in LVT, and no spare in a macro's halo. The
-check prints the count of each cell type, the spare area and the largest
-distance from a placed flip-flop to the nearest cluster, and fails on any miss
-or on a distance over the reach.
+each cluster of the planned mix in LVT, and no spare in a macro's halo. After
+a metal-only change, the spares that the change's map names must carry the
+connections that its patch gives them, a flip-flop's clock on a leaf of its
+clock's tree; every other spare stays tied and unread. The check prints the
+count of each cell type, the spare area and the largest distance from a
+placed flip-flop to the nearest cluster, and fails on any miss or on a
+distance over the reach.
 """
 import argparse
 import collections
@@ -69,6 +72,38 @@ def read_status(path, check):
     return instances, nets
 
 
+def read_patch(patch_path, used_path, check):
+    """Connections that a metal-only change gives each spare it uses."""
+    lines = {}
+    with open(patch_path) as patch:
+        for line in patch:
+            words = line.split()
+            if not words or words[0].startswith('#') or words[0] == 'pin':
+                continue
+            if words[0] == 'flop' and len(words) == 6:
+                name, _, clock, q_net, d_pin = words[1:]
+                lines[name] = ('flop', clock, {'QN': q_net, d_pin.split('=')[0]: d_pin.split('=')[1]})
+            elif words[0] == 'gate' and len(words) >= 6:
+                name, kind, _, y_net = words[1:5]
+                pins = dict(word.split('=') for word in words[5:])
+                pins['Y'] = y_net
+                lines[name] = ('gate', kind, pins)
+            else:
+                check.expect(False, 'patch %s: unread line %r' % (patch_path, line.strip()))
+    used = {}
+    with open(used_path) as used_map:
+        for line in used_map:
+            words = line.split()
+            if not words or words[0].startswith('#'):
+                continue
+            name, spare = words[0], words[1]
+            if check.expect(name in lines, 'used spare %s stands for %s, which the patch lacks' % (spare, name)):
+                used[spare] = (name,) + lines[name]
+    for name in sorted(set(lines) - {entry[0] for entry in used.values()}):
+        check.expect(False, 'patch line %s has no spare in %s' % (name, used_path))
+    return used
+
+
 # DEF orientations against the database's
 ORIENTATION = {'R0': 'N', 'MX': 'FS', 'MY': 'FN', 'R180': 'S', 'N': 'N', 'FS': 'FS', 'FN': 'FN', 'S': 'S'}
 
@@ -83,6 +118,8 @@ def main():
     parser.add_argument('--share', type=float, default=0.01, help='planned spare share of the cell area')
     parser.add_argument('--share-tolerance', type=float, default=0.25, help='relative')
     parser.add_argument('--status', help='dont_touch flags and placement status read from the database')
+    parser.add_argument('--patch', help="a metal-only change's patch")
+    parser.add_argument('--used', help='the spares that the change took, by patch line')
     arguments = parser.parse_args()
 
     masters = read_lef(arguments.lef)
@@ -92,6 +129,10 @@ def main():
     epsilon = 0.0015
 
     check.expect(spare_map, 'the map %s lists no spare' % arguments.map_path)
+    used = {}
+    if arguments.patch or arguments.used:
+        if check.expect(arguments.patch and arguments.used, '--patch and --used go together'):
+            used = read_patch(arguments.patch, arguments.used, check)
     placed = {name: value for name, value in components.items() if name.startswith('spare_')}
 
     # present, with cell, place and orientation
@@ -135,6 +176,26 @@ def main():
                 check.expect(instance in members, '%s: its tie also drives %s %s' % (cluster, instance, pin))
         for name in members:
             if name == tie:
+                continue
+            if name in used:
+                line, kind, kind_or_clock, pins = used[name]
+                for pin, direction in masters[placed[name][0]]['pins'].items():
+                    if direction not in ('INPUT', 'OUTPUT'):
+                        continue
+                    net = connections[name].get(pin)
+                    if pin in pins:
+                        check.expect(net == pins[pin], 'used spare %s/%s (%s) on %s, the patch says %s'
+                                     % (name, pin, line, net, pins[pin]))
+                    elif kind == 'flop' and pin == 'CLK':
+                        check.expect(net is not None and re.match(r'^clknet_leaf_\d+_%s$' % kind_or_clock, net),
+                                     'used spare flip-flop %s clocked by %s, not a leaf of %s'
+                                     % (name, net, kind_or_clock))
+                    elif direction == 'INPUT':
+                        check.expect(net is not None and net == tie_net,
+                                     'used spare input %s/%s on %s, not on the tie of %s' % (name, pin, net, cluster))
+                    else:
+                        check.expect(False, 'used spare %s/%s drives %s, which the patch does not name'
+                                     % (name, pin, net))
                 continue
             for pin, direction in masters[placed[name][0]]['pins'].items():
                 net = connections[name].get(pin)
@@ -250,6 +311,9 @@ def main():
         check.expect(worst[0] <= arguments.reach, 'flip-flop %s is %.2f um from the nearest cluster, over %.1f um'
                      % (worst[1], worst[0], arguments.reach))
 
+    if used:
+        print('used: %d spares of %d clusters carry the change'
+              % (len(used), len({CLUSTER.match(name).group(1) for name in used})))
     print('spare check: %s, %d failures' % ('PASS' if check.failures == 0 else 'FAIL', check.failures))
     return 1 if check.failures else 0
 

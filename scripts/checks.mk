@@ -1,13 +1,30 @@
 checks_default_goal := $(.DEFAULT_GOAL)
 
-# checked stage; one before routing, from 7_stitch on, takes estimated parasitics
+# checked run and stage; a stage before routing, from 7_stitch on, takes
+# estimated parasitics. The release's layout is the metal-only change, which
+# has no stages of its own before it: its chains, stitched database and spare
+# map are the base's, its synthesis and RTL are the changed ones
+CHECK_RUN ?= $(CHANGE_RUN)
+CHECK_FLOW = build/flow/$(CHECK_RUN)
 CHECK_STAGE ?= final
 CHECK_PARASITICS ?= extracted
-CHECK_DIR ?= build/checks/$(FLOW_RUN)
+CHECK_DIR ?= build/checks/$(CHECK_RUN)
 CHECK_WORK = $(CHECK_DIR)/$(CHECK_STAGE)
-CHECK_REPORTS = $(FLOW_DIR)/reports
-CHECK_DATABASE = $(FLOW_DIR)/$(CHECK_STAGE).odb
-CHAIN_LIST = $(FLOW_DIR)/7_stitch_chains.txt
+CHECK_REPORTS = $(CHECK_FLOW)/reports
+CHECK_DATABASE = $(CHECK_FLOW)/$(CHECK_STAGE).odb
+ifeq ($(CHECK_RUN),$(CHANGE_RUN))
+CHAIN_LIST ?= $(BASE_DIR)/7_stitch_chains.txt
+STITCH_DATABASE ?= $(BASE_DIR)/7_stitch.odb
+SPARE_MAP ?= $(BASE_DIR)/8_detail_spares.txt
+SPARE_PATCH ?= $(CHANGE_PATCH)
+SPARE_USED ?= $(CHANGE_DIR)/patch_map.txt
+CHECK_SYNTH ?= $(CHANGE_SYNTH_DIR)/1_synth.v
+CHECK_RTL ?= $(RELEASE_RTL_FILES)
+endif
+CHAIN_LIST ?= $(CHECK_FLOW)/7_stitch_chains.txt
+STITCH_DATABASE ?= $(CHECK_FLOW)/7_stitch.odb
+CHECK_SYNTH ?= $(CHECK_FLOW)/1_synth.v
+CHECK_RTL ?= $(RTL_FILES)
 
 CHECK_CORNERS := SS TT FF
 CHECK_MODES := func shift
@@ -37,7 +54,7 @@ CHECK_SETTINGS = $(CHECK_DIR)/settings.txt
 
 $(CHECK_SETTINGS): FORCE
 	@mkdir -p $(@D)
-	@echo '$(CHECK_STAGE) $(CHECK_PARASITICS) $(CHAIN_LIST) $(SPARE_MAP)' > $@.new
+	@echo '$(CHECK_STAGE) $(CHECK_PARASITICS) $(CHAIN_LIST) $(SPARE_MAP) $(SPARE_PATCH) $(SPARE_USED) $(CHECK_SYNTH)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(call check_session,SCRIPT,LOG,SETTINGS): one timing session on the checked stage
@@ -59,7 +76,7 @@ $(CHECK_WORK)/parasitics.spef: $(CHECK_DATABASE) scripts/extract.tcl
 $(CHECK_WORK)/cells.v: $(CHECK_WORK)/netlist.v scripts/cell_models.py
 	@python3 scripts/cell_models.py --kit $(KIT_CELL_MODELS) --netlist $< --out $@
 
-$(CHECK_DIR)/1_synth_cells.v: $(FLOW_DIR)/1_synth.v scripts/cell_models.py
+$(CHECK_DIR)/1_synth_cells.v: $(CHECK_SYNTH) scripts/cell_models.py
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/cell_models.py --kit $(KIT_CELL_MODELS) --netlist $< --out $@
 
@@ -67,7 +84,7 @@ $(CHECK_DIR)/1_synth_cells.v: $(FLOW_DIR)/1_synth.v scripts/cell_models.py
 # every check runs; the targets at the end judge the verdicts
 
 # scan shift through every chain
-$(CHECK_REPORTS)/scan_shift.txt: $(CHECK_WORK)/netlist.v $(CHECK_WORK)/cells.v $(FLOW_DIR)/7_stitch.odb $(CHAIN_LIST) \
+$(CHECK_REPORTS)/scan_shift.txt: $(CHECK_WORK)/netlist.v $(CHECK_WORK)/cells.v $(STITCH_DATABASE) $(CHAIN_LIST) \
     $(CHECK_SETTINGS) $(MEMORY_MODELS) tests/scan/fltx_scan_tb.sv scripts/scan_shift.py tools/simulation.sh
 	@echo "scan shift: $(CHECK_STAGE)"
 	@mkdir -p $(@D)
@@ -80,14 +97,14 @@ $(CHECK_REPORTS)/scan_shift.txt: $(CHECK_WORK)/netlist.v $(CHECK_WORK)/cells.v $
 # no control output unknown after reset, on the RTL and two netlists
 XPROP_RUN = python3 scripts/xprop.py --bench tests/xprop/fltx_xprop_tb.sv --simulate "$(CHECK_SIMULATION)"
 
-$(CHECK_REPORTS)/unknown_outputs.txt: $(RTL_FILES) $(RTL_MODELS) $(FLOW_DIR)/1_synth.v $(CHECK_DIR)/1_synth_cells.v \
+$(CHECK_REPORTS)/unknown_outputs.txt: $(CHECK_RTL) $(RTL_MODELS) $(CHECK_SYNTH) $(CHECK_DIR)/1_synth_cells.v \
     $(CHECK_WORK)/netlist.v $(CHECK_WORK)/cells.v $(CHECK_SETTINGS) tests/xprop/fltx_xprop_tb.sv scripts/xprop.py \
     tools/simulation.sh
 	@echo "unknown outputs: RTL, 1_synth, $(CHECK_STAGE)"
 	@mkdir -p $(@D)
 	@status=0; \
-	  $(XPROP_RUN) --name rtl --sources $(RTL_FILES) $(RTL_MODELS) --work $(CHECK_DIR)/xprop_rtl > $@.new || status=1; \
-	  $(XPROP_RUN) --name 1_synth --sources $(FLOW_DIR)/1_synth.v $(CHECK_DIR)/1_synth_cells.v $(MEMORY_MODELS) \
+	  $(XPROP_RUN) --name rtl --sources $(CHECK_RTL) $(RTL_MODELS) --work $(CHECK_DIR)/xprop_rtl > $@.new || status=1; \
+	  $(XPROP_RUN) --name 1_synth --sources $(CHECK_SYNTH) $(CHECK_DIR)/1_synth_cells.v $(MEMORY_MODELS) \
 	    --work $(CHECK_DIR)/xprop_1_synth >> $@.new || status=1; \
 	  $(XPROP_RUN) --name $(CHECK_STAGE) --sources $(CHECK_WORK)/netlist.v $(CHECK_WORK)/cells.v \
 	    $(MEMORY_MODELS) --work $(CHECK_WORK)/xprop >> $@.new || status=1; \
@@ -128,7 +145,7 @@ CLOCK_SKEW_PARTS = $(foreach corner,$(CHECK_CORNERS),$(CHECK_WORK)/clock_skew_$(
 $(CHECK_REPORTS)/final_layout.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/check_floorplan.py $(CLOCK_SKEW_PARTS)
 	@echo "layout: $(CHECK_STAGE)"
 	@mkdir -p $(@D)
-	@python3 scripts/check_floorplan.py --def $(FLOW_DIR)/$(CHECK_STAGE).def --final \
+	@python3 scripts/check_floorplan.py --def $(CHECK_FLOW)/$(CHECK_STAGE).def --final \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MEMORY_DIR)/*.lef > $@.new; \
 	  status=$$?; cat $(CLOCK_SKEW_PARTS) >> $@.new; \
 	  echo "final layout $(CHECK_STAGE): $$([ $$status -eq 0 ] \
@@ -140,8 +157,10 @@ $(CHECK_REPORTS)/final_layout.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/c
 # orientation, inputs on the cluster's tie, outputs unread, gates, ties and
 # tie nets dont_touch and every spare fixed in the database, and every placed
 # flip-flop within reach of a cluster. The map is the one that detailed
-# placement wrote, unless SPARE_MAP names another run's
-SPARE_MAP ?= $(FLOW_DIR)/8_detail_spares.txt
+# placement wrote, unless SPARE_MAP names another run's; after a metal-only
+# change, the spares it used carry its patch's connections
+SPARE_MAP ?= $(CHECK_FLOW)/8_detail_spares.txt
+SPARE_CHANGE = $(if $(SPARE_PATCH),--patch $(SPARE_PATCH) --used $(SPARE_USED))
 
 $(CHECK_WORK)/spare_status.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/spare_status.tcl
 	@echo "spare status: $(CHECK_STAGE)"
@@ -149,11 +168,11 @@ $(CHECK_WORK)/spare_status.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/spar
 	$(call check_session,spare_status,spare_status,OUT=$@) || true
 
 $(CHECK_REPORTS)/spares.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) $(CHECK_WORK)/spare_status.txt scripts/check_spares.py \
-    scripts/check_floorplan.py
+    scripts/check_floorplan.py $(SPARE_PATCH) $(SPARE_USED)
 	@echo "spares: $(CHECK_STAGE) against $(SPARE_MAP)"
 	@mkdir -p $(@D)
-	@python3 scripts/check_spares.py --def $(FLOW_DIR)/$(CHECK_STAGE).def --map $(SPARE_MAP) --reach $(SPARE_REACH) \
-	  --status $(CHECK_WORK)/spare_status.txt \
+	@python3 scripts/check_spares.py --def $(CHECK_FLOW)/$(CHECK_STAGE).def --map $(SPARE_MAP) --reach $(SPARE_REACH) \
+	  --status $(CHECK_WORK)/spare_status.txt $(SPARE_CHANGE) \
 	  --halo $(MACRO_HALO) --lef $(TECH_LEF) $(CELL_LEF) $(MEMORY_DIR)/*.lef > $@.new 2>&1; \
 	  status=$$?; echo "spares $(CHECK_STAGE): $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $@.new
 	@mv $@.new $@
@@ -177,17 +196,35 @@ $(CHECK_REPORTS)/fifo_room.txt: $(FIFO_ROOM_PARTS) $(CHECK_SETTINGS)
 	    -eq $(words $(FIFO_ROOM_PARTS)) ] && echo PASS || echo FAIL)"; } > $@.new
 	@mv $@.new $@
 
+# the slack on the paths through a metal-only change's nets, at SS and FF
+CHANGE_TIMING_CORNERS := SS FF
+CHANGE_TIMING_PARTS = $(CHANGE_TIMING_CORNERS:%=$(CHECK_WORK)/change_timing_%.txt)
+
+$(CHECK_WORK)/change_timing_%.txt: $(CHECK_TIMING_INPUTS) $(CHECK_SDC_func) $(CHANGE_DIR)/changed_nets.txt scripts/change_timing.tcl
+	@echo "change timing: $*"
+	$(call check_session,change_timing,change_timing_$*,CORNER=$* SDC=$(CHECK_SDC_func) OUT=$@ \
+	  CHANGED_NETS=$(CHANGE_DIR)/changed_nets.txt LIBERTY="$(CHECK_LIBERTY_$*) $$(ls $(MEMORY_DIR)/*.lib)") || true
+	@test -s $@ || echo "FAIL change timing $*: no report, see $(CHECK_WORK)/logs/change_timing_$*.log" > $@
+
+$(CHECK_REPORTS)/change_timing.txt: $(CHANGE_TIMING_PARTS) $(CHECK_SETTINGS)
+	@mkdir -p $(@D)
+	@{ cat $(CHANGE_TIMING_PARTS); \
+	  echo "change timing $(CHECK_STAGE): $$([ $$(grep -l '^change timing .*: PASS$$' $(CHANGE_TIMING_PARTS) | wc -l) \
+	    -eq $(words $(CHANGE_TIMING_PARTS)) ] && echo PASS || echo FAIL)"; } > $@.new
+	@mv $@.new $@
+
 # each target shows its report's failures and verdict, and fails with it
-.PHONY: scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room project-checks
+.PHONY: scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room change-timing project-checks
 scan-shift: $(CHECK_REPORTS)/scan_shift.txt
 unknown-outputs: $(CHECK_REPORTS)/unknown_outputs.txt
 clock-slew: $(CHECK_REPORTS)/clock_slew.txt
 final-layout: $(CHECK_REPORTS)/final_layout.txt
 spare-check: $(CHECK_REPORTS)/spares.txt
 fifo-room: $(CHECK_REPORTS)/fifo_room.txt
+change-timing: $(CHECK_REPORTS)/change_timing.txt
 
-scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room:
-	@grep -hE '^(FAIL|worst|core |SLVT |spares: |reach: |mac_clk|core_clk)' $< | head -24 || true
+scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room change-timing:
+	@grep -hE '^(FAIL|worst|core |SLVT |spares: |reach: |used: |mac_clk|core_clk|axil_clk)' $< | head -24 || true
 	@tail -1 $<
 	@tail -1 $< | grep -q ': PASS$$'
 
