@@ -88,7 +88,7 @@ needs = ["build/flow/change-1.2/final.odb", "build/flow/change-1.2/final.def", "
 name = "spare_use_unlisted"
 build = "make -f tests/cases/faults/faults.mk spare_use_unlisted"
 command = "make -o build/flow/change-1.2/final.stamp -o build/flow/base/7_stitch.odb -o build/flow/synth-1.2/1_synth.v -o build/flow/change-1.2/patch.stamp -o build/flow/change-1.2/patched.def spare-check"
-says = "FAIL spare input spare_c57_dff1/D on"
+says = "FAIL patch line rd_step2 has no spare"
 needs = ["build/flow/change-1.2/final.odb", "build/flow/change-1.2/final.def", "build/flow/base/7_stitch.odb", "build/flow/base/8_detail_spares.txt"]
 
 # base check: the base's final DEF changed in one line against release 1.1's
