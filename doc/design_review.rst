@@ -222,9 +222,16 @@ S1            the ingress unit bench and the reset runs pass; crossings pass
               path from the pins; with late synchronizers and 740 ps
               crossings the ingress bench keeps every beat, tready and
               pointer check and the return bounds of the interface
-              description (14 ``mac_clk`` and 16 ``core_clk`` cycles);
-              reset pulses below the minimum break the FIFO's pointer rules
-              (``make short-resets`` fails, outside CI)
+              description (14 ``mac_clk`` and 16 ``core_clk`` cycles in
+              1.1); in 1.1 reset pulses below the minimum break the FIFO's
+              pointer rules. Release 1.2 holds each side's reset for 15 of
+              its cycles after the reset ends, and the short-reset bench
+              (pulses from 0.3 cycles, pairs of resets, every check on from
+              the minimum of four edges) passes as part of ``make unit``;
+              the return bounds are restated (30 ``mac_clk`` and 34
+              ``core_clk`` edges) and the ``reset_short`` run checks pulses
+              below the old round trip at the ports, on the RTL and on the
+              change's netlist (runs, 014)
 S2            the register unit bench and the ``reset_regs`` run pass
 S3            slack passes in ``func`` at SS, TT and FF with the extra 20 ps
               between the two clocks
@@ -236,12 +243,21 @@ T1            on the 1.1 layout the floorplan and scan check passes with the
               check passes and fails on a removed spare, on a spare input
               moved onto a signal net and on a spare gate without
               ``dont_touch`` (sign-off faults; runs, 013)
-T2            not run: covered in release 1.2, which makes the first
-              metal-only change
-T3            not run: covered in release 1.2. In 1.1 the project's checks
-              already take the checked stage, the chain list and the spare
-              map as make variables (``CHECK_STAGE``, ``CHAIN_LIST``,
-              ``SPARE_MAP``)
+T2            covered in release 1.2: the change's own stages (patch,
+              hold, route, splice) connect 32 spares and route only the 49
+              changed nets; every other net keeps its wiring byte for byte
+              (the route and the splice check it), the router reports no
+              violation, and sign-off's frozen check passes with 0 cells
+              added, removed, resized or moved and M8, M9 and their vias
+              unchanged (runs, 014)
+T3            covered in release 1.2: ``make`` builds the base from the
+              frozen sources in its own run folder (its final DEF equals
+              1.1's, held by a checksum that ``make base-check`` compares
+              and that fails on a changed copy), the changed RTL in a run of
+              its own and the change in a third; the project's checks and
+              the views take the change's database with the base's chains
+              and spare map, and the spare check holds the used spares to
+              the patch (runs, 014)
 ============  ==================================================================
 
 Three waits of the FIFO's stop and clear handshake survive as mutants in a
@@ -258,10 +274,13 @@ in the zero-delay bench as well. Within the specified delays its jump
 reaches a running read side at most one core cycle ahead of the stop, so
 the one stale entry loaded is cleared before the payload writer takes it,
 and no port shows it. The read side that runs before the write side's stop
-flag falls is listed as a survivor. It matters only for a reset shorter
-than the handshake, and the minimum reset length rules that out. A sweep of
-reset pulses of 1 to 10 cycles (``make short-resets``) shows it, but the
-frozen FIFO also breaks its own pointer rules there, for MAC pulses up to 5
-``mac_clk`` cycles, core pulses up to 8 ``core_clk`` cycles and joint pulses
-up to 2 cycles, so the FIFO keeps its rules only for resets longer than the
-handshake's round trip, as the minimum reset length provides.
+flag falls is listed as a survivor. In 1.1 it matters only for a reset
+shorter than the handshake, and the minimum reset length rules that out. A
+sweep of reset pulses of 1 to 10 cycles (``make short-resets``) shows it,
+but the 1.1 FIFO also breaks its own pointer rules there, for MAC pulses up
+to 5 ``mac_clk`` cycles, core pulses up to 8 ``core_clk`` cycles and joint
+pulses up to 2 cycles. Release 1.2 holds every reset for longer than the
+round trip, so the FIFO keeps its rules after a pulse of any length, and
+the mutant still survives the late-synchronizer and short-reset benches,
+which now also run six mutants of the hold and catch each of them; the
+survivors list gives the reason.

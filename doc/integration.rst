@@ -105,12 +105,16 @@ Resets
 ------
 
 ``core_rst_n``, ``axil_rst_n`` and ``mac_rst_n`` are active low and may be
-asserted at any time, in any order, alone or together. Each must be held
-low for at least 64 ns with all three clocks running (specification, Clocks,
-resets and modes). Assertion is asynchronous, and each pin is synchronized
-to its own clock inside the block, so its release needs no timing relation
-to any clock. The outcome of each reset at the ports, and how soon each
-port answers it, are in the interface description (Reset of each domain).
+asserted at any time, in any order, alone or together. Each must be held low
+across at least four rising edges of its own clock with all three clocks
+running (specification, Clocks, resets and modes). The MAC and the AXI4-Lite
+fabric may share the pin of their side and resume as soon as it rises.
+Assertion is asynchronous, and each pin is synchronized to its own clock
+inside the block, so its release needs no timing relation to any clock. The
+payload FIFO keeps each of its sides stopped for a while after the reset
+ends, so ``s_axis_tready`` returns later than the reset synchronizer alone
+would let it. The outcome of each reset at the ports, and how soon each port
+answers it, are in the interface description (Reset of each domain).
 
 In ``test_mode`` each pin reaches the functional flip-flops of its domain
 directly, so the tester holds the reset pins still while the chains shift.
@@ -242,6 +246,27 @@ layers, so the abstract (``views/fltx.lef``) stays valid. A spare flip-flop
 that a change uses is clocked from the nearest leaf buffer of its domain's
 tree and is not scanned; the change's record states the scan coverage
 lost, and the timing models are written again from the changed layout.
+
+Release 1.2 is such a change. It makes the payload FIFO's reset hold
+(microarchitecture, Ingress) on 32 spares of the six clusters next to the
+FIFO (``spare_c03``, ``c51``, ``c57``, ``c58``, ``c65``, ``c66``): ten
+flip-flops, five on ``mac_clk`` and five on ``core_clk``, and 22 gates. The
+spare map names the function of each used spare in its last column
+(``used_as``), after the line of the change's patch
+(``flow/fifo_reset_patch.txt``). The ten flip-flops are clocked from leaf
+buffers of their own clock's tree and are on no scan chain, so their logic
+is not covered by scan. Four pins of the base change net: the MAC reset's
+complement no longer feeds the write side's stop gate and the core reset no
+longer feeds the read side's (each takes its held reset), and each side's
+reset synchronizer takes the other side's held reset from its flip-flop.
+No base cell is left without a load. 49 nets are routed again on M1 to M7,
+1,250 um of wire: the 32 new nets, the MAC and core resets and their
+complements, whose pins changed, the seven leaf clock nets that gained a
+flip-flop, and the tie nets of the six clusters. Every cell, the fill, the
+M8 and M9 grid, the pins and the wiring of every other net are those of 1.1,
+so the abstract is 1.1's; the netlists, SPEF, timing models and GDS are
+1.2's. 956 spares remain free, 142 of them flip-flops, in the same 76
+clusters; the six clusters above keep three to nine free cells each.
 
 Estimates
 ---------

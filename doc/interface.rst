@@ -131,9 +131,13 @@ axil_rst_n    The AXI4-Lite slave and the registers of the ``axil_clk``
 
 ``s_axis_tready`` is low while either side of the FIFO is stopped, and rises
 again only when both sides are out of reset and both pointers are clear. The
-first beat of a frame is the first beat after reset of the MAC side, or the
-beat after a beat with ``tlast``. The MAC side marks it, so a core-only reset
-in the middle of a frame does not turn the rest of that frame into a new one.
+FIFO holds each side in reset for 15 cycles of that side's clock after the
+reset ends, so a reset of any length lasts longer than the FIFO's stop and
+clear handshake, and a second reset that falls within that time simply
+extends the first. The first beat of a frame is the first beat after reset of
+the MAC side, or the beat after a beat with ``tlast``. The MAC side marks it,
+so a core-only reset in the middle of a frame does not turn the rest of that
+frame into a new one.
 
 The AXI4-Lite slave accepts no new request (``awready``, ``wready`` and
 ``arready`` stay low) while ``axil_rst_n`` or the core's reset is active.
@@ -153,20 +157,34 @@ named clock after the reset pin falls:
 Port                                   Reset       Low within
 =====================================  ==========  ======================
 ``s_axis_tready``                      mac_rst_n   5 ``mac_clk`` cycles
-``s_axis_tready``                      core_rst_n  8 ``mac_clk`` cycles
+``s_axis_tready``                      core_rst_n  9 ``mac_clk`` cycles
 ``m_axis_tvalid``                      core_rst_n  4 ``core_clk`` cycles
 ``awready``, ``wready``, ``arready``   axil_rst_n  4 ``axil_clk`` cycles
 ``awready``, ``wready``, ``arready``   core_rst_n  6 ``axil_clk`` cycles
 =====================================  ==========  ======================
 
-After the last reset pin rises, ``s_axis_tready`` is high at the 14th rising
-edge of ``mac_clk`` at the latest, and the core side reads again from the 16th
-rising edge of ``core_clk`` at the latest. Each bound follows its slowest
-return path (a MAC reset for ``s_axis_tready``, a core reset for the core
-side), which is the reset synchronizer's four stages, two crossings of at most
-740 ps that each wait for the next edge and take two synchronizer stages, the
-stop flag register between them and, for ``s_axis_tready``, its port register,
-with one cycle more at each of the three synchronizers for a late resolution.
+After the last reset pin rises, ``s_axis_tready`` is high at the 30th rising
+edge of ``mac_clk`` at the latest, and the core side reads again from the 34th
+rising edge of ``core_clk`` at the latest. These bounds hold for every pulse
+from the specified minimum up, because the hold starts where the reset ends.
+Both follow a MAC reset. Its reset synchronizer releases four edges after the
+pin rises, five when it resolves late, and the hold adds 15, so the write
+side's reset ends at the 20th edge. From there ``s_axis_tready`` is high
+within 10 edges. The held reset leaves through a flip-flop, crosses in at most
+740 ps, waits for the next ``core_clk`` edge and takes two synchronizer
+stages. The read side's stop flag register follows, the flag comes back the
+same way and reaches the port register, and each of the two synchronizers may
+take one cycle more for a late resolution. The core side only waits for the
+write side's stop flag, which falls one edge after the hold ends and arrives
+at most 3.96 ns later. It reads again from the next ``core_clk`` edge, at most
+24.7 ns after the pin rises, because the 15 ``mac_clk`` cycles of the hold
+last 20.25 ``core_clk`` cycles. After a core reset alone, the core side reads
+again within 32 ``core_clk`` edges (20 to the end of its hold and 12 for the
+round trip through the write side) and ``s_axis_tready`` is high within 22
+``mac_clk`` edges. The ingress unit bench with the late-synchronizer model
+measures exactly these maxima: 9 ``mac_clk`` edges to the stop after a core
+reset, 30 and 34 edges to the return, and 10 and 12 edges from the end of the
+hold.
 
 Register map
 ------------

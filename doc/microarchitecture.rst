@@ -139,13 +139,36 @@ payload into the payload buffer, one 32-bit word a cycle (word w holds bytes
 ``frame_dropped`` pulse and no commit.
 
 The FIFO's stop and clear between the two clocks works as follows. Each
-side's stop is its own reset or the other side's reset, brought over by a
+side's stop is its own held reset or the other side's, brought over by a
 ``fltx_sync``. A side that is stopped neither reads nor writes. The write side
 clears its pointer only once it sees that the read side has stopped, and the
 read side clears its pointer only once it sees that the write side has
 stopped. A side runs again only when it and the other side are both out of
 stop. ``s_axis_tready`` is low whenever the write side is stopped or sees the
 read side stopped.
+
+Each side works from a held reset (``wr_reset``, ``rd_reset``), which is its
+functional reset followed by 15 cycles of its own clock. A 4-bit LFSR
+(x^4 + x^3 + 1) counts them. The reset clears it to 0000, and it then runs
+through 0001 to 1000, its 15th state, where it waits, since that takes fewer
+spare gates than a binary counter. The held reset reaches the other side from
+a flip-flop of its own (``wr_reset_sent_n``, ``rd_reset_sent_n``, stored
+inverted), because the count's gates could glitch into the synchronizer.
+
+The hold makes every reset outlast the handshake's round trip, so that both
+sides clear their pointers within the same reset however short the pulse.
+A side must still be in reset when the other side's stopped flag comes back,
+or it leaves stop without clearing while the other side has cleared. For the
+read side, the held reset leaves through its flip-flop one ``core_clk`` edge
+after it rises, crosses in at most 740 ps, waits for the next ``mac_clk``
+edge and takes two synchronizer stages, plus one for a late resolution,
+which is at most 4.48 ns. The write side's stopped flag is set at the next
+``mac_clk`` edge and comes back in the same way, so it is seen after a
+``core_clk`` edge at most 8.44 ns (11.4 cycles) after the read side's reset
+rose, and the clear needs the reset held at the 12th edge. The write side's
+round trip takes 9 ``mac_clk`` edges by the same count. A reset pulse gives
+at least one cycle of functional reset, so the held reset lasts at least 16
+cycles, four more than the longer round trip.
 
 Payload buffer
 ~~~~~~~~~~~~~~

@@ -71,11 +71,27 @@ releases four cycles after the pin rises. All functional flip-flops use this
 synchronous reset or none. In ``test_mode`` the functional reset of each
 domain is taken straight from its port, so the tester controls it.
 
-Each reset must be held low for at least 64 ns with all three clocks running.
-That is 64 ``mac_clk``, 86 ``core_clk`` and 43 ``axil_clk`` cycles, long
-enough for the synchronizers and for the payload FIFO's stop and clear
-handshake between its two clocks. What a reset of each domain alone does
-at the ports is given in the interface description (Reset of each domain).
+Each reset pin must be held low across at least four rising edges of its own
+clock, with all three clocks running. A pulse of at least 4.0 ns on
+``mac_rst_n``, 3.0 ns on ``core_rst_n`` or 6.0 ns on ``axil_rst_n`` always
+spans them. The minimum comes from the ports, not from the payload FIFO. The
+functional reset acts from the third edge after the pin falls, the fourth when
+the synchronizer resolves late, and the ports answer it within the bounds of
+the interface description (Reset of each domain). A neighbour that shares the
+pin may resume as soon as it rises, and the ports must have answered before
+its first transfer. With a pin low across only two ``mac_clk`` edges, a MAC
+that leaves its reset can hand over a beat at the edge where the block's own
+reset first acts, and the beat is lost. An AXI4-Lite master released after
+fewer than four ``axil_clk`` edges can take a response to a request from
+before its reset. The register block also needs the core reset for at least
+two ``core_clk`` cycles, so that its AXI4-Lite side, which samples it on every
+second ``core_clk`` edge, sees it. A pin low across one edge gives that. A
+pulse between two edges may clear only one of the two reset flip-flops and
+give a single cycle. The payload FIFO needs no minimum, because it holds each
+side's reset for 15 cycles of that side's clock after the reset ends, longer
+than its stop and clear handshake takes (microarchitecture, Ingress). What a
+reset of each domain alone does at the ports is given in the interface
+description (Reset of each domain).
 
 Modes
 ~~~~~
