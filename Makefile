@@ -14,7 +14,8 @@ include flow/views.mk
 
 PYTHON ?= python3
 
-# the tree of release 1.2, with its description for sign-off
+# the tree of release 1.2, with its description for sign-off, whose bench
+# runs read the tree's vectors
 RELEASE_SOURCES := $(shell find rtl tb tests -type f -not -name '*.pyc')
 
 $(RELEASE_SRC)/tree.stamp: $(RELEASE_SOURCES) $(RELEASE_PATCHES) design.json
@@ -26,8 +27,9 @@ $(RELEASE_SRC)/tree.stamp: $(RELEASE_SOURCES) $(RELEASE_PATCHES) design.json
 	  patch -s -p1 -d $(RELEASE_SRC) < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; done
 	@$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
 	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
-	  d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; print(json.dumps(d, indent=2))' \
-	  design.json $(RELEASE_SRC) > $(RELEASE_SRC)/design.json
+	  d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; \
+	  d["bench"]["plusargs"] = [a + " +cases=" + p + "tests/cases/bench/" for a in d["bench"]["plusargs"]]; \
+	  print(json.dumps(d, indent=2))' design.json $(RELEASE_SRC) > $(RELEASE_SRC)/design.json
 	@touch $@
 
 $(RELEASE_RTL_FILES) $(RELEASE_SRC)/design.json: $(RELEASE_SRC)/tree.stamp ;
