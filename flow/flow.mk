@@ -358,6 +358,19 @@ $(CHANGE_DIR)/final.odb: $(CHANGE_DIR)/final.stamp
 	  || { tail -20 $(CHANGE_DIR)/logs/final.log; exit 1; }
 	@grep '^metal final:' $(CHANGE_DIR)/logs/final.log
 
+# the change over the area it spans: used spares and rerouted nets highlighted
+CHANGE_PICTURE_RESOLUTION ?= 0.08
+
+$(CHANGE_DIR)/change.png: $(CHANGE_DIR)/final.odb $(CHANGE_DIR)/patch_map.txt $(CHANGE_DIR)/changed_nets.txt \
+    flow/change_picture.tcl
+	@echo "pictures: $@"
+	@DEF=$(CHANGE_DIR)/final.def USED=$(CHANGE_DIR)/patch_map.txt CHANGED_NETS=$(CHANGE_DIR)/changed_nets.txt \
+	  OUT=$(CHANGE_DIR)/change PICTURE_RESOLUTION=$(CHANGE_PICTURE_RESOLUTION) \
+	  LEF="$(TECH_LEF) $(CELL_LEF) $$(ls $(MEMORY_DIR)/*.lef)" QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) -log $(CHANGE_DIR)/logs/change_picture.log \
+	  flow/change_picture.tcl > /dev/null
+	@grep '^change picture:' $(CHANGE_DIR)/logs/change_picture.log
+
 # the changed RTL's synthesis, in its own run folder
 ifneq ($(FLOW_RUN),$(CHANGE_SYNTH_RUN))
 $(CHANGE_SYNTH_DIR)/1_synth.v: FORCE
@@ -427,7 +440,8 @@ $(FLOW_DIR)/final_equivalence/report.json: $(FLOW_DIR)/final.odb
 	  $(FINAL_EQUIVALENCE) $(FLOW_DIR)/final_equivalence $(FLOW_DIR)/final.v $(FLOW_DIR)/stages $(RTL_FILES)
 
 .PHONY: memories synth synth-equivalence floorplan place placed-reports floorplan-check early \
-  cts global-route route final gds eco metal-change change-synth change-equivalence base-check final-equivalence \
+  cts global-route route final gds eco metal-change change-synth change-picture change-equivalence base-check \
+  final-equivalence \
   final-picture hold-report
 memories: $(MEMORY_DIR)/release.txt
 synth: $(FLOW_DIR)/1_synth.v
@@ -444,6 +458,7 @@ gds: $(FLOW_DIR)/final.gds
 eco: $(ECO_DIR)/final.gds
 metal-change: $(CHANGE_DIR)/final.gds
 change-synth: $(CHANGE_SYNTH_DIR)/1_synth.v
+change-picture: $(CHANGE_DIR)/change.png
 change-equivalence: $(CHANGE_DIR)/final_equivalence/report.json
 base-check: $(BASE_DIR)/reports/base_check.txt
 final-equivalence: $(FLOW_DIR)/final_equivalence/report.json
