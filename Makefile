@@ -137,16 +137,23 @@ mutant-proof:
 bench: $(RELEASE_SRC)/tree.stamp
 	signoff run signoff/fltx.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# sign-off's logic checks on the change: equivalence with the changed RTL's
+# synthesis and with the changed RTL, crossings, and the frozen check
+# against the base
+.PHONY: change-logic
+change-logic: $(CHANGE_DIR)/final.odb $(CHANGE_SYNTH_DIR)/1_synth.v $(RELEASE_SRC)/tree.stamp
+	signoff run signoff/fltx.toml --only equiv,rtl,crossings,frozen --out build/signoff/change_logic
+
 # what every landing runs: release 1.2's bench with coverage and mutants,
 # its unit benches (the short resets included) and bench from random starts,
 # the handshake mutants and the mutant proof; the base at full size through
 # its final layout with the floorplan and scan check, early sign-off,
 # equivalence of its synthesized and routed netlists to the frozen RTL and
-# its checksum against release 1.1; the metal-only change on it, its
-# equivalence to the changed RTL, and on it the spare check and the scan
-# shift through every chain
+# its checksum against release 1.1; the metal-only change on it, sign-off's
+# logic checks on it, and on it the spare check and the scan shift through
+# every chain
 ci: bench unit bench-starts handshake-mutants mutant-proof route placed-reports floorplan-check early \
-  synth-equivalence final-equivalence base-check metal-change change-equivalence spare-check scan-shift
+  synth-equivalence final-equivalence base-check metal-change change-logic spare-check scan-shift
 
 # release 1.1: the base layout, built from the frozen sources, and its
 # checksum

@@ -377,13 +377,6 @@ $(CHANGE_SYNTH_DIR)/1_synth.v: FORCE
 	@$(MAKE) --no-print-directory synth FLOW_RUN=$(CHANGE_SYNTH_RUN) RTL_FILES="$(RELEASE_RTL_FILES)"
 endif
 
-# the change's netlist against the changed RTL; the base's synthesis names
-# its cells, so its stages are the hints
-$(CHANGE_DIR)/final_equivalence/report.json: $(CHANGE_DIR)/final.odb $(BASE_DIR)/1_synth.v
-	@echo "equivalence: $(CHANGE_DIR)/final.v"
-	@LIBERTY="$(SLOW_LIBERTY) $$(ls $(MEMORY_DIR)/*.lib)" \
-	  $(FINAL_EQUIVALENCE) $(CHANGE_DIR)/final_equivalence $(CHANGE_DIR)/final.v $(BASE_DIR)/stages $(RELEASE_RTL_FILES)
-
 # the base's final DEF against the checksum of release 1.1's
 BASE_CHECK_DEF ?= $(BASE_DIR)/final.def
 
@@ -440,7 +433,7 @@ $(FLOW_DIR)/final_equivalence/report.json: $(FLOW_DIR)/final.odb
 	  $(FINAL_EQUIVALENCE) $(FLOW_DIR)/final_equivalence $(FLOW_DIR)/final.v $(FLOW_DIR)/stages $(RTL_FILES)
 
 .PHONY: memories synth synth-equivalence floorplan place placed-reports floorplan-check early \
-  cts global-route route final gds eco metal-change change-synth change-picture change-equivalence base-check \
+  cts global-route route final gds eco metal-change change-synth change-picture base-check \
   final-equivalence \
   final-picture hold-report
 memories: $(MEMORY_DIR)/release.txt
@@ -459,7 +452,6 @@ eco: $(ECO_DIR)/final.gds
 metal-change: $(CHANGE_DIR)/final.gds
 change-synth: $(CHANGE_SYNTH_DIR)/1_synth.v
 change-picture: $(CHANGE_DIR)/change.png
-change-equivalence: $(CHANGE_DIR)/final_equivalence/report.json
 base-check: $(BASE_DIR)/reports/base_check.txt
 final-equivalence: $(FLOW_DIR)/final_equivalence/report.json
 final-picture: $(FLOW_DIR)/final.png
