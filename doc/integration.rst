@@ -296,31 +296,31 @@ rebanked read latency    registered data within three core cycles of the address
 Run figures
 -----------
 
-From the whole sign-off run of release 1.1 (``make signoff`` from an empty
-build folder at commit f4a4486, runs 013), in ``func``. The insertion is
+From the whole sign-off run of release 1.2 (``make signoff`` from an empty
+build folder at commit f280659, runs 014), in ``func``. The insertion is
 the mean clock arrival at the port registers, from which the port budgets
 count.
 
 =================================  ============  ============  ============
 Figure                             SS            TT            FF
 =================================  ============  ============  ============
-worst setup slack (ps)             +14.1         +213.3        +256.5
+worst setup slack (ps)             +14.1         +213.3        +256.1
 worst hold slack (ps)              +14.3         +8.6          +3.0
 core_clk mean insertion (ps)       233.1         174.5         141.5
 axil_clk mean insertion (ps)       234.0         175.5         142.6
-mac_clk mean insertion (ps)        97.0          72.1          58.1
+mac_clk mean insertion (ps)        97.2          72.3          58.3
 =================================  ============  ============  ============
 
 ==========================================  =====================================
 Figure                                      Value
 ==========================================  =====================================
 clock skew, core_clk (project check)        22.0 ps at SS
-skew at the port registers                  6.0 ps
+skew at the port registers                  5.9 ps
 power on the sign-off workload, TT          200.0 mW, of which 68 mW is the
                                             memories' allowance
 static drop at 0.7 V                        VDD 2.10% (14.7 mV), VSS 2.80%
                                             (19.6 mV)
 spare cells                                 76 clusters, 988 cells, 133.0 um2;
                                             every flip-flop within 18.59 um of
-                                            a cluster
+                                            a cluster; 32 used by release 1.2
 ==========================================  =====================================

@@ -2,7 +2,9 @@ Runs
 ====
 
 Every run of the full design that decided something has a record here. Each
-run lives in ``build/flow/NAME``, and sign-off reads the run named ``main``.
+run lives in ``build/flow/NAME``. Up to release 1.1 sign-off read the run
+named ``main``; from release 1.2 it reads the change, ``change-1.2``, whose
+base is the run ``base``.
 
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 Record  Run                                      Stage reached                               WNS (ps)   TNS (ps)   Hold       Overflow  DRC      Area (um2)
@@ -33,6 +35,7 @@ Record  Run                                      Stage reached                  
 012     ``main``, release 1.0, fresh clone       GDS, SIGNOFF PASS, release run              +12.5      0          +3.7       0         0        32,696 core, 65.7%
 013     ``main``, release 1.1, spare cells       GDS, SIGNOFF PASS, release run              +14.1      0          +3.0       0         0        32,696 core, 66.0%
 013     ``main``, 1.1 again, fresh clone         GDS, SIGNOFF PASS, release run              +14.1      0          +3.0       0         0        32,696 core, 66.0%
+014     ``change-1.2``, release 1.2, metal-only  GDS, SIGNOFF PASS, release run              +14.1      0          +3.0       0         0        32,696 core, 66.0%
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 
 WNS and TNS are setup figures at the slow corner with 5% OCV and the
