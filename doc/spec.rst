@@ -417,6 +417,13 @@ read (assertions that wait for their domain's reset, and a simulation option
 of the synchronizer), and the synthesized netlist stays byte for byte the
 same.
 
+Release 1.2 changes the payload FIFO after the freeze, for the failing
+short-reset test: each side holds its reset for 15 cycles after it ends
+(microarchitecture, Ingress). The frozen sources stay as they are, so that
+the base layout is rebuilt from them; the change and its tests are patches
+in ``eco/release_1_2``, which the build applies to a copy, and the layout
+change is made in metal on the spare cells below.
+
 The first full pass routed the frozen RTL in a core of 215.46 x 153.90 um,
 at 65.1% utilization measured on the final layout (21,582 um2 of cells,
 buffers, clock tree, taps and macros, fill excluded). The outline that gives
