@@ -98,12 +98,12 @@ index 0000000..1d09e81
 +     end else if (rd_reset_step == 4'b0000) begin
 +       rd_reset_step <= 4'b0001;
 diff --git a/tests/cases/mutants/survivors.txt b/tests/cases/mutants/survivors.txt
-index 4e1146a..5be33e0 100644
+index 4e1146a..fa1367e 100644
 --- a/tests/cases/mutants/survivors.txt
 +++ b/tests/cases/mutants/survivors.txt
 @@ -1 +1 @@
 -read_run  the read side's early start matters only after a reset shorter than the stop and clear handshake, which the minimum reset length of 64 ns rules out; no simulation within the specified environment can show it
-+read_run  the read side differs from the design only in cycles where it is out of stop while the write side's stopped flag is up but the write side's held reset has not yet arrived: both leave the write side on the same mac_clk edge when a write-side reset begins, and either may cross first. The read side then takes up to two more entries, all written before that reset, as it may anyway while the stop is still crossing, so the only effect is whether a frame sent just before the reset is stored or abandoned, which the interface leaves open. As a reset ends the write pointer first moves at least two mac_clk cycles after the stopped flag falls (the port and input registers come first), so the read side cannot start early there. Every reset is held for 15 cycles after it ends, longer than the stop and clear round trip, so the write side has cleared its pointer before the read side leaves stop and cannot clear it again before the read side has stopped, and no stale entry is ever taken. Tried with every check on: pulses from 0.3 to 14 cycles and of 64 ns on each pin and on both, 160 phases each, and pairs of resets in every pin order with gaps of 0 to 10 ns; over 16 runs a probe counted about 7,000 cycles in which the mutant loads and the design does not, all during a write-side reset and none of a stale entry
++# handshake mutants that no run can catch, one a line: the name, two spaces and the reason; none in release 1.2
 diff --git a/tests/cases/mutants/write_clear.patch b/tests/cases/mutants/write_clear.patch
 index ef49794..c5b617b 100644
 --- a/tests/cases/mutants/write_clear.patch
@@ -168,6 +168,24 @@ index 0000000..657c87d
 +       wr_reset_step <= {wr_reset_step[2:0], wr_reset_step[3] ^ wr_reset_step[2]};
 +     end
 +   end
+diff --git a/tests/cases/mutants/write_run.patch b/tests/cases/mutants/write_run.patch
+new file mode 100644
+index 0000000..1dc0560
+--- /dev/null
++++ b/tests/cases/mutants/write_run.patch
+@@ -0,0 +1,12 @@
++deliberate mutant for the handshake test: the write side runs again without waiting for the read side's stop flag to fall
++--- a/rtl/fltx_async_fifo.sv
+++++ b/rtl/fltx_async_fifo.sv
++@@ -112,7 +112,7 @@
++   // the other side has stopped, because the jump to zero is not a Gray
++   // step and must never be read by a running side
++   assign wr_stop = wr_reset || read_reset;
++-  assign wr_run = !wr_stop && !read_stopped;
+++  assign wr_run = !wr_stop;
++   assign wr_clear = wr_stop && read_stopped;
++ 
++   always_ff @(posedge wr_clk) begin
 diff --git a/tests/cases/mutants/write_timer_uncleared.patch b/tests/cases/mutants/write_timer_uncleared.patch
 new file mode 100644
 index 0000000..a962053
@@ -187,7 +205,7 @@ index 0000000..a962053
 +     end else if (wr_reset_step == 4'b0000) begin
 +       wr_reset_step <= 4'b0001;
 diff --git a/tests/unit/fltx_ingress_tb.sv b/tests/unit/fltx_ingress_tb.sv
-index 4302673..57cc121 100644
+index 4302673..fe078ed 100644
 --- a/tests/unit/fltx_ingress_tb.sv
 +++ b/tests/unit/fltx_ingress_tb.sv
 @@ -3,36 +3,55 @@ module fltx_ingress_tb;
@@ -468,7 +486,44 @@ index 4302673..57cc121 100644
    end
  
    // both pointers are clear whenever a side starts to run again
-@@ -498,7 +627,8 @@ module fltx_ingress_tb;
+@@ -410,6 +539,36 @@ module fltx_ingress_tb;
+     read_running <= dut.u_fifo.rd_run;
+   end
+ 
++  // A side runs again only once the other side has left stop too
++  // (microarchitecture, Ingress). Each side sees the other's stopped flag
++  // through a synchronizer, so where a side starts to run, the other side may
++  // have stopped again since, but for no longer than that crossing takes. The
++  // write side's flag reaches the read side at most four core edges after it
++  // changes, the 740 ps input and a late resolution included, which spans at
++  // most three mac edges; the read side's flag reaches the write side at most
++  // 3.74 ns after it changes, which spans at most six core edges. A side that
++  // starts while the other has been stopped for longer did not wait for it.
++  localparam int WRITE_STOPPED_CROSSING = 4;
++  localparam int READ_STOPPED_CROSSING = 7;
++  int write_stopped_edges;
++  int read_stopped_edges;
++
++  always @(posedge mac_clk) begin
++    if (checks_armed && dut.u_fifo.wr_run && !write_running && read_stopped_edges > READ_STOPPED_CROSSING) begin
++      fail($sformatf("write side runs again while the read side has been stopped for %0d core cycles",
++        read_stopped_edges));
++    end
++    write_stopped_edges <= dut.u_fifo.wr_stopped === 1'b1 ? write_stopped_edges + 1 : 0;
++  end
++
++  always @(posedge clk) begin
++    if (checks_armed && dut.u_fifo.rd_run && !read_running && write_stopped_edges > WRITE_STOPPED_CROSSING) begin
++      fail($sformatf("read side runs again while the write side has been stopped for %0d mac cycles",
++        write_stopped_edges));
++    end
++    read_stopped_edges <= dut.u_fifo.rd_stopped === 1'b1 ? read_stopped_edges + 1 : 0;
++  end
++
+   // payload bank control and consumer
+   bit          bank_full [2];
+   logic        bank_write;
+@@ -498,7 +657,8 @@ module fltx_ingress_tb;
        match_next = frame + 1;
        return;
      end
@@ -478,7 +533,7 @@ index 4302673..57cc121 100644
    endfunction
  
    always @(posedge clk) begin
-@@ -550,7 +680,12 @@ module fltx_ingress_tb;
+@@ -550,7 +710,12 @@ module fltx_ingress_tb;
      repeat (count) @(posedge mac_clk);
    endtask
  
@@ -491,7 +546,7 @@ index 4302673..57cc121 100644
      if (resets == RESETS_MAX) begin
        fail("too many resets");
      end else begin
-@@ -563,34 +698,58 @@ module fltx_ingress_tb;
+@@ -563,34 +728,58 @@ module fltx_ingress_tb;
        stop_pending = 1'b1;
      end
      if (mac) begin
@@ -553,7 +608,7 @@ index 4302673..57cc121 100644
      end
    endtask
  
-@@ -659,32 +818,66 @@ module fltx_ingress_tb;
+@@ -659,32 +848,66 @@ module fltx_ingress_tb;
      end
    endtask
  
@@ -641,7 +696,7 @@ index 4302673..57cc121 100644
  
    function automatic void check_lost();
      for (int frame = match_next; frame < frames_made; frame++) begin
-@@ -721,8 +914,8 @@ module fltx_ingress_tb;
+@@ -721,8 +944,8 @@ module fltx_ingress_tb;
      void'($value$plusargs("random_resets=%d", random_resets));
      short_steps = SWEEP_STEPS;
      void'($value$plusargs("short_steps=%d", short_steps));
@@ -652,7 +707,7 @@ index 4302673..57cc121 100644
      void'($value$plusargs("short_first=%d", short_first));
      void'($value$plusargs("short_last=%d", short_last));
      random_state = mix(seed);
-@@ -744,7 +937,7 @@ module fltx_ingress_tb;
+@@ -744,7 +967,7 @@ module fltx_ingress_tb;
      #1.0;
      mac_rst_n = 1'b0;
      core_rst_n = 1'b0;
@@ -661,7 +716,7 @@ index 4302673..57cc121 100644
      if (random_below(2) == 0) begin
        core_rst_n = 1'b1;
        #(real'(random_below(3000)));
-@@ -787,7 +980,7 @@ module fltx_ingress_tb;
+@@ -787,7 +1010,7 @@ module fltx_ingress_tb;
      gap_percent = 0;
      make_mixed_frames(4, 0);
      wait_full();
@@ -670,7 +725,7 @@ index 4302673..57cc121 100644
      consumer_hold = 1'b0;
      make_mixed_frames(3, 0);
      wait_restart();
-@@ -798,7 +991,7 @@ module fltx_ingress_tb;
+@@ -798,7 +1021,7 @@ module fltx_ingress_tb;
      consumer_hold = 1'b1;
      make_mixed_frames(4, 0);
      wait_full();
@@ -679,7 +734,7 @@ index 4302673..57cc121 100644
      consumer_hold = 1'b0;
      make_mixed_frames(3, 0);
      wait_restart();
-@@ -809,7 +1002,7 @@ module fltx_ingress_tb;
+@@ -809,7 +1032,7 @@ module fltx_ingress_tb;
      mac_pause = 1'b1;
      make_mixed_frames(3, 0);
      mac_cycles(20);
@@ -688,7 +743,7 @@ index 4302673..57cc121 100644
      mac_pause = 1'b0;
      wait_restart();
      drain();
-@@ -819,14 +1012,14 @@ module fltx_ingress_tb;
+@@ -819,14 +1042,14 @@ module fltx_ingress_tb;
      consumer_hold = 1'b1;
      make_mixed_frames(4, 0);
      wait_full();
@@ -705,7 +760,7 @@ index 4302673..57cc121 100644
      for (int which = 0; which < 3; which++) begin
        $display("fltx_ingress_tb: sweep %0s", which == 0 ? "mac" : (which == 1 ? "core" : "both"));
        release_maximum = 20;
-@@ -840,7 +1033,7 @@ module fltx_ingress_tb;
+@@ -840,7 +1063,7 @@ module fltx_ingress_tb;
          end
          wait_handshakes(1 + random_below(20));
          #(SWEEP_STEP * step);
@@ -714,7 +769,7 @@ index 4302673..57cc121 100644
          wait_restart();
        end
        drain();
-@@ -856,58 +1049,52 @@ module fltx_ingress_tb;
+@@ -856,58 +1079,52 @@ module fltx_ingress_tb;
        make_mixed_frames(3, 30);
        wait_handshakes(1 + random_below(200));
        #(real'(random_below(1000)));
@@ -799,7 +854,7 @@ index 4302673..57cc121 100644
  `endif
  
      check_lost();
-@@ -922,6 +1109,10 @@ module fltx_ingress_tb;
+@@ -922,6 +1139,10 @@ module fltx_ingress_tb;
               stop_minimum, stop_maximum, restart_minimum, restart_maximum);
      $display("fltx_ingress_tb: core cycles from release to reading again %0d..%0d",
               read_restart_minimum, read_restart_maximum);
