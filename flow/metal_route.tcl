@@ -44,12 +44,37 @@ proc wire_shapes {net} {
   lsort $shapes
 }
 
-# wiring of every unchanged net in the patched layout
+# wiring of every unchanged net in the patched layout, and the wires of the
+# nets with a non-default rule (the clock trunks), each with the spacing that
+# its rule adds to the layer's own
 read_def $::env(PATCHED_DEF)
 set base {}
+set trunk_wires {}
+set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {![$net isSpecial]} {
     dict set base [$net getName] [wire_shapes $net]
+  }
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  incr trunk_nets
+  foreach item [dict get $base [$net getName]] {
+    lassign $item layer_name x1 y1 x2 y2
+    if {$layer_name eq "via"} {
+      continue
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+      continue
+    }
+    set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    if {$extra > 0} {
+      lappend trunk_wires [list $layer_name [expr {$x1 - $extra}] [expr {$y1 - $extra}] \
+        [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+    }
   }
 }
 odb::dbChip_destroy [[ord::get_db] getChip]
@@ -89,11 +114,28 @@ if {[llength $different] > 0} {
   error "metal route: [llength $different] held nets read back with other shapes: [lrange $different 0 9]"
 }
 
+# held nets lose their non-default rule, so the router would keep only the
+# layer's own spacing from a clock trunk: each trunk wire stands behind an
+# obstruction grown by the spacing that its rule adds, for this session only
+set obstructions {}
+foreach wire $trunk_wires {
+  lassign $wire layer_name x1 y1 x2 y2
+  lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2]
+}
+puts "metal route: [llength $obstructions] obstructions keep the rule's spacing from the wires of $trunk_nets nets"
+
 # the router takes special wiring as fixed but loads regular wires and moves
 # them to make way, so only the changed nets are regular here
 set_routing_layers -signal $::env(METAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_route
 detailed_route -output_drc $::env(OUT)_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
+
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength [$block getObstructions]] > 0} {
+  error "metal route: [llength [$block getObstructions]] obstructions left in the block"
+}
 
 # the held nets after routing
 set moved {}

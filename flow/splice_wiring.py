@@ -151,7 +151,8 @@ def main():
         figures[name] = (length, used, via_count)
 
     # new wires beside the nets of a non-default rule (the clock trunks) at
-    # less than its spacing, which the router does not see on held nets
+    # less than its spacing, which the router sees only through the
+    # obstructions of the route session
     spacings = def_rules(patched, "SPACING")
     new_boxes = []
     for changed_name, text in spliced.items():
@@ -223,8 +224,10 @@ def main():
         pins = f"+{len(new_pins - old_pins)} -{len(old_pins - new_pins)}"
         print(f"{name:40} {state:8} {pins:>10} {base_um:>9} {length / dbu:9.2f} {via_count:5d}  {' '.join(sorted(used))}")
     for (changed_name, name, layer), distance in sorted(near.items()):
-        print(f"note: {changed_name} passes {name} on {layer} at {distance / dbu:.3f} um, "
+        print(f"error: {changed_name} passes {name} on {layer} at {distance / dbu:.3f} um, "
               f"under the spacing of its rule")
+    if near:
+        faults.append(f"{len(near)} new wires pass a net of a non-default rule under its spacing")
     if faults:
         raise WiringError("; ".join(faults))
     os.replace(written, args.final)
