@@ -111,6 +111,24 @@ bench-starts: $(SRC_STAMP) $(RTL_FILES) tb/fltx_tb.sv tests/unit/fltx_start_prob
 	cd $(SRC) && $(PYTHON) tests/unit/run_starts.py --sim $(BENCH_STARTS_BUILD)/obj/sim --logs $(BENCH_STARTS_BUILD) \
 	  --design $(CURDIR)/$(DESIGN_JSON) --starts $(BENCH_STARTS) --jobs $(THREADS)
 
+# the top-level bench with the late-synchronizer model (each
+# synchronizer may resolve a cycle late, each crossing bit arrive up to 740 ps
+# late), from three random start states, which also draw the late cycles
+BENCH_LATE_BUILD := $(VERIFY_BUILD)/bench_late
+BENCH_LATE_STARTS := seed1,seed2,seed3
+
+.PHONY: bench-late
+
+bench-late: $(SRC_STAMP) $(RTL_FILES) tb/fltx_tb.sv tests/unit/fltx_start_probe.sv tests/unit/run_starts.py
+	@mkdir -p $(BENCH_LATE_BUILD)
+	@echo 'bind fltx_tb fltx_start_probe start_probe();' > $(BENCH_LATE_BUILD)/start_probe.sv
+	cd $(SRC) && verilator $(UNIT_FLAGS) +define+FLTX_SYNC_LATE $(wildcard tb/models/*.sv) $(RTL_FILES) tb/fltx_tb.sv \
+	  tests/unit/fltx_start_probe.sv $(BENCH_LATE_BUILD)/start_probe.sv --top-module fltx_tb \
+	  -Mdir $(BENCH_LATE_BUILD)/obj -o sim > $(BENCH_LATE_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_LATE_BUILD)/build.log; exit 1; }
+	cd $(SRC) && $(PYTHON) tests/unit/run_starts.py --sim $(BENCH_LATE_BUILD)/obj/sim --logs $(BENCH_LATE_BUILD) \
+	  --design $(CURDIR)/$(DESIGN_JSON) --starts $(BENCH_LATE_STARTS) --jobs $(THREADS)
+
 # mutants of the payload FIFO's stop and clear handshake and of its reset
 # hold, each of which the late-synchronizer or the short-reset ingress bench
 # must catch, or else list with its reason in tests/cases/mutants/survivors.txt
@@ -145,14 +163,15 @@ change-logic: $(CHANGE_DIR)/final.odb $(CHANGE_SYNTH_DIR)/1_synth.v $(RELEASE_SR
 	signoff run signoff/fltx.toml --only equiv,rtl,crossings,frozen --out build/signoff/change_logic
 
 # what every landing runs: release 1.2's bench with coverage and mutants,
-# its unit benches (the short resets included) and bench from random starts,
+# its unit benches (the short resets included), bench from random starts and
+# bench with the late-synchronizer model,
 # the handshake mutants and the mutant proof; the base at full size through
 # its final layout with the floorplan and scan check, early sign-off,
 # equivalence of its synthesized and routed netlists to the frozen RTL and
 # its checksum against release 1.1; the metal-only change on it, sign-off's
 # logic checks on it, and on it the spare check and the scan shift through
 # every chain
-ci: bench unit bench-starts handshake-mutants mutant-proof route placed-reports floorplan-check early \
+ci: bench unit bench-starts bench-late handshake-mutants mutant-proof route placed-reports floorplan-check early \
   synth-equivalence final-equivalence base-check metal-change change-logic spare-check scan-shift
 
 # release 1.1: the base layout, built from the frozen sources, and its

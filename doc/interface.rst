@@ -158,7 +158,7 @@ Port                                   Reset       Low within
 =====================================  ==========  ======================
 ``s_axis_tready``                      mac_rst_n   5 ``mac_clk`` cycles
 ``s_axis_tready``                      core_rst_n  9 ``mac_clk`` cycles
-``m_axis_tvalid``                      core_rst_n  4 ``core_clk`` cycles
+``m_axis_tvalid``                      core_rst_n  5 ``core_clk`` cycles
 ``awready``, ``wready``, ``arready``   axil_rst_n  4 ``axil_clk`` cycles
 ``awready``, ``wready``, ``arready``   core_rst_n  6 ``axil_clk`` cycles
 =====================================  ==========  ======================
@@ -185,6 +185,13 @@ round trip through the write side) and ``s_axis_tready`` is high within 22
 measures exactly these maxima: 9 ``mac_clk`` edges to the stop after a core
 reset, 30 and 34 edges to the return, and 10 and 12 edges from the end of the
 hold.
+
+``m_axis_tvalid`` falls in the cycle after the core reset reaches the
+egress, which is at the 4th ``core_clk`` edge after the pin falls, or the
+5th when the reset synchronizer resolves late. The testbench holds the
+port to 4 edges in its ordinary runs and to 5 with the late-synchronizer
+model, whose runs of every test (``make bench-late``) pass; the other bounds
+of the table hold with it as they stand.
 
 Register map
 ------------

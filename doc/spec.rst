@@ -397,7 +397,9 @@ With L = 10 the frame latency is 9,853 core cycles. It was set when L was
 fixed after trial synthesis, and it does not change after that. The first
 beat's handshake passes the FIFO's synchronizers, so at other phases of
 ``mac_clk`` the figure is 9,853 or 9,854 (20 phases over one MAC period were
-measured). Most of it is the encoding of the whole frame, one information
+measured), and at the reference phase a synchronizer that resolves late adds
+one cycle (9,854, which the testbench accepts only with its late-synchronizer
+model). Most of it is the encoding of the whole frame, one information
 bit a cycle, before its first symbol is mapped.
 
 Throughput
