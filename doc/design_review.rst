@@ -281,6 +281,15 @@ but the 1.1 FIFO also breaks its own pointer rules there, for MAC pulses up
 to 5 ``mac_clk`` cycles, core pulses up to 8 ``core_clk`` cycles and joint
 pulses up to 2 cycles. Release 1.2 holds every reset for longer than the
 round trip, so the FIFO keeps its rules after a pulse of any length, and
-the mutant still survives the late-synchronizer and short-reset benches,
-which now also run six mutants of the hold and catch each of them; the
-survivors list gives the reason.
+the mutant's early start changes no port: it differs from the design only
+while the write side's stopped flag and held reset cross at different
+times, when it may take up to two more entries written before a MAC reset,
+which the design may also take while the stop is crossing. In 1.2 the
+ingress bench therefore also checks the handshake's rule across the
+crossing: a side that starts to run again while the other side, in its own
+clock domain, has been stopped for longer than the crossing of its stopped
+flag takes has not waited for it. The late-synchronizer and short-reset
+benches catch the mutant by that check after every core reset, a mutant
+of the write side's wait (``write_run``) by its other half, and six mutants
+of the hold by the hold and pointer checks; no handshake mutant survives
+(runs, 014).

@@ -72,11 +72,46 @@ FIFO with the same bench (``+test=reset_short +verilator+seed+1``)::
 and with the change it passes (``BENCH PASS``, 128 short pulses,
 ``s_axis_tready`` back at most 26 ``mac_clk`` cycles after a pulse below
 the minimum). ``make short-resets`` and ``make unit`` pass from all five
-starts, ``make bench-starts`` from four (48 runs), and ``make
-handshake-mutants`` catches eight of nine mutants; ``read_run`` survives and
-is listed with its reason (the held reset outlasts the round trip, so the
-read side's wait for the write side's flag changes only whether a frame
-sent just before a write-side reset is stored or abandoned).
+starts, ``make bench-starts`` from four (48 runs), and at f280659 ``make
+handshake-mutants`` caught eight of nine mutants; ``read_run`` survived and
+was listed with its reason (below).
+
+The ``read_run`` mutant
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``read_run`` lets the read side run as soon as its own stop falls, without
+waiting for the write side's stopped flag. With every reset held past the
+round trip it changes no port: it differs from the design only in cycles
+where the write side's stopped flag has crossed and its held reset has not,
+which happens only when the two synchronizers resolve differently as a MAC
+reset begins. The read side may then take up to two more entries, all
+written before that reset, as the design may anyway while the stop is
+still crossing, so the only effect is whether a frame sent just before the
+reset is stored or abandoned, which the interface leaves open. After a
+core reset the mutant starts while the write side is still stopped, but
+both pointers are clear and the write side cannot write, so nothing is
+taken (both by reasoning on the RTL). A probe over 16 runs before the
+sign-off run counted about 7,000 cycles in which
+the mutant loads and the design does not, all during a MAC reset and none
+of a stale entry.
+
+Commit baba52e therefore adds a check of the handshake's rule itself
+(microarchitecture, Ingress: a side runs again only when it and the other
+side are both out of stop) to the ingress bench, in each side's own clock
+domain: where a side starts to run again, the other side's stopped flag
+may have risen since, but for no longer than its crossing takes (three
+``mac_clk`` edges for the write side's flag, six ``core_clk`` edges for the
+read side's, with a late resolution and the 740 ps input), so the check
+fails beyond four and seven edges. In the 15 unit runs of the three
+ingress configurations the design started every time with the other side's
+flag low (0 edges, measured by a probe build of the bench). ``read_run`` is
+caught after the first core reset in every run of the late-synchronizer
+and short-reset benches (``read side runs again while the write side has
+been stopped for 72 mac cycles``), and a new mutant ``write_run``, the
+write side's wait removed, shows the other half failing. The catch rests on
+that rule, not on a port failure, which the mutant cannot cause within the
+specification. The survivors list of 1.2 is empty, and ``make
+handshake-mutants`` at baba52e catches 10 of 10 mutants.
 
 The patch
 ---------
@@ -256,8 +291,8 @@ models, SPEF and netlists of the views are written again from the change
 What was not done
 -----------------
 
-- ``read_run`` survives the handshake mutants (listed with its reason); no
-  run catches it, contrary to the plan for this release.
+- ``read_run`` is caught only by the bench's check of the handshake's rule,
+  not at the ports, where it changes nothing within the specification.
 - The new wire beside the ``mac_clk`` root keeps only the default spacing.
 - The hand mapping is checked by sign-off's equivalence, not by a mapping
   tool; no second patch has been made on this layout.
