@@ -83,7 +83,10 @@ its first transfer. With a pin low across only two ``mac_clk`` edges, a MAC
 that leaves its reset can hand over a beat at the edge where the block's own
 reset first acts, and the beat is lost. An AXI4-Lite master released after
 fewer than four ``axil_clk`` edges can take a response to a request from
-before its reset. The register block also needs the core reset for at least
+before its reset. The testbench's ``reset_axil`` run holds a read and a
+write response, untaken, through a pulse of the minimum, and the master's
+next request gets its own answer; with a pulse of 2.5 ns the read takes the
+old answer. The register block also needs the core reset for at least
 two ``core_clk`` cycles, so that its AXI4-Lite side, which samples it on every
 second ``core_clk`` edge, sees it. A pin low across one edge gives that. A
 pulse between two edges may clear only one of the two reset flip-flops and
