@@ -95,7 +95,7 @@ sign-off run counted about 7,000 cycles in which
 the mutant loads and the design does not, all during a MAC reset and none
 of a stale entry.
 
-Commit baba52e therefore adds a check of the handshake's rule itself
+Commit 96a0503 therefore adds a check of the handshake's rule itself
 (microarchitecture, Ingress: a side runs again only when it and the other
 side are both out of stop) to the ingress bench, in each side's own clock
 domain: where a side starts to run again, the other side's stopped flag
@@ -111,7 +111,7 @@ been stopped for 72 mac cycles``), and a new mutant ``write_run``, the
 write side's wait removed, shows the other half failing. The catch rests on
 that rule, not on a port failure, which the mutant cannot cause within the
 specification. The survivors list of 1.2 is empty, and ``make
-handshake-mutants`` at baba52e catches 10 of 10 mutants.
+handshake-mutants`` at 96a0503 catches 10 of 10 mutants.
 
 The patch
 ---------
@@ -296,8 +296,8 @@ What was not done
 - The new wire beside the ``mac_clk`` root keeps only the default spacing.
 - The hand mapping is checked by sign-off's equivalence, not by a mapping
   tool; no second patch has been made on this layout.
-- The project's own equivalence script (eqcheck, as used for the base's
-  routed netlist) compared the change's netlist with the changed RTL, with
+- The project's own equivalence script (the one that compares the base's
+  routed netlist, tools/README.rst) compared the change's netlist with the changed RTL, with
   the base's synthesis stages as hints, and ended ``INCONCLUSIVE (exit 2):
   no-proof no relation between the registers was found`` after 12 minutes,
   once by hand and once in CI at f280659. It is not used; CI runs sign-off's
