@@ -262,7 +262,8 @@ reset synchronizer takes the other side's held reset from its flip-flop.
 No base cell is left without a load. 49 nets are routed again on M1 to M7,
 1,250 um of wire: the 32 new nets, the MAC and core resets and their
 complements, whose pins changed, the seven leaf clock nets that gained a
-flip-flop, and the tie nets of the six clusters. Every cell, the fill, the
+flip-flop, and the tie nets of the six clusters. The new wiring keeps the
+double spacing of the clock trunks' non-default rule. Every cell, the fill, the
 M8 and M9 grid, the pins and the wiring of every other net are those of 1.1,
 so the abstract is 1.1's; the netlists, SPEF, timing models and GDS are
 1.2's. 956 spares remain free, 142 of them flip-flops, in the same 76
@@ -285,7 +286,8 @@ What the block guarantees
 Item                     Guarantee
 =======================  ==============================================================
 frame latency            9,853 ``core_clk`` cycles for the specification's reference
-                         frame, and 9,853 or 9,854 at other ``mac_clk`` phases
+                         frame, 9,854 when its first beat's crossing resolves late,
+                         and 9,853 or 9,854 at other ``mac_clk`` phases
                          (specification, Frame latency)
 symbol rate              one OFDM symbol every 446 core cycles with frames waiting and
                          ``m_axis_tready`` high, at L = 10 lanes
@@ -297,7 +299,7 @@ Run figures
 -----------
 
 From the whole sign-off run of release 1.2 (``make signoff`` from an empty
-build folder at commit f280659, runs 014), in ``func``. The insertion is
+build folder at commit cae4957, runs 014), in ``func``. The insertion is
 the mean clock arrival at the port registers, from which the port budgets
 count.
 

@@ -187,18 +187,26 @@ splice report (``build/flow/change-1.2/reports/splice.txt``)::
    net2331                                  changed       +7 -1     59.74    103.48    90  M1 M2 M3 M4 M5 M6
    net972                                   changed       +7 -1      4.86     30.31    34  M1 M2 M3 M4 M5 M6
    eco_rd_step3_n                           new           +4 -0         -     40.53    24  M1 M2 M3 M4 M5
-   note: eco_rd_reset_n passes clknet_0_mac_clk on M6 at 0.032 um, under the spacing of its rule
-   splice: 49 nets rerouted, 1250.14 um of wire; 86847 other nets and every other section as in the base
+   eco_rd_reset_n                           new           +3 -0         -     22.12    13  M1 M2 M3 M4 M5 M6
+   splice: 49 nets rerouted, 1250.24 um of wire; 86847 other nets and every other section as in the base
    metal final: 0 router violations
 
 The 49 nets are the 32 new ones (600.0 um), seven leaf clock nets that
 gained a flip-flop (351.1 um against 329.8 um in 1.1), the MAC and core
 resets and their complements (net972, _039895_, net2331, net2315; 268.4 um
 against 206.8 um) and the six clusters' tie nets (30.7 um against 47.0 um).
-One new wire passes the root of the ``mac_clk`` tree, which keeps the
-double spacing of the tree's rule in 1.1, at the default spacing only; the
-rule checks pass and sign-off's timing includes the coupling, but the
-tree's extra spacing is not kept there. The whole stage took 55 s.
+
+Held nets lose their non-default rule, so at f280659 the router kept only
+the layer's spacing from the clock trunks, and ``eco_rd_reset_n`` passed
+``clknet_0_mac_clk`` on M6 at 0.032 um, where the trunk's rule asks 0.064
+um; the splice only noted it. Commit e588dda puts an obstruction over each
+trunk wire in the route session, grown by the spacing that its rule adds
+(``metal route: 362 obstructions keep the rule's spacing from the wires of
+27 nets``), and removes them before the DEF is written, and the splice now
+fails on a new wire under a rule's spacing. On the earlier routed DEF it
+fails (``splice: error: 1 new wires pass a net of a non-default rule under
+its spacing``); the new routing differs only in ``eco_rd_reset_n`` (22.12
+um and 13 vias, against 22.02 um and 11), and the stage took 49 s.
 
 .. image:: 014_change.png
    :width: 480
@@ -241,8 +249,58 @@ signoff/fltx.toml --release``, with nothing in signoff/pending, ended::
 
 in 21 min 36 s.
 
+Sign-off at cae4957
+~~~~~~~~~~~~~~~~~~~
+
+The commits after f280659 add the ingress bench's check of the handshake's
+rule and the ``write_run`` mutant (unit benches only), keep the clock
+trunks' spacing in the route session (above), give the testbench its
+bounds under the late-synchronizer model and run it that way in CI
+(``make bench-late``: all twelve runs from three random starts, 36 of 36
+pass, with the reference latency at 9,853 once and 9,854 twice), and make
+its ``reset_axil`` run hold a read and a write response, untaken, through
+a register reset of the specified minimum: the master's next request gets
+its own answer, while a 2.5 ns pulse lets the read take the old one
+(``CONTROL right after a minimum register reset gave 464c5801``, three
+random starts). The last change puts the top-level bench's inputs, and the
+reroute the layout, in front of sign-off again.
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` from a fresh clone of
+commit cae4957 with an empty build folder built the base (``base check:
+PASS``), the change (``metal route: 362 obstructions ...``, ``splice: 49
+nets rerouted, 1250.24 um of wire``, ``metal final: 0 router violations``),
+the project's checks on the change and the views, and its whole sign-off
+run ended::
+
+   PASS  bench        17 of 17 items passed, 177 s
+   PASS  equiv        6 of 6 items passed, 454 s
+   PASS  frozen       9 of 9 items passed, 505 s
+   PASS  gatesim      24 of 24 items passed, 1107 s
+   PASS  rtl          7 of 7 items passed, 1407 s
+   PASS  faults       12 of 12 items passed, 87 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fltx: 31 passed; not applicable: antenna, levels, record
+
+in 40 min 16 s, with CI running beside it. The 17 recorded figures equal
+those of the f280659 run, so runs/signoff.csv is unchanged; the frozen
+check again found 0 cells added, removed, resized or moved and 49 nets
+rerouted, coverage is 99.8% of lines and 99.7% of branches and mutants 30
+of 30. A first attempt at the same commit failed only the faults check,
+when the disk filled while sign-off copied the project for its fault
+entries (``No space left on device``); the build folders of earlier runs
+were removed and the run repeated from an empty build folder. The release
+run on the same build, ``signoff run signoff/fltx.toml --release``, with
+nothing in signoff/pending, ended::
+
+   PASS  faults       12 of 12 items passed, 74 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fltx: 32 passed; not applicable: antenna, levels
+
+in 19 min 55 s.
+
 Worst slack by clock in ``func`` from sign-off's timing reports (ps), 1.1
-(record 013) and 1.2 (this run):
+(record 013) and 1.2 (the run at cae4957; at f280659 only ``mac_clk``
+setup at FF differed, +454.2):
 
 ========  =======  ==========  ==========  ==========  ==========  ==========  ==========
 Clock     Release  Setup SS    Setup TT    Setup FF    Hold SS     Hold TT     Hold FF
@@ -252,14 +310,15 @@ core_clk  1.2      +14.1       +213.3      +256.1      +14.3       +8.6        +
 axil_clk  1.1      +281.2      +404.4      +471.6      +27.9       +12.4       +4.7
 axil_clk  1.2      +281.2      +404.4      +471.6      +27.9       +12.4       +4.7
 mac_clk   1.1      +384.1      +430.2      +455.7      +22.1       +11.0       +4.8
-mac_clk   1.2      +302.6      +428.4      +454.2      +22.3       +11.0       +4.9
+mac_clk   1.2      +302.6      +428.4      +454.3      +22.3       +11.0       +4.9
 ========  =======  ==========  ==========  ==========  ==========  ==========  ==========
 
 The worst paths of ``core_clk`` and ``axil_clk`` are 1.1's. ``mac_clk``
 setup at SS fell by 81.5 ps: its worst path now runs from the write side's
 LFSR through the held reset into the FIFO's write enables. On the paths
 through the changed nets alone (``make change-timing``, the project's own
-extraction), the worst setup is +46.6 ps at SS on ``core_clk`` (the core
+extraction, with the same figures before and after the reroute of
+``eco_rd_reset_n``), the worst setup is +46.6 ps at SS on ``core_clk`` (the core
 reset through ``eco_rd_reset_n`` into ``rd_gray``) and +287.7 ps on
 ``mac_clk``, and the worst hold +28.8 ps at FF on ``mac_clk`` (between two
 LFSR flip-flops) and +34.5 ps on ``core_clk``. No spare buffer or inverter
@@ -293,7 +352,6 @@ What was not done
 
 - ``read_run`` is caught only by the bench's check of the handshake's rule,
   not at the ports, where it changes nothing within the specification.
-- The new wire beside the ``mac_clk`` root keeps only the default spacing.
 - The hand mapping is checked by sign-off's equivalence, not by a mapping
   tool; no second patch has been made on this layout.
 - The project's own equivalence script (the one that compares the base's

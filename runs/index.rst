@@ -36,6 +36,7 @@ Record  Run                                      Stage reached                  
 013     ``main``, release 1.1, spare cells       GDS, SIGNOFF PASS, release run              +14.1      0          +3.0       0         0        32,696 core, 66.0%
 013     ``main``, 1.1 again, fresh clone         GDS, SIGNOFF PASS, release run              +14.1      0          +3.0       0         0        32,696 core, 66.0%
 014     ``change-1.2``, release 1.2, metal-only  GDS, SIGNOFF PASS, release run              +14.1      0          +3.0       0         0        32,696 core, 66.0%
+014     ``change-1.2``, trunk spacing kept       GDS, SIGNOFF PASS, release run              +14.1      0          +3.0       0         0        32,696 core, 66.0%
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 
 WNS and TNS are setup figures at the slow corner with 5% OCV and the
