@@ -12,17 +12,6 @@ FLOW_RUN ?= main
 FLOW_DIR := build/flow/$(FLOW_RUN)
 MEMORY_DIR := build/memories
 
-# releases: 1.1 is the base layout, built from the frozen RTL; 1.2 is a
-# metal-only change on it, whose changed RTL is synthesized in a run of its
-# own as the reference for equivalence
-BASE_RUN ?= base
-CHANGE_RUN ?= change-1.2
-CHANGE_SYNTH_RUN ?= synth-1.2
-BASE_DIR := build/flow/$(BASE_RUN)
-CHANGE_DIR := build/flow/$(CHANGE_RUN)
-CHANGE_SYNTH_DIR := build/flow/$(CHANGE_SYNTH_RUN)
-RELEASE_RTL_FILES ?= $(RTL_FILES)
-
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 NLDM := $(PLATFORM_DIR)/lib/NLDM
 
@@ -189,6 +178,8 @@ $(FLOW_DIR)/7_stitch.stamp: $(FLOW_DIR)/6_place.odb flow/read_design.tcl $(LAYOU
 $(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/7_stitch.stamp
 	$(call layout,scan_stitch,6_place,7_stitch)
 
+$(FLOW_DIR)/7_stitch_chains.txt: $(FLOW_DIR)/7_stitch.odb ;
+
 # spare cells, after the chains and ahead of legalization
 $(FLOW_DIR)/7_spares.stamp: $(FLOW_DIR)/7_stitch.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/spares.tcl FORCE
 	$(call stamp,$(SPARE_REACH) $(SPARE_DENSE) $(SPARE_CELLS) $(SPARE_TIE) $(MACRO_HALO))
@@ -236,12 +227,22 @@ $(FLOW_DIR)/9_cts.stamp: $(FLOW_DIR)/8_detail.odb $(FUNC_SDC) flow/read_design.t
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/9_cts.stamp
 	$(call layout,clock_tree,8_detail,9_cts,$(CORNERS))
 
+# scan chains relinked by clock leaf, each keeping its flip-flops
+$(FLOW_DIR)/9_relink.stamp: $(FLOW_DIR)/9_cts.odb $(FLOW_DIR)/7_stitch_chains.txt flow/read_design.tcl $(LAYOUT_HOOKS) \
+    flow/scan_relink.tcl FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/9_relink.odb: $(FLOW_DIR)/9_relink.stamp
+	$(call layout,scan_relink,9_cts,9_relink,$(TREE) CHAINS=$(FLOW_DIR)/7_stitch_chains.txt)
+
+$(FLOW_DIR)/9_relink_chains.txt: $(FLOW_DIR)/9_relink.odb ;
+
 # global route, and setup and hold repair on its wires
-$(FLOW_DIR)/10_global_route.stamp: $(FLOW_DIR)/9_cts.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/global_route.tcl FORCE
+$(FLOW_DIR)/10_global_route.stamp: $(FLOW_DIR)/9_relink.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/global_route.tcl FORCE
 	$(call stamp,$(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
 
 $(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/10_global_route.stamp
-	$(call layout,global_route,9_cts,10_global_route,$(TREE))
+	$(call layout,global_route,9_relink,10_global_route,$(TREE))
 
 # detailed route
 $(FLOW_DIR)/11_route.stamp: $(FLOW_DIR)/10_global_route.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/detail_route.tcl FORCE
@@ -289,105 +290,6 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
 	  $(LAYOUT) -log $(ECO_DIR)/logs/eco.log flow/eco.tcl > /dev/null \
 	  || { tail -20 $(ECO_DIR)/logs/eco.log; exit 1; }
 
-# metal-only change on the base layout, in a run folder of its own. The patch
-# stage writes patched.def and changed_nets.txt there; every other net is held
-# as special wiring, the changed nets are routed alone, and their wiring is
-# spliced into the patched DEF. METAL_LAYERS are the layers that the change
-# may wire: the router gets them, and the splice holds the new wiring to them.
-METAL_LAYERS ?= M1-M7
-
-# the patch: spare cells connected into the logic on the base's final
-# database, the changed nets' wires removed
-CHANGE_PATCH ?= flow/fifo_reset_patch.txt
-
-$(CHANGE_DIR)/patch.stamp: $(BASE_DIR)/final.odb $(CHANGE_PATCH) flow/metal_patch.tcl FORCE
-	$(call stamp)
-
-$(CHANGE_DIR)/patched.def $(CHANGE_DIR)/changed_nets.txt &: $(CHANGE_DIR)/patch.stamp
-	@echo "patch: $(CHANGE_DIR)/patched.def"
-	@mkdir -p $(CHANGE_DIR)/logs $(CHANGE_DIR)/reports
-	@IN_DB=$(BASE_DIR)/final.odb OUT=$(CHANGE_DIR) PATCH=$(CHANGE_PATCH) \
-	  $(LAYOUT) -log $(CHANGE_DIR)/logs/patch.log flow/metal_patch.tcl > /dev/null \
-	  || { tail -20 $(CHANGE_DIR)/logs/patch.log; exit 1; }
-	@grep '^patch:' $(CHANGE_DIR)/logs/patch.log
-
-$(CHANGE_DIR)/held.stamp: $(CHANGE_DIR)/patched.def $(CHANGE_DIR)/changed_nets.txt flow/hold_wiring.py FORCE
-	$(call stamp,$(TECH_LEF))
-
-$(CHANGE_DIR)/held.def: $(CHANGE_DIR)/held.stamp
-	@echo "hold: $@"
-	@mkdir -p $(CHANGE_DIR)/logs $(CHANGE_DIR)/reports
-	@python3 flow/hold_wiring.py --lef $(TECH_LEF) --changed $(CHANGE_DIR)/changed_nets.txt \
-	  $(CHANGE_DIR)/patched.def $@.new > $(CHANGE_DIR)/reports/hold.txt 2>&1 \
-	  || { cat $(CHANGE_DIR)/reports/hold.txt; rm -f $@.new; exit 1; }
-	@mv $@.new $@
-	@cat $(CHANGE_DIR)/reports/hold.txt
-
-$(CHANGE_DIR)/routed.stamp: $(CHANGE_DIR)/held.def $(CHANGE_DIR)/patched.def $(CHANGE_DIR)/changed_nets.txt \
-    $(MEMORY_DIR)/release.txt flow/metal_route.tcl FORCE
-	$(call stamp,$(METAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_SEED) $(TECH_LEF) $(CELL_LEF))
-
-$(CHANGE_DIR)/routed.def: $(CHANGE_DIR)/routed.stamp
-	@echo "layout: $(CHANGE_DIR)/routed"
-	@mkdir -p $(CHANGE_DIR)/logs
-	@PATCHED_DEF=$(CHANGE_DIR)/patched.def HELD_DEF=$(CHANGE_DIR)/held.def CHANGED_NETS=$(CHANGE_DIR)/changed_nets.txt \
-	  METAL_LAYERS=$(METAL_LAYERS) OUT=$(CHANGE_DIR)/routed LEF="$(TECH_LEF) $(CELL_LEF) $$(ls $(MEMORY_DIR)/*.lef)" \
-	  $(LAYOUT) -log $(CHANGE_DIR)/logs/routed.log flow/metal_route.tcl > /dev/null \
-	  || { tail -20 $(CHANGE_DIR)/logs/routed.log; exit 1; }
-	@grep '^metal route:' $(CHANGE_DIR)/logs/routed.log
-
-# the spliced DEF against the base's, then the database and netlist read
-# back from it, which the GDS rule above takes as it does any run's. The base
-# is a file here, never a target, so that a change's make never builds it
-# again from other RTL; its database is written with its final.def.
-$(CHANGE_DIR)/final.stamp: $(CHANGE_DIR)/routed.def $(CHANGE_DIR)/patched.def $(CHANGE_DIR)/changed_nets.txt \
-    $(BASE_DIR)/final.def flow/hold_wiring.py flow/splice_wiring.py flow/metal_final.tcl FORCE
-	$(call stamp,$(METAL_LAYERS) $(TECH_LEF))
-
-$(CHANGE_DIR)/final.odb: $(CHANGE_DIR)/final.stamp
-	@echo "splice: $(CHANGE_DIR)/final.def"
-	@mkdir -p $(CHANGE_DIR)/logs $(CHANGE_DIR)/reports
-	@python3 flow/splice_wiring.py --lef $(TECH_LEF) --changed $(CHANGE_DIR)/changed_nets.txt \
-	  --base $(BASE_DIR)/final.def --layers $(METAL_LAYERS) \
-	  $(CHANGE_DIR)/patched.def $(CHANGE_DIR)/routed.def $(CHANGE_DIR)/final.def \
-	  > $(CHANGE_DIR)/reports/splice.txt 2>&1 || { cat $(CHANGE_DIR)/reports/splice.txt; exit 1; }
-	@cat $(CHANGE_DIR)/reports/splice.txt
-	@echo "layout: $(CHANGE_DIR)/final"
-	@BASE_DB=$(BASE_DIR)/final.odb DEF=$(CHANGE_DIR)/final.def OUT=$(CHANGE_DIR)/final \
-	  $(LAYOUT) -log $(CHANGE_DIR)/logs/final.log flow/metal_final.tcl > /dev/null \
-	  || { tail -20 $(CHANGE_DIR)/logs/final.log; exit 1; }
-	@grep '^metal final:' $(CHANGE_DIR)/logs/final.log
-
-# the change over the area it spans: used spares and rerouted nets highlighted
-CHANGE_PICTURE_RESOLUTION ?= 0.08
-
-$(CHANGE_DIR)/change.png: $(CHANGE_DIR)/final.odb $(CHANGE_DIR)/patch_map.txt $(CHANGE_DIR)/changed_nets.txt \
-    flow/change_picture.tcl
-	@echo "pictures: $@"
-	@DEF=$(CHANGE_DIR)/final.def USED=$(CHANGE_DIR)/patch_map.txt CHANGED_NETS=$(CHANGE_DIR)/changed_nets.txt \
-	  OUT=$(CHANGE_DIR)/change PICTURE_RESOLUTION=$(CHANGE_PICTURE_RESOLUTION) \
-	  LEF="$(TECH_LEF) $(CELL_LEF) $$(ls $(MEMORY_DIR)/*.lef)" QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) \
-	  openroad -no_init -no_splash -exit -threads $(THREADS) -log $(CHANGE_DIR)/logs/change_picture.log \
-	  flow/change_picture.tcl > /dev/null
-	@grep '^change picture:' $(CHANGE_DIR)/logs/change_picture.log
-
-# the changed RTL's synthesis, in its own run folder
-ifneq ($(FLOW_RUN),$(CHANGE_SYNTH_RUN))
-$(CHANGE_SYNTH_DIR)/1_synth.v: FORCE
-	@$(MAKE) --no-print-directory synth FLOW_RUN=$(CHANGE_SYNTH_RUN) RTL_FILES="$(RELEASE_RTL_FILES)"
-endif
-
-# the base's final DEF against the checksum of release 1.1's
-BASE_CHECK_DEF ?= $(BASE_DIR)/final.def
-
-$(BASE_DIR)/reports/base_check.txt: $(BASE_DIR)/final.odb flow/base_final.sha256 FORCE
-	@mkdir -p $(@D)
-	@expected=$$(cut -d' ' -f1 flow/base_final.sha256); actual=$$(sha256sum $(BASE_CHECK_DEF) | cut -d' ' -f1); \
-	  { echo "base $(BASE_CHECK_DEF): sha256 $$actual"; echo "release 1.1: sha256 $$expected"; \
-	    echo "base check: $$([ "$$actual" = "$$expected" ] && echo PASS || echo FAIL)"; } > $@
-	@cat $@
-	@tail -1 $@ | grep -q ': PASS$$'
-
 # timing by clock at both corners, on a saved stage
 $(FLOW_DIR)/reports/%_timing.txt: $(FLOW_DIR)/%.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/report_timing.tcl
 	$(call layout,report_timing,$*,reports/$*,$(TREE))
@@ -433,9 +335,7 @@ $(FLOW_DIR)/final_equivalence/report.json: $(FLOW_DIR)/final.odb
 	  $(FINAL_EQUIVALENCE) $(FLOW_DIR)/final_equivalence $(FLOW_DIR)/final.v $(FLOW_DIR)/stages $(RTL_FILES)
 
 .PHONY: memories synth synth-equivalence floorplan place placed-reports floorplan-check early \
-  cts global-route route final gds eco metal-change change-synth change-picture base-check \
-  final-equivalence \
-  final-picture hold-report
+  cts global-route route final gds eco final-equivalence final-picture hold-report
 memories: $(MEMORY_DIR)/release.txt
 synth: $(FLOW_DIR)/1_synth.v
 synth-equivalence: $(FLOW_DIR)/equivalence/report.json
@@ -449,10 +349,6 @@ route: $(FLOW_DIR)/reports/route_check.txt
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 eco: $(ECO_DIR)/final.gds
-metal-change: $(CHANGE_DIR)/final.gds
-change-synth: $(CHANGE_SYNTH_DIR)/1_synth.v
-change-picture: $(CHANGE_DIR)/change.png
-base-check: $(BASE_DIR)/reports/base_check.txt
 final-equivalence: $(FLOW_DIR)/final_equivalence/report.json
 final-picture: $(FLOW_DIR)/final.png
 hold-report: $(FLOW_DIR)/reports/hold_buffers.txt

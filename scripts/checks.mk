@@ -1,10 +1,8 @@
 checks_default_goal := $(.DEFAULT_GOAL)
 
 # checked run and stage; a stage before routing, from 7_stitch on, takes
-# estimated parasitics. The release's layout is the metal-only change, which
-# has no stages of its own before it: its chains, stitched database and spare
-# map are the base's, its synthesis and RTL are the changed ones
-CHECK_RUN ?= $(CHANGE_RUN)
+# estimated parasitics
+CHECK_RUN ?= $(FLOW_RUN)
 CHECK_FLOW = build/flow/$(CHECK_RUN)
 CHECK_STAGE ?= final
 CHECK_PARASITICS ?= extracted
@@ -12,15 +10,6 @@ CHECK_DIR ?= build/checks/$(CHECK_RUN)
 CHECK_WORK = $(CHECK_DIR)/$(CHECK_STAGE)
 CHECK_REPORTS = $(CHECK_FLOW)/reports
 CHECK_DATABASE = $(CHECK_FLOW)/$(CHECK_STAGE).odb
-ifeq ($(CHECK_RUN),$(CHANGE_RUN))
-CHAIN_LIST ?= $(BASE_DIR)/7_stitch_chains.txt
-STITCH_DATABASE ?= $(BASE_DIR)/7_stitch.odb
-SPARE_MAP ?= $(BASE_DIR)/8_detail_spares.txt
-SPARE_PATCH ?= $(CHANGE_PATCH)
-SPARE_USED ?= $(CHANGE_DIR)/patch_map.txt
-CHECK_SYNTH ?= $(CHANGE_SYNTH_DIR)/1_synth.v
-CHECK_RTL ?= $(RELEASE_RTL_FILES)
-endif
 CHAIN_LIST ?= $(CHECK_FLOW)/7_stitch_chains.txt
 STITCH_DATABASE ?= $(CHECK_FLOW)/7_stitch.odb
 CHECK_SYNTH ?= $(CHECK_FLOW)/1_synth.v
@@ -196,34 +185,16 @@ $(CHECK_REPORTS)/fifo_room.txt: $(FIFO_ROOM_PARTS) $(CHECK_SETTINGS)
 	    -eq $(words $(FIFO_ROOM_PARTS)) ] && echo PASS || echo FAIL)"; } > $@.new
 	@mv $@.new $@
 
-# the slack on the paths through a metal-only change's nets, at SS and FF
-CHANGE_TIMING_CORNERS := SS FF
-CHANGE_TIMING_PARTS = $(CHANGE_TIMING_CORNERS:%=$(CHECK_WORK)/change_timing_%.txt)
-
-$(CHECK_WORK)/change_timing_%.txt: $(CHECK_TIMING_INPUTS) $(CHECK_SDC_func) $(CHANGE_DIR)/changed_nets.txt scripts/change_timing.tcl
-	@echo "change timing: $*"
-	$(call check_session,change_timing,change_timing_$*,CORNER=$* SDC=$(CHECK_SDC_func) OUT=$@ \
-	  CHANGED_NETS=$(CHANGE_DIR)/changed_nets.txt LIBERTY="$(CHECK_LIBERTY_$*) $$(ls $(MEMORY_DIR)/*.lib)") || true
-	@test -s $@ || echo "FAIL change timing $*: no report, see $(CHECK_WORK)/logs/change_timing_$*.log" > $@
-
-$(CHECK_REPORTS)/change_timing.txt: $(CHANGE_TIMING_PARTS) $(CHECK_SETTINGS)
-	@mkdir -p $(@D)
-	@{ cat $(CHANGE_TIMING_PARTS); \
-	  echo "change timing $(CHECK_STAGE): $$([ $$(grep -l '^change timing .*: PASS$$' $(CHANGE_TIMING_PARTS) | wc -l) \
-	    -eq $(words $(CHANGE_TIMING_PARTS)) ] && echo PASS || echo FAIL)"; } > $@.new
-	@mv $@.new $@
-
 # each target shows its report's failures and verdict, and fails with it
-.PHONY: scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room change-timing project-checks
+.PHONY: scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room project-checks
 scan-shift: $(CHECK_REPORTS)/scan_shift.txt
 unknown-outputs: $(CHECK_REPORTS)/unknown_outputs.txt
 clock-slew: $(CHECK_REPORTS)/clock_slew.txt
 final-layout: $(CHECK_REPORTS)/final_layout.txt
 spare-check: $(CHECK_REPORTS)/spares.txt
 fifo-room: $(CHECK_REPORTS)/fifo_room.txt
-change-timing: $(CHECK_REPORTS)/change_timing.txt
 
-scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room change-timing:
+scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room:
 	@grep -hE '^(FAIL|worst|core |SLVT |spares: |reach: |used: |mac_clk|core_clk|axil_clk)' $< | head -24 || true
 	@tail -1 $<
 	@tail -1 $< | grep -q ': PASS$$'

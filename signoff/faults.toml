@@ -1,101 +1,83 @@
-# Each build edits the final layout of the metal-only change in the copy and
-# writes its database and DEF again. The copy lacks the flows' earlier
-# databases, so make -o keeps the stages that would be remade from them (the
-# change's final stamp, the base's stitched database and the changed RTL's
-# synthesis), and the check reads the layout as built.
+# Each build edits the final layout in the copy and writes its database and
+# DEF again. The copy lacks the flows' earlier
+# databases, so make -o keeps the stages that would be remade from them (the final
+# stamp, the stitched database and the synthesis), and the check reads the layout as built.
 
 # scan shift: one flip-flop left out of its chain
 [[fault]]
 name = "skipped_scan_flop"
 build = "make -f tests/cases/faults/faults.mk skipped_scan_flop"
-command = "make -o build/flow/change-1.2/final.stamp -o build/flow/base/7_stitch.odb -o build/flow/synth-1.2/1_synth.v scan-shift"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.v scan-shift"
 says = "FAIL chain"
-needs = ["build/flow/change-1.2/final.odb", "build/flow/change-1.2/final.def", "build/flow/base/7_stitch.odb", "build/flow/synth-1.2/1_synth.v"]
+needs = ["build/flow/main/final.odb", "build/flow/main/final.def", "build/flow/main/7_stitch.odb", "build/flow/main/1_synth.v"]
 
 # unknown outputs: the egress valid register without reset
 [[fault]]
 patch = "tests/cases/faults/egress_valid_unreset.patch"
-command = "make -o build/flow/change-1.2/final.stamp -o build/flow/base/7_stitch.odb -o build/flow/synth-1.2/1_synth.v unknown-outputs"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.v unknown-outputs"
 says = "FAIL rtl: m_axis_tvalid"
-needs = ["build/flow/change-1.2/final.odb", "build/flow/change-1.2/final.def", "build/flow/base/7_stitch.odb", "build/flow/synth-1.2/1_synth.v"]
+needs = ["build/flow/main/final.odb", "build/flow/main/final.def", "build/flow/main/7_stitch.odb", "build/flow/main/1_synth.v"]
 
 # final layout: SLVT over its share
 [[fault]]
 name = "slvt_over_share"
 build = "make -f tests/cases/faults/faults.mk slvt_over_share"
-command = "make -o build/flow/change-1.2/final.stamp -o build/flow/base/7_stitch.odb -o build/flow/synth-1.2/1_synth.v final-layout"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.v final-layout"
 says = "SLVT share over"
-needs = ["build/flow/change-1.2/final.odb", "build/flow/change-1.2/final.def", "build/flow/base/7_stitch.odb", "build/flow/synth-1.2/1_synth.v"]
+needs = ["build/flow/main/final.odb", "build/flow/main/final.def", "build/flow/main/7_stitch.odb", "build/flow/main/1_synth.v"]
 
 # final layout: a die 10% wider than 1.4:1
 [[fault]]
 name = "die_off_aspect"
 build = "make -f tests/cases/faults/faults.mk die_off_aspect"
-command = "make -o build/flow/change-1.2/final.stamp -o build/flow/base/7_stitch.odb -o build/flow/synth-1.2/1_synth.v final-layout"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.v final-layout"
 says = "FAIL die aspect"
-needs = ["build/flow/change-1.2/final.odb", "build/flow/change-1.2/final.def", "build/flow/base/7_stitch.odb", "build/flow/synth-1.2/1_synth.v"]
+needs = ["build/flow/main/final.odb", "build/flow/main/final.def", "build/flow/main/7_stitch.odb", "build/flow/main/1_synth.v"]
 
 # final layout: a macro pushed 1 um into its halo
 [[fault]]
 name = "macro_in_halo"
 build = "make -f tests/cases/faults/faults.mk macro_in_halo"
-command = "make -o build/flow/change-1.2/final.stamp -o build/flow/base/7_stitch.odb -o build/flow/synth-1.2/1_synth.v final-layout"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.v final-layout"
 says = "toward no rows"
-needs = ["build/flow/change-1.2/final.odb", "build/flow/change-1.2/final.def", "build/flow/base/7_stitch.odb", "build/flow/synth-1.2/1_synth.v"]
+needs = ["build/flow/main/final.odb", "build/flow/main/final.def", "build/flow/main/7_stitch.odb", "build/flow/main/1_synth.v"]
 
 # final layout: a core clock branch delayed by a delay cell
 [[fault]]
 name = "delayed_clock_branch"
 build = "make -f tests/cases/faults/faults.mk delayed_clock_branch"
-command = "make -o build/flow/change-1.2/final.stamp -o build/flow/base/7_stitch.odb -o build/flow/synth-1.2/1_synth.v final-layout"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.v final-layout"
 says = "core_clk: skew"
-needs = ["build/flow/change-1.2/final.odb", "build/flow/change-1.2/final.def", "build/flow/base/7_stitch.odb", "build/flow/synth-1.2/1_synth.v"]
+needs = ["build/flow/main/final.odb", "build/flow/main/final.def", "build/flow/main/7_stitch.odb", "build/flow/main/1_synth.v"]
 
 # clock-path slew: a core clock leaf driven by the weakest buffer
 [[fault]]
 name = "weak_clock_driver"
 build = "make -f tests/cases/faults/faults.mk weak_clock_driver"
-command = "make -o build/flow/change-1.2/final.stamp -o build/flow/base/7_stitch.odb -o build/flow/synth-1.2/1_synth.v clock-slew"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.v clock-slew"
 says = "core_clk: slew"
-needs = ["build/flow/change-1.2/final.odb", "build/flow/change-1.2/final.def", "build/flow/base/7_stitch.odb", "build/flow/synth-1.2/1_synth.v"]
+needs = ["build/flow/main/final.odb", "build/flow/main/final.def", "build/flow/main/7_stitch.odb", "build/flow/main/1_synth.v"]
 
 # spare cells: a spare gate of the map removed from the final layout
 [[fault]]
 name = "spare_removed"
 build = "make -f tests/cases/faults/faults.mk spare_removed"
-command = "make -o build/flow/change-1.2/final.stamp -o build/flow/base/7_stitch.odb -o build/flow/synth-1.2/1_synth.v spare-check"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.v spare-check"
 says = "FAIL spare spare_c10_xor2 of the map is not in the layout"
-needs = ["build/flow/change-1.2/final.odb", "build/flow/change-1.2/final.def", "build/flow/base/7_stitch.odb", "build/flow/base/8_detail_spares.txt"]
+needs = ["build/flow/main/final.odb", "build/flow/main/final.def", "build/flow/main/7_stitch.odb", "build/flow/main/8_detail_spares.txt"]
 
 # spare cells: a spare input moved from its tie onto a signal net
 [[fault]]
 name = "spare_input_on_signal"
 build = "make -f tests/cases/faults/faults.mk spare_input_on_signal"
-command = "make -o build/flow/change-1.2/final.stamp -o build/flow/base/7_stitch.odb -o build/flow/synth-1.2/1_synth.v spare-check"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.v spare-check"
 says = "FAIL spare input spare_c10_nand2/A on"
-needs = ["build/flow/change-1.2/final.odb", "build/flow/change-1.2/final.def", "build/flow/base/7_stitch.odb", "build/flow/base/8_detail_spares.txt"]
+needs = ["build/flow/main/final.odb", "build/flow/main/final.def", "build/flow/main/7_stitch.odb", "build/flow/main/8_detail_spares.txt"]
 
 # spare cells: a spare gate left without dont_touch in the final database
 [[fault]]
 name = "spare_unprotected"
 build = "make -f tests/cases/faults/faults.mk spare_unprotected"
-command = "make -o build/flow/change-1.2/final.stamp -o build/flow/base/7_stitch.odb -o build/flow/synth-1.2/1_synth.v spare-check"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.v spare-check"
 says = "FAIL spare spare_c10_buf is not dont_touch"
-needs = ["build/flow/change-1.2/final.odb", "build/flow/change-1.2/final.def", "build/flow/base/7_stitch.odb", "build/flow/base/8_detail_spares.txt"]
-
-# spare cells: a spare that the change uses left out of the change's list
-[[fault]]
-name = "spare_use_unlisted"
-build = "make -f tests/cases/faults/faults.mk spare_use_unlisted"
-command = "make -o build/flow/change-1.2/final.stamp -o build/flow/base/7_stitch.odb -o build/flow/synth-1.2/1_synth.v -o build/flow/change-1.2/patch.stamp -o build/flow/change-1.2/patched.def spare-check"
-says = "FAIL patch line rd_step2 has no spare"
-needs = ["build/flow/change-1.2/final.odb", "build/flow/change-1.2/final.def", "build/flow/base/7_stitch.odb", "build/flow/base/8_detail_spares.txt"]
-
-# base check: the base's final DEF changed in one line against release 1.1's
-[[fault]]
-name = "base_changed"
-build = "make -f tests/cases/faults/faults.mk base_changed"
-command = "make -o build/flow/base/final.stamp -o build/flow/base/final.odb base-check"
-says = "base check: FAIL"
-needs = ["build/flow/base/final.def", "build/flow/base/final.odb"]
-
+needs = ["build/flow/main/final.odb", "build/flow/main/final.def", "build/flow/main/7_stitch.odb", "build/flow/main/8_detail_spares.txt"]

@@ -1,26 +1,15 @@
 include = ["signoff/fltx.limits.toml", "signoff/verification.toml", "signoff/faults.toml", "signoff/views.toml"]
-design = "build/release_1_2/design.json"
+design = "design.json"
 
-# release 1.2: the 1.1 layout with the payload FIFO's reset hold made in
-# metal on its spare cells; synthesis of the changed RTL is the reference for
-# equivalence
+# release 1.3: a new layout of the 1.2 function with gated memory clocks
 [vars]
-run = "change-1.2"
-synth_run = "synth-1.2"
-base_run = "base"
+run = "main"
+synth_run = "main"
 
 [files]
 synth = "build/flow/$synth_run/1_synth.v"
 def = "build/flow/$run/final.def"
 gds = "build/flow/$run/final.gds"
-
-# a metal-only change: the cells, their places and the fill, the wiring on M8
-# and M9 and the vias to them, the pins and the outline stay as in the base
-[frozen]
-start = "build/flow/$base_run/final.def"
-keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "release 1.2 changes only signal wires and vias on M1 to M7 of the 1.1 layout, whose final DEF is the start"
 
 [[mode]]
 name = "func"
@@ -54,12 +43,10 @@ scheme = "synchroniser"
 from = ["u_ingress.u_fifo.wr_stopped*", "u_ingress.u_fifo.rd_stopped*"]
 reason = "stop flags of the FIFO's stop and clear handshake"
 
-# the reset as the FIFO holds it leaves each side from one flip-flop, a spare
-# of the metal-only change (write side spare_c66_dff0, read side
-# spare_c51_dff0, as the change's patch map lists them)
+# the reset as the FIFO holds it leaves each side from one flip-flop
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_c66_dff0", "spare_c51_dff0"]
+from = ["u_ingress.u_fifo.wr_reset_sent_n*", "u_ingress.u_fifo.rd_reset_sent_n*"]
 reason = "each side's held reset, brought into the other side to stop and clear it"
 
 [[crossing]]

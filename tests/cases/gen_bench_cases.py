@@ -36,6 +36,7 @@ class Case:
     unchecked: bool = False
     kernel: str = "default"
     reset_tails_before: bool = False
+    seed: int = None
 
 
 @dataclass
@@ -115,7 +116,8 @@ def build(run, kernel, rng):
         tables["written"] = changed_kernel(kernel, run.kernel_writes)
 
     for case in run.cases:
-        payload = bytes(rng.randrange(256) for _ in range(payload_length(case)))
+        source = rng if case.seed is None else random.Random(case.seed)
+        payload = bytes(source.randrange(256) for _ in range(payload_length(case)))
         frame = model.Frame(case.channel, case.scheme, payload, case.reserved)
         frame_beats = apply_fault(model.payload_beats(frame), case.fault)
         valid = is_valid(case)
@@ -175,8 +177,13 @@ def runs(rng):
     # output, being stored, waiting in the fifo
     result.append(Run("reset_axil", [Case(30, 1), Case(31, 5), Case(32, 0)]))
 
-    # a dropped frame offered after each reset, then a good one
-    result.append(Run("reset_short", [Case(41, 7, length=32), Case(40, 4)]))
+    # A dropped frame is offered after each reset, then a good one. The short
+    # pulses meet a valid frame and dropped frames of four beats and of one
+    # beat, which draw from seeds of their own and leave the shared draw to
+    # the other runs.
+    result.append(Run("reset_short", [Case(41, 7, length=32), Case(40, 4),
+                                      Case(42, 0, seed=42), Case(43, 6, length=8, seed=43),
+                                      Case(44, 7, length=32, seed=44)]))
 
     # a dropped frame swept against the resets, then a good one
     result.append(Run("reset_sweep", [Case(51, 6, length=32), Case(50, 2)]))

@@ -3,36 +3,55 @@ module fltx_ingress_tb;
   timeunit 1ps;
   timeprecision 10fs;
 
-  localparam int FRAMES_MAX = 4096;
-  localparam int RESETS_MAX = 1024;
-  localparam realtime RESET_MINIMUM = 64000.0;
+  localparam int FRAMES_MAX = 16384;
+  localparam int RESETS_MAX = 16384;
+  localparam realtime RESET_LENGTH = 64000.0;
   localparam realtime SWEEP_STEP = 53.0;
 
   // bounds after a reset pin falls or the last one rises, in mac cycles
   // except the core side's return, which is in core cycles
   localparam int STOP_MAC_LIMIT = 5;
-  localparam int STOP_CORE_LIMIT = 8;
-  localparam int RESTART_LIMIT = 14;
-  localparam int READ_RESTART_LIMIT = 16;
+  localparam int STOP_CORE_LIMIT = 9;
+  localparam int RESTART_LIMIT = 30;
+  localparam int READ_RESTART_LIMIT = 34;
 
-  // mac edges, as a mask of the sampled core reset, at which tready must be low
+  // The fifo holds each side's reset for 15 of its cycles after the
+  // functional reset ends, so a held reset ends at the 19th edge after its
+  // pin rises, or the 20th when the reset synchronizer resolves late. The
+  // return is also counted from the last edge at which either side's held
+  // reset is seen, which leaves the two crossings and the stop flag.
+  localparam int HOLD_CYCLES = 15;
+  localparam int HOLD_END_FIRST = HOLD_CYCLES + 4;
+  localparam int HOLD_END_LAST = HOLD_CYCLES + 5;
+  localparam int HOLD_RESTART_LIMIT = 10;
+  localparam int HOLD_READ_RESTART_LIMIT = 12;
+
+  // mac edges, as a mask of the sampled core side's held reset, at which
+  // tready must be low. The held reset leaves through a flip-flop, so it
+  // reaches the other side's synchronizer a core cycle after it changes.
 `ifdef FLTX_SYNC_LATE
   // a synchronizer may take one cycle more and its input up to 740 ps, so the
-  // core reset stops the write side up to two mac cycles later but never
-  // releases it earlier, and the sweep covers a whole round trip of a pointer
-  localparam logic [4:0] CORE_STOPPED = 5'b11100;
+  // core side's held reset stops the write side up to three mac cycles later
+  // but never releases it earlier, and the sweep covers a whole round trip of
+  // a pointer
+  localparam logic [5:0] CORE_STOPPED = 6'b111100;
   localparam int SWEEP_STEPS = 160;
 `else
-  localparam logic [4:0] CORE_STOPPED = 5'b00100;
+  localparam logic [5:0] CORE_STOPPED = 6'b001100;
   localparam int SWEEP_STEPS = 80;
 `endif
 
-  // a beat taken up to EXPOSED_BEFORE after a reset pin falls can still
+  // A beat taken up to EXPOSED_BEFORE after a reset pin falls can still
   // be cleared, and a commit or drop up to EXPOSED_AFTER after the fall
-  // can still come from a frame that began before it
+  // can still come from a frame that began before it. The core side stops
+  // at most 7 ns after a mac pin falls: three mac edges to the reset, one
+  // to the held reset's register, 740 ps and three core edges.
   localparam realtime EXPOSED_BEFORE = 10000.0;
-  localparam realtime EXPOSED_AFTER = 6000.0;
-  localparam realtime TIME_LIMIT = 400.0e6;
+  localparam realtime EXPOSED_AFTER = 8000.0;
+  localparam realtime PAIR_GAP_STEP = 500.0;
+  localparam int SHORT_MINIMUM = 4;
+  localparam int PAIR_GAPS = 20;
+  localparam realtime TIME_LIMIT = 2.0e9;
 
   localparam int VALID = 0;
   localparam int BAD_SCHEME = 1;
@@ -185,6 +204,10 @@ module fltx_ingress_tb;
     int          frame;
     int          beats;
     logic [7:0]  keep;
+    if (frames_made == FRAMES_MAX) begin
+      fail("too many frames");
+      $finish;
+    end
     frame = frames_made;
     frame_length[frame] = payload_bytes(scheme);
     frame_user[frame] = {21'd0, 3'(scheme), 8'(random_word())};
@@ -252,16 +275,23 @@ module fltx_ingress_tb;
   realtime reset_fall [RESETS_MAX];
   int      resets;
 
+  // the falls are in time order, so the search stops at the first one
+  // before the frame's window
   function automatic bit exposed(input int frame, input realtime now);
-    for (int i = 0; i < resets; i++) begin
-      if (reset_fall[i] > frame_first_time[frame] - EXPOSED_BEFORE && reset_fall[i] <= now - EXPOSED_AFTER) begin
+    for (int i = resets - 1; i >= 0; i--) begin
+      if (reset_fall[i] <= frame_first_time[frame] - EXPOSED_BEFORE) begin
+        break;
+      end
+      if (reset_fall[i] <= now - EXPOSED_AFTER) begin
         return 1'b1;
       end
     end
     return 1'b0;
   endfunction
 
-  // mac side driver
+  // mac side driver, reset by any pulse of its pin, even one between two
+  // of its edges
+  bit  mac_pin_fell;
   int  drive_frame = -1;
   int  drive_beat;
   int  drive_next;
@@ -289,9 +319,10 @@ module fltx_ingress_tb;
         drive_beat++;
       end
     end
-    if (!mac_rst_n) begin
+    if (!mac_rst_n || mac_pin_fell) begin
       s_axis_tvalid <= 1'b0;
       drive_frame = -1;
+      mac_pin_fell = 1'b0;
     end else if (!s_axis_tvalid || accepted) begin
       if (drive_frame < 0 && !mac_pause && drive_next < frames_made) begin
         drive_frame = drive_next;
@@ -320,11 +351,19 @@ module fltx_ingress_tb;
     end
   end
 
-  // ready while stopped, and the stop and restart times in mac cycles
+  always @(negedge mac_rst_n) begin
+    mac_pin_fell = 1'b1;
+  end
+
+  // ready while a side is stopped, and the stop and restart times in mac
+  // cycles. The stopped test takes each side's held reset, which covers the
+  // functional reset and the fifo's lengthening of a short one.
   logic [3:0] mac_rst_history = '0;
-  logic [4:0] core_rst_history = '0;
+  logic [5:0] core_rst_history = '0;
   bit         checks_armed;
   bit         port_checks = 1'b1;
+  int         mac_edges;
+  int         core_edges;
   int         stop_edges;
   int         restart_edges;
   bit         stop_pending;
@@ -334,8 +373,47 @@ module fltx_ingress_tb;
   int         stop_maximum;
   int         restart_minimum = 1000;
   int         restart_maximum;
+  logic       hold_active;
+  bit         hold_restart_pending;
+  bit         hold_restart_seen;
+  int         hold_restart_edges;
+  int         hold_restart_minimum = 1000;
+  int         hold_restart_maximum;
+
+  assign hold_active = dut.u_fifo.wr_reset || dut.u_fifo.rd_reset;
+
+  // where each side's held reset ends, in edges of its own clock after
+  // its pin rose
+  int  mac_rise_edge;
+  int  core_rise_edge;
+  bit  write_hold_pending;
+  bit  write_hold_seen;
+  int  write_hold_last;
+  bit  read_hold_pending;
+  bit  read_hold_seen;
+  int  read_hold_last;
+  int  hold_end_minimum = 1000;
+  int  hold_end_maximum;
+
+  function automatic void check_hold_end(input string side, input int edges);
+    if (edges < HOLD_END_FIRST || edges > HOLD_END_LAST) begin
+      fail($sformatf("%s side's held reset ends at edge %0d after the pin rose", side, edges));
+    end
+    hold_end_minimum = edges < hold_end_minimum ? edges : hold_end_minimum;
+    hold_end_maximum = edges > hold_end_maximum ? edges : hold_end_maximum;
+  endfunction
 
   always @(posedge mac_clk) begin
+    mac_edges++;
+    if (write_hold_pending) begin
+      if (dut.u_fifo.wr_reset) begin
+        write_hold_seen = 1'b1;
+        write_hold_last = mac_edges;
+      end else if (write_hold_seen) begin
+        write_hold_pending = 1'b0;
+        check_hold_end("write", write_hold_last - mac_rise_edge);
+      end
+    end
     if (checks_armed && port_checks) begin
       if ($isunknown(s_axis_tready)) begin
         fail("s_axis_tready unknown");
@@ -343,9 +421,12 @@ module fltx_ingress_tb;
       if (s_axis_tready && (mac_rst_history != 4'd0 || (core_rst_history & CORE_STOPPED) == CORE_STOPPED)) begin
         fail("s_axis_tready high while a side is stopped");
       end
+      if (s_axis_tvalid && s_axis_tready && mac_rst) begin
+        fail("s_axis_ handshake at an edge where the mac side's reset acts");
+      end
     end
-    mac_rst_history <= {mac_rst_history[2:0], mac_rst};
-    core_rst_history <= {core_rst_history[3:0], rst};
+    mac_rst_history <= {mac_rst_history[2:0], dut.u_fifo.wr_reset};
+    core_rst_history <= {core_rst_history[4:0], dut.u_fifo.rd_reset};
     if (stop_pending) begin
       stop_edges++;
       if (!s_axis_tready) begin
@@ -368,15 +449,47 @@ module fltx_ingress_tb;
         restart_maximum = restart_edges > restart_maximum ? restart_edges : restart_maximum;
       end
     end
+    if (hold_restart_pending) begin
+      if (hold_active) begin
+        hold_restart_seen = 1'b1;
+        hold_restart_edges = 0;
+      end else if (hold_restart_seen) begin
+        hold_restart_edges++;
+        if (s_axis_tready) begin
+          hold_restart_pending = 1'b0;
+          if (hold_restart_edges > HOLD_RESTART_LIMIT) begin
+            fail($sformatf("s_axis_tready back only %0d mac cycles after the held resets ended", hold_restart_edges));
+          end
+          hold_restart_minimum = hold_restart_edges < hold_restart_minimum ? hold_restart_edges : hold_restart_minimum;
+          hold_restart_maximum = hold_restart_edges > hold_restart_maximum ? hold_restart_edges : hold_restart_maximum;
+        end
+      end
+    end
   end
 
   // the core side reads again, in core cycles after the reset pins rise
+  // and after the held resets end
   int read_restart_edges;
   bit read_restart_pending;
   int read_restart_minimum = 1000;
   int read_restart_maximum;
+  bit hold_read_restart_pending;
+  bit hold_read_restart_seen;
+  int hold_read_restart_edges;
+  int hold_read_restart_minimum = 1000;
+  int hold_read_restart_maximum;
 
   always @(posedge clk) begin
+    core_edges++;
+    if (read_hold_pending) begin
+      if (dut.u_fifo.rd_reset) begin
+        read_hold_seen = 1'b1;
+        read_hold_last = core_edges;
+      end else if (read_hold_seen) begin
+        read_hold_pending = 1'b0;
+        check_hold_end("read", read_hold_last - core_rise_edge);
+      end
+    end
     if (read_restart_pending) begin
       read_restart_edges++;
       if (dut.u_fifo.rd_run) begin
@@ -386,6 +499,22 @@ module fltx_ingress_tb;
         end
         read_restart_minimum = read_restart_edges < read_restart_minimum ? read_restart_edges : read_restart_minimum;
         read_restart_maximum = read_restart_edges > read_restart_maximum ? read_restart_edges : read_restart_maximum;
+      end
+    end
+    if (hold_read_restart_pending) begin
+      if (hold_active) begin
+        hold_read_restart_seen = 1'b1;
+        hold_read_restart_edges = 0;
+      end else if (hold_read_restart_seen) begin
+        hold_read_restart_edges++;
+        if (dut.u_fifo.rd_run) begin
+          hold_read_restart_pending = 1'b0;
+          if (hold_read_restart_edges > HOLD_READ_RESTART_LIMIT) begin
+            fail($sformatf("core side reads again only %0d core cycles after the held resets ended", hold_read_restart_edges));
+          end
+          hold_read_restart_minimum = hold_read_restart_edges < hold_read_restart_minimum ? hold_read_restart_edges : hold_read_restart_minimum;
+          hold_read_restart_maximum = hold_read_restart_edges > hold_read_restart_maximum ? hold_read_restart_edges : hold_read_restart_maximum;
+        end
       end
     end
   end
@@ -408,6 +537,36 @@ module fltx_ingress_tb;
       fail($sformatf("read side runs again with pointer %0d", dut.u_fifo.rd_ptr));
     end
     read_running <= dut.u_fifo.rd_run;
+  end
+
+  // A side runs again only once the other side has left stop too
+  // (microarchitecture, Ingress). Each side sees the other's stopped flag
+  // through a synchronizer, so where a side starts to run, the other side may
+  // have stopped again since, but for no longer than that crossing takes. The
+  // write side's flag reaches the read side at most four core edges after it
+  // changes, the 740 ps input and a late resolution included, which spans at
+  // most three mac edges; the read side's flag reaches the write side at most
+  // 3.74 ns after it changes, which spans at most six core edges. A side that
+  // starts while the other has been stopped for longer did not wait for it.
+  localparam int WRITE_STOPPED_CROSSING = 4;
+  localparam int READ_STOPPED_CROSSING = 7;
+  int write_stopped_edges;
+  int read_stopped_edges;
+
+  always @(posedge mac_clk) begin
+    if (checks_armed && dut.u_fifo.wr_run && !write_running && read_stopped_edges > READ_STOPPED_CROSSING) begin
+      fail($sformatf("write side runs again while the read side has been stopped for %0d core cycles",
+        read_stopped_edges));
+    end
+    write_stopped_edges <= dut.u_fifo.wr_stopped === 1'b1 ? write_stopped_edges + 1 : 0;
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && dut.u_fifo.rd_run && !read_running && write_stopped_edges > WRITE_STOPPED_CROSSING) begin
+      fail($sformatf("read side runs again while the write side has been stopped for %0d mac cycles",
+        write_stopped_edges));
+    end
+    read_stopped_edges <= dut.u_fifo.rd_stopped === 1'b1 ? read_stopped_edges + 1 : 0;
   end
 
   // payload bank control and consumer
@@ -498,7 +657,8 @@ module fltx_ingress_tb;
       match_next = frame + 1;
       return;
     end
-    fail(commit ? "commit without a frame" : "drop without a frame");
+    fail($sformatf("%s without a frame, %0.1f ns after the last reset pin fell", commit ? "commit" : "drop",
+                   resets > 0 ? (now - reset_fall[resets - 1]) / 1000.0 : 0.0));
   endfunction
 
   always @(posedge clk) begin
@@ -550,7 +710,12 @@ module fltx_ingress_tb;
     repeat (count) @(posedge mac_clk);
   endtask
 
+  // A pin changes 1.13 ps after the caller's time, which keeps it off every
+  // edge of both clocks (whole picoseconds for mac_clk, multiples of 50 fs
+  // for core_clk), where the outcome would depend on the order of the
+  // simulator's events rather than on the design.
   task automatic reset_pins(input bit mac, input bit core, input realtime length);
+    #1.13;
     if (resets == RESETS_MAX) begin
       fail("too many resets");
     end else begin
@@ -563,34 +728,58 @@ module fltx_ingress_tb;
       stop_pending = 1'b1;
     end
     if (mac) begin
+      write_hold_pending = 1'b0;
       mac_rst_n = 1'b0;
     end
     if (core) begin
+      read_hold_pending = 1'b0;
       core_rst_n = 1'b0;
     end
     #(length);
     mac_rst_n = 1'b1;
     core_rst_n = 1'b1;
+    if (mac) begin
+      mac_rise_edge = mac_edges;
+      write_hold_seen = 1'b0;
+      write_hold_pending = 1'b1;
+    end
+    if (core) begin
+      core_rise_edge = core_edges;
+      read_hold_seen = 1'b0;
+      read_hold_pending = 1'b1;
+    end
     restart_edges = 0;
     restart_pending = 1'b1;
     read_restart_edges = 0;
     read_restart_pending = 1'b1;
+    hold_restart_seen = 1'b0;
+    hold_restart_pending = 1'b1;
+    hold_read_restart_seen = 1'b0;
+    hold_read_restart_pending = 1'b1;
   endtask
 
   task automatic wait_restart();
     int count;
     count = 0;
-    while ((restart_pending || read_restart_pending) && count < 200) begin
+    while ((restart_pending || read_restart_pending || hold_restart_pending || hold_read_restart_pending
+            || write_hold_pending || read_hold_pending) && count < 200) begin
       @(posedge mac_clk);
       count++;
     end
-    if (restart_pending) begin
+    if (restart_pending || hold_restart_pending) begin
       fail("s_axis_tready did not rise after a reset");
       restart_pending = 1'b0;
+      hold_restart_pending = 1'b0;
     end
-    if (read_restart_pending) begin
+    if (read_restart_pending || hold_read_restart_pending) begin
       fail("core side did not read again after a reset");
       read_restart_pending = 1'b0;
+      hold_read_restart_pending = 1'b0;
+    end
+    if (write_hold_pending || read_hold_pending) begin
+      fail("held reset did not end");
+      write_hold_pending = 1'b0;
+      read_hold_pending = 1'b0;
     end
   endtask
 
@@ -659,32 +848,66 @@ module fltx_ingress_tb;
     end
   endtask
 
-`ifdef FLTX_SHORT_RESETS
-  // a pin pulse of any length, without the port bookkeeping of reset_pins
-  task automatic short_pulse(input bit mac, input bit core, input realtime length);
-    if (mac) begin
-      mac_rst_n = 1'b0;
+  // pin pulses in cycles of the pulsed reset's clock, the mac clock's for
+  // both, where 0 stands for 0.3 of a cycle
+  function automatic realtime short_length(input bit mac, input int cycles);
+    realtime period;
+    period = mac ? 1000.0 : 740.7;
+    return cycles == 0 ? 0.3 * period : real'(cycles) * period;
+  endfunction
+
+  task automatic short_sweep(input int which, input int first, input int last);
+    release_maximum = 20;
+    gap_percent = 10;
+    for (int cycles = first; cycles <= last; cycles++) begin
+      int failing;
+      failing = 0;
+      for (int step = 0; step < short_steps; step++) begin
+        int errors_before;
+        errors_before = errors;
+        if (frames_made - drive_next < 3) begin
+          make_mixed_frames(4, 20);
+        end
+        wait_handshakes(1 + random_below(12));
+        #(SWEEP_STEP * step);
+        reset_pins(which != 1, which != 0, short_length(which != 1, cycles));
+        short_resets++;
+        wait_restart();
+        failing += errors > errors_before;
+      end
+      if (failing > 0) begin
+        $display("fltx_ingress_tb: %0d of %0d short resets of %0d cycles fail a check", failing, short_steps, cycles);
+      end
     end
-    if (core) begin
-      core_rst_n = 1'b0;
-    end
-    #(length);
-    mac_rst_n = 1'b1;
-    core_rst_n = 1'b1;
   endtask
 
-  task automatic wait_running();
-    int count;
-    count = 0;
-    while (!(dut.u_fifo.wr_run && dut.u_fifo.rd_run && !mac_rst && !rst) && count < 200) begin
-      @(posedge mac_clk);
-      count++;
+  // Two resets, the second falling 0 to 10 ns after the first rises, on
+  // the same pins or the other ones, in every order. A short pair takes
+  // random pulses of 4 to 14 cycles.
+  int pairs;
+
+  task automatic paired_resets(input bit short);
+    gap_percent = 10;
+    release_maximum = 20;
+    for (int first = 0; first < 3; first++) begin
+      for (int second = 0; second < 3; second++) begin
+        for (int gap = 0; gap <= PAIR_GAPS; gap++) begin
+          if (frames_made - drive_next < 3) begin
+            make_mixed_frames(4, 20);
+          end
+          wait_handshakes(1 + random_below(20));
+          #(real'(random_below(1000)));
+          reset_pins(first != 1, first != 0, short ? short_length(first != 1, SHORT_MINIMUM + random_below(11)) : RESET_LENGTH);
+          #(PAIR_GAP_STEP * real'(gap));
+          reset_pins(second != 1, second != 0, short ? short_length(second != 1, SHORT_MINIMUM + random_below(11)) : RESET_LENGTH);
+          wait_restart();
+          pairs++;
+        end
+      end
     end
-    if (count == 200) begin
-      fail("fifo sides not both running 200 mac cycles after a short reset");
-    end
+    make_mixed_frames(6, 30);
+    drain();
   endtask
-`endif
 
   function automatic void check_lost();
     for (int frame = match_next; frame < frames_made; frame++) begin
@@ -721,8 +944,8 @@ module fltx_ingress_tb;
     void'($value$plusargs("random_resets=%d", random_resets));
     short_steps = SWEEP_STEPS;
     void'($value$plusargs("short_steps=%d", short_steps));
-    short_first = 1;
-    short_last = 10;
+    short_first = SHORT_MINIMUM;
+    short_last = 14;
     void'($value$plusargs("short_first=%d", short_first));
     void'($value$plusargs("short_last=%d", short_last));
     random_state = mix(seed);
@@ -744,7 +967,7 @@ module fltx_ingress_tb;
     #1.0;
     mac_rst_n = 1'b0;
     core_rst_n = 1'b0;
-    #(RESET_MINIMUM + real'(random_below(5000)));
+    #(RESET_LENGTH + real'(random_below(5000)));
     if (random_below(2) == 0) begin
       core_rst_n = 1'b1;
       #(real'(random_below(3000)));
@@ -787,7 +1010,7 @@ module fltx_ingress_tb;
     gap_percent = 0;
     make_mixed_frames(4, 0);
     wait_full();
-    reset_pins(1'b1, 1'b0, RESET_MINIMUM);
+    reset_pins(1'b1, 1'b0, RESET_LENGTH);
     consumer_hold = 1'b0;
     make_mixed_frames(3, 0);
     wait_restart();
@@ -798,7 +1021,7 @@ module fltx_ingress_tb;
     consumer_hold = 1'b1;
     make_mixed_frames(4, 0);
     wait_full();
-    reset_pins(1'b0, 1'b1, RESET_MINIMUM);
+    reset_pins(1'b0, 1'b1, RESET_LENGTH);
     consumer_hold = 1'b0;
     make_mixed_frames(3, 0);
     wait_restart();
@@ -809,7 +1032,7 @@ module fltx_ingress_tb;
     mac_pause = 1'b1;
     make_mixed_frames(3, 0);
     mac_cycles(20);
-    reset_pins(1'b0, 1'b1, RESET_MINIMUM);
+    reset_pins(1'b0, 1'b1, RESET_LENGTH);
     mac_pause = 1'b0;
     wait_restart();
     drain();
@@ -819,14 +1042,14 @@ module fltx_ingress_tb;
     consumer_hold = 1'b1;
     make_mixed_frames(4, 0);
     wait_full();
-    reset_pins(1'b1, 1'b1, RESET_MINIMUM);
+    reset_pins(1'b1, 1'b1, RESET_LENGTH);
     consumer_hold = 1'b0;
     make_mixed_frames(3, 0);
     wait_restart();
     drain();
     gap_percent = 30;
 
-    // minimum-length resets swept over the transfer between the clocks
+    // 64 ns resets swept over the transfer between the clocks
     for (int which = 0; which < 3; which++) begin
       $display("fltx_ingress_tb: sweep %0s", which == 0 ? "mac" : (which == 1 ? "core" : "both"));
       release_maximum = 20;
@@ -840,7 +1063,7 @@ module fltx_ingress_tb;
         end
         wait_handshakes(1 + random_below(20));
         #(SWEEP_STEP * step);
-        reset_pins(which != 1, which != 0, RESET_MINIMUM);
+        reset_pins(which != 1, which != 0, RESET_LENGTH);
         wait_restart();
       end
       drain();
@@ -856,58 +1079,52 @@ module fltx_ingress_tb;
       make_mixed_frames(3, 30);
       wait_handshakes(1 + random_below(200));
       #(real'(random_below(1000)));
-      reset_pins(which != 1, which != 0, RESET_MINIMUM + real'(random_below(150000)));
+      reset_pins(which != 1, which != 0, RESET_LENGTH + real'(random_below(150000)));
       wait_restart();
     end
     make_mixed_frames(6, 30);
     drain();
 
+    $display("fltx_ingress_tb: paired resets");
+    paired_resets(1'b0);
+
 `ifdef FLTX_SHORT_RESETS
-    // Reset pulses of 1 to 10 cycles of the reset's clock are below the
-    // specified minimum, so the interface promises nothing at the ports and
-    // the port and frame checks are off. Only the fifo's own rules are
-    // judged, by its assertions and the pointer checks above.
+    // Pulses from the specified minimum of four edges of the pulsed reset's
+    // clock up to 14 cycles, swept over the transfer between the clocks
+    // with every check on. A count of the pulses that fail a check is
+    // printed for each length.
+    for (int which = 0; which < 3; which++) begin
+      $display("fltx_ingress_tb: short resets %0s", which == 0 ? "mac" : (which == 1 ? "core" : "both"));
+      short_sweep(which, short_first, short_last);
+    end
+    make_mixed_frames(6, 30);
+    drain();
+
+    $display("fltx_ingress_tb: paired short resets");
+    paired_resets(1'b1);
+
+    // Below the minimum a mac that leaves its reset with the pin can hand
+    // over a beat at the edge where the block's own reset first acts, so
+    // these pulses are judged on the fifo's own rules only, by its
+    // assertions and the pointer checks above.
     check_lost();
     port_checks = 1'b0;
     for (int which = 0; which < 3; which++) begin
-      $display("fltx_ingress_tb: short resets %0s, below the specified minimum", which == 0 ? "mac" : (which == 1 ? "core" : "both"));
-      release_maximum = 20;
-      gap_percent = 10;
-      for (int cycles = short_first; cycles <= short_last; cycles++) begin
-        int failing;
-        failing = 0;
-        for (int step = 0; step < short_steps; step++) begin
-          int errors_before;
-          errors_before = errors;
-          if (frames_made - drive_next < 3) begin
-            make_mixed_frames(4, 20);
-          end
-          wait_handshakes(1 + random_below(12));
-          #(SWEEP_STEP * step);
-          short_pulse(which != 1, which != 0, cycles * (which == 1 ? 740.7 : 1000.0));
-          short_resets++;
-          wait_running();
-          failing += errors > errors_before;
-        end
-        if (failing > 0) begin
-          $display("fltx_ingress_tb: %0d of %0d short resets of %0d cycles fail a pointer check", failing, short_steps, cycles);
-        end
-      end
+      $display("fltx_ingress_tb: resets %0s below the minimum", which == 0 ? "mac" : (which == 1 ? "core" : "both"));
+      short_sweep(which, 0, SHORT_MINIMUM - 1);
     end
-
-    // a reset of the minimum length, then whole frames with every check
     mac_pause = 1'b1;
     mac_cycles(20);
     #(real'(random_below(1000)));
-    reset_pins(1'b1, 1'b1, RESET_MINIMUM);
+    reset_pins(1'b1, 1'b1, short_length(1'b1, SHORT_MINIMUM));
     wait_restart();
     drive_next = frames_made;
     match_next = frames_made;
     port_checks = 1'b1;
     mac_pause = 1'b0;
-    $display("fltx_ingress_tb: %0d short resets, traffic after a minimum reset", short_resets);
     make_mixed_frames(8, 30);
     drain();
+    $display("fltx_ingress_tb: %0d short resets", short_resets);
 `endif
 
     check_lost();
@@ -922,6 +1139,10 @@ module fltx_ingress_tb;
              stop_minimum, stop_maximum, restart_minimum, restart_maximum);
     $display("fltx_ingress_tb: core cycles from release to reading again %0d..%0d",
              read_restart_minimum, read_restart_maximum);
+    $display("fltx_ingress_tb: from the end of the held resets, mac cycles to ready high %0d..%0d, core cycles to reading again %0d..%0d",
+             hold_restart_minimum, hold_restart_maximum, hold_read_restart_minimum, hold_read_restart_maximum);
+    $display("fltx_ingress_tb: a held reset ends at edge %0d..%0d after its pin rose; %0d paired resets",
+             hold_end_minimum, hold_end_maximum, pairs);
     if (errors == 0 && frames_stored > 0 && frames_dropped > 0) begin
       $display("BENCH PASS");
     end else begin

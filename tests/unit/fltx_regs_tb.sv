@@ -6,8 +6,11 @@ module fltx_regs_tb #(
   timeprecision 10fs;
 
   localparam realtime CORE_HALF_PERIOD = 370.35;
-  localparam int CORE_RESET_CYCLES = 86;
-  localparam int AXIL_RESET_CYCLES = 43;
+  // A pin held low across the specified four edges of its clock gives a
+  // functional reset of six cycles, five when the reset synchronizer
+  // asserts late, so the resets here start at five cycles.
+  localparam int CORE_RESET_CYCLES = 5;
+  localparam int AXIL_RESET_CYCLES = 5;
   localparam int TIMEOUT_CYCLES = 3000;
   localparam int RANDOM_STEPS = 600;
   localparam realtime TIME_LIMIT = 400.0e6;
@@ -586,9 +589,10 @@ module fltx_regs_tb #(
     model_axil_reset();
   endtask
 
-  // returns at the first axil edge at or after the release of a reset
+  // returns at the first axil edge at or after the release of the last
+  // reset, since the two may end in either order
   task automatic wait_reset_end();
-    if (rst || axil_rst) begin
+    while (rst || axil_rst) begin
       @(negedge rst or negedge axil_rst);
     end
     if ($realtime - axil_rise_time > 2 * DRIVE_SKEW) begin
@@ -596,8 +600,10 @@ module fltx_regs_tb #(
     end
   endtask
 
-  // a read offered in the first cycle after a reset must be taken
-  // as soon as in normal operation
+  // A read offered in the first cycle after a reset must be taken as soon
+  // as in normal operation. A response to a request cut by a short reset
+  // may still be offered then, and the slave takes the read only once the
+  // master has taken that response.
   task automatic first_cycle_read(input logic [15:0] address);
     logic [31:0] expected_data;
     logic [1:0]  expected;
@@ -605,6 +611,9 @@ module fltx_regs_tb #(
     logic [1:0]  response;
     int          edges;
     wait_reset_end();
+    while (s_axil_bvalid || s_axil_rvalid) begin
+      @(posedge axil_clk);
+    end
     expected = expected_read(address, expected_data);
     read_request(address, edges);
     if (edges > 3) begin
