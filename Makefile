@@ -12,6 +12,11 @@ PYTHON ?= python3
 
 VERIFY_BUILD := $(CURDIR)/build/verify
 
+# kit cells for the simulator. The memory clock gate's cell has the function
+# of ICGx1, so its model is the ICGx1 model under the cell's own name
+GATE_MODEL := build/verify/models/ICGx8DC_ASAP7_75t_L.sv
+SIMULATION_MODELS := $(wildcard tb/models/*.sv) $(GATE_MODEL)
+
 UNIT_BUILD := $(VERIFY_BUILD)/unit
 UNIT_BENCHES := fltx_cc_solver_tb fltx_ifft64_tb fltx_cp_window_tb fltx_encoder_chain_tb fltx_ingress_tb \
   fltx_ingress_late_tb fltx_ingress_short_tb fltx_regs_tb
@@ -25,6 +30,11 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS
 
 all: place placed-reports
 
+# the memory clock gate's model
+$(GATE_MODEL): tb/models/ICGx1_ASAP7_75t_L.sv
+	@mkdir -p $(@D)
+	sed 's/^module ICGx1_ASAP7_75t_L /module ICGx8DC_ASAP7_75t_L /' $< > $@
+
 # vectors from the reference model
 cases:
 	$(PYTHON) model/gen_unit_cases.py --out tests/cases/unit
@@ -36,7 +46,7 @@ unit_top = $(or $(UNIT_TOP_$*),$*)
 
 unit: $(UNIT_BENCHES:%=$(UNIT_BUILD)/%.pass)
 
-$(UNIT_BUILD)/%.pass: tests/unit/%.f $(wildcard tests/unit/*.sv) tests/unit/run_starts.py $(RTL_FILES)
+$(UNIT_BUILD)/%.pass: tests/unit/%.f $(wildcard tests/unit/*.sv) tests/unit/run_starts.py $(RTL_FILES) $(GATE_MODEL)
 	@mkdir -p $(UNIT_BUILD)/$*
 	@echo 'bind $(unit_top) fltx_start_probe start_probe();' > $(UNIT_BUILD)/$*/start_probe.sv
 	verilator $(UNIT_FLAGS) -f tests/unit/$*.f tests/unit/fltx_start_probe.sv $(UNIT_BUILD)/$*/start_probe.sv \
@@ -72,10 +82,10 @@ BENCH_STARTS := ones,seed1,seed2,seed3
 
 .PHONY: bench-starts handshake-mutants mutant-proof
 
-bench-starts: $(RTL_FILES) tb/fltx_tb.sv tests/unit/fltx_start_probe.sv tests/unit/run_starts.py
+bench-starts: $(RTL_FILES) $(GATE_MODEL) tb/fltx_tb.sv tests/unit/fltx_start_probe.sv tests/unit/run_starts.py
 	@mkdir -p $(BENCH_STARTS_BUILD)
 	@echo 'bind fltx_tb fltx_start_probe start_probe();' > $(BENCH_STARTS_BUILD)/start_probe.sv
-	verilator $(UNIT_FLAGS) $(wildcard tb/models/*.sv) $(RTL_FILES) tb/fltx_tb.sv \
+	verilator $(UNIT_FLAGS) $(SIMULATION_MODELS) $(RTL_FILES) tb/fltx_tb.sv \
 	  tests/unit/fltx_start_probe.sv $(BENCH_STARTS_BUILD)/start_probe.sv --top-module fltx_tb \
 	  -Mdir $(BENCH_STARTS_BUILD)/obj -o sim > $(BENCH_STARTS_BUILD)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_STARTS_BUILD)/build.log; exit 1; }
@@ -90,10 +100,10 @@ BENCH_LATE_STARTS := seed1,seed2,seed3
 
 .PHONY: bench-late
 
-bench-late: $(RTL_FILES) tb/fltx_tb.sv tests/unit/fltx_start_probe.sv tests/unit/run_starts.py
+bench-late: $(RTL_FILES) $(GATE_MODEL) tb/fltx_tb.sv tests/unit/fltx_start_probe.sv tests/unit/run_starts.py
 	@mkdir -p $(BENCH_LATE_BUILD)
 	@echo 'bind fltx_tb fltx_start_probe start_probe();' > $(BENCH_LATE_BUILD)/start_probe.sv
-	verilator $(UNIT_FLAGS) +define+FLTX_SYNC_LATE $(wildcard tb/models/*.sv) $(RTL_FILES) tb/fltx_tb.sv \
+	verilator $(UNIT_FLAGS) +define+FLTX_SYNC_LATE $(SIMULATION_MODELS) $(RTL_FILES) tb/fltx_tb.sv \
 	  tests/unit/fltx_start_probe.sv $(BENCH_LATE_BUILD)/start_probe.sv --top-module fltx_tb \
 	  -Mdir $(BENCH_LATE_BUILD)/obj -o sim > $(BENCH_LATE_BUILD)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_LATE_BUILD)/build.log; exit 1; }
@@ -143,6 +153,12 @@ HISTORY_COMMIT := cae495765894953e1070c6e7b6ed114b0c00a175
 HISTORY_DIR := build/history/release_1_2
 HISTORY_THREADS := 4
 
+# the history's make runs without the variables of this tree's makefiles and
+# command line, which make exports. Its own settings (hold margin and the
+# like) are ?= defaults, so this tree's values would otherwise replace them
+HISTORY_ENV = env -u MAKEFLAGS -u MFLAGS \
+  $(foreach name,$(.VARIABLES),$(if $(filter file command override,$(firstword $(origin $(name)))),-u '$(name)'))
+
 $(HISTORY_DIR)/tree.stamp: flow/release_1_1_final.sha256 flow/release_1_2_final.sha256
 	@echo "history: $(HISTORY_COMMIT) in $(HISTORY_DIR)"
 	@rm -rf $(HISTORY_DIR)
@@ -162,11 +178,13 @@ endef
 .PHONY: release-1.1 release-1.2
 
 release-1.1: $(HISTORY_DIR)/tree.stamp
-	$(MAKE) -C $(HISTORY_DIR) THREADS=$(HISTORY_THREADS) release-1.1
+	@echo "make -C $(HISTORY_DIR) THREADS=$(HISTORY_THREADS) release-1.1"
+	@$(HISTORY_ENV) $(MAKE) -C $(HISTORY_DIR) THREADS=$(HISTORY_THREADS) release-1.1
 	$(call release_check,release-1.1,$(HISTORY_DIR)/build/flow/base/final.def,flow/release_1_1_final.sha256)
 
 release-1.2: release-1.1
-	$(MAKE) -C $(HISTORY_DIR) THREADS=$(HISTORY_THREADS) metal-change
+	@echo "make -C $(HISTORY_DIR) THREADS=$(HISTORY_THREADS) metal-change"
+	@$(HISTORY_ENV) $(MAKE) -C $(HISTORY_DIR) THREADS=$(HISTORY_THREADS) metal-change
 	$(call release_check,release-1.2,$(HISTORY_DIR)/build/flow/change-1.2/final.def,flow/release_1_2_final.sha256)
 
 # the whole sign-off run of release 1.3 and the project's own checks on its

@@ -4,6 +4,7 @@
     "rtl/fltx_sync.sv",
     "rtl/fltx_reset_sync.sv",
     "rtl/fltx_clock_gate.sv",
+    "rtl/fltx_memory_clock_gate.sv",
     "rtl/fltx_sram_256x32.sv",
     "rtl/fltx_sram_64x28.sv",
     "rtl/fltx_bank_ctrl.sv",

@@ -123,6 +123,25 @@ the request, and an assertion in each wrapper checks that ``rvalid``
 follows every read by exactly that many cycles (microarchitecture,
 Wrappers).
 
+Clocking
+--------
+
+Each macro is clocked through a clock gate in its wrapper
+(``u_clock_gate.u_icg``), an ICGx8DC_ASAP7_75t_L that the layout places at
+the macro's clock pin. The gate is enabled by the registered request that
+drives ``ce_in``, so the macro gets a rising edge only in a cycle in which
+it is read or written, and an idle macro gets none. The gate's test enable
+is ``scan_en``, which opens every gate during scan shift. The address and
+write-data registers at the macro's pins load only with a request and hold
+while the macro is idle. The request, data and ``rvalid`` registers stay on
+the ungated clock, so the read latency above is unchanged.
+
+The clock pin of either shape is 25 fF, and the clock-path slew limit is
+60 ps at every corner. Into 28 fF (the pin and a short wire) the slow-corner
+Liberty view gives ICGx1, the gate of the design's other clock gates, a rise
+of about 325 ps. ICGx8DC gives about 45 ps rise and 33 ps fall, with a delay
+of about 38 ps that is part of the macro's clock arrival.
+
 Placement
 ---------
 
@@ -151,12 +170,12 @@ all macro Liberty power (mW)                       82.7             90.2
 all macro allowance (mW)                           62               68
 ================================  ===============  ===============  ===============
 
-The Liberty power assumes the clock runs at 1.35 GHz into every macro, as
-it does in the layout. On the sign-off workload of the release layout it
-came to 3.76 to 3.77 mW for each macro, 90.4 mW for the 24. The
-specification's allowance is 3 mW for each 256x32 and 1 mW for each 64x28.
-It is not given for the 256x64. The drop analysis adds the allowance to
-the Liberty power of each macro.
+The Liberty power assumes the clock runs at 1.35 GHz into every macro, as it
+did in every layout before release 1.3 (Clocking). On the sign-off workload
+of the release layout it came to 3.76 to 3.77 mW for each macro, 90.4 mW for
+the 24. The specification's allowance is 3 mW for each 256x32 and 1 mW for
+each 64x28. It is not given for the 256x64. The drop analysis adds the
+allowance to the Liberty power of each macro.
 
 The block holds 22 macros of 256x32 rather than the 20 planned at L = 8,
 because L was set to 10 after trial synthesis. Each lane carries its own kernel

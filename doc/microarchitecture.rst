@@ -49,24 +49,29 @@ u_regs                                      fltx_regs
 u_frame_ctrl                                fltx_frame_ctrl
 ==========================================  ===================================
 
+Each wrapper also holds the clock gate of its macro, ``u_clock_gate.u_icg``
+beside ``u_ram`` (for example ``u_interleaver.u_bank0_lo.u_clock_gate.u_icg``).
+The layout finds the gates by that name.
+
 Wrappers
 --------
 
 ``fltx_sram_256x32`` and ``fltx_sram_64x28`` hold the macro (``u_ram``),
-an input register stage (the address register) and a data register at the
-macro's pins.
+its clock gate (``u_clock_gate``), an input register stage (the address
+register) and a data register at the macro's pins.
 
-=========  ====  ===================================================
-Port       Dir   Function
-=========  ====  ===================================================
-clk        in
-req        in    access this cycle (registered, then the macro is enabled)
-we         in    write (with req)
-addr       in    word address
-wdata      in    write data
-rdata      out   read data, READ_LATENCY cycles after req
-rvalid     out   rdata holds a read's result (one cycle)
-=========  ====  ===================================================
+=============  ====  ===================================================
+Port           Dir   Function
+=============  ====  ===================================================
+clk            in
+test_enable    in    opens the macro's clock gate (``scan_en``)
+req            in    access this cycle (registered, then the macro is enabled)
+we             in    write (with req)
+addr           in    word address
+wdata          in    write data
+rdata          out   read data, READ_LATENCY cycles after req
+rvalid         out   rdata holds a read's result (one cycle)
+=============  ====  ===================================================
 
 ``READ_LATENCY`` is a parameter, 3 from ``req`` to ``rdata`` (the address
 register, the macro and the data register). The data register loads only on
@@ -76,12 +81,27 @@ wrapper checks that ``rvalid`` follows each read request by exactly
 one register after ``rdata``, so every read gives registered data within
 three cycles of the address register, bank select included.
 
+The macro is clocked through ``fltx_memory_clock_gate``, enabled by the
+registered request (``req_q``) that also drives ``ce_in``. The gate latches
+its enable while the clock is low, so the macro sees a rising edge exactly in
+the cycles in which ``ce_in`` is high, and an idle macro sees none. The
+address and write-data registers load only with ``req`` and hold while the
+macro is idle. The request register, the data register and ``rvalid`` run on
+the ungated clock, so the read latency is unchanged. A second assertion
+checks that every macro edge comes with a request while ``test_enable`` is
+low. Every unit that holds a wrapper (payload buffer, interleaver,
+subcarrier buffer, solver lanes and window) takes ``test_enable`` from
+``scan_en`` for it.
+
 ``fltx_sync`` is a plain two-stage synchronizer (``d``, ``q``, no reset).
 ``fltx_reset_sync`` takes a reset pin (``rst_n``), its clock and
 ``test_mode``, and gives the functional reset ``rst`` (active high): two
 flip-flops with asynchronous clear, then a ``fltx_sync``, then a test-mode
 selection of the pin. ``fltx_clock_gate`` holds an ICG cell (``clk``,
-``enable``, ``test_enable`` on ``scan_en``, ``gclk``).
+``enable``, ``test_enable`` on ``scan_en``, ``gclk``), ICGx1_ASAP7_75t_L.
+``fltx_memory_clock_gate`` has the same ports and holds the stronger
+ICGx8DC_ASAP7_75t_L, which drives a macro's clock pin within the clock-path
+slew limit (memories, Clocking).
 
 Bank control
 ------------
@@ -249,8 +269,9 @@ address from its points. The broadcast operand is a carrier value or a
 weight. The lane's product takes two stages, the 34-bit accumulate a third,
 so a lane sum is ready 6 cycles after its table read request. The a(m) and
 R(m) words of each slot sit behind their own clock gate, and the lane takes
-``test_enable`` for them. Its outputs are the lane sums of G(k). The
-broadcast register of the weights is duplicated in every lane.
+``test_enable`` for them and for its table's gate. Its outputs are the lane
+sums of G(k). The broadcast register of the weights is duplicated in every
+lane.
 
 IFFT
 ~~~~

@@ -422,12 +422,23 @@ read (assertions that wait for their domain's reset, and a simulation option
 of the synchronizer), and the synthesized netlist stays byte for byte the
 same.
 
-Release 1.2 changes the payload FIFO after the freeze, for the failing
-short-reset test: each side holds its reset for 15 cycles after it ends
-(microarchitecture, Ingress). The frozen sources stay as they are, so that
-the base layout is rebuilt from them; the change and its tests are patches
-in ``eco/release_1_2``, which the build applies to a copy, and the layout
-change is made in metal on the spare cells below.
+Release 1.2 changed the payload FIFO after the freeze, for the failing
+short-reset test. Each side holds its reset for 15 cycles after it ends
+(microarchitecture, Ingress). Its layout change was made in metal on the
+spare cells below. The sources now hold the change, and the layouts of
+releases 1.1 and 1.2 are rebuilt from the commit that signed off 1.2.
+
+Release 1.3 changes the SRAM wrappers after the freeze. Each wrapper clocks
+its macro through a clock gate of its own, enabled by the registered request
+that drives the macro's ``ce_in``, so a macro gets a clock edge only in a
+cycle in which it is read or written. The gate's test enable is ``scan_en``.
+The address and write-data registers at the macro's pins load only with a
+request. Nothing changes at the ports or in the registers. The read latency
+of every store, the schedule and the frame latency stay as they are (Lanes
+and schedule, Frame latency).
+
+The change rests on sign-off's power figures of release 1.2, in which every
+macro is clocked on every cycle, whether it is accessed or not.
 
 The first full pass routed the frozen RTL in a core of 215.46 x 153.90 um,
 at 65.1% utilization measured on the final layout (21,582 um2 of cells,

@@ -97,14 +97,15 @@ module fltx_cc_lane #(
   fltx_sram_256x32 #(
     .WIDTH(24)
   ) u_table (
-    .clk   (clk),
-    .rst   (rst),
-    .req   (table_req),
-    .we    (table_we),
-    .addr  (table_addr),
-    .wdata (access_wdata),
-    .rdata (table_word),
-    .rvalid()
+    .clk        (clk),
+    .rst        (rst),
+    .test_enable(test_enable),
+    .req        (table_req),
+    .we         (table_we),
+    .addr       (table_addr),
+    .wdata      (access_wdata),
+    .rdata      (table_word),
+    .rvalid     ()
   );
 
   assign table_rdata = table_word;

@@ -143,14 +143,15 @@ module fltx_cp_window (
 
   for (genvar j = 0; j < TAIL_BANKS; j++) begin : g_tail
     fltx_sram_256x32 u_tail (
-      .clk   (clk),
-      .rst   (rst),
-      .req   (tail_req),
-      .we    (tail_write),
-      .addr  (tail_address),
-      .wdata (tail_word[32*j +: 32]),
-      .rdata (tail_rdata[32*j +: 32]),
-      .rvalid(tail_rvalid[j])
+      .clk        (clk),
+      .rst        (rst),
+      .test_enable(test_enable),
+      .req        (tail_req),
+      .we         (tail_write),
+      .addr       (tail_address),
+      .wdata      (tail_word[32*j +: 32]),
+      .rdata      (tail_rdata[32*j +: 32]),
+      .rvalid     (tail_rvalid[j])
     );
   end
 

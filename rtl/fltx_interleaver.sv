@@ -1,6 +1,7 @@
 module fltx_interleaver (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   // encoder write port
   input  logic        wr_req,
@@ -95,47 +96,51 @@ module fltx_interleaver (
   end
 
   fltx_sram_256x32 u_bank0_lo (
-    .clk   (clk),
-    .rst   (rst),
-    .req   (bank_req[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata (bank_wdata[0]),
-    .rdata (bank_rdata[0]),
-    .rvalid(bank_rvalid[0])
+    .clk        (clk),
+    .rst        (rst),
+    .test_enable(test_enable),
+    .req        (bank_req[0]),
+    .we         (bank_we[0]),
+    .addr       (bank_addr[0]),
+    .wdata      (bank_wdata[0]),
+    .rdata      (bank_rdata[0]),
+    .rvalid     (bank_rvalid[0])
   );
 
   fltx_sram_256x32 u_bank0_hi (
-    .clk   (clk),
-    .rst   (rst),
-    .req   (bank_req[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata (bank_wdata[1]),
-    .rdata (bank_rdata[1]),
-    .rvalid(bank_rvalid[1])
+    .clk        (clk),
+    .rst        (rst),
+    .test_enable(test_enable),
+    .req        (bank_req[1]),
+    .we         (bank_we[1]),
+    .addr       (bank_addr[1]),
+    .wdata      (bank_wdata[1]),
+    .rdata      (bank_rdata[1]),
+    .rvalid     (bank_rvalid[1])
   );
 
   fltx_sram_256x32 u_bank1_lo (
-    .clk   (clk),
-    .rst   (rst),
-    .req   (bank_req[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[2]),
-    .wdata (bank_wdata[2]),
-    .rdata (bank_rdata[2]),
-    .rvalid(bank_rvalid[2])
+    .clk        (clk),
+    .rst        (rst),
+    .test_enable(test_enable),
+    .req        (bank_req[2]),
+    .we         (bank_we[2]),
+    .addr       (bank_addr[2]),
+    .wdata      (bank_wdata[2]),
+    .rdata      (bank_rdata[2]),
+    .rvalid     (bank_rvalid[2])
   );
 
   fltx_sram_256x32 u_bank1_hi (
-    .clk   (clk),
-    .rst   (rst),
-    .req   (bank_req[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_addr[3]),
-    .wdata (bank_wdata[3]),
-    .rdata (bank_rdata[3]),
-    .rvalid(bank_rvalid[3])
+    .clk        (clk),
+    .rst        (rst),
+    .test_enable(test_enable),
+    .req        (bank_req[3]),
+    .we         (bank_we[3]),
+    .addr       (bank_addr[3]),
+    .wdata      (bank_wdata[3]),
+    .rdata      (bank_rdata[3]),
+    .rvalid     (bank_rvalid[3])
   );
 
   // bit position follows the macro read

@@ -1,6 +1,7 @@
 module fltx_payload_buffer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic        wr_req,
   input  logic        wr_bank,
@@ -29,25 +30,27 @@ module fltx_payload_buffer (
   assign read1 = rd_req && rd_bank;
 
   fltx_sram_256x32 u_bank0 (
-    .clk   (clk),
-    .rst   (rst),
-    .req   (write0 || read0),
-    .we    (write0),
-    .addr  (write0 ? wr_addr : rd_addr),
-    .wdata (wr_data),
-    .rdata (rdata0),
-    .rvalid(rvalid0)
+    .clk        (clk),
+    .rst        (rst),
+    .test_enable(test_enable),
+    .req        (write0 || read0),
+    .we         (write0),
+    .addr       (write0 ? wr_addr : rd_addr),
+    .wdata      (wr_data),
+    .rdata      (rdata0),
+    .rvalid     (rvalid0)
   );
 
   fltx_sram_256x32 u_bank1 (
-    .clk   (clk),
-    .rst   (rst),
-    .req   (write1 || read1),
-    .we    (write1),
-    .addr  (write1 ? wr_addr : rd_addr),
-    .wdata (wr_data),
-    .rdata (rdata1),
-    .rvalid(rvalid1)
+    .clk        (clk),
+    .rst        (rst),
+    .test_enable(test_enable),
+    .req        (write1 || read1),
+    .we         (write1),
+    .addr       (write1 ? wr_addr : rd_addr),
+    .wdata      (wr_data),
+    .rdata      (rdata1),
+    .rvalid     (rvalid1)
   );
 
   // bank select register

@@ -4,6 +4,7 @@ module fltx_sram_256x32 #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic        req,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -17,6 +18,7 @@ module fltx_sram_256x32 #(
   logic [7:0]  addr_q;
   logic [WIDTH-1:0] wdata_q;
   logic        read_q;
+  logic        ram_clk;
   logic [31:0] ram_wdata;
   logic [31:0] ram_rdata;
 
@@ -32,15 +34,25 @@ module fltx_sram_256x32 #(
   end
 
   always_ff @(posedge clk) begin
-    addr_q <= addr;
-    wdata_q <= wdata;
+    if (req) begin
+      addr_q <= addr;
+      wdata_q <= wdata;
+    end
   end
+
+  // macro clock, an edge only where ce_in is high
+  fltx_memory_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (req_q),
+    .test_enable(test_enable),
+    .gclk       (ram_clk)
+  );
 
   // unused upper bits stay zero
   assign ram_wdata = 32'(wdata_q);
 
   fakeram7_256x32 u_ram (
-    .clk    (clk),
+    .clk    (ram_clk),
     .ce_in  (req_q),
     .we_in  (we_q),
     .addr_in(addr_q),
@@ -90,6 +102,14 @@ module fltx_sram_256x32 #(
     if (reset_applied && !rst) begin
       assert (rvalid == read_history[READ_LATENCY-1])
         else $error("fltx_sram_256x32: read data not %0d cycles after its request", READ_LATENCY);
+    end
+  end
+
+  // no macro edge without a request, outside scan shift
+  always @(posedge ram_clk) begin
+    if (reset_applied) begin
+      assert (req_q || test_enable)
+        else $error("fltx_sram_256x32: macro clock edge without a request");
     end
   end
 `endif

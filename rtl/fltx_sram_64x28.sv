@@ -3,6 +3,7 @@ module fltx_sram_64x28 #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic        req,
   input  logic        we,
   input  logic [5:0]  addr,
@@ -16,6 +17,7 @@ module fltx_sram_64x28 #(
   logic [5:0]  addr_q;
   logic [27:0] wdata_q;
   logic        read_q;
+  logic        ram_clk;
   logic [27:0] ram_rdata;
 
   // address register at the macro's pins
@@ -30,12 +32,22 @@ module fltx_sram_64x28 #(
   end
 
   always_ff @(posedge clk) begin
-    addr_q <= addr;
-    wdata_q <= wdata;
+    if (req) begin
+      addr_q <= addr;
+      wdata_q <= wdata;
+    end
   end
 
+  // macro clock, an edge only where ce_in is high
+  fltx_memory_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (req_q),
+    .test_enable(test_enable),
+    .gclk       (ram_clk)
+  );
+
   fakeram7_64x28 u_ram (
-    .clk    (clk),
+    .clk    (ram_clk),
     .ce_in  (req_q),
     .we_in  (we_q),
     .addr_in(addr_q),
@@ -85,6 +97,14 @@ module fltx_sram_64x28 #(
     if (reset_applied && !rst) begin
       assert (rvalid == read_history[READ_LATENCY-1])
         else $error("fltx_sram_64x28: read data not %0d cycles after its request", READ_LATENCY);
+    end
+  end
+
+  // no macro edge without a request, outside scan shift
+  always @(posedge ram_clk) begin
+    if (reset_applied) begin
+      assert (req_q || test_enable)
+        else $error("fltx_sram_64x28: macro clock edge without a request");
     end
   end
 `endif

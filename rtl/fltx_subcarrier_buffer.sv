@@ -1,6 +1,7 @@
 module fltx_subcarrier_buffer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic        wr_req,
   input  logic        wr_bank,
@@ -43,25 +44,27 @@ module fltx_subcarrier_buffer (
   assign read_b1 = b_req && b_bank;
 
   fltx_sram_64x28 u_bank0 (
-    .clk   (clk),
-    .rst   (rst),
-    .req   (write0 || read_a0 || read_b0),
-    .we    (write0),
-    .addr  (write0 ? wr_addr : (read_a0 ? a_addr : b_addr)),
-    .wdata (wr_data),
-    .rdata (rdata0),
-    .rvalid(rvalid0)
+    .clk        (clk),
+    .rst        (rst),
+    .test_enable(test_enable),
+    .req        (write0 || read_a0 || read_b0),
+    .we         (write0),
+    .addr       (write0 ? wr_addr : (read_a0 ? a_addr : b_addr)),
+    .wdata      (wr_data),
+    .rdata      (rdata0),
+    .rvalid     (rvalid0)
   );
 
   fltx_sram_64x28 u_bank1 (
-    .clk   (clk),
-    .rst   (rst),
-    .req   (write1 || read_a1 || read_b1),
-    .we    (write1),
-    .addr  (write1 ? wr_addr : (read_a1 ? a_addr : b_addr)),
-    .wdata (wr_data),
-    .rdata (rdata1),
-    .rvalid(rvalid1)
+    .clk        (clk),
+    .rst        (rst),
+    .test_enable(test_enable),
+    .req        (write1 || read_a1 || read_b1),
+    .we         (write1),
+    .addr       (write1 ? wr_addr : (read_a1 ? a_addr : b_addr)),
+    .wdata      (wr_data),
+    .rdata      (rdata1),
+    .rvalid     (rvalid1)
   );
 
   // which port each read belongs to

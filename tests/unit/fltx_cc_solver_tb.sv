@@ -86,22 +86,23 @@ module fltx_cc_solver_tb #(
   );
 
   fltx_subcarrier_buffer u_subcarrier (
-    .clk    (clk),
-    .rst    (rst),
-    .wr_req (sc_wr_req),
-    .wr_bank(wr_bank),
-    .wr_addr(sc_wr_addr),
-    .wr_data(sc_wr_data),
-    .a_req  (sc_req),
-    .a_bank (sc_bank),
-    .a_addr (sc_addr),
-    .a_data (sc_data),
-    .a_valid(sc_valid),
-    .b_req  (ifft_req),
-    .b_bank (ifft_bank),
-    .b_addr (ifft_addr),
-    .b_data (ifft_data),
-    .b_valid(ifft_valid)
+    .clk        (clk),
+    .rst        (rst),
+    .test_enable(1'b0),
+    .wr_req     (sc_wr_req),
+    .wr_bank    (wr_bank),
+    .wr_addr    (sc_wr_addr),
+    .wr_data    (sc_wr_data),
+    .a_req      (sc_req),
+    .a_bank     (sc_bank),
+    .a_addr     (sc_addr),
+    .a_data     (sc_data),
+    .a_valid    (sc_valid),
+    .b_req      (ifft_req),
+    .b_bank     (ifft_bank),
+    .b_addr     (ifft_addr),
+    .b_data     (ifft_data),
+    .b_valid    (ifft_valid)
   );
 
   // configuration follows the symbol that the solver would start next

@@ -1,5 +1,7 @@
 tb/models/fakeram7_256x32.sv
 tb/models/fakeram7_64x28.sv
+build/verify/models/ICGx8DC_ASAP7_75t_L.sv
+rtl/fltx_memory_clock_gate.sv
 rtl/fltx_sram_256x32.sv
 rtl/fltx_sram_64x28.sv
 rtl/fltx_bank_ctrl.sv

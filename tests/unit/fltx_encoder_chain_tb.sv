@@ -132,17 +132,18 @@ module fltx_encoder_chain_tb;
   logic        pay_rd_data_valid;
 
   fltx_payload_buffer u_payload (
-    .clk     (clk),
-    .rst     (rst),
-    .wr_req  (pay_wr_req),
-    .wr_bank (pay_wr_bank),
-    .wr_addr (pay_wr_addr),
-    .wr_data (pay_wr_data),
-    .rd_req  (pay_rd_req),
-    .rd_bank (pay_rd_sel),
-    .rd_addr (pay_rd_addr),
-    .rd_data (pay_rd_data),
-    .rd_valid(pay_rd_data_valid)
+    .clk        (clk),
+    .rst        (rst),
+    .test_enable(1'b0),
+    .wr_req     (pay_wr_req),
+    .wr_bank    (pay_wr_bank),
+    .wr_addr    (pay_wr_addr),
+    .wr_data    (pay_wr_data),
+    .rd_req     (pay_rd_req),
+    .rd_bank    (pay_rd_sel),
+    .rd_addr    (pay_rd_addr),
+    .rd_data    (pay_rd_data),
+    .rd_valid   (pay_rd_data_valid)
   );
 
   // encoders, with random stalls between them
@@ -216,6 +217,7 @@ module fltx_encoder_chain_tb;
   fltx_interleaver u_interleaver (
     .clk         (clk),
     .rst         (rst),
+    .test_enable (1'b0),
     .wr_req      (il_wr_req),
     .wr_bank     (il_wr_sel),
     .wr_addr     (il_wr_addr),
@@ -261,22 +263,23 @@ module fltx_encoder_chain_tb;
   logic        sb_valid;
 
   fltx_subcarrier_buffer u_subcarrier (
-    .clk    (clk),
-    .rst    (rst),
-    .wr_req (sc_wr_req),
-    .wr_bank(sc_wr_sel),
-    .wr_addr(sc_wr_addr),
-    .wr_data(sc_wr_data),
-    .a_req  (sa_req),
-    .a_bank (sa_bank),
-    .a_addr (sa_addr),
-    .a_data (sa_data),
-    .a_valid(sa_valid),
-    .b_req  (1'b0),
-    .b_bank (1'b0),
-    .b_addr (6'd0),
-    .b_data (sb_data),
-    .b_valid(sb_valid)
+    .clk        (clk),
+    .rst        (rst),
+    .test_enable(1'b0),
+    .wr_req     (sc_wr_req),
+    .wr_bank    (sc_wr_sel),
+    .wr_addr    (sc_wr_addr),
+    .wr_data    (sc_wr_data),
+    .a_req      (sa_req),
+    .a_bank     (sa_bank),
+    .a_addr     (sa_addr),
+    .a_data     (sa_data),
+    .a_valid    (sa_valid),
+    .b_req      (1'b0),
+    .b_bank     (1'b0),
+    .b_addr     (6'd0),
+    .b_data     (sb_data),
+    .b_valid    (sb_valid)
   );
 
   // cycle count and stalls
