@@ -4,24 +4,29 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
-# the memories leave their clock nets while the tree is built, because the
-# builder would give them a macro tree of their own, clocked well before the
-# registers at their pins
-set memories {}
+# each memory's clock gate leaves the clock net while the tree is built, so
+# that the builder neither balances the memories with the registers nor gives
+# them a macro tree of their own; the gate stays on its memory's clock pin
+set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    [$inst findITerm clk] disconnect
-    lappend memories $inst
+    set wrapper [string range [$inst getName] 0 end-[string length .u_ram]]
+    set gate [$block findInst $wrapper.u_clock_gate.u_icg]
+    if {$gate eq "NULL"} {
+      error "memory [$inst getName] has no clock gate"
+    }
+    [$gate findITerm CLK] disconnect
+    lappend gates [list $wrapper $inst $gate]
   }
 }
 
 build_clock_tree $::env(CTS_ROOT_BUFFER) $::env(CTS_BUFFERS) $::env(CTS_MAX_SKEW)
 
-# a memory's clock pin loads a leaf net with 25 fF and lies at the macro's
-# edge, far from the leaf buffer; so each memory gets a tree buffer of its
-# own, fed from the net above the leaf that clocks most of its wrapper's
-# registers, so that it sees about the registers' latency; the buffer stands
-# halfway to the pin, which splits the wire between the two nets' slews
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
 proc leaf_of {wrapper} {
   set leaves {}
   foreach register [[ord::get_db_block] getInsts] {
@@ -45,37 +50,54 @@ proc driver_of {net} {
       return [$iterm getInst]
     }
   }
-  error "clock net [$net getName] has no driving cell"
+  return NULL
 }
 
-set tree_buffer [lindex $::env(CTS_BUFFERS) 0]
-set master [[ord::get_db] findMaster $tree_buffer]
-set index 0
-foreach inst $memories {
-  set leaf [leaf_of [string range [$inst getName] 0 end-[string length .u_ram]]]
-  set leaf_buffer [driver_of $leaf]
-  set feed [[$leaf_buffer findITerm A] getNet]
-  set clock_pin [$inst findITerm clk]
-  lassign [$leaf_buffer getLocation] leaf_x leaf_y
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set x [expr {($leaf_x + $pin_x) / 2}]
-  set y [expr {($leaf_y + $pin_y) / 2}]
-  set buffer [odb::dbInst_create $block $master memory_clock_buffer_$index]
-  set net [odb::dbNet_create $block memory_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "memory [$inst getName] on [$feed getName]"
-  incr index
+# worst hold slack over a memory's inputs, both corners
+proc memory_hold {memory} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$memory getName]]] {
+    if {[get_property $pin direction] eq "input" && ![string match */clk [get_full_name $pin]]} {
+      set worst [expr {min($worst, [get_property $pin slack_min])}]
+    }
+  }
+  return $worst
 }
 
-# port budgets now count from the tree's mean arrival
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
+# each gate is fed from the tree net above its wrapper's leaf that lets the
+# memory's inputs meet hold without a buffer: the memory's hold of 50 ps,
+# the 8 ps uncertainty, the margin and the OCV on the unshared clock paths
+# must be covered by the launch path and by the memory clock arriving early.
+# The nets are tried from the leaf upward, and the first that clears the
+# target keeps the gate
+foreach entry $gates {
+  lassign $entry wrapper memory gate
+  set clock_pin [$gate findITerm CLK]
+  set net [leaf_of $wrapper]
+  set level 0
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    incr level
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set slack [memory_hold $memory]
+    if {$slack >= $::env(MEMORY_HOLD_TARGET)} {
+      break
+    }
+    $clock_pin disconnect
+  }
+  if {[$clock_pin getNet] eq "NULL"} {
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set slack [memory_hold $memory]
+  }
+  puts [format "memory clock: %s gate on %s, %d levels above its leaf, hold %.1f ps" \
+    [$memory getName] [$net getName] $level $slack]
+}
 
 # axil_clk and core_clk are timed as one clock at the ports, so the short
 # axil_clk tree is delayed at its root to the core_clk tree's mean latency,
@@ -94,6 +116,7 @@ proc mean_latency {clock} {
   return [expr {$total / $count}]
 }
 
+set tree_buffer [lindex $::env(CTS_BUFFERS) 0]
 set dbu [$block getDbUnitsPerMicron]
 set root_net [[$block findBTerm axil_clk] getNet]
 lassign [[$block findBTerm axil_clk] getFirstPinLocation] found x y

@@ -21,6 +21,33 @@ foreach port [get_ports *] {
   }
 }
 
+# each memory's clock gate stands in the first row beside the memory's clock
+# pin, past the halo, so that the gated net to the pin stays a few um long
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core_bottom [expr {[[$block getCoreArea] yMin] / $dbu}]
+foreach memory [$block getInsts] {
+  if {![[$memory getMaster] isBlock]} {
+    continue
+  }
+  set wrapper [string range [$memory getName] 0 end-[string length .u_ram]]
+  set gate [$block findInst $wrapper.u_clock_gate.u_icg]
+  if {$gate eq "NULL"} {
+    error "memory [$memory getName] has no clock gate"
+  }
+  set box [$memory getBBox]
+  lassign [[$memory findITerm clk] getAvgXY] found pin_x pin_y
+  set gate_width [expr {[[$gate getMaster] getWidth] / $dbu}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] / $dbu - $::env(MACRO_HALO) - $gate_width - 0.2}]
+  } else {
+    set x [expr {[$box xMax] / $dbu + $::env(MACRO_HALO) + 0.2}]
+  }
+  set y [expr {$core_bottom + floor(($pin_y / $dbu - $core_bottom) / 0.27) * 0.27}]
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -19,20 +19,44 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [connections $net]
 }
 
-# slew, capacitance, setup and hold, on parasitics estimated from the
-# global routes, which the repairs read
+# hold is repaired where sign-off reads it: on sign-off's own parasitics of
+# this layout when the flow gives them, since the flow's extraction reads the
+# worst hold ends up to a few ps better; the flow's reading of the same ends
+# is printed beside sign-off's
 global_route -start_incremental
-estimate_parasitics -global_routing
+if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
+  extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set flow_hold {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 20] {
+    dict set flow_hold [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]
+  }
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 10] {
+    lappend ends [list [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]
+  }
+  foreach entry [lrange [lsort -real -index 1 $ends] 0 19] {
+    lassign $entry name slack
+    set flow [expr {[dict exists $flow_hold $name] ? [format "%6.2f ps" [dict get $flow_hold $name]] : "over 20 ps"}]
+    puts [format "eco hold end: %-66s sign-off %6.2f ps, flow %s" $name $slack $flow]
+  }
+} else {
+  estimate_parasitics -global_routing
+}
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts "eco: worst setup slack $setup_slack, worst hold slack $hold_slack"
 
-# a layout that meets both is left as it stands
-if {$setup_slack < 0 || $hold_slack < 0} {
+# a layout that meets both margins is left as it stands
+if {$setup_slack < 0} {
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
+if {$hold_slack < $::env(ECO_HOLD_MARGIN)} {
+  repair_hold $::env(ECO_HOLD_MARGIN)
+}
+puts "eco: after repair, worst setup slack [worst_slack -max], worst hold slack [worst_slack -min]"
 
 # only new and resized cells move; the others are locked in place meanwhile
 set changed {}
@@ -66,8 +90,10 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$moved && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$moved} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr rerouted
   }
 }

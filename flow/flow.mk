@@ -35,12 +35,13 @@ export DESIGN_TOP FLOW_DIR MEMORY_DIR PLATFORM_DIR THREADS FUNC_SDC
 # synthesis
 SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*
 
-# floorplan: the core frozen with the RTL, 66% of the first routed pass's
-# area at 1.4:1, with CORE_SITES and CORE_ROWS empty derived again;
-# CORE_MARGIN is the south and north margin, and the west and east ones
-# follow from a 1.4:1 die
-CORE_SITES ?= 3962
-CORE_ROWS ?= 566
+# floorplan: the core of release 1.3 holds the cells of its first routed
+# pass (13,495 um2, spares and taps in) and the macros (7,900 um2) at 66%
+# at 1.4:1; with CORE_SITES and CORE_ROWS empty it is derived again from
+# the synthesized area. CORE_MARGIN is the south and north margin, and the
+# west and east ones follow from a 1.4:1 die
+CORE_SITES ?= 3945
+CORE_ROWS ?= 564
 CORE_UTILIZATION ?= 0.66
 CORE_ASPECT ?= 1.4
 CELL_AREA_GROWTH ?= 1.25
@@ -67,9 +68,12 @@ CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
 CTS_BUFFERS ?= BUFx12f_ASAP7_75t_L
 CTS_MAX_SKEW ?= 30
 CLOCK_WIRE_LAYER ?= M5
-SETUP_SLACK_MARGIN ?= 0
-HOLD_SLACK_MARGIN ?= 5
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+SETUP_SLACK_MARGIN ?= 15
+HOLD_SLACK_MARGIN ?= 6
+MEMORY_HOLD_TARGET ?= 15
+MACRO_EARLY_FF ?= 7
+MACRO_EARLY_SS ?= -80
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_TARGET MACRO_EARLY_FF MACRO_EARLY_SS
 
 # spare cells: the specification's reach from a flip-flop to a cluster in um, the
 # units around which the grid is denser, and a cluster's cells and tie
@@ -190,7 +194,7 @@ $(FLOW_DIR)/7_spares.odb: $(FLOW_DIR)/7_spares.stamp
 
 # electrical repair and detailed placement; the spares' map
 $(FLOW_DIR)/8_detail.stamp: $(FLOW_DIR)/7_spares.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/detail_place.tcl FORCE
-	$(call stamp,$(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+	$(call stamp,$(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(MACRO_HALO))
 
 $(FLOW_DIR)/8_detail.odb: $(FLOW_DIR)/8_detail.stamp
 	$(call layout,detail_place,7_spares,8_detail)
@@ -222,7 +226,7 @@ $(FLOW_DIR)/reports/floorplan_check.txt: $(FLOW_DIR)/8_detail.odb scripts/check_
 
 # clock tree, then setup repair at both corners
 $(FLOW_DIR)/9_cts.stamp: $(FLOW_DIR)/8_detail.odb $(FUNC_SDC) flow/read_design.tcl $(LAYOUT_HOOKS) flow/clock_tree.tcl FORCE
-	$(call stamp,$(DONT_USE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(FAST_LIBERTY))
+	$(call stamp,$(DONT_USE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MEMORY_HOLD_TARGET) $(FAST_LIBERTY))
 
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/9_cts.stamp
 	$(call layout,clock_tree,8_detail,9_cts,$(CORNERS))
@@ -258,14 +262,39 @@ $(FLOW_DIR)/12_hold.stamp: $(FLOW_DIR)/11_route.odb flow/read_design.tcl $(LAYOU
 $(FLOW_DIR)/12_hold.odb: $(FLOW_DIR)/12_hold.stamp
 	$(call layout,route_hold,11_route,12_hold,$(TREE))
 
-# fill, and the final database, DEF and netlist, written before any extraction
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/12_hold.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/finish.tcl FORCE
+# fill, and the filled database, DEF and netlist, written before any extraction
+$(FLOW_DIR)/13_fill.stamp: $(FLOW_DIR)/12_hold.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/finish.tcl FORCE
 	$(call stamp,$(FILL_CELLS))
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
-	$(call layout,finish,12_hold,final,$(TREE))
+$(FLOW_DIR)/13_fill.odb: $(FLOW_DIR)/13_fill.stamp
+	$(call layout,finish,12_hold,13_fill,$(TREE))
 
-# the cells' layouts merged into the routed DEF, of the flow or of its ECO;
+# sign-off's own extraction of the filled layout, at the slow and fast
+# corners, copied at once, since a later run empties its folder
+SIGNOFF_EXTRACTION := build/signoff/extraction_$(FLOW_RUN)
+
+$(FLOW_DIR)/13_fill_SS.spef $(FLOW_DIR)/13_fill_FF.spef &: $(FLOW_DIR)/13_fill.odb
+	@echo "extraction: $(SIGNOFF_EXTRACTION)"
+	@signoff run signoff/fltx.toml -D run=$(FLOW_RUN) -D stage=13_fill -j $(THREADS) --only parasitics \
+	  --out $(SIGNOFF_EXTRACTION) > $(FLOW_DIR)/logs/13_extraction.log 2>&1 || true
+	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["parasitics"]["status"] != "pass")' \
+	  $(SIGNOFF_EXTRACTION)/report.json || { tail -5 $(FLOW_DIR)/logs/13_extraction.log; echo "FAIL extraction: see $(SIGNOFF_EXTRACTION)"; exit 1; }
+	@for corner in SS FF; do cp $(SIGNOFF_EXTRACTION)/parasitics/$$corner.spef $(FLOW_DIR)/13_fill_$$corner.spef; done
+
+# the last hold repair, on sign-off's parasitics, as an ECO on the routed
+# and filled database; it leaves a layout that meets its margins as it stands
+ECO_HOLD_MARGIN ?= 6
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/13_fill.odb $(FLOW_DIR)/13_fill_SS.spef $(FLOW_DIR)/13_fill_FF.spef \
+    flow/read_design.tcl $(LAYOUT_HOOKS) flow/eco.tcl FORCE
+	$(call stamp,$(DONT_USE) $(SETUP_SLACK_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_SEED) $(FILL_CELLS))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
+	$(call layout,eco,13_fill,final,$(TREE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SPEF_SLOW=$(FLOW_DIR)/13_fill_SS.spef ECO_SPEF_FAST=$(FLOW_DIR)/13_fill_FF.spef)
+	@grep '^eco' $(FLOW_DIR)/logs/final.log
+
+# the cells' layouts merged into the routed DEF;
 # the memories stay empty
 build/flow/%/final.gds: build/flow/%/final.odb flow/merge_gds.py
 	@echo "gds: $@"
@@ -273,22 +302,6 @@ build/flow/%/final.gds: build/flow/%/final.odb flow/merge_gds.py
 	  -rd lef="$(TECH_LEF) $(CELL_LEF) $$(ls $(MEMORY_DIR)/*.lef)" \
 	  -rd gds="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  -r flow/merge_gds.py > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
-
-# ECO on the routed database, in a run folder of its own
-ECO_RUN ?= $(FLOW_RUN)-eco
-ECO_DIR := build/flow/$(ECO_RUN)
-
-$(ECO_DIR)/final.stamp: $(FLOW_DIR)/final.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/eco.tcl FORCE
-	$(call stamp,$(DONT_USE) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_SEED) $(FILL_CELLS))
-
-$(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
-	@echo "layout: $(ECO_DIR)/final"
-	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	@cp $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v
-	@IN_DB=$(FLOW_DIR)/final.odb OUT=$(ECO_DIR)/final $(TREE) \
-	  LIBERTY="$(SLOW_LIBERTY) $$(ls $(MEMORY_DIR)/*.lib)" LEF="$(TECH_LEF) $(CELL_LEF) $$(ls $(MEMORY_DIR)/*.lef)" \
-	  $(LAYOUT) -log $(ECO_DIR)/logs/eco.log flow/eco.tcl > /dev/null \
-	  || { tail -20 $(ECO_DIR)/logs/eco.log; exit 1; }
 
 # timing by clock at both corners, on a saved stage
 $(FLOW_DIR)/reports/%_timing.txt: $(FLOW_DIR)/%.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/report_timing.tcl
@@ -308,7 +321,7 @@ $(FLOW_DIR)/reports/route_check.txt: $(FLOW_DIR)/12_hold.odb $(FLOW_DIR)/reports
 # hold buffers of the final layout by the class of their ends, and by stage
 $(FLOW_DIR)/reports/hold_buffers.txt: $(FLOW_DIR)/final.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/hold_buffers.tcl
 	$(call layout,hold_buffers,final,reports/hold,$(TREE))
-	@for stage in 9_cts 10_global_route 12_hold; do \
+	@for stage in 9_cts 10_global_route 12_hold final; do \
 	  printf '%-44s %8d\n' "inserted at $$stage" \
 	    $$(grep -h 'Inserted .* hold buffers' $(FLOW_DIR)/logs/$$stage.log | awk '{ n += $$4 } END { print n + 0 }'); \
 	done >> $(FLOW_DIR)/reports/hold_buffers.txt
@@ -335,7 +348,7 @@ $(FLOW_DIR)/final_equivalence/report.json: $(FLOW_DIR)/final.odb
 	  $(FINAL_EQUIVALENCE) $(FLOW_DIR)/final_equivalence $(FLOW_DIR)/final.v $(FLOW_DIR)/stages $(RTL_FILES)
 
 .PHONY: memories synth synth-equivalence floorplan place placed-reports floorplan-check early \
-  cts global-route route final gds eco final-equivalence final-picture hold-report
+  cts global-route route final gds final-equivalence final-picture hold-report
 memories: $(MEMORY_DIR)/release.txt
 synth: $(FLOW_DIR)/1_synth.v
 synth-equivalence: $(FLOW_DIR)/equivalence/report.json
@@ -348,7 +361,6 @@ global-route: $(FLOW_DIR)/reports/10_global_route_timing.txt
 route: $(FLOW_DIR)/reports/route_check.txt
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
-eco: $(ECO_DIR)/final.gds
 final-equivalence: $(FLOW_DIR)/final_equivalence/report.json
 final-picture: $(FLOW_DIR)/final.png
 hold-report: $(FLOW_DIR)/reports/hold_buffers.txt

@@ -4,8 +4,8 @@ source flow/read_design.tcl
 # detailed placement: clusters on a regular grid over the core's rows, and a
 # denser lattice around the units that SPARE_DENSE names. The grid is taken
 # from the floorplan (core, macros and halos) and the placement (the units'
-# flip-flops); the derivation is in the integration notes, section "Spare
-# cells".
+# flip-flops); the derivation is in the description "Spare cells", sections
+# "Count" and "Grid".
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -10,8 +10,11 @@ CHECK_DIR ?= build/checks/$(CHECK_RUN)
 CHECK_WORK = $(CHECK_DIR)/$(CHECK_STAGE)
 CHECK_REPORTS = $(CHECK_FLOW)/reports
 CHECK_DATABASE = $(CHECK_FLOW)/$(CHECK_STAGE).odb
-CHAIN_LIST ?= $(CHECK_FLOW)/7_stitch_chains.txt
-STITCH_DATABASE ?= $(CHECK_FLOW)/7_stitch.odb
+
+# the chains as relinked after the clock tree; a stage before 9_relink takes
+# the stitch's list (7_stitch_chains.txt and 7_stitch.odb)
+CHAIN_LIST ?= $(CHECK_FLOW)/9_relink_chains.txt
+STITCH_DATABASE ?= $(CHECK_FLOW)/9_relink.odb
 CHECK_SYNTH ?= $(CHECK_FLOW)/1_synth.v
 CHECK_RTL ?= $(RTL_FILES)
 
@@ -28,7 +31,7 @@ CHECK_LIBERTY_FF = $(subst _SS_,_FF_,$(SLOW_LIBERTY))
 # models: the kit's cells, the project's memories
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MEMORY_MODELS := tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x28.sv
-RTL_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv $(MEMORY_MODELS)
+RTL_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv build/verify/models/ICGx8DC_ASAP7_75t_L.sv $(MEMORY_MODELS)
 CHECK_SIMULATION = sh tools/simulation.sh
 export SIMULATE
 
@@ -43,7 +46,8 @@ CHECK_SETTINGS = $(CHECK_DIR)/settings.txt
 
 $(CHECK_SETTINGS): FORCE
 	@mkdir -p $(@D)
-	@echo '$(CHECK_STAGE) $(CHECK_PARASITICS) $(CHAIN_LIST) $(SPARE_MAP) $(SPARE_PATCH) $(SPARE_USED) $(CHECK_SYNTH)' > $@.new
+	@echo '$(CHECK_STAGE) $(CHECK_PARASITICS) $(CHAIN_LIST) $(SPARE_MAP) $(SPARE_PATCH) $(SPARE_USED) $(CHECK_SYNTH)' \
+	  '$(MACRO_COUNTS) $(foreach corner,$(CHECK_CORNERS),$(MACRO_EARLY_$(corner)))' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(call check_session,SCRIPT,LOG,SETTINGS): one timing session on the checked stage
@@ -122,11 +126,15 @@ $(CHECK_REPORTS)/clock_slew.txt: $(CLOCK_SLEW_PARTS) $(CHECK_SETTINGS)
 	@mv $@.new $@
 
 # final layout: the floorplan and scan check, then skew and insertion delay
-# per clock and corner in functional mode, held to the tree's own skew bound
+# per clock and corner in functional mode, held to the tree's own skew bound,
+# with each macro's arrival beside it against MACRO_EARLY_SS and
+# MACRO_EARLY_FF; the typical corner only reports it
+MACRO_EARLY_TT ?= none
+
 $(CHECK_WORK)/clock_skew_%.txt: $(CHECK_TIMING_INPUTS) $(CHECK_SDC_func) scripts/clock_skew.tcl
 	@echo "clock skew: $*"
 	$(call check_session,clock_skew,clock_skew_$*,CORNER=$* SDC=$(CHECK_SDC_func) MAX_SKEW=$(CTS_MAX_SKEW) OUT=$@ \
-	  LIBERTY="$(CHECK_LIBERTY_$*) $$(ls $(MEMORY_DIR)/*.lib)") || true
+	  MACRO_EARLY="$(MACRO_EARLY_$*)" LIBERTY="$(CHECK_LIBERTY_$*) $$(ls $(MEMORY_DIR)/*.lib)") || true
 	@test -s $@ || echo "FAIL clock skew $*: no report, see $(CHECK_WORK)/logs/clock_skew_$*.log" > $@
 
 CLOCK_SKEW_PARTS = $(foreach corner,$(CHECK_CORNERS),$(CHECK_WORK)/clock_skew_$(corner).txt)
@@ -185,21 +193,34 @@ $(CHECK_REPORTS)/fifo_room.txt: $(FIFO_ROOM_PARTS) $(CHECK_SETTINGS)
 	    -eq $(words $(FIFO_ROOM_PARTS)) ] && echo PASS || echo FAIL)"; } > $@.new
 	@mv $@.new $@
 
+# memory clocks on the routed layout: every macro clocked by its own
+# wrapper's gate alone, the gate on the core clock's tree and on scan_en
+MACRO_COUNTS ?= fakeram7_256x32:22 fakeram7_64x28:2
+
+$(CHECK_REPORTS)/macro_clocks.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/check_macro_clocks.py scripts/check_floorplan.py
+	@echo "macro clocks: $(CHECK_RUN) $(CHECK_STAGE)"
+	@mkdir -p $(@D)
+	@python3 scripts/check_macro_clocks.py --def $(CHECK_FLOW)/$(CHECK_STAGE).def --macros $(MACRO_COUNTS) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MEMORY_DIR)/*.lef > $@.new 2>&1; \
+	  status=$$?; echo "macro clocks $(CHECK_RUN): $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $@.new
+	@mv $@.new $@
+
 # each target shows its report's failures and verdict, and fails with it
-.PHONY: scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room project-checks
+.PHONY: scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room macro-clocks project-checks
 scan-shift: $(CHECK_REPORTS)/scan_shift.txt
 unknown-outputs: $(CHECK_REPORTS)/unknown_outputs.txt
 clock-slew: $(CHECK_REPORTS)/clock_slew.txt
 final-layout: $(CHECK_REPORTS)/final_layout.txt
 spare-check: $(CHECK_REPORTS)/spares.txt
 fifo-room: $(CHECK_REPORTS)/fifo_room.txt
+macro-clocks: $(CHECK_REPORTS)/macro_clocks.txt
 
-scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room:
-	@grep -hE '^(FAIL|worst|core |SLVT |spares: |reach: |used: |mac_clk|core_clk|axil_clk)' $< | head -24 || true
+scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room macro-clocks:
+	@grep -hE '^(FAIL|worst|core |SLVT |spares: |reach: |used: |macros|mac_clk|core_clk|axil_clk)' $< | head -24 || true
 	@tail -1 $<
 	@tail -1 $< | grep -q ': PASS$$'
 
-project-checks: $(foreach name,scan_shift unknown_outputs clock_slew final_layout spares,$(CHECK_REPORTS)/$(name).txt)
+project-checks: $(foreach name,scan_shift unknown_outputs clock_slew final_layout spares macro_clocks,$(CHECK_REPORTS)/$(name).txt)
 	@for report in $^; do grep -h '^FAIL' $$report | head -8; tail -1 $$report; done
 	@! tail -qn1 $^ | grep -qv ': PASS$$'
 

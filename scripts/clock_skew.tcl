@@ -5,6 +5,7 @@ set corner $::env(CORNER)
 set limit $::env(MAX_SKEW)
 set report [open $::env(OUT) w]
 set failures 0
+set arrivals {}
 
 # late arrival of the rising edge at every register's clock pin; the
 # memories hang on the register tree and are shown apart
@@ -26,6 +27,7 @@ foreach clock [all_clocks] {
       continue
     }
     set instance [get_cells -of_objects $pin]
+    dict set arrivals [string map {\\ {}} [get_full_name $instance]] [expr {$arrival - $edge}]
     if {[get_property $instance is_macro] || [get_property $instance is_memory]} {
       lappend memories [expr {$arrival - $edge}]
     } else {
@@ -50,6 +52,60 @@ foreach clock [all_clocks] {
   }
   if {$high - $low > $limit} {
     failure [format "%s %s: skew %.1f ps over the limit of %.1f ps" $corner $name [expr {$high - $low}] $limit]
+  }
+}
+
+# each macro's arrival against the mean of the address and request
+# registers that launch into it; only a missing macro or arrival fails here
+puts $report ""
+puts $report [format "%-48s %9s %12s %9s %9s" macro clk_ps registers_ps early_ps registers]
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [string map {\\ {}} [$inst getName]]
+  }
+}
+set early {}
+foreach macro [lsort $macros] {
+  if {![dict exists $arrivals $macro]} {
+    failure "$corner: no clock arrival at $macro/clk"
+    continue
+  }
+  set wrapper [string range $macro 0 end-[string length .u_ram]].
+  set launch {}
+  dict for {name arrival} $arrivals {
+    if {[string first $wrapper $name] == 0
+        && [regexp {^(addr_q|req_q|we_q|wdata_q)([^A-Za-z0-9_]|$)} [string range $name [string length $wrapper] end]]} {
+      lappend launch $arrival
+    }
+  }
+  if {![llength $launch]} {
+    failure "$corner: no clocked address or request register beside $macro"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
+  set macro_arrival [dict get $arrivals $macro]
+  lappend early [expr {$mean - $macro_arrival}]
+  puts $report [format "%-48s %9.1f %12.1f %9.1f %9d" $macro $macro_arrival $mean [expr {$mean - $macro_arrival}] \
+    [llength $launch]]
+}
+
+# the target is the planned earliness at this corner; typical takes none
+set target [expr {[info exists ::env(MACRO_EARLY)] ? [string trim $::env(MACRO_EARLY)] : ""}]
+if {![llength $macros]} {
+  failure "$corner: no macro in the layout"
+} elseif {![llength $early]} {
+  failure "$corner: no macro arrival read"
+} else {
+  set summary [format "macros %s: %d early by min %.1f mean %.1f max %.1f ps" $corner [llength $early] \
+    [tcl::mathfunc::min {*}$early] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [tcl::mathfunc::max {*}$early]]
+  if {[string is double -strict $target]} {
+    puts $report [format "%s, against a target of %.1f ps" $summary $target]
+  } elseif {$target eq "none"} {
+    puts $report "$summary, no target at $corner"
+  } else {
+    puts $report $summary
+    failure "$corner: no target for the macros' clock arrival (MACRO_EARLY_$corner is '$target')"
   }
 }
 puts $report "clock skew $corner: [expr {$failures ? "FAIL" : "PASS"}], $failures failures"

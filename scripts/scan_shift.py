@@ -30,7 +30,7 @@ def read_chains(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--chains', required=True, help='chain list written by the stitching step')
+    parser.add_argument('--chains', required=True, help='chain list: index, clock, length, first and last flip-flop')
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--models', nargs='+', required=True, help='cell and macro models')
     parser.add_argument('--bench', required=True)

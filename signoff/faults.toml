@@ -7,9 +7,9 @@
 [[fault]]
 name = "skipped_scan_flop"
 build = "make -f tests/cases/faults/faults.mk skipped_scan_flop"
-command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.v scan-shift"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/9_relink.odb -o build/flow/main/1_synth.v scan-shift"
 says = "FAIL chain"
-needs = ["build/flow/main/final.odb", "build/flow/main/final.def", "build/flow/main/7_stitch.odb", "build/flow/main/1_synth.v"]
+needs = ["build/flow/main/final.odb", "build/flow/main/final.def", "build/flow/main/9_relink.odb", "build/flow/main/1_synth.v"]
 
 # unknown outputs: the egress valid register without reset
 [[fault]]
@@ -81,3 +81,12 @@ build = "make -f tests/cases/faults/faults.mk spare_unprotected"
 command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.v spare-check"
 says = "FAIL spare spare_c10_buf is not dont_touch"
 needs = ["build/flow/main/final.odb", "build/flow/main/final.def", "build/flow/main/7_stitch.odb", "build/flow/main/8_detail_spares.txt"]
+
+# macro clocks: a memory clocked from a new buffer on the tree, past its gate,
+# as the release 1.2 tree step connected it
+[[fault]]
+name = "macro_clock_ungated"
+build = "make -f tests/cases/faults/faults.mk macro_clock_ungated"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/9_relink.odb -o build/flow/main/1_synth.v macro-clocks"
+says = "not by its gate u_payload.u_bank0.u_clock_gate.u_icg/GCLK"
+needs = ["build/flow/main/final.odb", "build/flow/main/final.def"]

@@ -5,11 +5,12 @@ design = "design.json"
 [vars]
 run = "main"
 synth_run = "main"
+stage = "final"
 
 [files]
 synth = "build/flow/$synth_run/1_synth.v"
-def = "build/flow/$run/final.def"
-gds = "build/flow/$run/final.gds"
+def = "build/flow/$run/$stage.def"
+gds = "build/flow/$run/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -81,19 +82,20 @@ names = ["s_axil_awprot", "s_axil_arprot", "s_axil_wdata[24]", "s_axil_wdata[25]
   "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "the protection bits are ignored, and no register has a field above bit 23"
 
-# supply feed points on the M9 straps: bumps about 44 um apart on each rail
-# in x and 40 um in y, the two rails offset by 22 um; x counts from the die's
-# west edge, 3.024 um from the core
+# supply feed points on the M9 straps, written by scripts/feed_points.py
+# from the final DEF: bumps on a checkerboard, the rails alternating along x
+# at a fifth of the die and the rows at a quarter, each on the nearest strap
+# of its rail
 [power]
 sources.VDD = [
-  ["M9", 13.024, 19.8], ["M9", 55.024, 19.8], ["M9", 103.024, 19.8], ["M9", 145.024, 19.8], ["M9", 187.024, 19.8],
-  ["M9", 13.024, 59.3], ["M9", 55.024, 59.3], ["M9", 103.024, 59.3], ["M9", 145.024, 59.3], ["M9", 187.024, 59.3],
-  ["M9", 13.024, 98.9], ["M9", 55.024, 98.9], ["M9", 103.024, 98.9], ["M9", 145.024, 98.9], ["M9", 187.024, 98.9],
-  ["M9", 13.024, 138.4], ["M9", 55.024, 138.4], ["M9", 103.024, 138.4], ["M9", 145.024, 138.4], ["M9", 187.024, 138.4],
+  ["M9", 13.078, 19.6], ["M9", 55.078, 19.6], ["M9", 97.078, 19.6], ["M9", 145.078, 19.6], ["M9", 187.078, 19.6],
+  ["M9", 13.078, 58.7], ["M9", 55.078, 58.7], ["M9", 97.078, 58.7], ["M9", 145.078, 58.7], ["M9", 187.078, 58.7],
+  ["M9", 13.078, 97.9], ["M9", 55.078, 97.9], ["M9", 97.078, 97.9], ["M9", 145.078, 97.9], ["M9", 187.078, 97.9],
+  ["M9", 13.078, 137.0], ["M9", 55.078, 137.0], ["M9", 97.078, 137.0], ["M9", 145.078, 137.0], ["M9", 187.078, 137.0],
 ]
 sources.VSS = [
-  ["M9", 28.024, 19.8], ["M9", 82.024, 19.8], ["M9", 124.024, 19.8], ["M9", 166.024, 19.8], ["M9", 208.024, 19.8],
-  ["M9", 28.024, 59.3], ["M9", 82.024, 59.3], ["M9", 124.024, 59.3], ["M9", 166.024, 59.3], ["M9", 208.024, 59.3],
-  ["M9", 28.024, 98.9], ["M9", 82.024, 98.9], ["M9", 124.024, 98.9], ["M9", 166.024, 98.9], ["M9", 208.024, 98.9],
-  ["M9", 28.024, 138.4], ["M9", 82.024, 138.4], ["M9", 124.024, 138.4], ["M9", 166.024, 138.4], ["M9", 208.024, 138.4],
+  ["M9", 34.078, 19.6], ["M9", 76.078, 19.6], ["M9", 118.078, 19.6], ["M9", 166.078, 19.6], ["M9", 208.078, 19.6],
+  ["M9", 34.078, 58.7], ["M9", 76.078, 58.7], ["M9", 118.078, 58.7], ["M9", 166.078, 58.7], ["M9", 208.078, 58.7],
+  ["M9", 34.078, 97.9], ["M9", 76.078, 97.9], ["M9", 118.078, 97.9], ["M9", 166.078, 97.9], ["M9", 208.078, 97.9],
+  ["M9", 34.078, 137.0], ["M9", 76.078, 137.0], ["M9", 118.078, 137.0], ["M9", 166.078, 137.0], ["M9", 208.078, 137.0],
 ]

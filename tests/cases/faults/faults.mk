@@ -1,7 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
 
-FAULTS := skipped_scan_flop slvt_over_share die_off_aspect macro_in_halo delayed_clock_branch weak_clock_driver spare_removed spare_input_on_signal spare_unprotected
+FAULTS := skipped_scan_flop slvt_over_share die_off_aspect macro_in_halo delayed_clock_branch weak_clock_driver spare_removed spare_input_on_signal spare_unprotected macro_clock_ungated
 
 # each fault edits the final layout in place and writes its DEF again, as
 # the last stage does
