@@ -64,15 +64,43 @@ proc memory_hold {memory} {
   return $worst
 }
 
+# the pin of a net nearest to a point, as x y in database units
+proc nearest_pin {net x y} {
+  set best {}
+  set best_distance 1e18
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$found && $distance < $best_distance} {
+      set best [list $pin_x $pin_y]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # each gate is fed from the tree net above its wrapper's leaf that lets the
 # memory's inputs meet hold without a buffer: the memory's hold of 50 ps,
 # the 8 ps uncertainty, the margin and the OCV on the unshared clock paths
 # must be covered by the launch path and by the memory clock arriving early.
 # The nets are tried from the leaf upward, and the first that clears the
-# target keeps the gate
+# target keeps the gate. A tree buffer of the gate's own taps the net at its
+# pin nearest to the gate and drives the wire to it, so that the trunk nets
+# take no long branch and keep their slew and the registers' skew
+set tree_buffer [lindex $::env(CTS_BUFFERS) 0]
+set master [[ord::get_db] findMaster $tree_buffer]
+set index 0
+set tapped {}
 foreach entry $gates {
   lassign $entry wrapper memory gate
   set clock_pin [$gate findITerm CLK]
+  lassign [$clock_pin getAvgXY] found gate_x gate_y
+  set buffer [odb::dbInst_create $block $master memory_clock_buffer_$index]
+  set feed [odb::dbNet_create $block memory_clock_$index]
+  $feed setSigType CLOCK
+  [$buffer findITerm Y] connect $feed
+  $clock_pin connect $feed
+  $buffer setPlacementStatus PLACED
   set net [leaf_of $wrapper]
   set level 0
   while {1} {
@@ -82,22 +110,39 @@ foreach entry $gates {
     }
     set net [[$driver findITerm A] getNet]
     incr level
-    $clock_pin connect $net
+    lassign [nearest_pin $net $gate_x $gate_y] tap_x tap_y
+    $buffer setLocation [expr {round($tap_x + ($gate_x - $tap_x) * 0.1)}] [expr {round($tap_y + ($gate_y - $tap_y) * 0.1)}]
+    [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     set slack [memory_hold $memory]
     if {$slack >= $::env(MEMORY_HOLD_TARGET)} {
       break
     }
-    $clock_pin disconnect
+    [$buffer findITerm A] disconnect
   }
-  if {[$clock_pin getNet] eq "NULL"} {
-    $clock_pin connect $net
+  if {[[$buffer findITerm A] getNet] eq "NULL"} {
+    [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     set slack [memory_hold $memory]
   }
-  puts [format "memory clock: %s gate on %s, %d levels above its leaf, hold %.1f ps" \
-    [$memory getName] [$net getName] $level $slack]
+  puts [format "memory clock: %s gate on %s through %s, %d levels above its leaf, hold %.1f ps" \
+    [$memory getName] [$net getName] [$buffer getName] $level $slack]
+  dict incr tapped [$net getName]
+  incr index
 }
+
+# a trunk net that feeds memory buffers carries their pins and stubs on top
+# of its own sinks, so its driver is the next size up, which keeps the net
+# within the clock-path slew limit at the slow corner
+set stronger [[ord::get_db] findMaster $::env(CTS_TAP_BUFFER)]
+dict for {name count} $tapped {
+  set driver [driver_of [$block findNet $name]]
+  if {$driver ne "NULL" && [[$driver getMaster] getName] eq $tree_buffer} {
+    $driver swapMaster $stronger
+    puts "memory clock: $name feeds $count memory buffers, driver [$driver getName] now $::env(CTS_TAP_BUFFER)"
+  }
+}
+estimate_parasitics -placement
 
 # axil_clk and core_clk are timed as one clock at the ports, so the short
 # axil_clk tree is delayed at its root to the core_clk tree's mean latency,
@@ -116,7 +161,6 @@ proc mean_latency {clock} {
   return [expr {$total / $count}]
 }
 
-set tree_buffer [lindex $::env(CTS_BUFFERS) 0]
 set dbu [$block getDbUnitsPerMicron]
 set root_net [[$block findBTerm axil_clk] getNet]
 lassign [[$block findBTerm axil_clk] getFirstPinLocation] found x y

@@ -66,6 +66,7 @@ export PLACE_DENSITY DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
 # clock tree
 CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
 CTS_BUFFERS ?= BUFx12f_ASAP7_75t_L
+CTS_TAP_BUFFER ?= BUFx16f_ASAP7_75t_L
 CTS_MAX_SKEW ?= 30
 CLOCK_WIRE_LAYER ?= M5
 SETUP_SLACK_MARGIN ?= 15
@@ -73,7 +74,7 @@ HOLD_SLACK_MARGIN ?= 6
 MEMORY_HOLD_TARGET ?= 15
 MACRO_EARLY_FF ?= 7
 MACRO_EARLY_SS ?= -80
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_TARGET MACRO_EARLY_FF MACRO_EARLY_SS
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_TAP_BUFFER CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_TARGET MACRO_EARLY_FF MACRO_EARLY_SS
 
 # spare cells: the specification's reach from a flip-flop to a cluster in um, the
 # units around which the grid is denser, and a cluster's cells and tie
@@ -226,7 +227,7 @@ $(FLOW_DIR)/reports/floorplan_check.txt: $(FLOW_DIR)/8_detail.odb scripts/check_
 
 # clock tree, then setup repair at both corners
 $(FLOW_DIR)/9_cts.stamp: $(FLOW_DIR)/8_detail.odb $(FUNC_SDC) flow/read_design.tcl $(LAYOUT_HOOKS) flow/clock_tree.tcl FORCE
-	$(call stamp,$(DONT_USE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MEMORY_HOLD_TARGET) $(FAST_LIBERTY))
+	$(call stamp,$(DONT_USE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_TAP_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MEMORY_HOLD_TARGET) $(FAST_LIBERTY))
 
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/9_cts.stamp
 	$(call layout,clock_tree,8_detail,9_cts,$(CORNERS))
