@@ -72,8 +72,15 @@ CLOCK_WIRE_LAYER ?= M5
 SETUP_SLACK_MARGIN ?= 15
 HOLD_SLACK_MARGIN ?= 6
 MEMORY_HOLD_TARGET ?= 15
-MACRO_EARLY_FF ?= 7
-MACRO_EARLY_SS ?= -80
+
+# planned arrival of the memory clocks, early against the registers that
+# launch into the memories: 50 ps memory hold + 8 ps uncertainty + 5 ps
+# margin + about 7 ps of OCV on the unshared clock paths, less the shortest
+# launch path (clock to output, inverter and wire), 47 ps at FF and 88 ps
+# at SS on sign-off's parasitics of run main; at SS a memory clock may be
+# 15 ps late
+MACRO_EARLY_FF ?= 23
+MACRO_EARLY_SS ?= -15
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_TAP_BUFFER CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_TARGET MACRO_EARLY_FF MACRO_EARLY_SS
 
 # spare cells: the specification's reach from a flip-flop to a cluster in um, the
