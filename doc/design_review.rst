@@ -6,7 +6,9 @@ it and read only the requirements and the plan. Each worked concrete cases
 through the plan and reported only faults that a failing case shows. A second
 reading of the plan later added cases S1 to S4, and a reading of its section
 on spare cells and metal-only changes, with the released flow, added T1 to
-T3. The plan and the specification
+T3. For release 1.3 a reading of the plan's section on memory clock gating
+and hold recovery, with the released SRAM wrappers, clock tree, scan
+stitching and hold records, added P1 to P5. The plan and the specification
 carry every fix below. The last column names the test or run that covers the
 finding. What has been run so far is listed under Status.
 
@@ -169,7 +171,8 @@ finding. What has been run so far is listed under Status.
        DEF. The frozen check starts from the 1.1 DEF.
      - release 1.2: its sign-off with the frozen base layers, pins, pin
        order and outline, and the counts of rerouted nets and changed cells
-       in its record
+       in its record; 1.2 is now rebuilt from its signed-off commit by
+       ``make release-1.2``
    * - T3
      - The ECO stage takes the base's synthesized netlist, so sign-off's
        equivalence would compare the changed layout with the old netlist and
@@ -185,7 +188,75 @@ finding. What has been run so far is listed under Status.
        as variables.
      - release 1.2: ``make signoff`` from a clean checkout building both
        layouts, and the change's sign-off passing equivalence against the
-       new RTL
+       new RTL; both layouts are now rebuilt from 1.2's signed-off commit by
+       ``make release-1.1`` and ``make release-1.2``
+   * - P1
+     - Every macro in ``func``, for example a tail bank. The tree step of
+       1.2 takes each macro's ``clk`` off its net before the tree is built
+       and hangs it on a new buffer from the ungated feed net above its
+       wrapper's leaf. The gate then drives nothing, idle macros still see
+       every edge, the power stays near 200 mW, and the netlist loses the
+       enable that equivalence compares.
+     - serious
+     - The tree step keeps each macro on its gate. The gate stands at the
+       macro's clock pin, and the early feed goes to the gate's clock
+       input.
+     - ``make macro-clocks`` on the routed layout (each macro's ``clk``
+       driven by its own wrapper's gate), seen to fail on the 1.2 tree
+       step, and sign-off's power by class in record 015
+   * - P2
+     - The gated net into the 25 fF macro ``clk`` at SS. ICGx1 gives about
+       136 ps rise and 189 ps fall there against the 60 ps clock-path
+       limit. Repair cannot resize it, because clock gates are barred from
+       repair, and its delay of about 130 ps sits on the path that is
+       meant to arrive early.
+     - serious
+     - The wrapper's gate is ``ICGx8DC_ASAP7_75t_L``, placed in the first
+       row beside the macro's clock pin. Its delay is counted in the
+       macro's arrival.
+     - the clock-path slew check (``make clock-slew``) at SS on the final
+       layout, with the worst slew in record 015
+   * - P3
+     - A memory data input at FF. A skew of the macro's hold less the
+       launch delay leaves each input near -8 ps once the hold uncertainty
+       is counted, so repair buffers each of about 900 driven inputs. The
+       planned 55 ps was also wrong, since the Liberty hold is 50 ps and
+       the constraints derate only the macros' cell delays.
+     - serious
+     - Skew at FF = 50 ps + 8 ps uncertainty + 5 ps margin + the OCV on
+       the unshared clock paths - the shortest launch path. The tree step
+       feeds each gate from the first net above its leaf at which the
+       memory's inputs meet hold at FF with 15 ps of slack on the
+       placement estimate.
+     - the macros' arrival at SS and FF beside the skew check (``make
+       final-layout``), and the class of memory inputs in ``make
+       hold-report``, both in record 015
+   * - P4
+     - The worst hold end at FF. Record 013 shows an end at +5.4 ps in the
+       flow that sign-off read at +3.0 ps, so a 5 ps repair margin on an
+       extraction 1 ps off leaves about +4 ps.
+     - serious
+     - Hold is repaired to 6 ps at the missed ends after global route and
+       on extracted wires. The last repair is an ECO on sign-off's own
+       parasitics of the filled layout, to 6 ps, because the flow's
+       extraction reads the worst ends more than 1 ps better than
+       sign-off does.
+     - sign-off's hold at FF in ``func`` and ``shift``, at least +5 ps,
+       with the flow's and sign-off's readings of the worst ends side by
+       side in record 015
+   * - P5
+     - The target of 2,000 hold buffers. Stitching runs before the clock
+       tree and orders flip-flops by placement bands only. Record 010 had
+       1,942 buffers on scan inputs, so the target is missed even with no
+       buffer on a memory input.
+     - serious
+     - A stage after the clock tree and before global route relinks each
+       chain by clock leaf. It keeps each chain's flip-flops, ends, domain
+       and length and leaves the spares out, and the scan description
+       follows the new order.
+     - the scan shift simulation through every chain (``make
+       scan-shift``), the floorplan and scan check on the relinked chains,
+       and the class of scan inputs in ``make hold-report``
 
 Status
 ------
@@ -211,7 +282,10 @@ R6            the ``channels`` run passes; gate simulation from random starts
 R7            utilization measured on the final layout: 65.1% in the first
               pass, 66.4% in the outline frozen from it, and 65.7% with the
               1.4:1 die and the hold repair on routed wires (runs, 011),
-              66.0% with the spare cells of release 1.1 (runs, 013)
+              66.0% with the spare cells of release 1.1 (runs, 013); in
+              release 1.3 the outline is sized from the first routed pass
+              of 1.3 (integration notes, Outline), and the final layout of
+              run main measures 66.0%
 R8            the scan shift check passes on every chain of the final netlist
               and is seen to fail on a chain missing a flip-flop (sign-off
               faults); sign-off passes ``shift`` timing; equivalence holds
@@ -249,15 +323,58 @@ T2            covered in release 1.2: the change's own stages (patch,
               (the route and the splice check it), the router reports no
               violation, and sign-off's frozen check passes with 0 cells
               added, removed, resized or moved and M8, M9 and their vias
-              unchanged (runs, 014)
-T3            covered in release 1.2: ``make`` builds the base from the
-              frozen sources in its own run folder (its final DEF equals
-              1.1's, held by a checksum that ``make base-check`` compares
-              and that fails on a changed copy), the changed RTL in a run of
-              its own and the change in a third; the project's checks and
-              the views take the change's database with the base's chains
-              and spare map, and the spare check holds the used spares to
-              the patch (runs, 014)
+              unchanged (runs, 014); ``make release-1.2`` now rebuilds
+              the change with the flow of the commit that signed it off
+              and holds its final DEF to a committed checksum, which passed
+              from a fresh clone in release 1.3
+T3            covered in release 1.2: ``make`` built the base from the
+              frozen sources in its own run folder (its final DEF equal to
+              1.1's, held by a checksum that ``make base-check`` compared
+              and that failed on a changed copy), the changed RTL in a run
+              of its own and the change in a third; the project's checks and
+              the views took the change's database with the base's chains
+              and spare map, and the spare check held the used spares to
+              the patch (runs, 014). From release 1.3 the tree holds the
+              newest sources, and ``make release-1.1`` and ``make
+              release-1.2`` rebuild both layouts from that commit in a tree
+              of their own, each final DEF held to a committed checksum;
+              both passed from a fresh clone
+P1            ``make macro-clocks`` passes on the final layout of run main:
+              24 macros, each clocked by its own wrapper's gate alone, every
+              gate on the ``core_clk`` tree and on ``scan_en``. On run
+              fold12 (the 1.2 function laid out with the 1.2 flow) it
+              fails, for example with ``FAIL u_interleaver.u_bank0_hi.u_ram:
+              clk on memory_clock_0 driven by memory_clock_buffer_0/Y
+              (BUFx12f_ASAP7_75t_L), not by its gate
+              u_interleaver.u_bank0_hi.u_clock_gate.u_icg/GCLK`` and
+              ``macro clocks fold12: FAIL``. The fault entry
+              ``macro_clock_ungated`` plants the same fault in a copy of the
+              final layout. Sign-off's power by class for 1.2 and 1.3 is in
+              record 015
+P2            every wrapper holds ``ICGx8DC_ASAP7_75t_L``; on the filled
+              layout of run main6 the worst clock-path slew is 57.9 ps at
+              SS, against the limit of 60 ps, with a tree buffer of its own
+              ahead of each gate and ``BUFx16f_ASAP7_75t_L`` drivers on the
+              trunk nets that feed them
+P3            on the filled layout of run main6 the clock reaches the macros
+              36.0 to 88.9 ps (mean 54.3 ps) ahead of their wrappers'
+              registers at FF and 58.1 to 140.4 ps (mean 88.2 ps) ahead at
+              SS, with a ``core_clk`` register skew of 25.8 ps (SS) and
+              21.9 ps (FF); the hold buffers on memory inputs (2,942 in
+              record 010) are counted in record 015
+P4            the last hold repair runs as an ECO on sign-off's parasitics
+              of the filled layout; on run main the flow's extraction read
+              the twenty worst hold ends at FF 0.3 to 2.1 ps better than
+              sign-off's. Sign-off's hold at FF in ``func`` and ``shift`` is
+              in record 015
+P5            relinking by leaf cut the leaf changes along the eight chains
+              from 653, 33, 1,378, 1,803, 1,392, 1,718, 1,527 and 1,280 to
+              27, 4, 100, 132, 111, 127, 122 and 81 on the tree of run
+              fold12 (run fold12-relink); on run main the scan shift check
+              passes on all eight relinked chains and the floorplan and scan
+              check passes with the chain lengths of the stitch (1,420,
+              167, 2,688 and five of 2,689); the scan-input class of ``make
+              hold-report`` (1,942 in record 010) is in record 015
 ============  ==================================================================
 
 Three waits of the FIFO's stop and clear handshake survive as mutants in a

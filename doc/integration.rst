@@ -1,16 +1,49 @@
 Integration notes
 =================
 
-fltx is delivered as a flat hard block on ASAP7. The die is 219.996 x
-157.14 um (1.4:1), and the core of 213.948 x 152.82 um has its lower left
-corner at (3.024, 2.16) um. Coordinates on this page are in um from the
-lower left corner of the die. The block has one supply, VDD and VSS, with
-its pins on M9, and uses M1 to M7 for signals. Port functions, formats and
-the register map are in the interface description, and the function is in
-the specification.
+fltx is delivered as a flat hard block on ASAP7. The die is 219.186 x
+156.6 um, and the core of 213.03 x 152.28 um has its lower left corner at
+(3.078, 2.16) um. Coordinates on this page are in um from the lower left
+corner of the die. The block has one supply, VDD and VSS, with its pins on
+M9, and uses M1 to M7 for signals. Port functions, formats and the register
+map are in the interface description, and the function is in the
+specification.
+
+Release 1.3 is a new layout of the function of release 1.2, with the same
+ports, registers and latencies. Each memory is clocked through a clock gate
+of its own (Memory clocks), and the outline is smaller than in 1.2.
 
 Figures that come from a run are collected under Run figures at the end of
 this page, which names the run.
+
+Outline
+-------
+
+==========  ==========================================================
+Item        Value
+==========  ==========================================================
+die         219.186 x 156.6 um, 34,325 um2, aspect 1.3997
+core        213.03 x 152.28 um (3,945 sites by 564 rows), lower left
+            corner at (3.078, 2.16)
+margins     3.078 um west and east, 2.16 um south and north
+macro halo  2 um
+==========  ==========================================================
+
+The core holds the cells and macros of the first routed pass of release 1.3
+at the specification's 66% utilization. That pass (run main, laid out in
+the outline of 1.2) routed 13,495 um2 of cells, spares and taps included,
+and 7,900 um2 of macros, 65.4% of 1.2's core. (13,495 + 7,900) / 0.66 =
+32,417 um2 at 1.4:1 gives 213.03 x 152.28 um on the grid of sites and rows.
+The south and north margins stay at 2.16 um, and the west and east margins
+make the die 1.4:1 within one site. The die is 0.81 um narrower and 0.54 um
+lower than that of 1.2 (219.996 x 157.14 um, 34,570 um2). The final layout
+of run main measures 66.0%.
+
+The flow places the signal pins by query: it finds each interface's ports by
+name and spreads them over the middle 40% of their edge of the die, so the
+pins moved with the die. Edges and layers are given under Port timing. The
+abstract holds the 295 signal pins and the two supply pins with their
+shapes.
 
 Views
 -----
@@ -61,8 +94,9 @@ under ``views/``.
        more loosely than the project constraints do.
    * - Scan
      - ``fltx_scan.txt``
-     - The ports, clock, length, order and inversion of each chain. The
-       spare flip-flops are on no chain and left out.
+     - The ports, clock, length, order and inversion of each chain, in the
+       order of the delivered layout (Test). The spare flip-flops are on no
+       chain and left out.
    * - Spare map
      - ``views/fltx_spares.csv``
      - Every spare cell with its instance, cell, cluster, lower left corner
@@ -72,9 +106,10 @@ under ``views/``.
 For timing at chip level the Liberty model of a corner stands for the
 block. Its clocks must be propagated at chip level: with ideal clocks the
 timer leaves out the block's internal clock latency. The models include the
-5% on-chip variation of the constraints and the memories' 10% derate. To time through it flat, read the netlist with the SPEF of the
-corner, the SDC of the mode, the ASAP7 cell Liberty of the corner and the
-memory Liberty of the release.
+5% on-chip variation of the constraints and the memories' 10% derate. To
+time through it flat, read the netlist with the SPEF of the corner, the SDC
+of the mode, the ASAP7 cell Liberty of the corner and the memory Liberty of
+the release.
 
 Clocks
 ------
@@ -100,6 +135,38 @@ The port budgets are counted from the clock edge as the registers of the
 block see it on average. The registers of the hub on the far side of a port
 should therefore switch at that time, which is the mean insertion delay of
 the clock (Run figures) after the edge at its port.
+
+Memory clocks
+-------------
+
+Each SRAM macro is clocked through the clock gate of its own wrapper
+(``WRAPPER.u_clock_gate.u_icg``, an ``ICGx8DC_ASAP7_75t_L``). The gate is
+enabled by the registered request ``req_q``, which also drives the macro's
+``ce_in``, so a macro receives a rising edge only in a cycle in which it is
+read or written. The address and write-data registers at the macro's pins
+load only with a request. The gate's test enable is ``scan_en``. The gate
+is placed in the first row beside the macro's clock pin, just outside the
+2 um halo, so the gated net is a few um long.
+
+The macros are clocked early against the registers that drive their inputs,
+so that those inputs meet hold at FF without hold buffers. The gates' clock
+inputs are taken off the clock net while the tree is built, so the tree
+balances the registers alone. Each gate is then fed through a tree buffer
+of its own (``memory_clock_buffer_N``, a ``BUFx12f_ASAP7_75t_L``), which
+taps the first tree net above the wrapper's leaf at which the memory's
+inputs meet hold at FF with 15 ps of slack on the placement estimate. The
+buffer takes the net at its pin nearest to the gate. A trunk net that feeds
+such buffers is driven by a ``BUFx16f_ASAP7_75t_L``, which keeps it within
+the 60 ps clock-path slew limit at SS.
+
+On the filled layout of run main6, built with the flow of run main, the
+clock reaches the macros 36.0 to 88.9 ps (mean 54.3 ps) ahead of their
+wrappers' registers at FF, and 58.1 to 140.4 ps (mean 88.2 ps) ahead at SS.
+These arrivals are part of the timing models and the SPEF, and the hub
+needs no constraint for them. The skew figure under Run figures counts
+registers only. ``make macro-clocks`` fails unless every macro's ``clk`` is
+driven by its own wrapper's gate alone, with the gate's clock input on the
+``core_clk`` tree and its test enable on ``scan_en``.
 
 Resets
 ------
@@ -160,41 +227,77 @@ area centred at the coordinates below. Fewer or more distant feed points
 raise the drop.
 
 ==========  ==================================================
-Rail        Feed points, x at each y = 19.8, 59.3, 98.9, 138.4
+Rail        Feed points, x at each y = 19.6, 58.7, 97.9, 137.0
 ==========  ==================================================
-VDD         13.024, 55.024, 103.024, 145.024, 187.024
-VSS         28.024, 82.024, 124.024, 166.024, 208.024
+VDD         13.078, 55.078, 97.078, 145.078, 187.078
+VSS         34.078, 76.078, 118.078, 166.078, 208.078
 ==========  ==================================================
+
+The points are derived from the final DEF by ``scripts/feed_points.py`` and
+listed in the ``[power]`` table of the sign-off configuration. They stand
+in four rows, at one, three, five and seven eighths of the die's height.
+Each rail has five columns a fifth of the die's width apart, with the VSS
+columns a tenth of the width east of the VDD columns, and each point lies
+on the nearest strap of its rail. Each VSS column is thus 21 um east of a
+VDD column.
+
+In releases 1.1 and 1.2 the worst VSS node (19.6 mV, 2.80%) lay at
+(51.354, 129.6) in the outline of 1.2. It was the end of a 4.64 um rail
+stub on M1 and M2, past the last VSS via stack (x = 47.304), at the west
+halo of ``u_interleaver.u_bank0_hi.u_ram``, where the next core strap pair
+fell inside the halo and was removed. Legalization in 1.1 had put
+``memory_clock_buffer_6`` (27.3 uW, the clock buffer of lane 0's table)
+beside the leaf buffer ``clkbuf_leaf_76_core_clk`` (28.6 uW) on that stub,
+and the two drew 55.9 of the stub's 64.2 uW. A VDD feed point stood 3.7 um
+from the same row end, while the VSS feed columns were 54 um apart there.
+Sign-off's VSS analysis gave 2.12% with that buffer's current removed,
+2.38% with the buffer back at its place of release 1.0, and 2.09% with a
+strap at the row end (record 015). In release 1.3 the memory clock buffers
+stand at their tree taps rather than at the row ends beside the macros, and
+the feed points are derived again as above.
 
 The drop analysis takes the power of every cell and macro from its TT
 Liberty view on the sign-off workload, and adds the specification's
 allowance of 3 mW for each of the 22 macros of 256x32 and 1 mW for each of
-the two of 64x28, 68 mW in all.
+the two of 64x28, 68 mW in all. The macros' Liberty view charges every edge
+at a macro's clock pin, whatever ``ce_in`` is, so with gated clocks that
+power follows the accesses of the workload. The power and the drop under
+Run figures come from the sign-off run of record 015.
 
 Test
 ----
 
 In ``shift`` the tester drives every clock port at 200 MHz (5.0 ns) as a
 plain clock on its port, ``test_mode`` and ``scan_en`` are 1, and the eight
-chains shift from ``scan_in`` to ``scan_out``. A full load takes 2,688
+chains shift from ``scan_in`` to ``scan_out``. A full load takes 2,689
 shift cycles, the length of the longest chain.
 
 =======  ================  ==========  ===========  ==============
 Chain    Ports             Clock       Flip-flops   ``scan_out``
 =======  ================  ==========  ===========  ==============
-0        ``[0]``           mac_clk     1,415        inverted
+0        ``[0]``           mac_clk     1,420        not inverted
 1        ``[1]``           axil_clk    167          inverted
-2 to 7   ``[2]`` to        core_clk    2,688 each   not inverted
+2        ``[2]``           core_clk    2,688        not inverted
+3 to 7   ``[3]`` to        core_clk    2,689 each   inverted
          ``[7]``
 =======  ================  ==========  ===========  ==============
 
-The lengths follow from the stitching by place and hold for every layout
-of this RTL. Every scan flip-flop inverts,
-because the ASAP7 scan flip-flop has only a QN output, so a chain of odd
-length returns its input inverted. Every flip-flop is on a chain except the
-synchronizers, the reset synchronizers and the 152 spare flip-flops, whose
-clock, scan enable and scan input are tied low. The memories have no test
-access of their own.
+Every scan flip-flop inverts, because the ASAP7 scan flip-flop has only a
+QN output, so a chain of odd length returns its input inverted. The chains
+are stitched by place after global placement. After the clock tree each
+chain is relinked so that neighbours on it share a clock leaf where the
+placement allows, which saves hold buffers on the scan inputs. Relinking
+keeps each chain's flip-flops, ends, clock and length, so the table holds
+for every layout of this RTL, but the order within a chain changes from
+layout to layout. The scan description (Views) gives the order of the
+delivered layout and must be used with its netlist.
+
+Every flip-flop is on a chain except the synchronizers, the reset
+synchronizers and the 156 spare flip-flops, whose clock, scan enable and
+scan input are tied low. The memories have no test access of their own.
+While ``scan_en`` is high every memory clock gate is open, and the request
+and write-enable registers at the macros' pins shift with their chains, so
+a scan load can write the memories. Their contents are not kept across one.
 
 Only ``func`` and ``shift`` are timed. Capture cycles (``test_mode`` high,
 ``scan_en`` low) have no constraints of their own. The final netlist is
@@ -203,40 +306,42 @@ proved equal to the RTL with ``scan_en`` at 0.
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.1 the layout carries 76 clusters of spare cells, 988 cells
-and 133.0 um2 in all, about 1% of the standard-cell area and counted in the
-utilization. Their derivation, placement and checks are in the spare cells
-description.
+The layout carries 78 clusters of spare cells, 1,014 cells and 136.5 um2 in
+all, about 1% of the standard-cell area and counted in the utilization.
+Every spare is free. Their derivation, placement and checks are in the
+spare cells description.
 
 =======================  ===========  ======
 Cell                     Per cluster  Total
 =======================  ===========  ======
-``SDFHx1_ASAP7_75t_L``   2            152
-``NAND2x1_ASAP7_75t_L``  1            76
-``NOR2x1_ASAP7_75t_L``   1            76
-``AND2x2_ASAP7_75t_L``   1            76
-``OR2x2_ASAP7_75t_L``    1            76
-``XOR2x1_ASAP7_75t_L``   1            76
-``AOI22x1_ASAP7_75t_L``  1            76
-``OAI22x1_ASAP7_75t_L``  1            76
-``INVx1_ASAP7_75t_L``    2            152
-``BUFx2_ASAP7_75t_L``    1            76
-``TIELOx1_ASAP7_75t_L``  1            76
+``SDFHx1_ASAP7_75t_L``   2            156
+``NAND2x1_ASAP7_75t_L``  1            78
+``NOR2x1_ASAP7_75t_L``   1            78
+``AND2x2_ASAP7_75t_L``   1            78
+``OR2x2_ASAP7_75t_L``    1            78
+``XOR2x1_ASAP7_75t_L``   1            78
+``AOI22x1_ASAP7_75t_L``  1            78
+``OAI22x1_ASAP7_75t_L``  1            78
+``INVx1_ASAP7_75t_L``    2            156
+``BUFx2_ASAP7_75t_L``    1            78
+``TIELOx1_ASAP7_75t_L``  1            78
 =======================  ===========  ======
 
-The clusters stand on a grid of 8 columns by 6 rows over the core, at a pitch
-of 26.744 x 25.470 um from the core's lower left corner (3.024, 2.16), one at
-the centre of each grid cell, with 28 more on the half-pitch lattice over
-the ingress, the register block and the frame controller. Clusters whose
-grid point falls in a macro row stand in the nearest channel or in the
-central band; none is in a halo. Every placed flip-flop lies within 20 um
-of a cluster's centre (18.59 um at most). The spare map (Views) gives every
-cell's place.
+The clusters stand on a grid of 8 columns by 6 rows over the core, at a
+pitch of 26.629 x 25.380 um from the core's lower left corner
+(3.078, 2.16), one at the centre of each grid cell, with 30 more on the
+half-pitch lattice over the ingress (12), the register block (7) and the
+frame controller (11). Clusters whose grid point falls in a macro row stand
+in the nearest channel or in the central band, and none is in a halo. Every
+placed flip-flop lies within 20 um of a cluster's centre (18.34 um at most
+in run main). The spare map (Views) gives every cell's place. Its last
+column (``used_as``) names the function of a spare that a metal-only change
+has used, and it is empty in this release.
 
 Every spare input, the flip-flops' clock, scan enable and scan input
 included, is on the tie-low net of its cluster (``spare_cNN_low``), and
-every output is open. The gates, the tie and its net are ``dont_touch``; the
-flip-flops are on no clock tree and no scan chain.
+every output is open. The gates, the tie and its net are ``dont_touch``.
+The flip-flops are on no clock tree and no scan chain.
 
 A metal-only change on this layout may alter signal wires and vias on M1 to
 M7: it may take spare inputs off their tie and connect spare outputs. It
@@ -244,30 +349,20 @@ keeps every cell with its master, place and orientation, spares included,
 the fill cells, the M8 and M9 power grid and the pins with their places and
 layers, so the abstract (``views/fltx.lef``) stays valid. A spare flip-flop
 that a change uses is clocked from the nearest leaf buffer of its domain's
-tree and is not scanned; the change's record states the scan coverage
+tree and is not scanned. The change's record states the scan coverage
 lost, and the timing models are written again from the changed layout.
 
-Release 1.2 is such a change. It makes the payload FIFO's reset hold
-(microarchitecture, Ingress) on 32 spares of the six clusters next to the
-FIFO (``spare_c03``, ``c51``, ``c57``, ``c58``, ``c65``, ``c66``): ten
-flip-flops, five on ``mac_clk`` and five on ``core_clk``, and 22 gates. The
-spare map names the function of each used spare in its last column
-(``used_as``), after the line of the change's patch
-(``flow/fifo_reset_patch.txt``). The ten flip-flops are clocked from leaf
-buffers of their own clock's tree and are on no scan chain, so their logic
-is not covered by scan. Four pins of the base change net: the MAC reset's
-complement no longer feeds the write side's stop gate and the core reset no
-longer feeds the read side's (each takes its held reset), and each side's
-reset synchronizer takes the other side's held reset from its flip-flop.
-No base cell is left without a load. 49 nets are routed again on M1 to M7,
-1,250 um of wire: the 32 new nets, the MAC and core resets and their
-complements, whose pins changed, the seven leaf clock nets that gained a
-flip-flop, and the tie nets of the six clusters. The new wiring keeps the
-double spacing of the clock trunks' non-default rule. Every cell, the fill, the
-M8 and M9 grid, the pins and the wiring of every other net are those of 1.1,
-so the abstract is 1.1's; the netlists, SPEF, timing models and GDS are
-1.2's. 956 spares remain free, 142 of them flip-flops, in the same 76
-clusters; the six clusters above keep three to nine free cells each.
+Earlier releases
+----------------
+
+Release 1.2 made the payload FIFO's reset hold (microarchitecture, Ingress)
+as a metal-only change on 32 spares of the 1.1 layout. From release 1.3
+that change is part of the RTL and is laid out in ordinary cells with the
+rest of the logic, so no spare is used. The layouts of releases 1.1 and 1.2
+are rebuilt by ``make release-1.1`` and ``make release-1.2`` with the flow
+of the commit that signed off 1.2 (cae4957), in a tree of their own. Each
+final DEF is held to a committed checksum, and both passed from a fresh
+clone in this release.
 
 Estimates
 ---------

@@ -1,12 +1,13 @@
 Spare cells
 ===========
 
-From release 1.1 the layout carries spare cells, so that a small logic
-change after tape-out can be made in metal alone. The RTL is that of release
-1.0; the spares are added by the layout flow and have no RTL. This page
-derives their mix, count and grid, and says how the flow places and protects
-them and how the project checks them. What a metal-only change may alter is
-in the integration notes (Spare cells and metal-only changes).
+The layout carries spare cells, so that a small logic change after
+tape-out can be made in metal alone. The spares are added by the layout
+flow and have no RTL. They were introduced in release 1.1, and release 1.2
+used 32 of them for its change to the payload FIFO. That change is part of
+the RTL from release 1.3, so every spare of the 1.3 layout is free. What a
+metal-only change may alter is in the integration notes (Spare cells and
+metal-only changes).
 
 Mix of a cluster
 ----------------
@@ -43,7 +44,9 @@ Count
 
 The specification asks for about 1% of the standard-cell area. The 1.0
 layout has 13,593 um2 of cells (buffers, clock tree and taps included, fill
-excluded), so 1% is 136 um2, or 78 clusters of 1.750 um2.
+excluded), so 1% is 136 um2, or 78 clusters of 1.750 um2. The grid below
+sets the number that is placed, and the spare check holds it to 1% within a
+quarter.
 
 Grid
 ----
@@ -57,27 +60,33 @@ placement of the units that it names.
   the centres of the cluster's cells. A point in a grid cell is at most half the cell's diagonal
   from the cell's centre, so a pitch of at most 20 x sqrt(2) = 28.28 um in
   each direction meets the reach.
-- Base grid. The core of 213.948 x 152.82 um takes ceil(213.948 / 28.28) = 8
-  columns and ceil(152.82 / 28.28) = 6 rows, a pitch of 26.744 x 25.470 um,
+- Base grid. The core of 213.03 x 152.28 um takes ceil(213.03 / 28.28) = 8
+  columns and ceil(152.28 / 28.28) = 6 rows, a pitch of 26.629 x 25.380 um,
   with a cluster at the centre of each grid cell: 48 clusters, and at most
-  18.47 um from any point of the core. The 1.5 um left of the reach covers
+  18.39 um from any point of the core. The 1.6 um left of the reach covers
   clusters moved out of halos and the moves of legalization.
 - Dense lattice. Control fixes are likeliest in the ingress, the register
   block and the frame controller (``u_ingress``, ``u_regs``,
   ``u_frame_ctrl``). Over the middle 90% of each unit's flip-flops in x and
   in y, grown by a quarter pitch, clusters stand at every point of the
-  half-pitch lattice (13.372 x 12.735 um) that is not a base point: 12, 5
-  and 11 on the placement of the 1.1 layout, 28 in all.
+  half-pitch lattice (13.314 x 12.690 um) that is not a base point: 12, 7
+  and 11 on the placement of run main, 30 in all.
 - Halos and edges. A point whose cluster would reach into a macro's halo or
   past the core's edge (half a cluster, 1.8 um in x and 0.6 um in y, beyond
   the 2 um halo) moves to the nearest legal point, searched on rings 0.25 um
   apart. Points in the macro rows thus move into the channels and the
   central band.
 
-That gives 76 clusters, 988 cells and 133.0 um2, two clusters short of the
-count: 0.98% of the cells of the 1.0 layout, and 0.98% of the other cells
-of the 1.1 layout. The settings are ``SPARE_REACH``, ``SPARE_DENSE``,
+In release 1.3 that gives 78 clusters, 1,014 cells and 136.5 um2, exactly
+the count. In run main they are 1.05% of the 12,973 um2 of cells placed
+ahead of them and 1.02% of the other 13,366 um2 of cells of the final
+layout. The 1.1 and 1.2 layouts, on the larger core of 1.0, had 76
+clusters and 988 cells. The settings are ``SPARE_REACH``, ``SPARE_DENSE``,
 ``SPARE_CELLS`` and ``SPARE_TIE`` in the flow's make file.
+
+The spare check of run main reports the reach on its final layout::
+
+    reach: 17760 flip-flops, largest distance to a cluster 18.34 um (u_solver.g_lane\[5\].u_lane.carrier_stage\[5\]$_DFF_P_ to spare_c14), 99th percentile 16.62 um, limit 20.0 um
 
 Placement and protection
 ------------------------
@@ -106,7 +115,7 @@ Design for test
 ---------------
 
 Every flip-flop is on a scan chain except the synchronizers, the reset
-synchronizers and the spare flip-flops. The spare flip-flops are clocked by
+synchronizers and the 156 spare flip-flops. The spare flip-flops are clocked by
 nothing until a metal-only change uses one; such a flip-flop is then clocked
 from the nearest leaf buffer of its domain's tree and is not scanned, and the
 change's record states the coverage lost. The stitcher skips ``spare_*``, the
@@ -141,8 +150,8 @@ signal net and a spare gate without ``dont_touch`` in the final layout, and
 the check fails on each. The floorplan
 check counts the spares in the utilization and prints their area.
 
-``make fifo-room`` gives the room that the first metal-only change will
-have: the worst setup slack at SS and hold slack at FF on paths into and out
-of the registers of the payload FIFO's stop and clear handshake on each
-clock, and the spare clusters within reach of them. Its figures are in the
-run record of release 1.1.
+``make fifo-room`` gives the worst setup slack at SS and hold slack at FF
+on paths into and out of the registers of the payload FIFO's stop and clear
+handshake on each clock, and the spare clusters within reach of them. It
+sized the room for the change of release 1.2, and its figures for the 1.1
+layout are in the run record of release 1.1.

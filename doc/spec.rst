@@ -437,8 +437,26 @@ request. Nothing changes at the ports or in the registers. The read latency
 of every store, the schedule and the frame latency stay as they are (Lanes
 and schedule, Frame latency).
 
-The change rests on sign-off's power figures of release 1.2, in which every
-macro is clocked on every cycle, whether it is accessed or not.
+The change rests on sign-off's power check of release 1.2, in which every
+macro is clocked on every cycle, whether it is accessed or not. On the
+testbench's workload at TT the block drew 199.98 mW: 158.39 mW in macros,
+8.82 mW in the clock tree, 21.56 mW in sequential and 11.22 mW in
+combinational cells. Leakage was 3.30 mW, internal power 114.90 mW and
+switching 13.78 mW. Of the macro class, 68.0 mW is the memories' allowance
+for the drop analysis and the rest their Liberty power, most of it internal
+power at the clock pins. The Liberty view charges 2.69 pJ for every cycle
+with no condition on ``ce_in``, 3.632 mW a macro at 1.35 GHz, so the 24
+macros spend 87.19 mW at their clock pins:
+
+===========  ======  =================
+Group        Macros  Clock pins (mW)
+===========  ======  =================
+payload      2       7.26
+interleaver  4       14.53
+lanes        10      36.33
+tails        6       21.79
+subcarrier   2       7.27
+===========  ======  =================
 
 The first full pass routed the frozen RTL in a core of 215.46 x 153.90 um,
 at 65.1% utilization measured on the final layout (21,582 um2 of cells,
