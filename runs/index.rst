@@ -3,8 +3,9 @@ Runs
 
 Every run of the full design that decided something has a record here. Each
 run lives in ``build/flow/NAME``. Up to release 1.1 sign-off read the run
-named ``main``; from release 1.2 it reads the change, ``change-1.2``, whose
-base is the run ``base``.
+named ``main``; release 1.2 was the change ``change-1.2`` on the run
+``base``; from release 1.3 sign-off reads ``main`` again, whose last stage
+is the hold ECO on sign-off's parasitics.
 
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 Record  Run                                      Stage reached                               WNS (ps)   TNS (ps)   Hold       Overflow  DRC      Area (um2)
@@ -37,6 +38,12 @@ Record  Run                                      Stage reached                  
 013     ``main``, 1.1 again, fresh clone         GDS, SIGNOFF PASS, release run              +14.1      0          +3.0       0         0        32,696 core, 66.0%
 014     ``change-1.2``, release 1.2, metal-only  GDS, SIGNOFF PASS, release run              +14.1      0          +3.0       0         0        32,696 core, 66.0%
 014     ``change-1.2``, trunk spacing kept       GDS, SIGNOFF PASS, release run              +14.1      0          +3.0       0         0        32,696 core, 66.0%
+015     ``fold12``, 1.2 sources and tree step    GDS, macro clock check failed               +9.8       0          +5.1       0         0        32,696 core
+015     ``main``, gates on trunk nets, 1.2       GDS, sign-off slack, power, drop only       +28.7      0          +3.7       0         0        32,696 core, 65.4%
+        outline
+015     ``main``, 1.3 outline, gates on trunks   GDS, clock slew and skew failed             not timed  not timed  not timed  0         0        32,440 core
+015     ``main``, memory clock buffers           filled layout, clock slew failed            not timed  not timed  not timed  0         0        32,440 core
+015     ``main``, trunk drivers BUFx16f          GDS, SIGNOFF PASS, release run              +30.8      0          +6.1       0         0        32,440 core, 66.0%
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 
 WNS and TNS are setup figures at the slow corner with 5% OCV and the
