@@ -351,21 +351,22 @@ P1            ``make macro-clocks`` passes on the final layout of run main:
               ``macro_clock_ungated`` plants the same fault in a copy of the
               final layout. Sign-off's power by class for 1.2 and 1.3 is in
               record 015
-P2            every wrapper holds ``ICGx8DC_ASAP7_75t_L``; on the filled
-              layout of run main6 the worst clock-path slew is 57.9 ps at
+P2            every wrapper holds ``ICGx8DC_ASAP7_75t_L``; on the final
+              layout of run main the worst clock-path slew is 57.9 ps at
               SS, against the limit of 60 ps, with a tree buffer of its own
               ahead of each gate and ``BUFx16f_ASAP7_75t_L`` drivers on the
               trunk nets that feed them
-P3            on the filled layout of run main6 the clock reaches the macros
+P3            on the final layout of run main the clock reaches the macros
               36.0 to 88.9 ps (mean 54.3 ps) ahead of their wrappers'
               registers at FF and 58.1 to 140.4 ps (mean 88.2 ps) ahead at
               SS, with a ``core_clk`` register skew of 25.8 ps (SS) and
-              21.9 ps (FF); the hold buffers on memory inputs (2,942 in
-              record 010) are counted in record 015
+              21.9 ps (FF); no hold buffer stands on a memory input (2,677
+              in release 1.2, record 015)
 P4            the last hold repair runs as an ECO on sign-off's parasitics
               of the filled layout; on run main the flow's extraction read
-              the twenty worst hold ends at FF 0.3 to 2.1 ps better than
-              sign-off's. Sign-off's hold at FF in ``func`` and ``shift`` is
+              the twenty worst hold ends at FF up to 1.5 ps better than
+              sign-off's, and the ECO repaired 13 ends with 13 buffers.
+              Sign-off's hold at FF in ``func`` and ``shift`` is
               in record 015
 P5            relinking by leaf cut the leaf changes along the eight chains
               from 653, 33, 1,378, 1,803, 1,392, 1,718, 1,527 and 1,280 to
@@ -373,8 +374,8 @@ P5            relinking by leaf cut the leaf changes along the eight chains
               fold12 (run fold12-relink); on run main the scan shift check
               passes on all eight relinked chains and the floorplan and scan
               check passes with the chain lengths of the stitch (1,420,
-              167, 2,688 and five of 2,689); the scan-input class of ``make
-              hold-report`` (1,942 in record 010) is in record 015
+              167, 2,688 and five of 2,689); ``make hold-report`` counts
+              225 buffers on scan inputs (1,789 in release 1.2, record 015)
 ============  ==================================================================
 
 Three waits of the FIFO's stop and clear handshake survive as mutants in a

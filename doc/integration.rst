@@ -159,7 +159,7 @@ buffer takes the net at its pin nearest to the gate. A trunk net that feeds
 such buffers is driven by a ``BUFx16f_ASAP7_75t_L``, which keeps it within
 the 60 ps clock-path slew limit at SS.
 
-On the filled layout of run main6, built with the flow of run main, the
+On the final layout of run main (record 015), the
 clock reaches the macros 36.0 to 88.9 ps (mean 54.3 ps) ahead of their
 wrappers' registers at FF, and 58.1 to 140.4 ps (mean 88.2 ps) ahead at SS.
 These arrivals are part of the timing models and the SPEF, and the hub
@@ -393,31 +393,35 @@ rebanked read latency    registered data within three core cycles of the address
 Run figures
 -----------
 
-From the whole sign-off run of release 1.2 (``make signoff`` from an empty
-build folder at commit cae4957, runs 014), in ``func``. The insertion is
+From the whole sign-off run of release 1.3 (``make signoff`` from an empty
+build folder at commit c2ddf30, record 015), in ``func``. The insertion is
 the mean clock arrival at the port registers, from which the port budgets
 count.
 
 =================================  ============  ============  ============
 Figure                             SS            TT            FF
 =================================  ============  ============  ============
-worst setup slack (ps)             +14.1         +213.3        +256.1
-worst hold slack (ps)              +14.3         +8.6          +3.0
-core_clk mean insertion (ps)       233.1         174.5         141.5
-axil_clk mean insertion (ps)       234.0         175.5         142.6
-mac_clk mean insertion (ps)        97.2          72.3          58.3
+worst setup slack (ps)             +30.8         +158.4        +210.6
+worst hold slack (ps)              +20.8         +11.0         +6.1
+core_clk mean insertion (ps)       251.8         188.2         152.9
+axil_clk mean insertion (ps)       252.6         189.9         154.4
+mac_clk mean insertion (ps)        104.5         77.2          61.9
 =================================  ============  ============  ============
 
 ==========================================  =====================================
 Figure                                      Value
 ==========================================  =====================================
-clock skew, core_clk (project check)        22.0 ps at SS
-skew at the port registers                  5.9 ps
-power on the sign-off workload, TT          200.0 mW, of which 68 mW is the
+clock skew, core_clk (project check)        25.8 ps at SS, 21.9 ps at FF
+skew at the port registers                  8.3 ps
+memory clocks ahead of their wrappers'      36.0 to 88.9 ps at FF, 58.1 to
+registers (project check)                   140.4 ps at SS
+power on the sign-off workload, TT          142.5 mW, of which 68 mW is the
                                             memories' allowance
-static drop at 0.7 V                        VDD 2.10% (14.7 mV), VSS 2.80%
-                                            (19.6 mV)
-spare cells                                 76 clusters, 988 cells, 133.0 um2;
-                                            every flip-flop within 18.59 um of
-                                            a cluster; 32 used by release 1.2
+static drop at 0.7 V                        VDD 1.58% (11.1 mV), VSS 1.43%
+                                            (10.0 mV)
+hold buffers                                797, none on a memory input
+spare cells                                 78 clusters, 1,014 cells,
+                                            136.5 um2, all free; every
+                                            flip-flop within 18.34 um of a
+                                            cluster
 ==========================================  =====================================

@@ -465,14 +465,22 @@ buffers, clock tree, taps and macros, fill excluded). The outline that gives
 rows, 32,695 um2). The die around it is 1.4:1 as well, 219.996 x 157.14 um
 (34,570 um2), with margins of 3.024 um at the west and east edges and
 2.16 um at the south and north. The layout routed in this outline measures
-65.7% on the final layout, and 66.0% with the spare cells of release 1.1. The frame latency set by this specification is 9,853 core
-cycles at L = 10 (Frame latency).
+65.7% on the final layout, and 66.0% with the spare cells of release 1.1.
+
+Release 1.3 sizes the outline again from its own first routed pass, at 1.2's
+outline: 13,495 um2 of cells (spares, buffers, clock tree and taps in) and
+7,900 um2 of macros give 66% in a core of 213.03 x 152.28 um (3,945 sites by
+564 rows, 32,441 um2), in a die of 219.186 x 156.6 um (34,325 um2) with
+margins of 3.078 um at the west and east edges and 2.16 um at the south and
+north. The die is 1.4:1 to within one site.
+
+The frame latency set by this specification is 9,853 core cycles at L = 10
+(Frame latency).
 
 Spare cells
 -----------
 
-From release 1.1 the layout carries spare cells for metal-only changes, on
-the frozen RTL and the unchanged die. They are about 1% of the standard-cell
+From release 1.1 the layout carries spare cells for metal-only changes. They are about 1% of the standard-cell
 area, counted in the utilization, which stays at 66% within half a
 percentage point. They stand in clusters, each of two scan flip-flops of the
 design's type and one each of NAND2, NOR2, AND2, OR2, XOR2, AOI22 and OAI22,
