@@ -463,8 +463,8 @@ What was not run or not met
 ---------------------------
 
 - The memory clocks are earlier than the plan needs (36.0 to 88.9 ps at FF
-  against the registers' mean, where the plan asks for 23 ps against the
-  launching register), because the tree nets that can feed a gate lie one
+  against their wrappers' registers, where the plan asks for 23 ps),
+  because the tree nets that can feed a gate lie one
   buffer stage (15 to 25 ps at FF) apart. The read paths gain from it, and
   the memories' inputs keep over 400 ps of setup at SS.
 - The flow's extraction reads the worst hold ends up to 1.5 ps better than
