@@ -102,9 +102,10 @@ the x8DC gate about 45 ps rise and 33 ps fall. The locked testbench passes
 coverage 99.76% of lines and 99.49% of branches, mutants 30 of 30 and 19 of
 20), as do the unit benches, the short resets, the bench from random
 starts (48 runs) and with late synchronizers (36 runs), the handshake
-mutants (10 of 10 caught) and the mutant proof. Synthesis gives 72,910
-logic cells (71,672 for the 1.2 sources), and equivalence proves it equal
-to the RTL with the gates compared as enables.
+mutants (10 of 10 caught) and the mutant proof. The flow's count of the
+synthesized netlist is 72,910 logic cells (71,672 for the 1.2 sources, run
+``fold12``), sign-off's size check counts 72,994 cells, and equivalence
+proves the netlist equal to the RTL with the gates compared as enables.
 
 Clock tree and the memories' arrival
 ------------------------------------
@@ -115,9 +116,9 @@ input is off the clock net, so the tree balances the registers alone. Each
 gate is then fed from the first tree net above its wrapper's leaf at which
 the memory's inputs meet hold at FF with 15 ps on the placement estimate.
 
-The first layout hung each gate's clock input on that net directly. On its
-filled layout 16 trunk and gate pins were over the 60 ps clock-path slew at
-SS (116 ps at ``u_solver.g_lane[4].u_lane.u_table.u_clock_gate.u_icg/CLK``,
+The first layouts hung each gate's clock input on that net directly. On the
+final layout at 1.3's outline, gate and trunk pins were over the 60 ps
+clock-path slew at SS (116 ps at ``u_solver.g_lane[4].u_lane.u_table.u_clock_gate.u_icg/CLK``,
 97 ps at ``clkbuf_3_2_0_core_clk/A``), and the ``core_clk`` skew was 55.8
 ps at SS against the tree's 30 ps. The long branches loaded the trunk nets.
 In the next layout each gate takes its clock from a ``BUFx12f`` of its own
@@ -205,7 +206,7 @@ a nearest-neighbour order, every chain keeping its flip-flops, ends and
 domain. Along the chains the leaf changes fell from 653, 33, 1,378, 1,803,
 1,392, 1,718, 1,527 and 1,280 to one fewer than each chain's number of leaf
 groups (27, 4, 100, 132, 111, 127, 122, 81), and the chains' wire from
-about 66,000 to 37,000 um (run ``fold12``'s tree). The scan shift through
+about 57,900 to 31,800 um (run ``fold12``'s tree). The scan shift through
 all eight chains, the floorplan and scan check and the scan description
 follow the new order and pass.
 
@@ -304,9 +305,9 @@ VSS analysis repeated on 1.2's layout with the buffer's power set to zero
 gave 2.12%, with the buffer back at its 1.0 row 2.38%, and with a short VSS
 strap at the row end 2.09%.
 
-In 1.3 no memory clock buffer stands at a row end by a macro (they stand at
-tree taps), the gates draw only when their macro is accessed, and the feed
-points of each rail are spread evenly with the rails interleaved about 21 um
+In 1.3 the memory clock buffers stand beside their tree taps rather than by
+the memories, a gate's output switches only when its memory is accessed,
+and the feed points of each rail are spread evenly with the rails interleaved about 21 um
 apart. Sign-off's static drop on the final layout is 1.58% on VDD
 (11.1 mV) and 1.43% on VSS (10.0 mV), against the target of 2.5% a rail
 and the limit of 3%. The worst VDD node is at (108.4, 129.87), beside the
