@@ -204,7 +204,7 @@ address that is not listed returns 0 with SLVERR.
 ======  ===============  ====  ========  ==============================================
 Offset  Name             Type  Reset     Fields
 ======  ===============  ====  ========  ==============================================
-0x0000  ID               RO    464C5801  block identifier and version 1
+0x0000  ID               RO    464C5802  block identifier and version 2
 0x0004  CAPABILITY       RO              3:0 lanes L, 15:8 symbols per frame (54),
                                          23:16 schemes (6)
 0x0008  CONTROL          RW    0         0 enable: the payload writer takes new frames
@@ -216,13 +216,26 @@ Offset  Name             Type  Reset     Fields
 0x001C  FRAMES_IN        RO    0         frames stored in the payload buffer
 0x0020  FRAMES_OUT       RO    0         frames whose last sample left
 0x0024  FRAMES_DROPPED   RO    0         frames dropped
+0x002C  STEP             RW    0         4:0 s_outer, 12:8 s_inner
 0x1000  KERNEL[0..255]   RW              23:0 entry (0x1000 + 4 a), 31:24 read as 0
 ======  ===============  ====  ========  ==============================================
 
 ``irq`` is high while (STATUS and IRQ_ENABLE) is not zero. The counters wrap
 at 2^32. STATUS and the counters belong to the core domain and are cleared by
-``core_rst_n``. CONTROL, IRQ_ENABLE, SOLVER and CLIP belong to the AXI4-Lite
-domain and are cleared by ``axil_rst_n``.
+``core_rst_n``. CONTROL, IRQ_ENABLE, SOLVER, CLIP and STEP belong to the
+AXI4-Lite domain and are cleared by ``axil_rst_n``. Bits that no field
+names are ignored on a write and read as 0. 0x0028 is not listed.
+
+STEP sets the solver's step shift for each pair of cancellation carriers:
+s_outer for the carriers at -25 and 25, s_inner for those at -24 and 24
+(specification, Fixed-point iteration). A field of 0 gives that pair the
+shift 11 + SOLVER.mu_shift, so at its reset value the solver steps exactly
+as in version 1. A field may be 0 or 6 to 26. A write in which either field
+holds another value is answered with SLVERR and changes neither field. One
+write sets both fields, and the solver samples STEP together with SOLVER
+and CLIP when it starts a symbol, so a symbol never sees one field of a
+write without the other. The block does not check that a setting converges
+for the table in use (specification, Convergence).
 
 A write to KERNEL[a] writes entry a of every lane's table. The write waits
 for a cycle in which no lane reads its table: while the solver is idle, or in
@@ -239,6 +252,8 @@ Access rules
 Case                                 Outcome
 ===================================  ==========================================
 write to a read-only register        OKAY, nothing changes
+STEP write with a field not 0 or     SLVERR, neither field changes
+6 to 26
 unaligned address                    treated as not listed: SLVERR
 write address and data               taken together, once both are valid, in
                                      either order
@@ -275,8 +290,10 @@ subcarrier buffers)                         writer for a free one; frames leave 
 kernel write during traffic                 as in the register map: symbols whose
                                             solve starts after the response use the
                                             new entry
-SOLVER or CLIP written during traffic       each symbol uses the values sampled when
-                                            its solve starts
+SOLVER, CLIP or STEP written during        each symbol uses the values sampled when
+traffic                                     its solve starts, with every step of
+                                            its six iterations; no symbol mixes
+                                            the old and the new setting
 CONTROL.enable cleared during a frame       the frame being stored completes; no new
                                             frame is taken until enable is set
 ``m_axis_tready`` low                       the block holds the sample and stalls;

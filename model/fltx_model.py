@@ -317,9 +317,19 @@ def complex_multiply(a, b):
     return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
 
 
-def solve(bins, kernel, mu_shift, limit, trace=None):
+# step shift of each weight: s_outer for the carriers at -25 and 25 (k = 0
+# and 3), s_inner for -24 and 24 (k = 1 and 2); 0 means 11 + mu_shift
+STEP_SHIFTS = (0, *range(6, 27))
+
+
+def pair_shifts(mu_shift, steps=(0, 0)):
+    outer, inner = (value if value else 11 + mu_shift for value in steps)
+    return (outer, inner, inner, outer)
+
+
+def solve(bins, kernel, mu_shift, limit, trace=None, steps=(0, 0)):
     table = [unpack(entry, 12) for entry in kernel]
-    shift = 11 + mu_shift
+    shifts = pair_shifts(mu_shift, steps)
 
     # a(m) over data and pilot carriers
     a = []
@@ -362,7 +372,7 @@ def solve(bins, kernel, mu_shift, limit, trace=None):
             assert abs(total_i) < 1 << 37 and abs(total_q) < 1 << 37
             g.append((total_i, total_q))
         step = [((value[0] + (1 << (shift - 1))) >> shift,
-                 (value[1] + (1 << (shift - 1))) >> shift) for value in g]
+                 (value[1] + (1 << (shift - 1))) >> shift) for value, shift in zip(g, shifts)]
 
         # update and clip
         weights = [(max(-limit, min(limit, weight[0] - delta[0])),
@@ -477,11 +487,15 @@ def sample_user(channel, symbol, u):
     return channel | (int(symbol == 0 and u == 0) << 8) | (int(u == 0) << 9) | (symbol << 10)
 
 
-def transmit_symbols(frame, kernel, mu_shift, limit, tails):
+# settings is one (mu_shift, limit, steps) for the frame, or a list with one
+# for each symbol
+def transmit_symbols(frame, kernel, mu_shift, limit, tails, steps=(0, 0), settings=None):
     tail = tails.read(frame.channel)
     symbols = []
     for index, bins in enumerate(frame_bins(frame)):
-        weights = solve(bins, kernel, mu_shift, limit)
+        if settings is not None:
+            mu_shift, limit, steps = settings[index]
+        weights = solve(bins, kernel, mu_shift, limit, steps=steps)
         x16 = ifft64(ifft_input(bins, weights))
         y = ifft_output(x16)
         out, tail = cyclic_prefix_window(y, tail)
@@ -490,14 +504,15 @@ def transmit_symbols(frame, kernel, mu_shift, limit, tails):
     return symbols
 
 
-def transmit(frames, kernel, mu_shift=2, limit=4096, tails=None):
+def transmit(frames, kernel, mu_shift=2, limit=4096, tails=None, steps=(0, 0), settings=None):
     if tails is None:
         tails = TailMemory()
     stream = []
     for frame in frames:
         if frame_dropped(frame):
             continue
-        for index, symbol in enumerate(transmit_symbols(frame, kernel, mu_shift, limit, tails)):
+        for index, symbol in enumerate(transmit_symbols(frame, kernel, mu_shift, limit, tails, steps,
+                                                        settings)):
             for u, sample in enumerate(symbol["out"]):
                 last = int(index == FRAME_SYMBOLS - 1 and u == SYMBOL_SAMPLES - 1)
                 stream.append((pack(sample, 12), sample_user(frame.channel, index, u), last))
@@ -555,19 +570,60 @@ def random_data_bins(rng, scheme):
     return data_bins(bits, rng.randrange(SYNC_SYMBOLS, FRAME_SYMBOLS), per_carrier)
 
 
-def sidelobe_reduction(kernel, mu_shift, limit, symbols, seed):
+# mean power over the symbols with zero and with solved weights, and the
+# worst ratio of a single symbol (solved over zero)
+def sidelobe_reduction(kernel, mu_shift, limit, symbols, seed, steps=(0, 0)):
     rows = []
     rng = random.Random(seed)
     for scheme in range(len(SCHEMES)):
         before = after = 0.0
+        worst = 0.0
+        clipped = 0
         for _ in range(symbols):
             bins = random_data_bins(rng, scheme)
             zero = [(0, 0)] * len(CANCELLATION)
-            weights = solve(bins, kernel, mu_shift, limit)
-            before += sidelobe_power(ifft_output(ifft64(ifft_input(bins, zero))))
-            after += sidelobe_power(ifft_output(ifft64(ifft_input(bins, weights))))
-        rows.append((scheme, before / symbols, after / symbols))
+            weights = solve(bins, kernel, mu_shift, limit, steps=steps)
+            power_zero = sidelobe_power(ifft_output(ifft64(ifft_input(bins, zero))))
+            power = sidelobe_power(ifft_output(ifft64(ifft_input(bins, weights))))
+            before += power_zero
+            after += power
+            worst = max(worst, power / power_zero)
+            clipped += any(abs(value) == limit for weight in weights for value in weight)
+        rows.append((scheme, before / symbols, after / symbols, worst, clipped))
     return rows
+
+
+# normal matrix of the four carriers over the points, scaled by 2^-22, as
+# the gradient sees it (K conjugated against K)
+def normal_matrix(kernel):
+    table = [complex(*unpack(entry, 12)) for entry in kernel]
+    matrix = [[0j] * len(CANCELLATION) for _ in CANCELLATION]
+    for j, first in enumerate(CANCELLATION):
+        for k, second in enumerate(CANCELLATION):
+            total = sum(table[kernel_address(point, first)].conjugate() * table[kernel_address(point, second)]
+                        for point in POINTS)
+            matrix[j][k] = total / (1 << 22)
+    return matrix
+
+
+def eigenvalues_2x2(matrix):
+    (a, b), (c, d) = matrix
+    trace = a + d
+    root = cmath.sqrt((a - d) ** 2 + 4 * b * c)
+    return ((trace + root) / 2, (trace - root) / 2)
+
+
+# spectral radius of I - diag(2^(11 - s)) N on each side (k = 0, 1 below
+# the band, k = 2, 3 above), the iteration matrix of the update
+def step_radius(kernel, mu_shift, steps=(0, 0)):
+    matrix = normal_matrix(kernel)
+    shifts = pair_shifts(mu_shift, steps)
+    radii = []
+    for side in ((0, 1), (2, 3)):
+        iteration = [[(1 if j == k else 0) - 2.0 ** (11 - shifts[j]) * matrix[j][k] for k in side]
+                     for j in side]
+        radii.append(max(abs(value) for value in eigenvalues_2x2(iteration)))
+    return radii
 
 
 # self checks
@@ -711,13 +767,14 @@ def read_frames(path):
 def command_transmit(arguments):
     frames = read_frames(arguments.frames)
     kernel = read_hex(arguments.kernel) if arguments.kernel else default_kernel()
+    steps = (arguments.s_outer, arguments.s_inner)
     os.makedirs(arguments.out, exist_ok=True)
     beats = []
     for frame in frames:
         for tdata, tkeep, tuser, tlast in payload_beats(frame):
             beats.append((tlast << 104) | (tkeep << 96) | (tuser << 64) | tdata)
     write_hex(os.path.join(arguments.out, "beats.hex"), beats, 27)
-    stream = transmit(frames, kernel, arguments.mu_shift, arguments.limit)
+    stream = transmit(frames, kernel, arguments.mu_shift, arguments.limit, steps=steps)
     write_hex(os.path.join(arguments.out, "samples.hex"),
               [(tlast << 40) | (tuser << 24) | tdata for tdata, tuser, tlast in stream], 11)
     print("%d frames, %d beats, %d samples" % (len(frames), len(beats), len(stream)))
@@ -733,13 +790,27 @@ def command_kernel(arguments):
 
 
 def command_sidelobe(arguments):
-    kernel = default_kernel()
-    print("scheme  modulation  rate  before  after  reduction")
-    for scheme, before, after in sidelobe_reduction(kernel, arguments.mu_shift, arguments.limit,
-                                                     arguments.symbols, arguments.seed):
-        print("%6d  %-10s  %-4s  %6.1f  %5.1f  %6.1f dB" % (
+    kernel = read_hex(arguments.kernel) if arguments.kernel else default_kernel()
+    steps = (arguments.s_outer, arguments.s_inner)
+    for value in steps:
+        if value not in STEP_SHIFTS:
+            sys.exit("a step shift is 0 or 6 to 26, not %d" % value)
+    shifts = pair_shifts(arguments.mu_shift, steps)
+    radii = step_radius(kernel, arguments.mu_shift, steps)
+    print("mu_shift %d, s_outer %d, s_inner %d (shifts %d and %d), limit %d, %d symbols a scheme, seed %d" % (
+        arguments.mu_shift, steps[0], steps[1], shifts[0], shifts[1], arguments.limit, arguments.symbols,
+        arguments.seed))
+    print("spectral radius of I - diag(2^(11 - s)) N: %.3f below, %.3f above, %s" % (
+        radii[0], radii[1], "stable" if max(radii) < 1 else "diverges"))
+    if arguments.radius_only:
+        return
+    print("scheme  modulation  rate  before  after  reduction  worst symbol  at the clip")
+    for scheme, before, after, worst, clipped in sidelobe_reduction(
+            kernel, arguments.mu_shift, arguments.limit, arguments.symbols, arguments.seed, steps):
+        print("%6d  %-10s  %-4s  %6.1f  %5.1f  %6.2f dB  %+9.2f dB  %11d" % (
             scheme, SCHEMES[scheme].modulation, SCHEMES[scheme].rate,
-            10 * math.log10(before), 10 * math.log10(after), 10 * math.log10(before / after)))
+            10 * math.log10(before), 10 * math.log10(after), 10 * math.log10(before / after),
+            10 * math.log10(worst), clipped))
 
 
 def main():
@@ -754,9 +825,13 @@ def main():
 
     sidelobe = commands.add_parser("sidelobe", help="sidelobe power before and after the solve")
     sidelobe.add_argument("--mu-shift", type=int, default=2)
+    sidelobe.add_argument("--s-outer", type=int, default=0)
+    sidelobe.add_argument("--s-inner", type=int, default=0)
     sidelobe.add_argument("--limit", type=int, default=4096)
     sidelobe.add_argument("--symbols", type=int, default=100)
     sidelobe.add_argument("--seed", type=int, default=1)
+    sidelobe.add_argument("--kernel", help="kernel hex file, default table if not given")
+    sidelobe.add_argument("--radius-only", action="store_true", help="print the spectral radius alone")
 
     transmit_parser = commands.add_parser(
         "transmit", help="payload beats and expected samples for a list of frames",
@@ -767,6 +842,8 @@ def main():
     transmit_parser.add_argument("--out", required=True)
     transmit_parser.add_argument("--kernel", help="kernel hex file, default table if not given")
     transmit_parser.add_argument("--mu-shift", type=int, default=2)
+    transmit_parser.add_argument("--s-outer", type=int, default=0)
+    transmit_parser.add_argument("--s-inner", type=int, default=0)
     transmit_parser.add_argument("--limit", type=int, default=4096)
 
     arguments = parser.parse_args()

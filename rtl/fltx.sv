@@ -82,6 +82,8 @@ module fltx #(
   // configuration and events
   logic        enable;
   logic [3:0]  mu_shift;
+  logic [4:0]  outer_shift;
+  logic [4:0]  inner_shift;
   logic [12:0] limit;
   logic        frame_stored;
   logic        frame_dropped;
@@ -354,6 +356,8 @@ module fltx #(
     .sc_data    (sa_data),
     .sc_valid   (sa_valid),
     .mu_shift   (mu_shift),
+    .outer_shift(outer_shift),
+    .inner_shift(inner_shift),
     .limit      (limit),
     .w_valid    (w_valid),
     .w_ready    (w_ready),
@@ -464,6 +468,8 @@ module fltx #(
     .rst           (rst),
     .enable        (enable),
     .mu_shift      (mu_shift),
+    .outer_shift   (outer_shift),
+    .inner_shift   (inner_shift),
     .limit         (limit),
     .frame_stored  (frame_stored),
     .frame_dropped (frame_dropped),

@@ -20,6 +20,8 @@ module fltx_cc_solver #(
 
   // configuration
   input  logic [3:0]   mu_shift,
+  input  logic [4:0]   outer_shift,
+  input  logic [4:0]   inner_shift,
   input  logic [12:0]  limit,
 
   // weights to the ifft
@@ -147,12 +149,15 @@ module fltx_cc_solver #(
     end
   end
 
-  // symbol and configuration, sampled at the start
+  // symbol and configuration, sampled at the start. Each pair's shift is
+  // kept as s - 6, with 0 in the register taken as 11 + mu_shift
   logic        symbol_bank;
   logic [13:0] symbol_header;
-  logic [3:0]  mu_shift_next;
+  logic [4:0]  outer_amount_next;
+  logic [4:0]  inner_amount_next;
   logic [12:0] limit_next;
-  logic [3:0]  mu_shift_q;
+  logic [4:0]  outer_amount_q;
+  logic [4:0]  inner_amount_q;
   logic [12:0] limit_q;
 
   always_ff @(posedge clk) begin
@@ -166,7 +171,8 @@ module fltx_cc_solver #(
   always_ff @(posedge clk) begin
     if (start) begin
       symbol_header <= rd_header;
-      mu_shift_next <= mu_shift;
+      outer_amount_next <= outer_shift == '0 ? 5'd5 + 5'(mu_shift) : outer_shift - 5'd6;
+      inner_amount_next <= inner_shift == '0 ? 5'd5 + 5'(mu_shift) : inner_shift - 5'd6;
       limit_next <= limit;
     end
   end
@@ -176,7 +182,8 @@ module fltx_cc_solver #(
     if (weights_open) begin
       w_bank <= symbol_bank;
       w_header <= symbol_header;
-      mu_shift_q <= mu_shift_next;
+      outer_amount_q <= outer_amount_next;
+      inner_amount_q <= inner_amount_next;
       limit_q <= limit_next;
     end
   end
@@ -442,23 +449,33 @@ module fltx_cc_solver #(
     end
   end
 
-  // shift and round, S(k) = (G(k) + 2^(s-1)) >> s with s = 11 + mu_shift
-  logic signed [27:0] shifted_re;
-  logic signed [27:0] shifted_im;
+  // shift and round, S(k) = (G(k) + 2^(s-1)) >> s, with s_outer for k = 0
+  // and 3 and s_inner for k = 1 and 2
+  logic [1:0]         update_k;
+  logic [2:0]         update_iteration;
+  logic               update_k_inner;
+  logic [4:0]         update_amount;
+  logic signed [32:0] shifted_re;
+  logic signed [32:0] shifted_im;
   logic signed [15:0] step_re;
   logic signed [15:0] step_im;
   logic               step_valid;
 
-  assign shifted_re = signed'(node_re[LEVELS][0][37:10]) >>> mu_shift_q;
-  assign shifted_im = signed'(node_im[LEVELS][0][37:10]) >>> mu_shift_q;
+  // The shift is picked from the weight being updated and the symbol's
+  // sampled setting, never kept in a register of its own, because the
+  // previous symbol's last update falls after this symbol has started.
+  assign update_k_inner = update_k[0] ^ update_k[1];
+  assign update_amount = update_k_inner ? inner_amount_q : outer_amount_q;
+  assign shifted_re = signed'(node_re[LEVELS][0][37:5]) >>> update_amount;
+  assign shifted_im = signed'(node_im[LEVELS][0][37:5]) >>> update_amount;
 
   // a step beyond 15 bits drives the weight to the clip anyway, so the
   // saturation is taken beside the rounding add rather than before it
-  function automatic logic signed [15:0] round_step(input logic signed [27:0] value);
+  function automatic logic signed [15:0] round_step(input logic signed [32:0] value);
     logic [16:0] sum;
     sum = {value[15], value[15:0]} + 17'd1;
-    if (value[27:15] != {13{value[15]}}) begin
-      return value[27] ? -16'sd16384 : 16'sd16384;
+    if (value[32:15] != {18{value[15]}}) begin
+      return value[32] ? -16'sd16384 : 16'sd16384;
     end
     return sum[16:1];
   endfunction
@@ -472,8 +489,6 @@ module fltx_cc_solver #(
   end
 
   // update and clip; the weight to update is picked a cycle early, beside the step
-  logic [1:0]         update_k;
-  logic [2:0]         update_iteration;
   logic signed [13:0] previous_re;
   logic signed [13:0] previous_im;
   logic signed [16:0] bound;

@@ -28,6 +28,8 @@ module fltx_regs #(
   input  logic        rst,
   output logic        enable,
   output logic [3:0]  mu_shift,
+  output logic [4:0]  outer_shift,
+  output logic [4:0]  inner_shift,
   output logic [12:0] limit,
   input  logic        frame_stored,
   input  logic        frame_dropped,
@@ -40,7 +42,7 @@ module fltx_regs #(
   input  logic [23:0] tbl_rdata
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h464c5801;
+  localparam logic [31:0] IDENTIFIER = 32'h464c5802;
   localparam logic [31:0] CAPABILITY = {8'd0, 8'd6, 8'd54, 4'd0, 4'(LANES)};
 
   localparam logic [3:0] INDEX_ID = 4'd0;
@@ -53,6 +55,7 @@ module fltx_regs #(
   localparam logic [3:0] INDEX_FRAMES_IN = 4'd7;
   localparam logic [3:0] INDEX_FRAMES_OUT = 4'd8;
   localparam logic [3:0] INDEX_FRAMES_DROPPED = 4'd9;
+  localparam logic [3:0] INDEX_STEP = 4'd11;
 
   typedef enum logic [1:0] {
     IDLE    = 2'd0,
@@ -141,14 +144,23 @@ module fltx_regs #(
   logic [3:0]  register_index;
   logic        register_hit;
   logic        kernel_hit;
+  logic        step_refused;
   logic        write_allowed;
   logic        core_access;
   logic [31:0] register_value;
 
   assign register_index = request_address[5:2];
-  assign register_hit = request_address[15:6] == 10'd0 && request_address[1:0] == 2'd0 && register_index <= INDEX_FRAMES_DROPPED;
+  assign register_hit = request_address[15:6] == 10'd0 && request_address[1:0] == 2'd0
+    && (register_index <= INDEX_FRAMES_DROPPED || register_index == INDEX_STEP);
   assign kernel_hit = request_address[15:10] == 6'b000100 && request_address[1:0] == 2'd0;
-  assign write_allowed = request_strobe && (register_hit || kernel_hit);
+
+  // a step shift is 0 (follow mu_shift) or 6 to 26
+  function automatic logic shift_valid(input logic [4:0] shift);
+    return shift == 5'd0 || (shift >= 5'd6 && shift <= 5'd26);
+  endfunction
+
+  assign step_refused = register_hit && register_index == INDEX_STEP && !(shift_valid(request_data[4:0]) && shift_valid(request_data[12:8]));
+  assign write_allowed = request_strobe && (register_hit || kernel_hit) && !step_refused;
   assign core_access = request_write ? write_allowed && (kernel_hit || register_index == INDEX_STATUS) : kernel_hit;
 
   // register file
@@ -171,6 +183,7 @@ module fltx_regs #(
       INDEX_IRQ_ENABLE:     register_value = {30'd0, irq_enable};
       INDEX_SOLVER:         register_value = {28'd0, mu_shift};
       INDEX_CLIP:           register_value = {19'd0, limit};
+      INDEX_STEP:           register_value = {19'd0, inner_shift, 3'd0, outer_shift};
       INDEX_FRAMES_IN:      register_value = frames_in;
       INDEX_FRAMES_OUT:     register_value = frames_out;
       INDEX_FRAMES_DROPPED: register_value = frames_dropped;
@@ -178,13 +191,15 @@ module fltx_regs #(
     endcase
   end
 
-  assign register_write = state == EXECUTE && request_write && request_strobe && register_hit;
+  assign register_write = state == EXECUTE && request_write && write_allowed && register_hit;
 
   always_ff @(posedge axil_clk) begin
     if (axil_rst) begin
       enable <= 1'b0;
       irq_enable <= 2'b00;
       mu_shift <= 4'd2;
+      outer_shift <= 5'd0;
+      inner_shift <= 5'd0;
       limit <= 13'd4096;
     end else if (register_write) begin
       case (register_index)
@@ -192,6 +207,10 @@ module fltx_regs #(
         INDEX_IRQ_ENABLE: irq_enable <= request_data[1:0];
         INDEX_SOLVER:     mu_shift <= request_data[3:0];
         INDEX_CLIP:       limit <= request_data[12:0];
+        INDEX_STEP: begin
+          outer_shift <= request_data[4:0];
+          inner_shift <= request_data[12:8];
+        end
         default:          ;
       endcase
     end
