@@ -168,8 +168,11 @@ set step 0
 while {1} {
   set gap [expr {[mean_latency core_clk] - [mean_latency axil_clk]}]
   puts [format "axil_clk tree %.1f ps behind core_clk" $gap]
-  if {$gap < 15 || $step >= 16} {
+  if {$gap < $::env(AXIL_GAP_LIMIT)} {
     break
+  }
+  if {$step >= $::env(AXIL_DELAY_BUFFERS)} {
+    error [format "axil_clk tree still %.1f ps behind core_clk after %d delay buffers" $gap $step]
   }
   insert_buffer -net [get_nets [$root_net getName]] -buffer_cell $tree_buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 3}]] \
     -buffer_name axil_clock_delay_$step -net_name axil_clock_delay_$step

@@ -81,7 +81,13 @@ MEMORY_HOLD_TARGET ?= 15
 # 15 ps late
 MACRO_EARLY_FF ?= 23
 MACRO_EARLY_SS ?= -15
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_TAP_BUFFER CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_TARGET MACRO_EARLY_FF MACRO_EARLY_SS
+# the axil_clk root is delayed by tree buffers until it is within
+# AXIL_GAP_LIMIT ps of the core_clk tree's mean latency; a tree that needs
+# more than AXIL_DELAY_BUFFERS stops the flow
+AXIL_GAP_LIMIT ?= 15
+AXIL_DELAY_BUFFERS ?= 16
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_TAP_BUFFER CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_TARGET MACRO_EARLY_FF MACRO_EARLY_SS \
+  AXIL_GAP_LIMIT AXIL_DELAY_BUFFERS
 
 # spare cells: the specification's reach from a flip-flop to a cluster in um, the
 # units around which the grid is denser, and a cluster's cells and tie
@@ -234,7 +240,7 @@ $(FLOW_DIR)/reports/floorplan_check.txt: $(FLOW_DIR)/8_detail.odb scripts/check_
 
 # clock tree, then setup repair at both corners
 $(FLOW_DIR)/9_cts.stamp: $(FLOW_DIR)/8_detail.odb $(FUNC_SDC) flow/read_design.tcl $(LAYOUT_HOOKS) flow/clock_tree.tcl FORCE
-	$(call stamp,$(DONT_USE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_TAP_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MEMORY_HOLD_TARGET) $(FAST_LIBERTY))
+	$(call stamp,$(DONT_USE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_TAP_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MEMORY_HOLD_TARGET) $(AXIL_GAP_LIMIT) $(AXIL_DELAY_BUFFERS) $(FAST_LIBERTY))
 
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/9_cts.stamp
 	$(call layout,clock_tree,8_detail,9_cts,$(CORNERS))

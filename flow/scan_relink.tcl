@@ -116,6 +116,12 @@ proc scan_out_entry {index last} {
   set bterm [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
   set pin $bterm
   set net [$bterm getNet]
+
+  # The entry is the farthest pin from the port on the single-load path
+  # with an even number of inverters after it. Repair may put an inverter
+  # pair's first half on that path, whose input carries the inverted copy.
+  set entry $pin
+  set inversions 0
   while {1} {
     set source [driver $net]
     if {$source eq ""} {
@@ -125,12 +131,15 @@ proc scan_out_entry {index last} {
     if {$inst eq $last || [load_count $net] > 1 || ![passes $inst]} {
       break
     }
+    incr inversions [string match INV* [[$inst getMaster] getName]]
     set pin [$inst findITerm A]
+    if {$inversions % 2 == 0} {
+      set entry $pin
+    }
     set net [$pin getNet]
   }
 
-  # the pin must see the flip-flop's output unchanged, as the stitch left it
-  set inversions 0
+  # the port must see the flip-flop's output unchanged, as the stitch left it
   while {$inst ne $last} {
     if {![passes $inst]} {
       error "scan_out\[$index\] is not driven by [$last getName]"
@@ -141,7 +150,7 @@ proc scan_out_entry {index last} {
   if {$inversions % 2} {
     error "scan_out\[$index\] hangs on an inverted copy of [$last getName]"
   }
-  return $pin
+  return $entry
 }
 
 proc nearest {point items} {
