@@ -65,7 +65,9 @@ def solver_cases(kernel):
     cases.append(("random 14-bit carriers", random_bins(rng), 3, 2000))
     for _ in range(3):
         cases.append(("random 14-bit carriers", random_bins(rng), rng.randrange(16), rng.randrange(8192)))
-    return cases
+
+    # both pair shifts at zero
+    return [case + ((0, 0),) for case in cases]
 
 
 def large_kernel():
@@ -89,7 +91,99 @@ def large_kernel_cases(kernel):
     cases.append(("synchronization symbol 1", model.sync_bins(1), 0, 300))
     cases.append(("random 14-bit carriers", random_bins(rng), 0, 8191))
     cases.append(("random 14-bit carriers", random_bins(rng), 15, 1))
+    return [case + ((0, 0),) for case in cases]
+
+
+def matched_bins(kernel, k):
+    # carriers whose residuals line up with carrier k's table entries, so
+    # that G(k) is near its largest
+    table = [model.unpack(entry, 12) for entry in kernel]
+    sums = {}
+    for n in model.CARRIERS:
+        total_i = total_q = 0
+        for point in model.POINTS:
+            entry_i, entry_q = table[model.kernel_address(point, n)]
+            target = table[model.kernel_address(point, model.CANCELLATION[k])]
+            product = model.complex_multiply((entry_i, -entry_q), target)
+            total_i += product[0]
+            total_q += product[1]
+        sums[n] = (total_i, total_q)
+    peak = max(abs(value) for pair in sums.values() for value in pair)
+    bins = model.empty_bins()
+    for n, (total_i, total_q) in sums.items():
+        bins[n % model.FFT_SIZE] = (total_i * 8191 // peak, total_q * 8191 // peak)
+    return bins
+
+
+# settings in a shuffled order, each case aimed at the pair with the larger shift
+def sweep_cases(kernel, settings, rng):
+    settings = list(settings)
+    rng.shuffle(settings)
+    cases = []
+    for steps, mu_shift in settings:
+        shifts = model.pair_shifts(mu_shift, steps)
+        k = 0 if shifts[0] > shifts[1] else 1
+        cases.append(("carriers matched to w(%d)" % k, matched_bins(kernel, k), mu_shift,
+                      rng.choice((4096, 8191)), steps))
     return cases
+
+
+# step settings on the default table
+def step_cases(kernel):
+    rng = random.Random(17)
+    cases = []
+
+    # recommended setting, each time after another one
+    before = (((0, 0), 2, 4096), ((13, 13), 2, 4096), ((9, 7), 2, 4096), ((10, 6), 2, 4096),
+              ((9, 6), 2, 512), ((0, 0), 0, 4096))
+    for scheme, (steps, mu_shift, limit) in enumerate(before):
+        name = "scheme %d data symbol" % scheme
+        cases.append((name, model.random_data_bins(rng, scheme), mu_shift, limit, steps))
+        cases.append((name, model.random_data_bins(rng, scheme), 2, 4096, (10, 7)))
+    cases.append(("scheme 3 data symbol", model.random_data_bins(rng, 3), 15, 4096, (10, 7)))
+    cases.append(("synchronization symbol 0", model.sync_bins(0), 0, 4096, (10, 7)))
+
+    # diverging setting, held at a small limit
+    cases.append(("scheme 4 data symbol", model.random_data_bins(rng, 4), 2, 512, (9, 6)))
+    cases.append(("synchronization symbol 1", model.sync_bins(1), 2, 512, (9, 6)))
+    cases.append(("scheme 1 data symbol", model.random_data_bins(rng, 1), 2, 4096, (9, 6)))
+    cases.append(("scheme 5 data symbol", model.random_data_bins(rng, 5), 2, 512, (9, 6)))
+
+    # s = 6 with large gradients
+    cases.append(("full scale, aligned to point 0", aligned_bins(kernel, 0, 1), 2, 8191, (6, 6)))
+    cases.append(("full scale, aligned against point 35", aligned_bins(kernel, 35, -1), 2, 8191, (6, 7)))
+    cases.append(("random 14-bit carriers", random_bins(rng), 2, 8191, (7, 6)))
+    cases.append(("full scale, aligned to point 18", aligned_bins(kernel, 18, 1), 2, 2000, (6, 6)))
+    cases.append(("scheme 2 data symbol", model.random_data_bins(rng, 2), 2, 8191, (6, 6)))
+
+    # a zero field takes 11 + mu_shift
+    cases.append(("scheme 0 data symbol", model.random_data_bins(rng, 0), 0, 4096, (0, 7)))
+    cases.append(("scheme 1 data symbol", model.random_data_bins(rng, 1), 15, 4096, (10, 0)))
+    cases.append(("scheme 2 data symbol", model.random_data_bins(rng, 2), 0, 4096, (0, 0)))
+    cases.append(("scheme 3 data symbol", model.random_data_bins(rng, 3), 15, 4096, (0, 0)))
+    cases.append(("scheme 4 data symbol", model.random_data_bins(rng, 4), 0, 4096, (9, 0)))
+
+    for _ in range(4):
+        steps = (rng.choice(model.STEP_SHIFTS), rng.choice(model.STEP_SHIFTS))
+        cases.append(("random 14-bit carriers", random_bins(rng), rng.randrange(16), rng.randrange(8192),
+                      steps))
+
+    # sweep up to s = 18, since the weights on this table stop following a shift above about 19
+    settings = [((s, s + 1), 2) for s in range(6, 18)]
+    settings += [((18, 17), 2), ((7, 6), 2), ((0, 9), 0), ((9, 0), 0)]
+    return cases + sweep_cases(kernel, settings, rng)
+
+
+# sweep from s = 19 to 26 on the large table
+def step_sweep_cases(kernel):
+    rng = random.Random(18)
+    settings = [((s, s + 1), 2) for s in range(19, 26)]
+    settings += [((26, 25), 2), ((20, 19), 2), ((0, 25), 15), ((25, 0), 15), ((19, 0), 10), ((0, 22), 9)]
+    return sweep_cases(kernel, settings, rng)
+
+
+def step_of(gradient, shift):
+    return tuple((value + (1 << (shift - 1))) >> shift for value in gradient)
 
 
 def generate_solver(folder, kernel, cases, required):
@@ -97,16 +191,18 @@ def generate_solver(folder, kernel, cases, required):
     carriers = []
     weights = []
     trace_lines = []
-    coverage = {"sat14 high": False, "sat14 low": False, "clip": False, "mu_shift 0": False,
-                "mu_shift 15": False}
-    for number, (name, bins, mu_shift, limit) in enumerate(cases):
+    reached = set()
+    previous_shifts = None
+    for number, (name, bins, mu_shift, limit, steps) in enumerate(cases):
         trace = {}
-        result = model.solve(bins, kernel, mu_shift, limit, trace)
-        config += [mu_shift, limit]
+        result = model.solve(bins, kernel, mu_shift, limit, trace, steps)
+        shifts = model.pair_shifts(mu_shift, steps)
+        config += [mu_shift, limit, steps[0], steps[1]]
         carriers += [model.pack(value, 14) for value in model.subcarrier_memory(bins)]
         weights += [model.pack(value, 14) for value in result]
 
-        trace_lines.append("case %d: %s, mu_shift %d, limit %d" % (number, name, mu_shift, limit))
+        trace_lines.append("case %d: %s, mu_shift %d, limit %d, s_outer %d, s_inner %d" % (
+            number, name, mu_shift, limit, steps[0], steps[1]))
         trace_lines.append("  a(m)")
         for m, value in enumerate(trace["a"]):
             trace_lines.append("    %2d %12d %12d" % (m, value[0], value[1]))
@@ -121,19 +217,48 @@ def generate_solver(folder, kernel, cases, required):
                 g, s, w = step["G"][k], step["S"][k], step["w"][k]
                 trace_lines.append("    %d %15d %14d %8d %8d %8d %8d" % (k, g[0], g[1], s[0], s[1],
                                                                     w[0], w[1]))
+
+            # sat14, the clip, saturated steps and rounding at s = 6
             for residual, rounded in zip(step["r"], step["R"]):
                 for exact, value in zip(residual, rounded):
-                    coverage["sat14 high"] |= value == 8191 and exact + 1024 >> 11 > 8191
-                    coverage["sat14 low"] |= value == -8192 and exact + 1024 >> 11 < -8192
+                    if value == 8191 and exact + 1024 >> 11 > 8191:
+                        reached.add("sat14 high")
+                    if value == -8192 and exact + 1024 >> 11 < -8192:
+                        reached.add("sat14 low")
             previous = trace["iterations"][iteration - 1]["w"] if iteration else [(0, 0)] * 4
-            for old, s, w in zip(previous, step["S"], step["w"]):
+            for k, (old, g, s, w) in enumerate(zip(previous, step["G"], step["S"], step["w"])):
                 for index in range(2):
-                    coverage["clip"] |= w[index] != old[index] - s[index]
+                    if w[index] != old[index] - s[index]:
+                        reached.add("clip")
+                    if abs(s[index]) > 16384:
+                        reached.add("step saturated high" if s[index] > 0 else "step saturated low")
+                    elif shifts[k] == 6:
+                        reached.add("s 6 rounded up" if g[index] >> 5 & 1 else "s 6 rounded down")
         trace_lines.append("  weights " + " ".join("(%d, %d)" % value for value in result))
         trace_lines.append("")
-        coverage["mu_shift 0"] |= mu_shift == 0
-        coverage["mu_shift 15"] |= mu_shift == 15
-    missing = [name for name in required if not coverage[name]]
+
+        # a shift is reached where the weights differ with that pair's shift
+        # one lower and one higher, or with the pairs swapped
+        outer, inner = shifts[0], shifts[1]
+        for pair, field, others in (("s_outer", steps[0], ((outer - 1, inner), (outer + 1, inner))),
+                                    ("s_inner", steps[1], ((outer, inner - 1), (outer, inner + 1)))):
+            if all(model.solve(bins, kernel, mu_shift, limit, None, other) != result for other in others):
+                reached.add("%s %d" % (pair, field) if field else "%s 0 at mu_shift %d" % (pair, mu_shift))
+        if outer != inner and model.solve(bins, kernel, mu_shift, limit, None, (inner, outer)) != result:
+            reached.add("pairs swapped")
+
+        # the first update on each pair, with the shift of the symbol before
+        first = trace["iterations"][0]
+        for pair, k in (("s_outer", 0), ("s_inner", 1)):
+            if previous_shifts and step_of(first["G"][k], previous_shifts[k]) != first["S"][k]:
+                reached.add("%s changed at the first update" % pair)
+        previous_shifts = shifts
+
+        if any(abs(value) == limit for weight in result for value in weight):
+            reached.add("steps %s at the clip" % (steps,))
+        reached.add("steps %s" % (steps,))
+        reached.add("mu_shift %d" % mu_shift)
+    missing = [name for name in required if name not in reached]
     assert not missing, "solver cases miss " + ", ".join(missing)
 
     write_hex(os.path.join(folder, "count.hex"), [len(cases)], 8)
@@ -260,17 +385,28 @@ def main():
 
     kernel = model.default_kernel()
     large = large_kernel()
+    changes = ("pairs swapped", "s_outer changed at the first update", "s_inner changed at the first update")
+    low = ["%s %d" % (pair, shift) for pair in ("s_outer", "s_inner") for shift in range(6, 19)]
+    low += ["s_outer 0 at mu_shift 0", "s_inner 0 at mu_shift 0"]
+    high = ["%s %d" % (pair, shift) for pair in ("s_outer", "s_inner") for shift in range(19, 27)]
+    high += ["s_outer 0 at mu_shift 15", "s_inner 0 at mu_shift 15"]
     steps = (("solver", lambda folder: generate_solver(
                  folder, kernel, solver_cases(kernel), ("clip", "mu_shift 0", "mu_shift 15")), "cases"),
              ("solver_large_kernel", lambda folder: generate_solver(
                  folder, large, large_kernel_cases(large), ("sat14 high", "sat14 low", "clip")), "cases"),
+             ("solver_steps", lambda folder: generate_solver(
+                 folder, kernel, step_cases(kernel),
+                 ("steps (10, 7)", "steps (9, 6) at the clip", "s 6 rounded up", "s 6 rounded down",
+                  "step saturated high", "step saturated low", *changes, *low)), "cases"),
+             ("solver_steps_large_kernel", lambda folder: generate_solver(
+                 folder, large, step_sweep_cases(large), (*changes, *high)), "cases"),
              ("ifft", lambda folder: generate_ifft(folder, kernel), "cases"),
              ("window", lambda folder: generate_window(folder, kernel), "symbols"),
              ("encoder", generate_encoder, "frames"))
     for name, generate, unit in steps:
         folder = os.path.join(arguments.out, name)
         os.makedirs(folder, exist_ok=True)
-        print("%-20s %4d %s" % (name, generate(folder), unit))
+        print("%-26s %4d %s" % (name, generate(folder), unit))
 
 
 if __name__ == "__main__":

@@ -15,10 +15,10 @@ module fltx_cc_solver_tb #(
   always #1 clk = !clk;
 
   // vectors of one folder
-  string       folders [2];
+  string       folders [4];
   logic [31:0] vector_count [1];
   logic [23:0] vector_kernel [256];
-  logic [15:0] vector_config [2 * CASES_MAX];
+  logic [15:0] vector_config [4 * CASES_MAX];
   logic [27:0] vector_carriers [64 * CASES_MAX];
   logic [27:0] vector_weights [4 * CASES_MAX];
   int          vectors;
@@ -108,13 +108,24 @@ module fltx_cc_solver_tb #(
   // configuration follows the symbol that the solver would start next
   logic [3:0]  mu_shift;
   logic [12:0] limit;
+  logic [4:0]  outer_shift;
+  logic [4:0]  inner_shift;
 
   always_comb begin
     int vector;
     vector = symbol_case[rd_header % SYMBOLS_MAX];
-    mu_shift = vector_config[2 * vector][3:0];
-    limit = vector_config[2 * vector + 1][12:0];
+    mu_shift = vector_config[4 * vector][3:0];
+    limit = vector_config[4 * vector + 1][12:0];
+    outer_shift = vector_config[4 * vector + 2][4:0];
+    inner_shift = vector_config[4 * vector + 3][4:0];
   end
+
+  // shift of pair 0 (outer) or 1 (inner) that a case gives
+  function automatic int pair_shift(input int vector, input int pair);
+    int field;
+    field = int'(vector_config[4 * vector + 2 + pair]);
+    return field != 0 ? field : 11 + int'(vector_config[4 * vector]);
+  endfunction
 
   // solver
   logic         w_valid;
@@ -145,6 +156,8 @@ module fltx_cc_solver_tb #(
     .sc_data    (sc_data),
     .sc_valid   (sc_valid),
     .mu_shift   (mu_shift),
+    .outer_shift(outer_shift),
+    .inner_shift(inner_shift),
     .limit      (limit),
     .w_valid    (w_valid),
     .w_ready    (w_ready),
@@ -326,18 +339,37 @@ module fltx_cc_solver_tb #(
     end
   end
 
-  // symbol starts and carrier reads
+  // symbol starts and carrier reads. A start before the previous symbol's
+  // weights are out meets that symbol's last updates, and is counted where
+  // the two settings differ
   int   starts [SYMBOLS_MAX];
   int   start_count;
+  int   weights_out;
+  int   changed_starts;
   int   carrier_reads;
   logic sc_req_q;
+  logic w_valid_q;
 
   always @(posedge clk) begin
     if (rst) begin
       sc_req_q <= 1'b0;
+      w_valid_q <= 1'b0;
     end else begin
       sc_req_q <= sc_req;
+      w_valid_q <= w_valid;
+      if (w_valid && !w_valid_q) begin
+        weights_out++;
+      end
       if (sc_req && !sc_req_q) begin
+        if (start_count > 0 && weights_out < start_count) begin
+          int current;
+          int previous;
+          current = symbol_case[int'(rd_header) % SYMBOLS_MAX];
+          previous = symbol_case[(int'(rd_header) + SYMBOLS_MAX - 1) % SYMBOLS_MAX];
+          if (pair_shift(current, 0) != pair_shift(previous, 0) || pair_shift(current, 1) != pair_shift(previous, 1)) begin
+            changed_starts++;
+          end
+        end
         starts[start_count % SYMBOLS_MAX] = cycles;
         start_count++;
         carrier_reads = 0;
@@ -458,9 +490,11 @@ module fltx_cc_solver_tb #(
   task automatic run_pass(input logic with_stalls, input string name);
     int first_symbol;
     int first_start;
+    int first_changed;
     int waited;
     first_symbol = symbols_written + write_queue.size();
     first_start = start_count;
+    first_changed = changed_starts;
     held_cycles = 0;
     idle_cycles = 0;
     stalls = with_stalls;
@@ -503,7 +537,13 @@ module fltx_cc_solver_tb #(
         $error("%s: %0d starts, %0d to %0d cycles apart, expected %0d", name, start_count - first_start, shortest, longest, SYMBOL_CYCLES);
         errors++;
       end
-      $display("%s: %0d symbols, %0d cycles a symbol (mean %0d)", name, vectors, SYMBOL_CYCLES, total / (start_count - first_start - 1));
+      checks++;
+      if (changed_starts == first_changed) begin
+        $error("%s: no symbol started during the last updates of one with another setting", name);
+        errors++;
+      end
+      $display("%s: %0d symbols, %0d cycles a symbol (mean %0d), %0d started on another setting during the last updates",
+               name, vectors, SYMBOL_CYCLES, total / (start_count - first_start - 1), changed_starts - first_changed);
     end else begin
       $display("%s: %0d symbols with stalls of %0d%%, held %0d cycles before the first update, %0d cycles without a full bank",
                name, vectors, stall_percent, held_cycles, idle_cycles);
@@ -518,6 +558,8 @@ module fltx_cc_solver_tb #(
   initial begin
     folders[0] = "tests/cases/unit/solver";
     folders[1] = "tests/cases/unit/solver_large_kernel";
+    folders[2] = "tests/cases/unit/solver_steps";
+    folders[3] = "tests/cases/unit/solver_steps_large_kernel";
     if (!$value$plusargs("stall=%d", stall_percent)) begin
       stall_percent = 20;
     end
@@ -527,6 +569,8 @@ module fltx_cc_solver_tb #(
     symbols_checked = 0;
     symbols_failed = 0;
     start_count = 0;
+    weights_out = 0;
+    changed_starts = 0;
     checks = 0;
     errors = 0;
     cycles = 0;
@@ -545,14 +589,14 @@ module fltx_cc_solver_tb #(
       @(negedge clk);
     end
 
-    for (int folder = 0; folder < 2; folder++) begin
+    for (int folder = 0; folder < 4; folder++) begin
       $readmemh({folders[folder], "/count.hex"}, vector_count);
       vectors = vector_count[0];
       if (vectors < 2 || vectors > CASES_MAX) begin
         $fatal(1, "cannot read %0d cases from %s", vectors, folders[folder]);
       end
       $readmemh({folders[folder], "/kernel.hex"}, vector_kernel);
-      $readmemh({folders[folder], "/config.hex"}, vector_config, 0, 2 * vectors - 1);
+      $readmemh({folders[folder], "/config.hex"}, vector_config, 0, 4 * vectors - 1);
       $readmemh({folders[folder], "/carriers.hex"}, vector_carriers, 0, 64 * vectors - 1);
       $readmemh({folders[folder], "/weights.hex"}, vector_weights, 0, 4 * vectors - 1);
 
