@@ -175,7 +175,7 @@ define release_check
 	@tail -1 build/history/$(1).txt | grep -q ': PASS$$'
 endef
 
-.PHONY: release-1.1 release-1.2
+.PHONY: release-1.1 release-1.2 release-1.3
 
 release-1.1: $(HISTORY_DIR)/tree.stamp
 	@echo "make -C $(HISTORY_DIR) THREADS=$(HISTORY_THREADS) release-1.1"
@@ -186,6 +186,24 @@ release-1.2: release-1.1
 	@echo "make -C $(HISTORY_DIR) THREADS=$(HISTORY_THREADS) metal-change"
 	@$(HISTORY_ENV) $(MAKE) -C $(HISTORY_DIR) THREADS=$(HISTORY_THREADS) metal-change
 	$(call release_check,release-1.2,$(HISTORY_DIR)/build/flow/change-1.2/final.def,flow/release_1_2_final.sha256)
+
+# release 1.3, rebuilt from the commit that signed it off, in a tree of its
+# own with that commit's flow. The tree does not depend on the checksum, so a
+# changed checksum is judged again without a new layout
+RELEASE_1_3_COMMIT := c2ddf308521cc36000a68d0b3d68188876e324d0
+RELEASE_1_3_DIR := build/history/release_1_3
+
+$(RELEASE_1_3_DIR)/tree.stamp:
+	@echo "history: $(RELEASE_1_3_COMMIT) in $(RELEASE_1_3_DIR)"
+	@rm -rf $(RELEASE_1_3_DIR)
+	@mkdir -p $(RELEASE_1_3_DIR)
+	git archive $(RELEASE_1_3_COMMIT) | tar -x -C $(RELEASE_1_3_DIR)
+	@touch $@
+
+release-1.3: $(RELEASE_1_3_DIR)/tree.stamp
+	@echo "make -C $(RELEASE_1_3_DIR) THREADS=$(HISTORY_THREADS) final"
+	@$(HISTORY_ENV) $(MAKE) -C $(RELEASE_1_3_DIR) THREADS=$(HISTORY_THREADS) final
+	$(call release_check,release-1.3,$(RELEASE_1_3_DIR)/build/flow/main/final.def,flow/release_1_3_final.sha256)
 
 # the whole sign-off run of release 1.3 and the project's own checks on its
 # layout; the views come first, since sign-off holds the kept ones to them.
