@@ -9,9 +9,11 @@ M9, and uses M1 to M7 for signals. Port functions, formats and the register
 map are in the interface description, and the function is in the
 specification.
 
-Release 1.3 is a new layout of the function of release 1.2, with the same
-ports, registers and latencies. Each memory is clocked through a clock gate
-of its own (Memory clocks), and the outline is smaller than in 1.2.
+Release 1.4 changes the solver's step: each pair of cancellation carriers
+takes a step shift of its own from the new STEP register (Solver setting).
+The ports, the schedule, the latencies, the memories and the outline of
+release 1.3 stay as they were, and at STEP's reset value the block gives
+1.3's samples exactly. ID reads version 2.
 
 Figures that come from a run are collected under Run figures at the end of
 this page, which names the run.
@@ -363,6 +365,40 @@ are rebuilt by ``make release-1.1`` and ``make release-1.2`` with the flow
 of the commit that signed off 1.2 (cae4957), in a tree of their own. Each
 final DEF is held to a committed checksum, and both passed from a fresh
 clone in this release.
+
+Solver setting
+--------------
+
+STEP (0x002C) holds s_outer for the carriers at -25 and 25 and s_inner for
+those at -24 and 24 (interface description, Register map). Software that
+never writes it gets the single step of release 1.3, 2^-(11 + mu_shift),
+which lowers the sidelobe power by only about 1 dB.
+
+For the model's kernel table (specification, Kernel table) write STEP =
+0x0000070A, that is s_outer = 10 and s_inner = 7, with CLIP at 4096. Over
+random data symbols this lowers the sidelobe power at the 36 points by 5.2
+to 5.5 dB by scheme, and no symbol ends worse than with zero weights
+(specification, Convergence).
+
+A table of software's own has its own stable range. Form the two 2 x 2
+blocks of the normal matrix N from the table, as the specification's
+Convergence section does, and take shifts for which the spectral radius of
+I - diag(2^(11 - s)) N is under 1 on each side with a power of two to spare:
+the setting must still converge with either step doubled, as the
+recommended one does. The model's sidelobe command prints the radius for a
+table file and a setting (``--kernel``, ``--s-outer``, ``--s-inner``,
+``--radius-only``), and the reduction by scheme.
+
+The block does not refuse a setting that diverges. Its weights then grow by
+about 1.4 an iteration toward the CLIP limit. At CLIP 4096 the sidelobes end
+about 13 dB above those with zero weights. A small CLIP holds the weights at
+the clip: at 512 the mean stays near that of zero weights, and single
+symbols end up to 7.4 dB above it.
+
+A write to STEP, SOLVER or CLIP applies from the first symbol whose solve
+starts after it, and each symbol keeps one setting through all its
+iterations (interface description, Ordering). A frame that must go out with
+one setting throughout is best set up before its first beat is sent.
 
 Estimates
 ---------

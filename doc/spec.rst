@@ -268,35 +268,90 @@ and conj() negates the imaginary part.
    - r(m) = a(m) + sum over k of K(A(F(m), c(k))) w(k)
    - R(m) = sat14((r(m) + 2^10) >> 11), for each of I and Q
    - G(k) = sum over m of conj(K(A(F(m), c(k)))) R(m)
-   - S(k) = (G(k) + 2^(s-1)) >> s, with s = 11 + SOLVER.mu_shift
+   - S(k) = (G(k) + 2^(s(k)-1)) >> s(k), with s(k) = STEP.s_outer for
+     k = 0 and 3 and STEP.s_inner for k = 1 and 2, a field of 0 giving
+     11 + SOLVER.mu_shift
    - w(k) = clip(w(k) - S(k)), clamping I and Q each to -limit .. +limit,
      limit = CLIP.limit
 
 4. The weights of the last iteration are the symbol's cancellation carriers.
 
 sat14 clamps to -8192 .. 8191. The accumulators hold a(m) and r(m) exactly
-in 34 bits and G(k) in 38 bits, so no sum can overflow. SOLVER and CLIP are
-sampled when the solver starts a symbol.
+in 34 bits and G(k) in 38 bits, so no sum can overflow. A step of more than
+16 bits is taken as +-16,384 before the clip, which gives the same weight
+for every limit up to 8,191. SOLVER, CLIP and STEP are sampled when the
+solver starts a symbol, and every update of that symbol uses them.
 
 Convergence
 ~~~~~~~~~~~
 
-Six fixed-step iterations do not reach the least-squares weights. Over 100
-random data symbols of each scheme with the model's table, the sidelobe power
-at the 36 points falls by about 1.0 dB at mu_shift 2, 1.4 dB at 1 and 1.7 dB
-at 0, against about 8.3 dB for an exact solve. The normal equations have
-eigenvalues of about 0.36 and 0.011 (each twice), so a fixed step that is
-stable in the strong directions moves little in the weak ones. No symbol got
-worse.
+One iteration changes the weights by w <- w - P (N w + b), where b follows
+from a(m), P = diag(2^(11 - s(k))) and N is the normal matrix of the four
+carriers over the 36 points, scaled by 2^-22:
 
-These two are the specification's own choices: six iterations and a step
-that is a power of two, 2^-(11 + mu_shift). A seventh iteration would add
-8 p + 5 cycles and one more update of 8 cycles, 45 cycles at L = 10, and
-take a symbol from 446 to 491 cycles, over the limit of 460 (Lanes and
-schedule). A step that is not a power of two would need a multiplier for
-each weight in the update, where a rounding shift serves now. The figures
-above, 1.0 to 1.7 dB of the 8.3 dB that an exact solve reaches, are the
-price of these choices.
+    N(j, k) = 2^-22 x sum over m of conj(K(A(F(m), c(j)))) K(A(F(m), c(k)))
+
+With the model's table N is block diagonal: the carriers below the band
+(-25 and -24) and those above it (24 and 25) do not couple. On each side
+the outer carrier has N = 0.332 and the inner one 0.040, with a coupling
+of 0.096 -+ 0.019j (magnitude 0.098). The eigenvalues of each block are
+0.362 and 0.0107. The iteration converges when the spectral radius of
+I - P N is below 1 on each side, and the error along each eigenvector then
+shrinks by its eigenvalue of I - P N in each iteration.
+
+With one shift s for every weight, as at STEP = 0, the weak direction
+shrinks by 1 - 2^(11 - s) x 0.0107 an iteration, 0.997 at s = 13 and 0.989
+at s = 11, so six iterations leave it nearly where it started. A shift of
+its own for each pair is a diagonal preconditioner that is still a power of
+two, and it removes most of the eightfold spread between the outer and
+inner carriers. s_outer = 10 with s_inner = 7 gives a radius of 0.897 on
+each side.
+
+The table gives the reduction of the sidelobe power at the 36 points by
+scheme, over 100 random data symbols a scheme (seed 1), with the model's
+table and CLIP 4096, as the model's sidelobe command prints it. The last
+column but one is the least reduction of any single symbol of the 600, and
+the last the symbols whose weights reach the clip.
+
+=======================  ======  ==========================================  ========  =======
+Setting                  Radius  Reduction by scheme 0 to 5 (dB)             Least on  At the
+                                                                             a symbol  clip
+=======================  ======  ==========================================  ========  =======
+reset (mu_shift 2,       0.997   0.92  0.90  0.95  1.00  0.91  1.00          +0.06     0
+STEP 0)
+mu_shift 0, STEP 0       0.989   1.69  1.67  1.74  1.83  1.67  1.82          +0.42     0
+s_outer 10, s_inner 7    0.897   5.27  5.23  5.38  5.51  5.15  5.41          +3.41     0
+s_outer 9, s_inner 7     0.865   5.40  5.39  5.48  5.54  5.31  5.49          +3.99     0
+s_outer 10, s_inner 6    0.863   5.67  5.64  5.76  5.83  5.55  5.73          +4.04     0
+s_outer 9, s_inner 6     1.414   -12.79 -12.85 -12.78 -12.81 -12.50 -12.91   -17.49    90
+=======================  ======  ==========================================  ========  =======
+
+The recommended setting for the model's table is s_outer = 10 with
+s_inner = 7. Every scheme then loses more than 5 dB, and no symbol ends
+worse than with zero weights. It lies one power of two inside the stable
+range on each pair: doubling either step alone, (9, 7) or (10, 6), still
+converges, and doubling both, (9, 6), diverges. An exact solve reaches about
+8.3 dB.
+
+A diverging setting grows the fastest mode by about 1.4 an iteration, about
+5.7 times by the sixth update, so the weights grow toward the clip and the
+sidelobes end about 13 dB above those with zero weights. Only a small CLIP
+holds the weights there: at CLIP 512 the same setting leaves 598 of the 600
+symbols' weights at the clip and the mean power 0.2 to 0.8 dB below that
+with zero weights, while single symbols end up to 7.4 dB above it. The block does not
+check the setting. The table is written by software, so the stable range
+follows the table. The model's sidelobe command prints the radius for a
+table and a setting (``--kernel``, ``--s-outer``, ``--s-inner``,
+``--radius-only``).
+
+These are the specification's own choices: six iterations and steps that
+are powers of two. A seventh iteration would add 8 p + 5 cycles and one
+more update of 8 cycles, 45 cycles at L = 10, and take a symbol from 446 to
+491 cycles, over the limit of 460 (Lanes and schedule). A full 2 x 2
+preconditioner on each side, the inverse of N, reaches the exact solve in
+one or two iterations, but it needs a complex multiply by programmed
+coefficients inside the 8-cycle update loop, where the per-pair shifts need
+only a shifter that picks its amount by pair. It was not taken.
 
 Lanes and schedule
 ~~~~~~~~~~~~~~~~~~
@@ -473,6 +528,17 @@ outline: 13,495 um2 of cells (spares, buffers, clock tree and taps in) and
 564 rows, 32,441 um2), in a die of 219.186 x 156.6 um (34,325 um2) with
 margins of 3.078 um at the west and east edges and 2.16 um at the south and
 north. The die is 1.4:1 to within one site.
+
+Release 1.4 changes the solver and the register block after the freeze.
+Each pair of cancellation carriers gets a step shift of its own from the
+new STEP register (Fixed-point iteration, and the interface description's
+register map), and ID reads version 2. The reason is the convergence
+figures above: one power-of-two step for carriers whose gains differ
+eightfold reduces the sidelobe power by only 1.0 dB at the reset setting
+and 1.7 dB at the best mu_shift, where per-pair shifts reach 5.2 to 5.5 dB
+with the model's table. At STEP's reset value the block gives release 1.3's
+samples exactly. The schedule, the update's 8 cycles and the frame latency
+are unchanged.
 
 The frame latency set by this specification is 9,853 core cycles at L = 10
 (Frame latency).

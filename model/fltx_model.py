@@ -570,8 +570,9 @@ def random_data_bins(rng, scheme):
     return data_bins(bits, rng.randrange(SYNC_SYMBOLS, FRAME_SYMBOLS), per_carrier)
 
 
-# mean power over the symbols with zero and with solved weights, and the
-# worst ratio of a single symbol (solved over zero)
+# mean power over the symbols with zero and with solved weights, the
+# largest ratio on a single symbol (solved over zero), and the symbols whose
+# weights reach the clip
 def sidelobe_reduction(kernel, mu_shift, limit, symbols, seed, steps=(0, 0)):
     rows = []
     rng = random.Random(seed)
@@ -804,13 +805,13 @@ def command_sidelobe(arguments):
         radii[0], radii[1], "stable" if max(radii) < 1 else "diverges"))
     if arguments.radius_only:
         return
-    print("scheme  modulation  rate  before  after  reduction  worst symbol  at the clip")
+    print("scheme  modulation  rate  before  after  reduction  least on a symbol  at the clip")
     for scheme, before, after, worst, clipped in sidelobe_reduction(
             kernel, arguments.mu_shift, arguments.limit, arguments.symbols, arguments.seed, steps):
-        print("%6d  %-10s  %-4s  %6.1f  %5.1f  %6.2f dB  %+9.2f dB  %11d" % (
+        print("%6d  %-10s  %-4s  %6.1f  %5.1f  %6.2f dB  %+14.2f dB  %11d" % (
             scheme, SCHEMES[scheme].modulation, SCHEMES[scheme].rate,
             10 * math.log10(before), 10 * math.log10(after), 10 * math.log10(before / after),
-            10 * math.log10(worst), clipped))
+            -10 * math.log10(worst), clipped))
 
 
 def main():
