@@ -20,9 +20,15 @@ CHANNEL_SHIFT = 48
 VALID_BIT = 56
 ARRIVES_BIT = 57
 UNCHECKED_BIT = 58
+SWITCHING_BIT = 59
 
 DEFAULT_MU_SHIFT = 2
 DEFAULT_LIMIT = 4096
+
+# registers that a step phase writes
+ADDRESS_SOLVER = 0x0014
+ADDRESS_CLIP = 0x0018
+ADDRESS_STEP = 0x002C
 
 
 @dataclass
@@ -144,7 +150,170 @@ def build(run, kernel, rng):
 
     settings = [len(run.cases), len(beats), len(samples), run.mu_shift, run.limit,
                 len(run.kernel_writes or []), int(run.kernel is not None)]
+    return words, beats, samples, settings, tails
+
+
+# step phases: frames sent one at a time after a run's own frames, each at a
+# setting of its own, some with a register written while they leave
+@dataclass
+class Setting:
+    mu_shift: int = DEFAULT_MU_SHIFT
+    limit: int = DEFAULT_LIMIT
+    steps: tuple = (0, 0)
+
+    def step_word(self):
+        return self.steps[0] | self.steps[1] << 8
+
+    def model(self):
+        return (self.mu_shift, self.limit, self.steps)
+
+
+@dataclass
+class StepFrame:
+    channel: int
+    scheme: int
+    setting: Setting
+    change: Setting = None
+    position: int = 0
+
+
+@dataclass
+class StepPhase:
+    run: str
+    seed: int
+    frames: list
+    diverging: bool = False
+
+
+# the one register that tells the two settings apart, and its new value
+def change_write(old, new):
+    writes = []
+    if new.mu_shift != old.mu_shift:
+        writes.append((ADDRESS_SOLVER, new.mu_shift))
+    if new.limit != old.limit:
+        writes.append((ADDRESS_CLIP, new.limit))
+    if new.steps != old.steps:
+        writes.append((ADDRESS_STEP, new.step_word()))
+    assert len(writes) == 1
+    return writes[0]
+
+
+def stream_of(channel, outs):
+    stream = []
+    for index, out in enumerate(outs):
+        for u, sample in enumerate(out):
+            last = int(index == model.FRAME_SYMBOLS - 1 and u == model.SYMBOL_SAMPLES - 1)
+            stream.append((model.pack(sample, 12), model.sample_user(channel, index, u), last))
+    return stream
+
+
+def copy_tails(tails):
+    copy = model.TailMemory()
+    copy.valid = list(tails.valid)
+    copy.tails = [list(tail) for tail in tails.tails]
+    return copy
+
+
+def clipped_symbols(symbols, limit):
+    return sum(1 for symbol in symbols
+               if any(abs(part) == limit for weight in symbol["weights"] for part in weight))
+
+
+# A frame with a change holds three sample sets: every symbol at the old
+# setting, every symbol at the new one, and each symbol as the first at the
+# new setting, whose window still overlaps the previous symbol at the old one
+def switching_outs(frame, kernel, old, new, tails):
+    before = model.transmit_symbols(frame, kernel, old.mu_shift, old.limit, copy_tails(tails), steps=old.steps)
+    after = model.transmit_symbols(frame, kernel, new.mu_shift, new.limit, copy_tails(tails), steps=new.steps)
+    first = []
+    for index, symbol in enumerate(after):
+        if index == 0:
+            first.append(symbol["out"])
+        else:
+            tail = model.symbol_tail(before[index - 1]["y"])
+            first.append(model.cyclic_prefix_window(symbol["y"], tail)[0])
+    return before, after, first
+
+
+def build_steps(phase, kernel, tails, beats_before, samples_before):
+    source = random.Random(phase.seed)
+    beats = []
+    samples = []
+    words = []
+    rows = []
+    for step in phase.frames:
+        payload = bytes(source.randrange(256) for _ in range(model.SCHEMES[step.scheme].payload))
+        frame = model.Frame(step.channel, step.scheme, payload)
+        frame_beats = model.payload_beats(frame)
+        old = step.setting
+        sample_start = samples_before + len(samples)
+
+        if step.change is None:
+            symbols = model.transmit_symbols(frame, kernel, old.mu_shift, old.limit, tails, steps=old.steps)
+            samples += stream_of(step.channel, [symbol["out"] for symbol in symbols])
+            if phase.diverging:
+                radii = model.step_radius(kernel, old.mu_shift, old.steps)
+                clipped = clipped_symbols(symbols, old.limit)
+                assert min(radii) > 1 and clipped >= 0.9 * model.FRAME_SYMBOLS, (radii, clipped)
+                print("%-17s %s diverges (radius %.2f), %d of %d symbols at the clip" % (
+                    phase.run, old.steps, max(radii), clipped, model.FRAME_SYMBOLS))
+            else:
+                assert max(model.step_radius(kernel, old.mu_shift, old.steps)) < 1
+            change = (0, 0)
+        else:
+            new = step.change
+            before, after, first = switching_outs(frame, kernel, old, new, tails)
+            for index in range(model.FRAME_SYMBOLS):
+                assert first[index] != before[index]["out"], index
+
+            # the model's own per-symbol settings agree where the switch may fall
+            issued = step.position // model.SYMBOL_SAMPLES
+            for switch in range(issued + 1, issued + 4):
+                settings = [old.model()] * switch + [new.model()] * (model.FRAME_SYMBOLS - switch)
+                check = model.transmit_symbols(frame, kernel, 0, 0, copy_tails(tails), settings=settings)
+                assert check[switch]["out"] == first[switch]
+                assert check[switch + 1]["out"] == after[switch + 1]["out"]
+
+            samples += stream_of(step.channel, [symbol["out"] for symbol in before])
+            samples += stream_of(step.channel, first)
+            samples += stream_of(step.channel, [symbol["out"] for symbol in after])
+            tails.write(step.channel, model.symbol_tail(after[-1]["y"]))
+            change = change_write(old, new)
+
+        word = (sample_start
+                | (beats_before + len(beats)) << BEAT_START_SHIFT
+                | len(frame_beats) << BEAT_COUNT_SHIFT
+                | step.channel << CHANNEL_SHIFT
+                | 1 << VALID_BIT
+                | 1 << ARRIVES_BIT
+                | int(step.change is not None) << SWITCHING_BIT)
+        assert samples_before + len(samples) < 1 << SAMPLE_START_BITS
+        words.append(word)
+        beats += frame_beats
+        rows += [old.mu_shift, old.limit, old.step_word(), change[0], change[1], step.position]
+
+    settings = [len(phase.frames), len(beats), len(samples)] + rows
     return words, beats, samples, settings
+
+
+def step_phases():
+    recommended = Setting(steps=(10, 7))
+    return [
+        # the recommended setting
+        StepPhase("latency", 1401, [StepFrame(2, 2, recommended)]),
+
+        # diverging, held at a small clip
+        StepPhase("malformed", 1402, [StepFrame(120, 4, Setting(mu_shift=9, limit=512, steps=(9, 6)))],
+                  diverging=True),
+
+        # STEP written during a frame, then SOLVER while one field follows
+        # mu_shift; each write falls in the middle of a symbol's samples
+        StepPhase("backpressure", 1403, [
+            StepFrame(71, 5, Setting(), change=recommended, position=20 * model.SYMBOL_SAMPLES + 30),
+            StepFrame(72, 1, Setting(steps=(0, 7)), change=Setting(mu_shift=0, steps=(0, 7)),
+                      position=30 * model.SYMBOL_SAMPLES + 30),
+        ]),
+    ]
 
 
 def write_hex(path, words, digits):
@@ -233,28 +402,42 @@ def runs(rng):
     return result
 
 
+def write_vectors(name, words, beats, samples, settings):
+    write_hex(OUT / (name + ".frames.hex"), words, 15)
+    write_hex(OUT / (name + ".beats.hex"),
+              [(tlast << 104) | (tkeep << 96) | (tuser << 64) | tdata
+               for tdata, tkeep, tuser, tlast in beats], 27)
+    write_hex(OUT / (name + ".samples.hex"),
+              [(tlast << 40) | (tuser << 24) | tdata for tdata, tuser, tlast in samples], 11)
+    write_hex(OUT / (name + ".settings.hex"), settings, 8)
+
+
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
     rng = random.Random(20240611)
     kernel = model.default_kernel()
     write_hex(OUT / "kernel.hex", kernel, 6)
+    phases = {phase.run: phase for phase in step_phases()}
 
     for run in runs(rng):
-        words, beats, samples, settings = build(run, kernel, rng)
-        write_hex(OUT / (run.name + ".frames.hex"), words, 15)
-        write_hex(OUT / (run.name + ".beats.hex"),
-                  [(tlast << 104) | (tkeep << 96) | (tuser << 64) | tdata
-                   for tdata, tkeep, tuser, tlast in beats], 27)
-        write_hex(OUT / (run.name + ".samples.hex"),
-                  [(tlast << 40) | (tuser << 24) | tdata for tdata, tuser, tlast in samples], 11)
-        write_hex(OUT / (run.name + ".settings.hex"), settings, 8)
+        words, beats, samples, settings, tails = build(run, kernel, rng)
+        write_vectors(run.name, words, beats, samples, settings)
         if run.kernel is not None:
             write_hex(OUT / (run.name + ".kernel.hex"), run.kernel, 6)
         if run.kernel_writes:
             write_hex(OUT / (run.name + ".writes.hex"),
                       [(address << 32) | data for address, data in run.kernel_writes], 10)
-        print("%-13s %3d frames %5d beats %6d samples" % (run.name, len(words), len(beats),
-                                                           len(samples)))
+        print("%-17s %3d frames %5d beats %6d samples" % (run.name, len(words), len(beats),
+                                                               len(samples)))
+
+        # the step phase goes after the run's own frames, in the same arrays
+        if run.name in phases:
+            assert run.kernel is None
+            step_words, step_beats, step_samples, step_settings = build_steps(
+                phases[run.name], kernel, tails, len(beats), len(samples))
+            write_vectors(run.name + "_step", step_words, step_beats, step_samples, step_settings)
+            print("%-17s %3d frames %5d beats %6d samples" % (run.name + "_step", len(step_words),
+                                                               len(step_beats), len(step_samples)))
 
 
 if __name__ == "__main__":

@@ -29,7 +29,9 @@ module fltx_regs_tb #(
   localparam logic [15:0] FRAMES_IN = 16'h001c;
   localparam logic [15:0] FRAMES_OUT = 16'h0020;
   localparam logic [15:0] FRAMES_DROPPED = 16'h0024;
+  localparam logic [15:0] STEP = 16'h002c;
   localparam logic [15:0] KERNEL = 16'h1000;
+  localparam logic [31:0] IDENTIFIER = 32'h464c5802;
 
   // core clock and its divide-by-2, rising together
   logic    core_clk;
@@ -78,6 +80,8 @@ module fltx_regs_tb #(
   logic        irq;
   logic        enable;
   logic [3:0]  mu_shift;
+  logic [4:0]  outer_shift;
+  logic [4:0]  inner_shift;
   logic [12:0] limit;
   logic        frame_stored;
   logic        frame_dropped;
@@ -118,6 +122,8 @@ module fltx_regs_tb #(
     .rst           (rst),
     .enable        (enable),
     .mu_shift      (mu_shift),
+    .outer_shift   (outer_shift),
+    .inner_shift   (inner_shift),
     .limit         (limit),
     .frame_stored  (frame_stored),
     .frame_dropped (frame_dropped),
@@ -141,6 +147,8 @@ module fltx_regs_tb #(
   logic        model_enable;
   logic [1:0]  model_irq_enable;
   logic [3:0]  model_mu_shift;
+  logic [4:0]  model_outer_shift;
+  logic [4:0]  model_inner_shift;
   logic [12:0] model_limit;
   logic [1:0]  model_status;
   logic [31:0] model_frames_in;
@@ -157,13 +165,14 @@ module fltx_regs_tb #(
       data = {8'd0, model_kernel[address[9:2]]};
     end else begin
       case (address)
-        ID:             data = 32'h464c5801;
+        ID:             data = IDENTIFIER;
         CAPABILITY:     data = {8'd0, 8'd6, 8'd54, 4'd0, 4'(LANES)};
         CONTROL:        data = {31'd0, model_enable};
         STATUS:         data = {30'd0, model_status};
         IRQ_ENABLE:     data = {30'd0, model_irq_enable};
         SOLVER:         data = {28'd0, model_mu_shift};
         CLIP:           data = {19'd0, model_limit};
+        STEP:           data = {19'd0, model_inner_shift, 3'd0, model_outer_shift};
         FRAMES_IN:      data = model_frames_in;
         FRAMES_OUT:     data = model_frames_out;
         FRAMES_DROPPED: data = model_frames_dropped;
@@ -172,9 +181,17 @@ module fltx_regs_tb #(
     end
   endfunction
 
-  function automatic logic [1:0] expected_write(input logic [15:0] address, input logic [3:0] strobe);
+  // a step shift is 0 or 6 to 26
+  function automatic logic shift_allowed(input logic [4:0] shift);
+    return shift == 5'd0 || (shift >= 5'd6 && shift <= 5'd26);
+  endfunction
+
+  function automatic logic [1:0] expected_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe);
     logic [31:0] unused;
     expected_write = strobe == 4'hf ? expected_read(address, unused) : SLVERR;
+    if (address == STEP && !(shift_allowed(data[4:0]) && shift_allowed(data[12:8]))) begin
+      expected_write = SLVERR;
+    end
   endfunction
 
   function automatic void model_write(input logic [15:0] address, input logic [31:0] data);
@@ -187,6 +204,10 @@ module fltx_regs_tb #(
         IRQ_ENABLE: model_irq_enable = data[1:0];
         SOLVER:     model_mu_shift = data[3:0];
         CLIP:       model_limit = data[12:0];
+        STEP: begin
+          model_outer_shift = data[4:0];
+          model_inner_shift = data[12:8];
+        end
         default:    ;
       endcase
     end
@@ -203,6 +224,8 @@ module fltx_regs_tb #(
     model_enable = 1'b0;
     model_irq_enable = 2'b00;
     model_mu_shift = 4'd2;
+    model_outer_shift = 5'd0;
+    model_inner_shift = 5'd0;
     model_limit = 13'd4096;
   endfunction
 
@@ -287,7 +310,7 @@ module fltx_regs_tb #(
   int         accepted_writes;
 
   always @(posedge axil_clk) begin
-    if (axil_reset_applied && axil_rst_q === 1'b0 && $isunknown({s_axil_arready, s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_rvalid, s_axil_rresp, irq, enable, mu_shift, limit})) begin
+    if (axil_reset_applied && axil_rst_q === 1'b0 && $isunknown({s_axil_arready, s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_rvalid, s_axil_rresp, irq, enable, mu_shift, outer_shift, inner_shift, limit})) begin
       fail("control output unknown after the axil reset");
     end
     if (axil_reset_applied && blocked_q && (s_axil_arready || s_axil_awready || s_axil_wready)) begin
@@ -485,7 +508,7 @@ module fltx_regs_tb #(
     logic [1:0] expected;
     logic [1:0] response;
     int         accesses;
-    expected = expected_write(address, strobe);
+    expected = expected_write(address, data, strobe);
     accesses = solver_accesses;
     write_request(address, data, strobe, $urandom_range(0, 2));
     write_response(-1, response);
@@ -521,6 +544,9 @@ module fltx_regs_tb #(
     repeat (3) @(posedge axil_clk);
     if (enable !== model_enable || mu_shift !== model_mu_shift || limit !== model_limit) begin
       fail($sformatf("configuration outputs %b %h %h, expected %b %h %h", enable, mu_shift, limit, model_enable, model_mu_shift, model_limit));
+    end
+    if (outer_shift !== model_outer_shift || inner_shift !== model_inner_shift) begin
+      fail($sformatf("step shifts %0d %0d, expected %0d %0d", outer_shift, inner_shift, model_outer_shift, model_inner_shift));
     end
     if (irq !== |(model_status & model_irq_enable)) begin
       fail($sformatf("irq %b with status %b and enables %b", irq, model_status, model_irq_enable));
@@ -627,7 +653,7 @@ module fltx_regs_tb #(
 
   // tests
   task automatic test_reset_values();
-    for (int i = 0; i <= 9; i++) begin
+    for (int i = 0; i <= 11; i++) begin
       read_check(16'(4 * i));
     end
     check_outputs();
@@ -667,7 +693,7 @@ module fltx_regs_tb #(
   endtask
 
   task automatic test_errors();
-    logic [15:0] unlisted [10] = '{16'h0028, 16'h003c, 16'h0040, 16'h0ffc, 16'h0800, 16'h1400, 16'h2000, 16'h8000, 16'h0009, 16'h1002};
+    logic [15:0] unlisted [13] = '{16'h0028, 16'h0030, 16'h002e, 16'h003c, 16'h0040, 16'h0ffc, 16'h0800, 16'h1400, 16'h2000, 16'h8000, 16'h0009, 16'h1002, 16'h102c};
     logic [3:0]  strobes [5] = '{4'h0, 4'h7, 4'he, 4'h1, 4'h8};
     foreach (unlisted[i]) begin
       write_check(unlisted[i], $urandom, 4'hf);
@@ -678,10 +704,33 @@ module fltx_regs_tb #(
       write_check(CLIP, $urandom, strobes[i]);
       write_check(KERNEL + 16'(4 * $urandom_range(0, 255)), $urandom, strobes[i]);
       write_check(STATUS, 32'h3, strobes[i]);
+      write_check(STEP, 32'h00000707, strobes[i]);
     end
     read_check(CONTROL);
     read_check(CLIP);
+    read_check(STEP);
     check_outputs();
+  endtask
+
+  // every value of each field beside a legal and a refused one in the
+  // other, then random words, each read back
+  task automatic test_step();
+    logic [4:0]  others [4] = '{5'd0, 5'd6, 5'd26, 5'd3};
+    logic [4:0]  value;
+    logic [4:0]  other;
+    logic [31:0] word;
+    for (int i = 0; i < 32 * 8 + 100; i++) begin
+      value = 5'(i / 8);
+      other = others[(i / 2) % 4];
+      word = $urandom;
+      if (i < 32 * 8) begin
+        word[12:8] = i % 2 == 0 ? other : value;
+        word[4:0] = i % 2 == 0 ? value : other;
+      end
+      write_check(STEP, word, 4'hf);
+      read_check(STEP);
+      check_outputs();
+    end
   endtask
 
   task automatic test_status();
@@ -785,7 +834,7 @@ module fltx_regs_tb #(
     realtime     write_accepted;
     int          edges;
     expected_read_response = expected_read(read_address, expected_data);
-    expected_write_response = expected_write(write_address, 4'hf);
+    expected_write_response = expected_write(write_address, write_data, 4'hf);
     fork
       begin
         write_request(write_address, write_data, 4'hf, 0);
@@ -820,6 +869,7 @@ module fltx_regs_tb #(
     read_write_together(KERNEL + 16'h0040, $urandom, KERNEL + 16'h0040);
     read_write_together(KERNEL + 16'h0044, $urandom, SOLVER);
     read_write_together(16'h0100, $urandom, KERNEL + 16'h0044);
+    read_write_together(STEP, 32'h00001409, STEP);
     read_check(CONTROL);
     read_check(CLIP);
     read_check(KERNEL + 16'h0040);
@@ -828,17 +878,35 @@ module fltx_regs_tb #(
 
   function automatic logic [15:0] random_address();
     case ($urandom_range(0, 3))
-      0:       random_address = 16'(4 * $urandom_range(0, 9));
+      0:       random_address = 16'(4 * $urandom_range(0, 11));
       1:       random_address = KERNEL + 16'(4 * $urandom_range(0, 255));
       2:       random_address = 16'($urandom);
       default: random_address = 16'($urandom_range(0, 16'h14ff));
     endcase
   endfunction
 
+  // a register of the axil domain, with STEP's fields mostly legal
+  function automatic logic [47:0] random_setting();
+    logic [4:0]  allowed [5] = '{5'd0, 5'd6, 5'd13, 5'd20, 5'd26};
+    logic [15:0] address;
+    logic [31:0] data;
+    address = $urandom_range(0, 5) == 0 ? STEP : 16'(4 * $urandom_range(2, 6));
+    data = $urandom;
+    if (address == STEP && $urandom_range(0, 3) != 0) begin
+      data[4:0] = allowed[$urandom_range(0, 4)];
+      data[12:8] = allowed[$urandom_range(0, 4)];
+    end
+    return {address, data};
+  endfunction
+
   task automatic random_step();
+    logic [47:0] setting;
     case ($urandom_range(0, 9))
-      0: write_check(16'(4 * $urandom_range(2, 6)), $urandom, 4'hf);
-      1: read_check(16'(4 * $urandom_range(0, 9)));
+      0: begin
+        setting = random_setting();
+        write_check(setting[47:32], setting[31:0], 4'hf);
+      end
+      1: read_check(16'(4 * $urandom_range(0, 11)));
       2: write_check(KERNEL + 16'(4 * $urandom_range(0, 255)), $urandom, 4'hf);
       3: read_check(KERNEL + 16'(4 * $urandom_range(0, 255)));
       4: write_check(STATUS, 32'($urandom_range(0, 3)), 4'hf);
@@ -932,7 +1000,7 @@ module fltx_regs_tb #(
     if (response != OKAY || data != expected_data) begin
       fail($sformatf("read response held through a core reset: %h response %0d", data, response));
     end
-    if (second_response != OKAY || second_data != (offer_write ? 32'd0 : 32'h464c5801)) begin
+    if (second_response != OKAY || second_data != (offer_write ? 32'd0 : IDENTIFIER)) begin
       fail("request offered during a core reset failed");
     end
     if (offer_write) begin
@@ -1087,6 +1155,7 @@ module fltx_regs_tb #(
     test_registers();
     test_read_only();
     test_errors();
+    test_step();
     test_status();
     test_status_clear_race();
     test_kernel();
@@ -1094,6 +1163,8 @@ module fltx_regs_tb #(
     test_random(RANDOM_STEPS);
 
     for (int i = 0; i < 3; i++) begin
+      // a core reset leaves STEP as it is, and the first axil reset below clears it
+      write_check(STEP, {19'd0, 5'd7, 3'd0, 5'(10 + i)}, 4'hf);
       test_core_reset_read();
       test_core_reset_offered(AXIL_RESET_CYCLES + 20, 1'b1);
       test_core_reset_offered($urandom_range(0, 20), 1'b1);
