@@ -46,7 +46,8 @@ unit_top = $(or $(UNIT_TOP_$*),$*)
 
 unit: $(UNIT_BENCHES:%=$(UNIT_BUILD)/%.pass)
 
-$(UNIT_BUILD)/%.pass: tests/unit/%.f $(wildcard tests/unit/*.sv) tests/unit/run_starts.py $(RTL_FILES) $(GATE_MODEL)
+$(UNIT_BUILD)/%.pass: tests/unit/%.f $(wildcard tests/unit/*.sv) tests/unit/run_starts.py $(RTL_FILES) $(GATE_MODEL) \
+    $(wildcard tests/cases/unit/*/*)
 	@mkdir -p $(UNIT_BUILD)/$*
 	@echo 'bind $(unit_top) fltx_start_probe start_probe();' > $(UNIT_BUILD)/$*/start_probe.sv
 	verilator $(UNIT_FLAGS) -f tests/unit/$*.f tests/unit/fltx_start_probe.sv $(UNIT_BUILD)/$*/start_probe.sv \
