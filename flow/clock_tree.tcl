@@ -84,11 +84,12 @@ proc nearest_pin {net x y} {
 # the 8 ps uncertainty, the margin and the OCV on the unshared clock paths
 # must be covered by the launch path and by the memory clock arriving early.
 # The nets are tried from the leaf upward, and the first that clears the
-# target keeps the gate. A tree buffer of the gate's own taps the net at its
-# pin nearest to the gate and drives the wire to it, so that the trunk nets
-# take no long branch and keep their slew and the registers' skew
+# target keeps the gate. A buffer of the gate's own stands on the net's pin
+# nearest to the gate and drives the wire to it, so that the trunk nets take
+# no long branch. The buffer has a small input (MEMORY_CLOCK_BUFFER), since
+# up to five of them can sit at the far end of one trunk net
 set tree_buffer [lindex $::env(CTS_BUFFERS) 0]
-set master [[ord::get_db] findMaster $tree_buffer]
+set master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
 set index 0
 set tapped {}
 foreach entry $gates {
@@ -111,7 +112,7 @@ foreach entry $gates {
     set net [[$driver findITerm A] getNet]
     incr level
     lassign [nearest_pin $net $gate_x $gate_y] tap_x tap_y
-    $buffer setLocation [expr {round($tap_x + ($gate_x - $tap_x) * 0.1)}] [expr {round($tap_y + ($gate_y - $tap_y) * 0.1)}]
+    $buffer setLocation [expr {round($tap_x)}] [expr {round($tap_y)}]
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     set slack [memory_hold $memory]
@@ -132,8 +133,8 @@ foreach entry $gates {
 }
 
 # a trunk net that feeds memory buffers carries their pins and stubs on top
-# of its own sinks, so its driver is the next size up, which keeps the net
-# within the clock-path slew limit at the slow corner
+# of its own sinks, so its driver is the largest buffer (CTS_TAP_BUFFER),
+# which keeps the net within the clock-path slew limit at the slow corner
 set stronger [[ord::get_db] findMaster $::env(CTS_TAP_BUFFER)]
 dict for {name count} $tapped {
   set driver [driver_of [$block findNet $name]]

@@ -66,8 +66,14 @@ export PLACE_DENSITY DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
 # clock tree
 CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
 CTS_BUFFERS ?= BUFx12f_ASAP7_75t_L
-CTS_TAP_BUFFER ?= BUFx16f_ASAP7_75t_L
-CTS_MAX_SKEW ?= 30
+CTS_TAP_BUFFER ?= BUFx24_ASAP7_75t_L
+
+# the tree builder's skew bound is below the specification's 30 ps
+# (CLOCK_SKEW_LIMIT, held by the skew check), because the memory clock
+# buffers hung on the trunk nets after the tree is built add up to about
+# 13 ps of skew on the placement estimate
+CTS_MAX_SKEW ?= 20
+CLOCK_SKEW_LIMIT ?= 30
 CLOCK_WIRE_LAYER ?= M5
 SETUP_SLACK_MARGIN ?= 15
 HOLD_SLACK_MARGIN ?= 6
@@ -81,13 +87,18 @@ MEMORY_HOLD_TARGET ?= 15
 # 15 ps late
 MACRO_EARLY_FF ?= 23
 MACRO_EARLY_SS ?= -15
+# each memory gate's own clock buffer, whose input loads a trunk net of the
+# tree: BUFx12 has half the input of BUFx12f and drives the gate's wire as
+# well, where BUFx8's longer delay pushed the gates' taps up to the root
+MEMORY_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
+
 # the axil_clk root is delayed by tree buffers until it is within
 # AXIL_GAP_LIMIT ps of the core_clk tree's mean latency; a tree that needs
 # more than AXIL_DELAY_BUFFERS stops the flow
 AXIL_GAP_LIMIT ?= 15
 AXIL_DELAY_BUFFERS ?= 16
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_TAP_BUFFER CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_TARGET MACRO_EARLY_FF MACRO_EARLY_SS \
-  AXIL_GAP_LIMIT AXIL_DELAY_BUFFERS
+  MEMORY_CLOCK_BUFFER AXIL_GAP_LIMIT AXIL_DELAY_BUFFERS
 
 # spare cells: the specification's reach from a flip-flop to a cluster in um, the
 # units around which the grid is denser, and a cluster's cells and tie
@@ -240,7 +251,7 @@ $(FLOW_DIR)/reports/floorplan_check.txt: $(FLOW_DIR)/8_detail.odb scripts/check_
 
 # clock tree, then setup repair at both corners
 $(FLOW_DIR)/9_cts.stamp: $(FLOW_DIR)/8_detail.odb $(FUNC_SDC) flow/read_design.tcl $(LAYOUT_HOOKS) flow/clock_tree.tcl FORCE
-	$(call stamp,$(DONT_USE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_TAP_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MEMORY_HOLD_TARGET) $(AXIL_GAP_LIMIT) $(AXIL_DELAY_BUFFERS) $(FAST_LIBERTY))
+	$(call stamp,$(DONT_USE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_TAP_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MEMORY_HOLD_TARGET) $(MEMORY_CLOCK_BUFFER) $(AXIL_GAP_LIMIT) $(AXIL_DELAY_BUFFERS) $(FAST_LIBERTY))
 
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/9_cts.stamp
 	$(call layout,clock_tree,8_detail,9_cts,$(CORNERS))

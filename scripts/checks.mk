@@ -47,7 +47,7 @@ CHECK_SETTINGS = $(CHECK_DIR)/settings.txt
 $(CHECK_SETTINGS): FORCE
 	@mkdir -p $(@D)
 	@echo '$(CHECK_STAGE) $(CHECK_PARASITICS) $(CHAIN_LIST) $(SPARE_MAP) $(SPARE_PATCH) $(SPARE_USED) $(CHECK_SYNTH)' \
-	  '$(MACRO_COUNTS) $(foreach corner,$(CHECK_CORNERS),$(MACRO_EARLY_$(corner)))' > $@.new
+	  '$(MACRO_COUNTS) $(foreach corner,$(CHECK_CORNERS),$(MACRO_EARLY_$(corner))) $(CLOCK_SKEW_LIMIT)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(call check_session,SCRIPT,LOG,SETTINGS): one timing session on the checked stage
@@ -133,7 +133,7 @@ MACRO_EARLY_TT ?= none
 
 $(CHECK_WORK)/clock_skew_%.txt: $(CHECK_TIMING_INPUTS) $(CHECK_SDC_func) scripts/clock_skew.tcl
 	@echo "clock skew: $*"
-	$(call check_session,clock_skew,clock_skew_$*,CORNER=$* SDC=$(CHECK_SDC_func) MAX_SKEW=$(CTS_MAX_SKEW) OUT=$@ \
+	$(call check_session,clock_skew,clock_skew_$*,CORNER=$* SDC=$(CHECK_SDC_func) MAX_SKEW=$(CLOCK_SKEW_LIMIT) OUT=$@ \
 	  MACRO_EARLY="$(MACRO_EARLY_$*)" LIBERTY="$(CHECK_LIBERTY_$*) $$(ls $(MEMORY_DIR)/*.lib)") || true
 	@test -s $@ || echo "FAIL clock skew $*: no report, see $(CHECK_WORK)/logs/clock_skew_$*.log" > $@
 
