@@ -4,11 +4,15 @@ Design review
 The plan was reviewed before any design work, by reviewers who had no part in
 it and read only the requirements and the plan. Each worked concrete cases
 through the plan and reported only faults that a failing case shows. A second
-reading of the plan later added cases S1 to S4, and a reading of its section
+reading of the plan later added cases A1 to A4 (named S1 to S4 up to
+release 1.3), and a reading of its section
 on spare cells and metal-only changes, with the released flow, added T1 to
 T3. For release 1.3 a reading of the plan's section on memory clock gating
 and hold recovery, with the released SRAM wrappers, clock tree, scan
-stitching and hold records, added P1 to P5. The plan and the specification
+stitching and hold records, added P1 to P5. For release 1.4 a reading of
+the plan's section on solver steps by carrier pair, with the released
+specification, interface description, solver and register RTL, model and
+testbench, added S1 to S5. The plan and the specification
 carry every fix below. The last column names the test or run that covers the
 finding. What has been run so far is listed under Status.
 
@@ -102,7 +106,7 @@ finding. What has been run so far is listed under Status.
      - minor
      - 1,000 - 450 - 22 ps less setup.
      - ``signoff`` port budgets in ``func``
-   * - S1
+   * - A1
      - A reset asserted asynchronously changes the synchronous reset inputs of
        flip-flops inside their setup window, while logic of another domain
        that is not in reset reads them.
@@ -114,7 +118,7 @@ finding. What has been run so far is listed under Status.
      - the ingress unit test, also with synchronizers that resolve a cycle
        late behind crossings of up to 740 ps; the testbench reset runs; the
        crossing check on the final netlist
-   * - S2
+   * - A2
      - A core-only reset lost an accepted AXI4-Lite request, so the response
        never came, or withdrew an offered response before its handshake.
      - serious
@@ -122,7 +126,7 @@ finding. What has been run so far is listed under Status.
        requests and offered responses live in the ``axil_clk`` domain; an
        access that the core lost completes with SLVERR.
      - the register unit test and the testbench core-reset run
-   * - S3
+   * - A3
      - Paths between ``core_clk`` and ``axil_clk`` were signed off with the
        two clocks exactly aligned at their ports, although the AXI4-Lite clock
        comes through its own divider and tree.
@@ -131,7 +135,7 @@ finding. What has been run so far is listed under Status.
        SDC adds it to the setup and hold uncertainty between the two clocks
        in both directions.
      - ``signoff`` slack in ``func`` at both corners
-   * - S4
+   * - A4
      - A kernel table write during traffic collided with lane reads of the
        single-port macro, with no defined outcome.
      - moderate
@@ -258,6 +262,65 @@ finding. What has been run so far is listed under Status.
        scan-shift``), the floorplan and scan check on the relinked chains,
        and the class of scan inputs in ``make hold-report``
 
+   * - S1
+     - Any run of the testbench. The testbench of 1.2, locked for 1.3,
+       expects ID = 0x464C5801 at its first register read, so version 2
+       fails all twelve runs on the RTL and both netlists, and the mutant
+       check with them.
+     - serious
+     - For this release only the testbench's case files stay as they
+       are. The testbench reads ID version 2 and runs the new cases, and
+       every run keeps what it checks.
+     - sign-off's lock check on the case files, and the twelve runs on
+       the RTL and both netlists (bench, gatesim)
+   * - S2
+     - A mutant that swaps the pairs' shifts. The twelve runs are the
+       most allowed, and their case files set ``mu_shift`` alone, so STEP
+       stays 0 in every run, no netlist sees it and the mutant survives.
+       The unit benches run on the RTL only.
+     - serious
+     - The testbench runs model cases at the recommended setting, at a
+       diverging setting with a small CLIP and with the setting written
+       during traffic, inside its twelve runs.
+     - the ``latency``, ``malformed`` and ``backpressure`` runs on the
+       RTL and both netlists, coverage of the new lines and the mutant
+       check
+   * - S3
+     - A write of 0xFFFFFFF2 to SOLVER. Version 1 answers OKAY, keeps
+       ``mu_shift`` 2 and reads back 0x2; with new fields in bits 31:4
+       the same write sets non-zero shifts and reads back 0xFFFFFFF2.
+     - serious
+     - SOLVER stays as in version 1. STEP at 0x002C (SLVERR in version 1)
+       holds both shifts, 0 meaning 11 + ``mu_shift``, and a shift outside
+       0 and 6 to 26 is refused with SLVERR. 0x0028 stays unlisted.
+     - the locked cases passing with STEP at reset, and the ``table`` run
+       (STEP read-back, every refused value in each field, 0x0028)
+   * - S4
+     - s_outer = 9 with s_inner = 6 at CLIP 4096. The fastest mode grows
+       by 1.42 an iteration, about 5.8 times over six iterations, so only
+       42 of 300 symbols reach the clip, none at CLIP 8191 and 299 at CLIP
+       512. The plan said the weights go to the clip.
+     - minor
+     - The plan and the specification say that the weights grow toward
+       the clip and the sidelobes end about 13 dB above zero weights. The
+       clip case runs at CLIP 512.
+     - the ``malformed`` run's frame at (9, 6) and CLIP 512, compared
+       sample for sample with the model, whose generator asserts that the
+       weights reach the clip
+   * - S5
+     - A change from (13, 13) to (10, 7) during traffic at L = 10. The
+       previous symbol's last update falls after the next symbol has
+       started, and the new setting reaches the working copy only when the
+       weights are released, so a shift register loaded as the update
+       index advances gives the new symbol's first S(0) one eighth of the
+       model's value.
+     - minor
+     - The shift is picked from the update index and the symbol's sampled
+       setting, with no register that can keep the old one.
+     - the ``backpressure`` run, which writes STEP and then SOLVER during
+       traffic and checks the first symbol at each new setting, and the
+       solver unit bench's settings changing from one symbol to the next
+
 Status
 ------
 
@@ -291,7 +354,7 @@ R8            the scan shift check passes on every chain of the final netlist
               faults); sign-off passes ``shift`` timing; equivalence holds
               with ``scan_en`` at 0
 R9            sign-off's port budgets (sdc, slack) pass in ``func``
-S1            the ingress unit bench and the reset runs pass; crossings pass
+A1            the ingress unit bench and the reset runs pass; crossings pass
               on the final netlist with the reset synchronizers as the only
               path from the pins; with late synchronizers and 740 ps
               crossings the ingress bench keeps every beat, tready and
@@ -306,10 +369,10 @@ S1            the ingress unit bench and the reset runs pass; crossings pass
               ``core_clk`` edges) and the ``reset_short`` run checks pulses
               below the old round trip at the ports, on the RTL and on the
               change's netlist (runs, 014)
-S2            the register unit bench and the ``reset_regs`` run pass
-S3            slack passes in ``func`` at SS, TT and FF with the extra 20 ps
+A2            the register unit bench and the ``reset_regs`` run pass
+A3            slack passes in ``func`` at SS, TT and FF with the extra 20 ps
               between the two clocks
-S4            the solver unit bench (writes during traffic) and the ``table``
+A4            the solver unit bench (writes during traffic) and the ``table``
               run pass
 T1            on the 1.1 layout the floorplan and scan check passes with the
               152 spare flip-flops left out and the eight chains unchanged,

@@ -293,7 +293,13 @@ kernel write during traffic                 as in the register map: symbols whos
 SOLVER, CLIP or STEP written during        each symbol uses the values sampled when
 traffic                                     its solve starts, with every step of
                                             its six iterations; no symbol mixes
-                                            the old and the new setting
+                                            the old and the new setting. With
+                                            ``m_axis_tready`` high the solver runs
+                                            two symbols ahead of the port, so a
+                                            write answered while symbol b is on
+                                            ``m_axis_`` applies from symbol b + 2,
+                                            or b + 3 if the answer falls after b's
+                                            last sample
 CONTROL.enable cleared during a frame       the frame being stored completes; no new
                                             frame is taken until enable is set
 ``m_axis_tready`` low                       the block holds the sample and stalls;
