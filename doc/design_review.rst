@@ -439,6 +439,29 @@ P5            relinking by leaf cut the leaf changes along the eight chains
               check passes with the chain lengths of the stitch (1,420,
               167, 2,688 and five of 2,689); ``make hold-report`` counts
               225 buffers on scan inputs (1,789 in release 1.2, record 015)
+S1            the case files of 1.3 pass sign-off's lock check unchanged; the
+              twelve runs, reading ID version 2, pass on the RTL and on the
+              synthesized and final netlists from three random starts and
+              from all ones (sign-off bench and gatesim, record 016)
+S2            the ``latency``, ``malformed`` and ``backpressure`` runs carry
+              the recommended, diverging and changed settings and pass on
+              the RTL and both netlists; coverage stays at 99.76% of lines
+              and 99.50% of branches and the mutant check at 30 of 30 and 19
+              of 20; with the pairs' shifts swapped three runs fail
+S3            the locked cases pass with STEP at reset; the ``table`` run
+              checks STEP's read-back, every refused value 1 to 5 and 27 to
+              31 in each field alone leaving STEP unchanged, partial
+              strobes and 0x0028; the register unit bench checks the same
+              and STEP's return to 0 on an AXI4-Lite reset
+S4            the ``malformed`` run's frame at (9, 6) and CLIP 512 passes
+              sample for sample; its generator asserts a radius over 1
+              (1.41) and weights at the clip in 54 of 54 symbols
+S5            the ``backpressure`` run passes, with the first symbol at the
+              new setting two symbols after the one on the port when each
+              write was answered; with a shift register loaded as the update
+              index advances it fails with ``frame 2 (channel 71) symbol 22
+              matches neither the old setting nor the first symbol at the
+              new one``; the solver unit bench fails the same change too
 ============  ==================================================================
 
 Three waits of the FIFO's stop and clear handshake survive as mutants in a

@@ -153,17 +153,18 @@ is placed in the first row beside the macro's clock pin, just outside the
 The macros are clocked early against the registers that drive their inputs,
 so that those inputs meet hold at FF without hold buffers. The gates' clock
 inputs are taken off the clock net while the tree is built, so the tree
-balances the registers alone. Each gate is then fed through a tree buffer
-of its own (``memory_clock_buffer_N``, a ``BUFx12f_ASAP7_75t_L``), which
-taps the first tree net above the wrapper's leaf at which the memory's
-inputs meet hold at FF with 15 ps of slack on the placement estimate. The
-buffer takes the net at its pin nearest to the gate. A trunk net that feeds
-such buffers is driven by a ``BUFx16f_ASAP7_75t_L``, which keeps it within
-the 60 ps clock-path slew limit at SS.
+balances the registers alone, to a bound of 20 ps. Each gate is then fed
+through a buffer of its own (``memory_clock_buffer_N``, a
+``BUFx12_ASAP7_75t_L``), which taps the first tree net above the wrapper's
+leaf at which the memory's inputs meet hold at FF with 15 ps of slack on the
+placement estimate. The buffer stands on the net's pin nearest to the gate.
+A trunk net that feeds such buffers is driven by a ``BUFx24_ASAP7_75t_L``,
+which keeps it within the 60 ps clock-path slew limit at SS, and the skew
+that the buffers' load adds stays within the 30 ps of the specification.
 
-On the final layout of run main (record 015), the
-clock reaches the macros 36.0 to 88.9 ps (mean 54.3 ps) ahead of their
-wrappers' registers at FF, and 58.1 to 140.4 ps (mean 88.2 ps) ahead at SS.
+On the final layout of run main (record 016), the
+clock reaches the macros 35.5 to 88.6 ps (mean 51.8 ps) ahead of their
+wrappers' registers at FF, and 57.1 to 136.9 ps (mean 82.9 ps) ahead at SS.
 These arrivals are part of the timing models and the SPEF, and the hub
 needs no constraint for them. The skew figure under Run figures counts
 registers only. ``make macro-clocks`` fails unless every macro's ``clk`` is
@@ -264,25 +265,30 @@ allowance of 3 mW for each of the 22 macros of 256x32 and 1 mW for each of
 the two of 64x28, 68 mW in all. The macros' Liberty view charges every edge
 at a macro's clock pin, whatever ``ce_in`` is, so with gated clocks that
 power follows the accesses of the workload. The power and the drop under
-Run figures come from the sign-off run of record 015.
+Run figures come from the sign-off run of record 016.
 
 Test
 ----
 
 In ``shift`` the tester drives every clock port at 200 MHz (5.0 ns) as a
 plain clock on its port, ``test_mode`` and ``scan_en`` are 1, and the eight
-chains shift from ``scan_in`` to ``scan_out``. A full load takes 2,689
+chains shift from ``scan_in`` to ``scan_out``. A full load takes 2,693
 shift cycles, the length of the longest chain.
 
-=======  ================  ==========  ===========  ==============
-Chain    Ports             Clock       Flip-flops   ``scan_out``
-=======  ================  ==========  ===========  ==============
-0        ``[0]``           mac_clk     1,420        not inverted
-1        ``[1]``           axil_clk    167          inverted
-2        ``[2]``           core_clk    2,688        not inverted
-3 to 7   ``[3]`` to        core_clk    2,689 each   inverted
+=======  ======================  ==========  ===========  ==============
+Chain    Ports                   Clock       Flip-flops   ``scan_out``
+=======  ======================  ==========  ===========  ==============
+0        ``[0]``                 mac_clk     1,420        not inverted
+1        ``[1]``                 axil_clk    177          inverted
+2, 4, 6  ``[2]``, ``[4]``,       core_clk    2,692 each   not inverted
+         ``[6]``
+3, 5, 7  ``[3]``, ``[5]``,       core_clk    2,693 each   inverted
          ``[7]``
-=======  ================  ==========  ===========  ==============
+=======  ======================  ==========  ===========  ==============
+
+The registers of release 1.4 (the STEP register in ``axil_clk`` and the
+solver's per-pair setting in ``core_clk``) make the chains longer than in
+1.3 (167, 2,688 and 2,689 flip-flops).
 
 Every scan flip-flop inverts, because the ASAP7 scan flip-flop has only a
 QN output, so a chain of odd length returns its input inverted. The chains
@@ -357,6 +363,13 @@ lost, and the timing models are written again from the changed layout.
 Earlier releases
 ----------------
 
+The layout of release 1.3 is rebuilt by ``make release-1.3`` with the flow
+of the commit that signed it off (c2ddf30), in a tree of its own, and its
+final DEF is held to a committed checksum; this passed from a fresh clone
+in release 1.4 (record 016). Release 1.4's layout uses the same floorplan,
+die, pins, grid and spare scheme, with a new netlist, tree and routing, so
+it is not a metal-only change of 1.3.
+
 Release 1.2 made the payload FIFO's reset hold (microarchitecture, Ingress)
 as a metal-only change on 32 spares of the 1.1 layout. From release 1.3
 that change is part of the RTL and is laid out in ordinary cells with the
@@ -429,35 +442,35 @@ rebanked read latency    registered data within three core cycles of the address
 Run figures
 -----------
 
-From the whole sign-off run of release 1.3 (``make signoff`` from an empty
-build folder at commit c2ddf30, record 015), in ``func``. The insertion is
+From the whole sign-off run of release 1.4 (``make signoff`` from an empty
+build folder at commit 23ec702, record 016), in ``func``. The insertion is
 the mean clock arrival at the port registers, from which the port budgets
 count.
 
 =================================  ============  ============  ============
 Figure                             SS            TT            FF
 =================================  ============  ============  ============
-worst setup slack (ps)             +30.8         +158.4        +210.6
-worst hold slack (ps)              +20.8         +11.0         +6.1
-core_clk mean insertion (ps)       251.8         188.2         152.9
-axil_clk mean insertion (ps)       252.6         189.9         154.4
-mac_clk mean insertion (ps)        104.5         77.2          61.9
+worst setup slack (ps)             +32.5         +189.1        +233.4
+worst hold slack (ps)              +18.8         +10.0         +6.1
+core_clk mean insertion (ps)       262.3         200.4         165.4
+axil_clk mean insertion (ps)       267.1         200.2         162.5
+mac_clk mean insertion (ps)        111.1         82.6          66.6
 =================================  ============  ============  ============
 
 ==========================================  =====================================
 Figure                                      Value
 ==========================================  =====================================
-clock skew, core_clk (project check)        25.8 ps at SS, 21.9 ps at FF
-skew at the port registers                  8.3 ps
-memory clocks ahead of their wrappers'      36.0 to 88.9 ps at FF, 58.1 to
-registers (project check)                   140.4 ps at SS
-power on the sign-off workload, TT          142.5 mW, of which 68 mW is the
+clock skew, core_clk (project check)        22.3 ps at SS, 21.3 ps at FF
+skew at the port registers                  13.2 ps
+memory clocks ahead of their wrappers'      35.5 to 88.6 ps at FF, 57.1 to
+registers (project check)                   136.9 ps at SS
+power on the sign-off workload, TT          142.7 mW, of which 68 mW is the
                                             memories' allowance
-static drop at 0.7 V                        VDD 1.58% (11.1 mV), VSS 1.43%
-                                            (10.0 mV)
-hold buffers                                797, none on a memory input
+static drop at 0.7 V                        VDD 1.88% (13.2 mV), VSS 1.44%
+                                            (10.1 mV)
+hold buffers                                872, none on a memory input
 spare cells                                 78 clusters, 1,014 cells,
                                             136.5 um2, all free; every
-                                            flip-flop within 18.34 um of a
+                                            flip-flop within 18.57 um of a
                                             cluster
 ==========================================  =====================================

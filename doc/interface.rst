@@ -290,7 +290,7 @@ subcarrier buffers)                         writer for a free one; frames leave 
 kernel write during traffic                 as in the register map: symbols whose
                                             solve starts after the response use the
                                             new entry
-SOLVER, CLIP or STEP written during        each symbol uses the values sampled when
+SOLVER, CLIP or STEP written during         each symbol uses the values sampled when
 traffic                                     its solve starts, with every step of
                                             its six iterations; no symbol mixes
                                             the old and the new setting. With

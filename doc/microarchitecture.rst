@@ -250,8 +250,17 @@ Solver
 ``fltx_cc_solver`` takes a FULL subcarrier bank (``rd_valid``, ``rd_bank``,
 ``rd_header``), reads the 46 carriers through port A once for each of its p
 point slots, and pulses ``rd_take`` after the last read. It samples
-``mu_shift`` and ``limit`` at the start of each symbol. It holds the L lanes,
-the reduction, the update and clip, and the broadcast register. The final
+``mu_shift``, ``outer_shift``, ``inner_shift`` and ``limit`` at the start of
+each symbol and takes them over as the working setting when the previous
+symbol's weights are released. It holds the L lanes, the reduction, the
+update and clip, and the broadcast register.
+
+The update stage shifts the reduced G(k) right by s - 1 from bit 5 and
+rounds, with s taken from the working setting of the pair that the weight
+being updated belongs to (``update_k`` 0 and 3 outer, 1 and 2 inner). A
+field of 0 gives 11 + ``mu_shift``. The working setting is loaded only once
+a symbol, so the previous symbol's last update, which falls after the next
+symbol has started, still uses its own shifts. The final
 weights leave on ``w_valid``, ``w_ready``, ``w_data[111:0]`` (w(k) in bits
 28k + 27 .. 28k, Q above I, 14 bits each), ``w_bank`` and ``w_header``.
 
@@ -314,4 +323,6 @@ Registers
 the kernel access. The two parts exchange requests on a four-phase
 handshake, since the clocks are synchronous and a core pulse could fall
 between two ``axil_clk`` edges. Configuration (``enable``, ``mu_shift``,
-``limit``) is read by the core straight from the ``axil_clk`` registers.
+``outer_shift``, ``inner_shift``, ``limit``) is read by the core straight from
+the ``axil_clk`` registers. A STEP write whose fields are not 0 or 6 to 26 is
+refused in the decode, before any register is written.

@@ -457,7 +457,7 @@ The whole flow of run ``main`` from synthesis to the final database took
 about 11 minutes, of which sign-off's extraction of the filled layout was
 7 (it times every mode and corner as part of its check).
 
-.. image:: final.png
+.. image:: 015_final.png
    :width: 480
 
 What was not run or not met

@@ -44,6 +44,15 @@ Record  Run                                      Stage reached                  
 015     ``main``, 1.3 outline, gates on trunks   GDS, clock slew and skew failed             not timed  not timed  not timed  0         0        32,440 core
 015     ``main``, memory clock buffers           filled layout, clock slew failed            not timed  not timed  not timed  0         0        32,440 core
 015     ``main``, trunk drivers BUFx16f          GDS, SIGNOFF PASS, release run              +30.8      0          +6.1       0         0        32,440 core, 66.0%
+016     ``main``, 1.4 sources, 1.3 tree step     stopped at the scan relink                  not timed  not timed  not timed  not run   not run  32,440 core
+016     ``main``, relink fixed                   final, clock slew and skew failed           +30.2      0          +6.0       0         0        32,440 core, 65.9%
+016     ``main``, BUFx8 memory buffers on taps   final, clock slew failed                    +27.0      0          +6.1       0         0        32,440 core
+016     ``exp1``, BUFx12f on the taps            filled layout, skew failed                  +18.9      0          +2.5       0         0        32,440 core
+016     ``exp2``, and tree bound 20 ps           filled layout, clock slew failed            +25.1      0          -5.4       0         0        32,440 core
+016     ``exp5``, and BUFx24 trunk drivers       filled layout, clock slew and skew failed   +25.2      0          +4.4       0         0        32,440 core
+016     ``exp4``, BUFx12, BUFx24, bound 20 ps    filled layout, clock checks pass            +26.5      0          +2.4       0         0        32,440 core
+016     ``axilfault``, one axil delay buffer     stopped at the clock tree, as it must       not timed  not timed  not timed  not run   not run  32,440 core
+016     ``main``, as exp4, release 1.4           GDS, SIGNOFF PASS, release run              +32.5      0          +6.1       0         0        32,440 core, 66.2%
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 
 WNS and TNS are setup figures at the slow corner with 5% OCV and the
