@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-# release 1.3: a new layout of the 1.2 function, built from the tree in the
+# release 1.4: the solver steps by carrier pair, built from the tree in the
 # run main
 FLOW_RUN ?= main
 
@@ -206,7 +206,7 @@ release-1.3: $(RELEASE_1_3_DIR)/tree.stamp
 	@$(HISTORY_ENV) $(MAKE) -C $(RELEASE_1_3_DIR) THREADS=$(HISTORY_THREADS) final
 	$(call release_check,release-1.3,$(RELEASE_1_3_DIR)/build/flow/main/final.def,flow/release_1_3_final.sha256)
 
-# the whole sign-off run of release 1.3 and the project's own checks on its
+# the whole sign-off run of release 1.4 and the project's own checks on its
 # layout; the views come first, since sign-off holds the kept ones to them.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 signoff: gds project-checks views

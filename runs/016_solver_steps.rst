@@ -283,7 +283,7 @@ used passed after CI, in 14 min 16 s::
 
 CI (``.ci/run``, empty home folder) passed on another fresh clone of
 23ec702 in 41 min 56 s beside the sign-off run. Later commits change
-documents, the tool notes and runs/signoff.csv only.
+documents, the tool notes, runs/signoff.csv and two comments of the Makefile only.
 
 What was not run or not met
 ---------------------------
