@@ -127,8 +127,8 @@ $(CHECK_REPORTS)/clock_slew.txt: $(CLOCK_SLEW_PARTS) $(CHECK_SETTINGS)
 
 # final layout: the floorplan and scan check, then skew and insertion delay
 # per clock and corner in functional mode, held to the tree's own skew bound,
-# with each macro's arrival beside it against MACRO_EARLY_SS and
-# MACRO_EARLY_FF; the typical corner only reports it
+# with each macro at least MACRO_EARLY_SS and MACRO_EARLY_FF ps early
+# against its launch registers; the typical corner only reports it
 MACRO_EARLY_TT ?= none
 
 $(CHECK_WORK)/clock_skew_%.txt: $(CHECK_TIMING_INPUTS) $(CHECK_SDC_func) scripts/clock_skew.tcl

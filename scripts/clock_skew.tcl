@@ -56,7 +56,13 @@ foreach clock [all_clocks] {
 }
 
 # each macro's arrival against the mean of the address and request
-# registers that launch into it; only a missing macro or arrival fails here
+# registers that launch into it. The planned earliness is a lower bound at
+# FF and SS, and typical takes none
+set target [expr {[info exists ::env(MACRO_EARLY)] ? [string trim $::env(MACRO_EARLY)] : ""}]
+set bounded [string is double -strict $target]
+if {!$bounded && $target ne "none"} {
+  failure "$corner: no bound for the macros' clock arrival (MACRO_EARLY_$corner is '$target')"
+}
 puts $report ""
 puts $report [format "%-48s %9s %12s %9s %9s" macro clk_ps registers_ps early_ps registers]
 set macros {}
@@ -85,13 +91,14 @@ foreach macro [lsort $macros] {
   }
   set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
   set macro_arrival [dict get $arrivals $macro]
-  lappend early [expr {$mean - $macro_arrival}]
-  puts $report [format "%-48s %9.1f %12.1f %9.1f %9d" $macro $macro_arrival $mean [expr {$mean - $macro_arrival}] \
-    [llength $launch]]
+  set macro_early [expr {$mean - $macro_arrival}]
+  lappend early $macro_early
+  puts $report [format "%-48s %9.1f %12.1f %9.1f %9d" $macro $macro_arrival $mean $macro_early [llength $launch]]
+  if {$bounded && $macro_early < $target} {
+    failure [format "%s: %s clocked %.1f ps early, under the bound of %.1f ps" $corner $macro $macro_early $target]
+  }
 }
 
-# the target is the planned earliness at this corner; typical takes none
-set target [expr {[info exists ::env(MACRO_EARLY)] ? [string trim $::env(MACRO_EARLY)] : ""}]
 if {![llength $macros]} {
   failure "$corner: no macro in the layout"
 } elseif {![llength $early]} {
@@ -99,13 +106,10 @@ if {![llength $macros]} {
 } else {
   set summary [format "macros %s: %d early by min %.1f mean %.1f max %.1f ps" $corner [llength $early] \
     [tcl::mathfunc::min {*}$early] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [tcl::mathfunc::max {*}$early]]
-  if {[string is double -strict $target]} {
-    puts $report [format "%s, against a target of %.1f ps" $summary $target]
-  } elseif {$target eq "none"} {
-    puts $report "$summary, no target at $corner"
+  if {$bounded} {
+    puts $report [format "%s, bound %.1f ps" $summary $target]
   } else {
-    puts $report $summary
-    failure "$corner: no target for the macros' clock arrival (MACRO_EARLY_$corner is '$target')"
+    puts $report "$summary, no bound at $corner"
   }
 }
 puts $report "clock skew $corner: [expr {$failures ? "FAIL" : "PASS"}], $failures failures"
