@@ -135,17 +135,32 @@ mutant-proof:
 # the top-level bench as the sign-off command runs it, with coverage and
 # mutants
 bench:
-	signoff run signoff/fltx.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run signoff/fltx.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# what every landing runs: the bench with coverage and mutants, the unit
-# benches (the short resets included), the bench from random starts and with
-# the late-synchronizer model, the handshake mutants and the mutant proof;
-# the layout at full size through detailed routing with the floorplan and
-# scan check, early sign-off, equivalence of the synthesized and routed
-# netlists to the RTL, the macro clock check, the spare check and the scan
-# shift through every chain on the final layout
-ci: bench unit bench-starts bench-late handshake-mutants mutant-proof route placed-reports floorplan-check early \
-  synth-equivalence final-equivalence macro-clocks spare-check scan-shift
+# what every landing runs, in two tracks side by side. The verification
+# track: the bench with coverage and mutants, the unit benches (the short
+# resets included), the bench from random starts and with the
+# late-synchronizer model, the handshake mutants and the mutant proof. The
+# layout track: the layout at full size through detailed routing with the
+# floorplan and scan check, early sign-off, equivalence of the synthesized
+# and routed netlists to the RTL, the macro clock check, the spare check, the
+# scan shift through every chain and the final DEF against release 1.4's.
+# The layout keeps sign-off's thread count, so that it repeats exactly
+CI_LOGS := build/ci
+CI_LAYOUT_THREADS := 4
+CI_VERIFY_THREADS := 8
+CI_VERIFY_STEPS := bench unit bench-starts bench-late handshake-mutants mutant-proof
+CI_LAYOUT_STEPS := route placed-reports floorplan-check early synth-equivalence final-equivalence macro-clocks \
+  spare-check scan-shift release-1.4
+
+ci: $(GATE_MODEL)
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@MAKE='$(MAKE)' sh scripts/ci_track.sh layout $(CI_LAYOUT_THREADS) $(CI_LOGS) $(CI_LAYOUT_STEPS) & layout=$$!; \
+	  MAKE='$(MAKE)' sh scripts/ci_track.sh verify $(CI_VERIFY_THREADS) $(CI_LOGS) $(CI_VERIFY_STEPS) & verify=$$!; \
+	  status=0; wait $$layout || status=1; wait $$verify || status=1; \
+	  echo "CI step times:"; cat $(CI_LOGS)/layout.times $(CI_LOGS)/verify.times; \
+	  echo "CI: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status
 
 # releases 1.1 and 1.2, each rebuilt from the commit that signed off 1.2 in a
 # tree of its own, with the flow of that commit; each final DEF is held to
@@ -205,6 +220,14 @@ release-1.3: $(RELEASE_1_3_DIR)/tree.stamp
 	@echo "make -C $(RELEASE_1_3_DIR) THREADS=$(HISTORY_THREADS) final"
 	@$(HISTORY_ENV) $(MAKE) -C $(RELEASE_1_3_DIR) THREADS=$(HISTORY_THREADS) final
 	$(call release_check,release-1.3,$(RELEASE_1_3_DIR)/build/flow/main/final.def,flow/release_1_3_final.sha256)
+
+# release 1.4 is this tree's own layout: its final DEF is held to the
+# checksum of the one that signed off at 23ec702
+.PHONY: release-1.4
+
+release-1.4: final
+	@mkdir -p build/history
+	$(call release_check,release-1.4,$(FLOW_DIR)/final.def,flow/release_1_4_final.sha256)
 
 # the whole sign-off run of release 1.4 and the project's own checks on its
 # layout; the views come first, since sign-off holds the kept ones to them.
