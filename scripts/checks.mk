@@ -150,6 +150,25 @@ $(CHECK_REPORTS)/final_layout.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/c
 	    && echo PASS || echo FAIL)" >> $@.new
 	@mv $@.new $@
 
+# the clock structure of the final layout, for the specification: sinks,
+# tree cells, levels, slew by pin class, wire by layer and each memory's tap,
+# earliness and hold, per corner. A report only; it fails when a figure
+# can't be read
+CLOCK_STRUCTURE_PARTS = $(foreach corner,$(CHECK_CORNERS),$(CHECK_WORK)/clock_structure_$(corner).txt)
+
+$(CHECK_WORK)/clock_structure_%.txt: $(CHECK_TIMING_INPUTS) $(CHECK_SDC_func) scripts/clock_structure.tcl
+	@echo "clock structure: $*"
+	$(call check_session,clock_structure,clock_structure_$*,CORNER=$* SDC=$(CHECK_SDC_func) OUT=$@ \
+	  LIBERTY="$(CHECK_LIBERTY_$*) $$(ls $(MEMORY_DIR)/*.lib)") || true
+	@test -s $@ || echo "FAIL clock structure $*: no report, see $(CHECK_WORK)/logs/clock_structure_$*.log" > $@
+
+$(CHECK_REPORTS)/clock_structure.txt: $(CLOCK_STRUCTURE_PARTS) $(CHECK_SETTINGS)
+	@mkdir -p $(@D)
+	@{ cat $(CLOCK_STRUCTURE_PARTS); \
+	  echo "clock structure $(CHECK_STAGE): $$([ $$(grep -l '^clock structure .*: PASS, 0 failures$$' $(CLOCK_STRUCTURE_PARTS) \
+	    | wc -l) -eq $(words $(CLOCK_STRUCTURE_PARTS)) ] && echo PASS || echo FAIL)"; } > $@.new
+	@mv $@.new $@
+
 # spare cells: each of the map in the checked layout with its cell, place and
 # orientation, inputs on the cluster's tie, outputs unread, gates, ties and
 # tie nets dont_touch and every spare fixed in the database, and every placed
@@ -206,7 +225,8 @@ $(CHECK_REPORTS)/macro_clocks.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/c
 	@mv $@.new $@
 
 # each target shows its report's failures and verdict, and fails with it
-.PHONY: scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room macro-clocks project-checks
+.PHONY: scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room macro-clocks clock-structure \
+  project-checks
 scan-shift: $(CHECK_REPORTS)/scan_shift.txt
 unknown-outputs: $(CHECK_REPORTS)/unknown_outputs.txt
 clock-slew: $(CHECK_REPORTS)/clock_slew.txt
@@ -214,8 +234,9 @@ final-layout: $(CHECK_REPORTS)/final_layout.txt
 spare-check: $(CHECK_REPORTS)/spares.txt
 fifo-room: $(CHECK_REPORTS)/fifo_room.txt
 macro-clocks: $(CHECK_REPORTS)/macro_clocks.txt
+clock-structure: $(CHECK_REPORTS)/clock_structure.txt
 
-scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room macro-clocks:
+scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room macro-clocks clock-structure:
 	@grep -hE '^(FAIL|worst|core |SLVT |spares: |reach: |used: |macros|mac_clk|core_clk|axil_clk)' $< | head -24 || true
 	@tail -1 $<
 	@tail -1 $< | grep -q ': PASS$$'
