@@ -7,6 +7,7 @@ FLOW_RUN ?= main
 include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
+include flow/floorplan_doc.mk
 
 PYTHON ?= python3
 
@@ -144,14 +145,15 @@ bench:
 # layout track: the layout at full size through detailed routing with the
 # floorplan and scan check, early sign-off, equivalence of the synthesized
 # and routed netlists to the RTL, the macro clock check, the spare check, the
-# scan shift through every chain and the final DEF against release 1.4's.
+# scan shift through every chain, the final DEF against release 1.4's and
+# the specification's floorplan tables and figure against that DEF.
 # The layout keeps sign-off's thread count, so that it repeats exactly
 CI_LOGS := build/ci
 CI_LAYOUT_THREADS := 4
 CI_VERIFY_THREADS := 8
 CI_VERIFY_STEPS := bench unit bench-starts bench-late handshake-mutants mutant-proof
 CI_LAYOUT_STEPS := route placed-reports floorplan-check early synth-equivalence final-equivalence macro-clocks \
-  spare-check scan-shift release-1.4
+  spare-check scan-shift release-1.4 floorplan-doc
 
 ci: $(GATE_MODEL)
 	@rm -rf $(CI_LOGS)
@@ -230,7 +232,8 @@ release-1.4: final
 	$(call release_check,release-1.4,$(FLOW_DIR)/final.def,flow/release_1_4_final.sha256)
 
 # the whole sign-off run of release 1.4 and the project's own checks on its
-# layout; the views come first, since sign-off holds the kept ones to them.
+# layout, with the specification's floorplan tables and figure; the views
+# come first, since sign-off holds the kept ones to them.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
-signoff: gds project-checks views
+signoff: gds project-checks floorplan-doc views
 	signoff run signoff/fltx.toml $(SIGNOFF_ARGS)

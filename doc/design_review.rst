@@ -347,7 +347,7 @@ R7            utilization measured on the final layout: 65.1% in the first
               1.4:1 die and the hold repair on routed wires (runs, 011),
               66.0% with the spare cells of release 1.1 (runs, 013); in
               release 1.3 the outline is sized from the first routed pass
-              of 1.3 (integration notes, Outline), and the final layout of
+              of 1.3 (specification, Floorplan), and the final layout of
               run main measures 66.0%
 R8            the scan shift check passes on every chain of the final netlist
               and is seen to fail on a chain missing a flip-flop (sign-off

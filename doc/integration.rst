@@ -1,13 +1,14 @@
 Integration notes
 =================
 
-fltx is delivered as a flat hard block on ASAP7. The die is 219.186 x
-156.6 um, and the core of 213.03 x 152.28 um has its lower left corner at
-(3.078, 2.16) um. Coordinates on this page are in um from the lower left
-corner of the die. The block has one supply, VDD and VSS, with its pins on
-M9, and uses M1 to M7 for signals. Port functions, formats and the register
-map are in the interface description, and the function is in the
-specification.
+fltx is delivered as a flat hard block on ASAP7. The block has one supply,
+VDD and VSS, with its pins on M9, and uses M1 to M7 for signals. Port
+functions, formats and the register map are in the interface description,
+and the function is in the specification. The outline, the place and layer
+of every pin and the power grid are given in the specification (Floorplan),
+and the clock trees inside the block in the specification (Clock
+structure). Coordinates on this page are in um from the lower left corner
+of the die.
 
 Release 1.4 changes the solver's step: each pair of cancellation carriers
 takes a step shift of its own from the new STEP register (Solver setting).
@@ -15,37 +16,8 @@ The ports, the schedule, the latencies, the memories and the outline of
 release 1.3 stay as they were, and at STEP's reset value the block gives
 1.3's samples exactly. ID reads version 2.
 
-Figures that come from a run are collected under Run figures at the end of
-this page, which names the run.
-
-Outline
--------
-
-==========  ==========================================================
-Item        Value
-==========  ==========================================================
-die         219.186 x 156.6 um, 34,325 um2, aspect 1.3997
-core        213.03 x 152.28 um (3,945 sites by 564 rows), lower left
-            corner at (3.078, 2.16)
-margins     3.078 um west and east, 2.16 um south and north
-macro halo  2 um
-==========  ==========================================================
-
-The core holds the cells and macros of the first routed pass of release 1.3
-at the specification's 66% utilization. That pass (run main, laid out in
-the outline of 1.2) routed 13,495 um2 of cells, spares and taps included,
-and 7,900 um2 of macros, 65.4% of 1.2's core. (13,495 + 7,900) / 0.66 =
-32,417 um2 at 1.4:1 gives 213.03 x 152.28 um on the grid of sites and rows.
-The south and north margins stay at 2.16 um, and the west and east margins
-make the die 1.4:1 within one site. The die is 0.81 um narrower and 0.54 um
-lower than that of 1.2 (219.996 x 157.14 um, 34,570 um2). The final layout
-of run main measures 66.0%.
-
-The flow places the signal pins by query: it finds each interface's ports by
-name and spreads them over the middle 40% of their edge of the die, so the
-pins moved with the die. Edges and layers are given under Port timing. The
-abstract holds the 295 signal pins and the two supply pins with their
-shapes.
+Measured figures on this page are from the final layout of release 1.4
+(run ``main`` at commit 23ec702) and its sign-off run.
 
 Views
 -----
@@ -91,9 +63,9 @@ under ``views/``.
      - Plain SDC for each mode and corner, with the comments of the project
        constraints. The port budgets, which the project constraints place
        from the mean clock arrival in the layout, are written as numbers.
-       That arrival differs by up to 90 ps between corners, so each corner
-       has its own file. ``make views`` checks that no file times a port
-       more loosely than the project constraints do.
+       That arrival differs by up to 105 ps between corners (Clocks), so
+       each corner has its own file. ``make views`` checks that no file
+       times a port more loosely than the project constraints do.
    * - Scan
      - ``fltx_scan.txt``
      - The ports, clock, length, order and inversion of each chain, in the
@@ -116,15 +88,15 @@ the release.
 Clocks
 ------
 
-==========  ==========  ============  ===============================================
-Clock       Period      Port          Requirement at the block's ports
-==========  ==========  ============  ===============================================
-core_clk    740.7 ps    south, M7     baseband common clock, 1.35 GHz
-axil_clk    1481.4 ps   north, M5     core clock divided by 2 outside the block,
-                                      rising edges aligned with every second
-                                      core_clk rising edge
-mac_clk     1000 ps     west, M6      any phase and frequency offset to the others
-==========  ==========  ============  ===============================================
+==========  ==========  ===============================================
+Clock       Period      Requirement at the block's ports
+==========  ==========  ===============================================
+core_clk    740.7 ps    baseband common clock, 1.35 GHz
+axil_clk    1481.4 ps   core clock divided by 2 outside the block,
+                        rising edges aligned with every second
+                        core_clk rising edge
+mac_clk     1000 ps     any phase and frequency offset to the others
+==========  ==========  ===============================================
 
 The rising edges of ``axil_clk`` and ``core_clk`` may differ by at most
 20 ps at the block's ports, in either direction. The constraints add this
@@ -135,41 +107,21 @@ constraint between ``mac_clk`` and the other clocks.
 
 The port budgets are counted from the clock edge as the registers of the
 block see it on average. The registers of the hub on the far side of a port
-should therefore switch at that time, which is the mean insertion delay of
-the clock (Run figures) after the edge at its port.
+should therefore switch at that time, which is the mean arrival of the
+clock at the block's port registers after the edge at its port. Sign-off
+measures it in ``func`` at each corner:
 
-Memory clocks
--------------
+==========  ============  ============  ============
+Clock       SS            TT            FF
+==========  ============  ============  ============
+core_clk    262.3 ps      200.4 ps      165.4 ps
+axil_clk    267.1 ps      200.2 ps      162.5 ps
+mac_clk     111.1 ps      82.6 ps       66.6 ps
+==========  ============  ============  ============
 
-Each SRAM macro is clocked through the clock gate of its own wrapper
-(``WRAPPER.u_clock_gate.u_icg``, an ``ICGx8DC_ASAP7_75t_L``). The gate is
-enabled by the registered request ``req_q``, which also drives the macro's
-``ce_in``, so a macro receives a rising edge only in a cycle in which it is
-read or written. The address and write-data registers at the macro's pins
-load only with a request. The gate's test enable is ``scan_en``. The gate
-is placed in the first row beside the macro's clock pin, just outside the
-2 um halo, so the gated net is a few um long.
-
-The macros are clocked early against the registers that drive their inputs,
-so that those inputs meet hold at FF without hold buffers. The gates' clock
-inputs are taken off the clock net while the tree is built, so the tree
-balances the registers alone, to a bound of 20 ps. Each gate is then fed
-through a buffer of its own (``memory_clock_buffer_N``, a
-``BUFx12_ASAP7_75t_L``), which taps the first tree net above the wrapper's
-leaf at which the memory's inputs meet hold at FF with 15 ps of slack on the
-placement estimate. The buffer stands on the net's pin nearest to the gate.
-A trunk net that feeds such buffers is driven by a ``BUFx24_ASAP7_75t_L``,
-which keeps it within the 60 ps clock-path slew limit at SS, and the skew
-that the buffers' load adds stays within the 30 ps of the specification.
-
-On the final layout of run main (record 016), the
-clock reaches the macros 35.5 to 88.6 ps (mean 51.8 ps) ahead of their
-wrappers' registers at FF, and 57.1 to 136.9 ps (mean 82.9 ps) ahead at SS.
-These arrivals are part of the timing models and the SPEF, and the hub
-needs no constraint for them. The skew figure under Run figures counts
-registers only. ``make macro-clocks`` fails unless every macro's ``clk`` is
-driven by its own wrapper's gate alone, with the gate's clock input on the
-``core_clk`` tree and its test enable on ``scan_en``.
+The clocks inside the block, the memories' early clocks among them, are
+part of the timing models and the parasitics, and the hub needs no
+constraint for them.
 
 Resets
 ------
@@ -196,38 +148,33 @@ Delays are the outside part of each path, counted as above. Every input is
 driven as by a ``BUFx4_ASAP7_75t_L`` in sign-off, and every port transfer
 goes through a register next to its pin.
 
-=========================  ============  ==========  ==================  =========
-Ports                      Edge, layer   Clock       Outside delay,      Load (fF)
-                                                     max / min (ps)
-=========================  ============  ==========  ==================  =========
-``s_axis_*``               west, M6      mac_clk     450 / 0 each way    3
-``m_axis_*``               east, M6      core_clk    330 / 0 each way    5
-``s_axil_*``, ``irq``      north,        axil_clk    740 / 0 each way    10
-                           M5 and M7
-``scan_in[0]``,            south,        mac_clk     400 / 0             10
-``scan_out[0]``            M5 and M7
-``scan_in[1]``,            south,        axil_clk    593 / 0             10
-``scan_out[1]``            M5 and M7
-``scan_in[7:2]``,          south,        core_clk    297 / 0             10
-``scan_out[7:2]``          M5 and M7
-=========================  ============  ==========  ==================  =========
+=========================  ==========  ==================  =========
+Ports                      Clock       Outside delay,      Load (fF)
+                                       max / min (ps)
+=========================  ==========  ==================  =========
+``s_axis_*``               mac_clk     450 / 0 each way    3
+``m_axis_*``               core_clk    330 / 0 each way    5
+``s_axil_*``, ``irq``      axil_clk    740 / 0 each way    10
+``scan_in[0]``,            mac_clk     400 / 0             10
+``scan_out[0]``
+``scan_in[1]``,            axil_clk    593 / 0             10
+``scan_out[1]``
+``scan_in[7:2]``,          core_clk    297 / 0             10
+``scan_out[7:2]``
+=========================  ==========  ==================  =========
 
 The table gives ``func``. In ``shift`` every data and scan port has
 2,000 ps each way (40% of the 5 ns period) on the clock of its domain, and
-the outputs other than ``scan_out`` carry 3 fF. Each reset pin sits beside
-its clock port, and ``scan_en`` and ``test_mode`` are on the south edge.
+the outputs other than ``scan_out`` carry 3 fF.
 
 Power
 -----
 
-VDD and VSS reach the block on its M9 straps, which run north to south over
-the whole core. The straps are 2 um wide, and the two rails alternate every
-3 um. M8 and M9 carry power only.
-
-The drop (Run figures) assumes that each rail is fed from 20 points on its
-M9 straps, as the bumps of the hub must provide. Each point is a 2 x 2 um
-area centred at the coordinates below. Fewer or more distant feed points
-raise the drop.
+VDD and VSS reach the block on its M9 straps (specification, Floorplan).
+The hub must feed each rail at the 20 points below, on the straps of that
+rail, since the block's drop was analysed with them. Each point is a
+2 x 2 um area centred at the coordinates given. Fewer or more distant feed
+points raise the drop.
 
 ==========  ==================================================
 Rail        Feed points, x at each y = 19.6, 58.7, 97.9, 137.0
@@ -236,36 +183,11 @@ VDD         13.078, 55.078, 97.078, 145.078, 187.078
 VSS         34.078, 76.078, 118.078, 166.078, 208.078
 ==========  ==================================================
 
-The points are derived from the final DEF by ``scripts/feed_points.py`` and
-listed in the ``[power]`` table of the sign-off configuration. They stand
-in four rows, at one, three, five and seven eighths of the die's height.
-Each rail has five columns a fifth of the die's width apart, with the VSS
-columns a tenth of the width east of the VDD columns, and each point lies
-on the nearest strap of its rail. Each VSS column is thus 21 um east of a
-VDD column.
-
-In releases 1.1 and 1.2 the worst VSS node (19.6 mV, 2.80%) lay at
-(51.354, 129.6) in the outline of 1.2. It was the end of a 4.64 um rail
-stub on M1 and M2, past the last VSS via stack (x = 47.304), at the west
-halo of ``u_interleaver.u_bank0_hi.u_ram``, where the next core strap pair
-fell inside the halo and was removed. Legalization in 1.1 had put
-``memory_clock_buffer_6`` (27.3 uW, the clock buffer of lane 0's table)
-beside the leaf buffer ``clkbuf_leaf_76_core_clk`` (28.6 uW) on that stub,
-and the two drew 55.9 of the stub's 64.2 uW. A VDD feed point stood 3.7 um
-from the same row end, while the VSS feed columns were 54 um apart there.
-Sign-off's VSS analysis gave 2.12% with that buffer's current removed,
-2.38% with the buffer back at its place of release 1.0, and 2.09% with a
-strap at the row end (record 015). In release 1.3 the memory clock buffers
-stand at their tree taps rather than at the row ends beside the macros, and
-the feed points are derived again as above.
-
-The drop analysis takes the power of every cell and macro from its TT
-Liberty view on the sign-off workload, and adds the specification's
-allowance of 3 mW for each of the 22 macros of 256x32 and 1 mW for each of
-the two of 64x28, 68 mW in all. The macros' Liberty view charges every edge
-at a macro's clock pin, whatever ``ce_in`` is, so with gated clocks that
-power follows the accesses of the workload. The power and the drop under
-Run figures come from the sign-off run of record 016.
+The points are listed in the ``[power]`` table of the sign-off
+configuration. The rule that places them, the block's power on the sign-off
+workload and its own static drop with these points are given in the
+specification (Floorplan). The drop of the hub's grid adds to the block's
+own.
 
 Test
 ----
@@ -336,15 +258,15 @@ Cell                     Per cluster  Total
 =======================  ===========  ======
 
 The clusters stand on a grid of 8 columns by 6 rows over the core, at a
-pitch of 26.629 x 25.380 um from the core's lower left corner
-(3.078, 2.16), one at the centre of each grid cell, with 30 more on the
-half-pitch lattice over the ingress (12), the register block (7) and the
-frame controller (11). Clusters whose grid point falls in a macro row stand
-in the nearest channel or in the central band, and none is in a halo. Every
-placed flip-flop lies within 20 um of a cluster's centre (18.34 um at most
-in run main). The spare map (Views) gives every cell's place. Its last
-column (``used_as``) names the function of a spare that a metal-only change
-has used, and it is empty in this release.
+pitch of 26.629 x 25.380 um from the core's lower left corner, one at the
+centre of each grid cell, with 30 more on the half-pitch lattice over the
+ingress (12), the register block (7) and the frame controller (11).
+Clusters whose grid point falls in a macro row stand in the nearest channel
+or in the central band, and none is in a halo. Every placed flip-flop lies
+within 20 um of a cluster's centre (18.57 um at most). The spare map
+(Views) gives every cell's place. Its last column (``used_as``) names the
+function of a spare that a metal-only change has used, and it is empty in
+this release.
 
 Every spare input, the flip-flops' clock, scan enable and scan input
 included, is on the tie-low net of its cluster (``spare_cNN_low``), and
@@ -438,39 +360,3 @@ symbol rate              one OFDM symbol every 446 core cycles with frames waiti
 rebanked read latency    registered data within three core cycles of the address
                          register, bank select included (fltx memories, Read latency)
 =======================  ==============================================================
-
-Run figures
------------
-
-From the whole sign-off run of release 1.4 (``make signoff`` from an empty
-build folder at commit 23ec702, record 016), in ``func``. The insertion is
-the mean clock arrival at the port registers, from which the port budgets
-count.
-
-=================================  ============  ============  ============
-Figure                             SS            TT            FF
-=================================  ============  ============  ============
-worst setup slack (ps)             +32.5         +189.1        +233.4
-worst hold slack (ps)              +18.8         +10.0         +6.1
-core_clk mean insertion (ps)       262.3         200.4         165.4
-axil_clk mean insertion (ps)       267.1         200.2         162.5
-mac_clk mean insertion (ps)        111.1         82.6          66.6
-=================================  ============  ============  ============
-
-==========================================  =====================================
-Figure                                      Value
-==========================================  =====================================
-clock skew, core_clk (project check)        22.3 ps at SS, 21.3 ps at FF
-skew at the port registers                  13.2 ps
-memory clocks ahead of their wrappers'      35.5 to 88.6 ps at FF, 57.1 to
-registers (project check)                   136.9 ps at SS
-power on the sign-off workload, TT          142.7 mW, of which 68 mW is the
-                                            memories' allowance
-static drop at 0.7 V                        VDD 1.88% (13.2 mV), VSS 1.44%
-                                            (10.1 mV)
-hold buffers                                872, none on a memory input
-spare cells                                 78 clusters, 1,014 cells,
-                                            136.5 um2, all free; every
-                                            flip-flop within 18.57 um of a
-                                            cluster
-==========================================  =====================================

@@ -136,22 +136,18 @@ write-data registers at the macro's pins load only with a request and hold
 while the macro is idle. The request, data and ``rvalid`` registers stay on
 the ungated clock, so the read latency above is unchanged.
 
-The clock pin of either shape is 25 fF, and the clock-path slew limit is
-60 ps at every corner. Into 28 fF (the pin and a short wire) the slow-corner
-Liberty view gives ICGx1, the gate of the design's other clock gates, a rise
-of about 325 ps. ICGx8DC gives about 45 ps rise and 33 ps fall, with a delay
-of about 38 ps that is part of the macro's clock arrival.
+Why the gate is an ICGx8DC, how the gates are fed from the clock tree and
+how early each macro's clock arrives are given in the specification (Clock
+structure).
 
 Placement
 ---------
 
-The 256x32 macros stand in the north and south rows and in the east zone.
-The north row holds, from west to east, payload bank 0, interleaver bank 0
-(``lo`` and ``hi``) and the tables of lanes 0 to 4. The south row holds
-payload bank 1, interleaver bank 1 and the tables of lanes 5 to 9. The six
-tail macros form two columns of three in the east zone, tails 0 to 2 in
-the western column and 3 to 5 in the eastern one. The two 64x28 macros sit
-in the central band, between the solver lanes and the IFFT.
+The floorplan finds each macro by its instance name above. The 256x32
+macros stand in a row along the north and the south edge of the core and in
+two columns at its east edge, and the two 64x28 macros in the central band.
+The place and orientation of each macro, and the reason for it, are given in
+the specification (Floorplan).
 
 Totals
 ------

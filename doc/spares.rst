@@ -84,9 +84,10 @@ layout. The 1.1 and 1.2 layouts, on the larger core of 1.0, had 76
 clusters and 988 cells. The settings are ``SPARE_REACH``, ``SPARE_DENSE``,
 ``SPARE_CELLS`` and ``SPARE_TIE`` in the flow's make file.
 
-The spare check of run main reports the reach on its final layout::
+The spare check of run main reports the reach on the final layout of
+release 1.4 (commit 23ec702)::
 
-    reach: 17760 flip-flops, largest distance to a cluster 18.34 um (u_solver.g_lane\[5\].u_lane.carrier_stage\[5\]$_DFF_P_ to spare_c14), 99th percentile 16.62 um, limit 20.0 um
+    reach: 17792 flip-flops, largest distance to a cluster 18.57 um (u_solver.g_lane\[7\].u_lane.g_point\[0\].g_word.a_re_q\[32\]$_DFF_P_ to spare_c14), 99th percentile 16.57 um, limit 20.0 um
 
 Placement and protection
 ------------------------

@@ -513,21 +513,9 @@ tails        6       21.79
 subcarrier   2       7.27
 ===========  ======  =================
 
-The first full pass routed the frozen RTL in a core of 215.46 x 153.90 um,
-at 65.1% utilization measured on the final layout (21,582 um2 of cells,
-buffers, clock tree, taps and macros, fill excluded). The outline that gives
-66% at 1.4:1 is therefore a core of 213.948 x 152.82 um (3,962 sites by 566
-rows, 32,695 um2). The die around it is 1.4:1 as well, 219.996 x 157.14 um
-(34,570 um2), with margins of 3.024 um at the west and east edges and
-2.16 um at the south and north. The layout routed in this outline measures
-65.7% on the final layout, and 66.0% with the spare cells of release 1.1.
-
-Release 1.3 sizes the outline again from its own first routed pass, at 1.2's
-outline: 13,495 um2 of cells (spares, buffers, clock tree and taps in) and
-7,900 um2 of macros give 66% in a core of 213.03 x 152.28 um (3,945 sites by
-564 rows, 32,441 um2), in a die of 219.186 x 156.6 um (34,325 um2) with
-margins of 3.078 um at the west and east edges and 2.16 um at the south and
-north. The die is 1.4:1 to within one site.
+The outline was frozen with the RTL, sized from the first routed pass of
+that RTL, and release 1.3 sized it again from its own first routed pass
+(Floorplan, Outline).
 
 Release 1.4 changes the solver and the register block after the freeze.
 Each pair of cancellation carriers gets a step shift of its own from the
@@ -542,6 +530,611 @@ are unchanged.
 
 The frame latency set by this specification is 9,853 core cycles at L = 10
 (Frame latency).
+
+Floorplan
+---------
+
+The block is one flat layout whose data flows from west to east. Payload
+enters at the west edge, the samples leave at the east edge, and the
+registers are loaded from the north edge. The standard cells stand in rows.
+Sixteen macros stand in two rows along the north and south edges of the
+core, the six tail macros in two columns at its east edge, and the two 64x28
+macros in the central band between the rows, which holds most of the logic.
+
+Figures of the layout in this section are measured on the final layout of
+run main at commit 23ec702, which was signed off as release 1.4 (run record
+016, "release 1.4, solver steps by carrier pair"). The figure and the tables
+of macros, units and pins are written from its final DEF by
+``make floorplan-doc``, which also reports whether the copies kept here
+still match the layout. Coordinates are in um from the lower left corner of
+the die.
+
+.. figure:: floorplan.svg
+   :width: 100%
+
+   The final layout of release 1.4. Each 2 um square takes the colour of the
+   unit with the most cell area in it, and a square with less than 15% cell
+   area stays white. Macros are outlined, with a heavy line on the edge that
+   carries their pins. The bars along the die's edges span the pins of each
+   interface.
+
+Outline
+~~~~~~~
+
+===================  ==========================================================
+Item                 Value
+===================  ==========================================================
+site and row         0.054 x 0.27 um (``asap7sc7p5t``)
+core                 213.03 x 152.28 um, 3,945 sites by 564 rows (32,440 um2),
+                     lower left corner at (3.078, 2.16)
+die                  219.186 x 156.6 um (34,325 um2), aspect 1.3997
+margins              3.078 um west and east, 2.16 um south and north
+utilization          66% of the core within 0.5 percentage points, on the
+                     final layout
+macro halo           2 um
+channel              14 um of rows between two halos
+placement density    0.72
+===================  ==========================================================
+
+Utilization counts the standard cells (buffers, clock tree, taps and spares
+included, fill excluded) and the macros over the core, on the final routed
+layout. The project's floorplan check holds the utilization, the die to
+1.4:1 within one site, the halos, the channels, the macro orientations and
+the pins on the placed and on the final layout.
+
+The core was sized from the first routed pass of release 1.3, which was laid
+out in the outline of release 1.2 and held 13,495 um2 of cells and 7,900 um2
+of macros. At 66% these need 21,395 / 0.66 = 32,417 um2, which at 1.4:1 on
+the grid of sites and rows is a core of 213.03 x 152.28 um. The south and
+north margins are eight rows. The west and east margins are widened to
+3.078 um, so that the die, which is what the chip sees, is 1.4:1 within one
+site. The final layout of release 1.4 measures 66.2%, with 13,578 um2 of
+cells and 7,900 um2 of macros (record 016, 23ec702). Releases 1.0 to 1.2
+had a core of 213.948 x 152.82 um (3,962 sites by 566 rows), sized in the
+same way from the first routed pass of the frozen RTL.
+
+Macros face each other in pairs across a channel of standard-cell rows, and
+neighbouring pairs stand back to back. A channel holds 14 um of rows between
+two 2 um halos, and facing macro edges stand 18.16 um apart on the site
+grid. A row piece under 14 um beside a macro gets no tap, so the tap step
+removes such pieces, and the floorplan check fails any that remain. The
+shortest row beside a macro on the final layout is 14.04 um (260 sites).
+Back-to-back macros abut exactly, and stacked macros stand 0.096 um (two M4
+tracks) apart, because a narrower gap between their obstructions breaks the
+wide-metal spacing on M1 to M4 (run record 005, "first detailed route and
+the macro spacing").
+
+The south row stands on the core's south edge (y = 2.16 to 44.16) and the
+north row against its north edge (y = 112.44 to 154.44), so the central band
+between them is 68.28 um high. West of each macro row, 14 um of cell rows
+run along the core's west edge, where the ingress stands. Each macro row
+then holds a payload bank, an interleaver bank of two macros and five kernel
+tables. East of the last table the rows run on to the tail columns, which
+stand against the core's east edge, centred in its height. The rows hold
+21,846 um2 in 2,411 pieces.
+
+Global placement holds each bin of the rows to a cell density of 0.72. At
+that stage the cells fill 59.6% of the rows on average, and 62.2% on the
+final layout, once the clock tree, the repairs and the hold buffers are in.
+The limit lets the placer gather the closely connected logic of the lanes
+and the IFFT at about 1.2 times the mean density, and it leaves about 28% of
+each bin for the cells that the later steps add beside it. On the final
+layout nine in ten 10 um squares of rows are less than 77% full, and the
+fullest is 93% full (record 016, 23ec702).
+
+Macro plan
+~~~~~~~~~~
+
+Both shapes have their pins on M4 along one vertical edge and obstruct M1 to
+M4 only, so wires on M5 to M7 cross them. The table gives each macro's
+orientation with its DEF name in parentheses. Only R0, MX, MY and R180 are
+used, so no macro is rotated by 90 degrees. The last column counts the
+flip-flops of the macro's wrapper (address, write data, read data and
+control registers) that stand in the 14 um of rows facing its pins, along
+its height.
+
+.. include:: floorplan_macros.inc
+
+- Payload. Bank 0 opens the north row and bank 1 the south row, both with
+  their pins toward the ingress in the rows along the core's west edge. The
+  ingress writes one word a cycle into one bank while the RS encoder reads
+  the other. The read data registers of both banks stand at the south end of
+  that strip, beside the RS encoder.
+- Interleaver. Each bank is a pair (``lo`` and ``hi``) whose macros face
+  each other across a channel, back to back with the payload bank to the
+  west. Bank 0 is in the north row and bank 1 in the south row at the same
+  x, so the convolutional encoder that writes them and the mapper that reads
+  them work from the band between. The read data registers of all four
+  macros stand in the pairs' channels.
+- Kernel tables. Tables 0 to 4 stand in the north row and 5 to 9 in the
+  south row. Tables 0 and 1, 2 and 3, 5 and 6, and 7 and 8 face each other
+  across a channel, and tables 4 and 9 face east into the rows that run on
+  to the tail columns. Each table's write data register and clock gate stand
+  in the channel at its pins. The address pins are at the band's end of the
+  macro, and the address register stands in the first rows of the band
+  beside them. The read data pins are at the die's end, and the read data
+  register stands in the channel for tables 0, 2, 8 and 9 and beside its
+  lane's datapath for the others.
+- Subcarrier pair. The two 64x28 macros are stacked in the band at the east
+  end of the lane field, between the lanes and the IFFT, with their pins
+  west. The mapper's write data and the address registers stand west of
+  them, and the read data registers of both read ports east of them, toward
+  the IFFT.
+- Tails. The six tail macros form two columns of three, face to face across
+  the window's channel, with the eastern column against the core's east
+  edge. The window's tail registers and the egress stand in that channel,
+  and the ``m_axis_`` pins cross the eastern column on M6.
+
+The lanes' datapaths are not fenced, and global placement did not keep each
+one beside its table (Unit placement). Lanes 0, 2, 8 and 9 stand in the rows
+that face their table's pins and in the band beside them, and lane 6 in the
+band beside its table's channel. Lane 3 fills the rows east of table 4,
+lanes 1 and 5 the interleaver's channels and lane 7 the channel of tables 5
+and 6, while lane 4 stands in the band's west part. A table's read data is
+registered in its wrapper, and sign-off's setup check passes on every path
+at SS, the worst being inside a lane multiplier (record 016, 23ec702). The
+solver's reduction tree stands at the centre of the lane field, and its
+update, clip and weight registers at the east end of the band beside the
+subcarrier pair. The broadcast register of the weights is duplicated in
+every lane.
+
+Unit placement
+~~~~~~~~~~~~~~
+
+The table gives, for each unit of the hierarchy (microarchitecture,
+Hierarchy and instance names), the standard cells it holds on the final
+layout, the box that holds all of them, their centre and their spread, which
+is the root mean square distance of the cells' centres from the unit's
+centre. Registers, clock gates and the wrappers' cells carry their unit's
+name. Gates and repair buffers are named by number, and each is counted with
+the unit to which most of the named cells that it drives belong, or failing
+that the cells that drive it. The solver's lanes and its reduction tree are
+counted apart. The clock tree, the hold buffers, the spare cells and the
+taps and end caps carry no unit name and have a row each, and fill is left
+out. The cells of no unit are ties of constant outputs. Sign-off's count of
+placed cells (79,061) leaves out the taps and end caps.
+
+.. include:: floorplan_units.inc
+
+Along the data flow, the ingress stands in the rows along the west edge, the
+payload and the RS encoder at the west end of the band, and the
+convolutional encoder and the interleaver west of the lane field. The mapper
+spreads across the band. The reduction tree stands at the centre of the lane
+field, and the update and the subcarrier buffer at its east end. The IFFT
+fills the south half of the zone east of the rows and the window its north
+half, and the egress stands in the window's channel by the east pins. The
+register block stands in the north row's channels under the AXI4-Lite pins.
+A few far cells can stretch a unit's box well past its centre, so the spread
+is the better measure of where a unit stands.
+
+Pins
+~~~~
+
+Each interface has its pins on one edge, within the middle 40% of it, clear
+of the corners. Pins on the west and east edges are on M6, and those on the
+north and south edges alternate between M5 and M7, the layers that run at
+right angles to their edge. Every signal pin is on M5 to M7, above the
+macros' obstructions, and the supply pins are the M9 straps. Within its span
+the pin placer orders the pins by wire length, not by bit index. Pins that
+nothing reads or that carry a constant (``s_axil_wdata[31:24]``, the
+``prot`` inputs, ``s_axil_bresp[0]``) mostly stand at the ends of the span.
+The abstract (integration notes, Views) gives each pin's place and layer.
+
+.. include:: floorplan_pins.inc
+
+Each port's register stands next to its pin (interface description), and
+each edge follows from where that register stands and from its budget. The
+outside delays are given in the integration notes (Port timing).
+
+- West. The MAC abuts the west edge. The outside delay and the setup
+  uncertainty leave 528 ps of the ``mac_clk`` period, less setup, from the
+  pin to the input register. The pins lie within the height of the central
+  band, so no macro stands between them and the ingress, whose input
+  registers stand in the first sites of the west rows.
+- East. The fronthaul framer takes the samples. After the outside delay and
+  the uncertainty the egress has 388.7 ps from its output registers to the
+  pins, and the registers stand in the window's channel, about 15 to 18 um
+  inside the die's edge. The wires to the pins cross the eastern tail
+  column on M6.
+- North. The AXI4-Lite fabric is distant and takes half of the ``axil_clk``
+  period each way, which leaves 719.4 ps inside the block after the
+  uncertainty. The register block's AXI4-Lite registers stand in the north
+  row's channels under the pins, and the wires from the pins cross the
+  north row on M5 and M7.
+- South. The south edge carries no data interface, so it takes the test
+  ports, ``core_clk`` and ``core_rst_n``. The core clock enters near the
+  middle of the edge.
+
+Power grid
+~~~~~~~~~~
+
+The block has one supply, VDD and VSS. Cell rails on M1 and M2 reach straps
+on M5 and M6 and a mesh on M7, M8 and M9. The M9 straps run north to south
+over the whole core and are the block's supply pins. M8 and M9 carry power
+only. Each strap layer carries one VDD and one VSS strap in each pitch, the
+VSS strap one width and one spacing past the VDD strap.
+
+=====  ==========  ==========  =====  =======  ==============
+Layer  Direction   Use         Width  Spacing  Pitch
+                               (um)   (um)     (um)
+=====  ==========  ==========  =====  =======  ==============
+M1     horizontal  cell rails  0.018           each row
+M2     horizontal  cell rails  0.018           each row
+M5     vertical    straps      0.12   0.072    5.4
+M6     horizontal  straps      0.288  0.096    5.4
+M7     vertical    mesh        0.544  0.32     5.4
+M8     horizontal  mesh        2.0    1.0      6.0
+M9     vertical    mesh, pins  2.0    1.0      6.0
+=====  ==========  ==========  =====  =======  ==============
+
+The rails reach M5 through via stacks at each M5 strap, and each pair of
+strap layers is joined where its straps cross. The vias from M6 to M7 and
+from M8 to M9 are set at a cut pitch of 0.078 and 0.114 um, because the
+default via arrays there break the cut spacing rules. The straps cover 4% of
+M5, 11% of M6 and 20% of M7.
+
+Each macro reaches the grid through a macro grid. A 256x32 macro's M4 rails
+connect to M5 straps of 0.12 um every 1.08 um over the macro, which the
+core's M6 straps cross. The 64x28 pair stands stacked in the band, 12 um
+high in all, where the core's M6 straps did not cross its M5 straps, so it
+carries M6 straps of its own every 1.08 um up to the M7 mesh (run record
+006, "first sign-off of the routed layout").
+
+The static drop may be at most 3% of 0.7 V on each rail, with the memories'
+allowance added to their Liberty power (fltx memories, Totals), and release
+1.3 aimed at 2.5%. The grid was derived on the first routed layout, which
+drew 200 mW at TT, by running sign-off's drop analysis on variants of it
+(record 006). The first grid, with M8 and M9 straps of 1.6 um every 21.6 um
+and twelve feed points a rail, dropped 29.2% on VDD, and 17.9% with fifteen
+points. M8 and M9 at 2 um every 6 um brought that to 5.0%, the M5 and M6
+straps every 5.4 um to 4.0% and the M7 mesh every 5.4 um to 3.0%. Twenty
+feed points a rail, the memories' M5 straps every 1.08 um and the two rails'
+feed points set apart brought VDD to 2.3% and VSS to 2.4%.
+
+On the final layout of release 1.4 the block draws 142.7 mW at TT on the
+testbench's workload, 68 mW of it the memories' allowance. Sign-off's static
+drop is 1.88% on VDD (13.2 mV, at the ``axil_clk`` root delay buffers by the
+north edge) and 1.44% on VSS (10.1 mV) (record 016, 23ec702).
+
+The drop is analysed with each rail fed at 20 points on its M9 straps,
+where the chip's bumps must connect (integration notes, Power, lists them).
+The points stand in four rows, at one, three, five and seven eighths of the
+die's height. Each rail has five columns a fifth of the die's width apart,
+the VDD columns from a twentieth of the width and the VSS columns a tenth of
+the width east of them, and each point lies on the nearest strap of its
+rail. ``scripts/feed_points.py`` derives them from the final DEF for the
+``[power]`` table of the sign-off configuration.
+
+Clock structure
+---------------
+
+Each of the three clocks is distributed from its port by a buffer tree of
+its own, built after detailed placement and before global routing. The
+``core_clk`` tree also carries the block's 161 clock gates and, through 24
+of them, the memories. The ``axil_clk`` tree is delayed at its root so that
+its registers see the edge at the same time as those of ``core_clk``. The
+``mac_clk`` tree is tied to neither, because every path between ``mac_clk``
+and the other clocks is bounded without clock latency (Clocks, resets and
+modes).
+
+Unless another run is named, every measured figure in this section is from
+the final layout of release 1.4, run ``main`` at commit 23ec702. Skew,
+insertion delay and slew are those of the project's clock checks, which read
+the router's extraction of that layout in ``func`` with the constraints' 5%
+on-chip variation. Sign-off's own extraction of the same layout gives the
+skew, the insertion delays and the memories' earliness within 2 ps of these,
+and the worst clock-path slew at SS as 58.7 ps, at the same pin as below.
+
+Trees
+~~~~~
+
+The tree builder takes BUFx12f_ASAP7_75t_L as root and as tree buffer. After
+the tree is built, the drivers of the trunk nets that feed the memory clocks
+become BUFx24_ASAP7_75t_L, each memory gate gets a BUFx12_ASAP7_75t_L of its
+own (Memory clocks), and the ``axil_clk`` root gets its delay buffers. The
+root buffer of each tree stands near its port.
+
+==========  =========  ==========  ========  ==========  ====================  ===========
+Clock       Registers  Behind a    Memories  Clock       Tree cells            Cells to a
+                       clock gate            gates                             register
+==========  =========  ==========  ========  ==========  ====================  ===========
+core_clk    16,173     7,516       24        137 ICGx1,  737 BUFx12f           8
+                                             24 ICGx8DC  (603 leaves),
+                                                         7 BUFx24, 24 BUFx12
+axil_clk    181        none        none      none        19 BUFx12f (5         15
+                                                         leaves, 13 root
+                                                         delay)
+mac_clk     1,438      none        none      none        45 BUFx12f            4
+                                                         (31 leaves)
+==========  =========  ==========  ========  ==========  ====================  ===========
+
+Every register of a clock lies the same number of cells from its port, the
+gate included for the 7,516 registers behind the 137 register clock gates,
+since the builder balances the gated branches with the free ones. A leaf
+buffer drives about 27 registers in ``core_clk``, 46 in ``mac_clk`` and 36
+in ``axil_clk``. The leaf counts are those of the tree builder's report in
+run ``main``. The 156 spare flip-flops have their clock pins tied low and
+are on no tree.
+
+The clock nets are routed on M4 to M7, which the flow sets as the router's
+clock layers at every stage from placement on. The router leaves them only
+for the short connection down to each clock pin on M2 and M3 (none longer
+than 5.5 um). Before routing, the leaf wires are estimated with the RC of M5
+(``CLOCK_WIRE_LAYER``) and the trunks by the layers on which they will be
+routed. The tree builder gives its trunk nets a non-default rule that keeps
+the default width and widens the spacing, to twice the default on M5 to M7
+(48 nm against 24 nm on M5, 64 nm against 32 nm on M6 and M7) and to 42 nm
+against 24 nm on M4. The final wire of each tree:
+
+==========  ==============  ===============  ======================================
+Clock       Trunk nets      Other nets       Other nets by layer (um)
+            (spaced rule)
+==========  ==============  ===============  ======================================
+core_clk    16, 840 um      914, 28,209 um   M2 3,107, M3 7,580, M4 7,404,
+            (M6 and M7:                      M5 3,715, M6 4,147, M7 2,257
+            714 um)
+axil_clk    15, 88 um       5, 195 um        M2 63, M3 72, M4 30, M5 6, M6 24
+mac_clk     6, 157 um       40, 1,471 um     M2 411, M3 564, M4 286, M5 157,
+                                             M6 39, M7 13
+==========  ==============  ===============  ======================================
+
+The spaced nets of ``axil_clk`` are its port net, the delay chain and the
+root net.
+
+Skew
+~~~~
+
+The skew check holds the registers of every clock within 30 ps of each
+other, from the earliest to the latest, at SS, TT and FF
+(``CLOCK_SKEW_LIMIT``). A register then lies within 30 ps of the clock's
+mean arrival, under sign-off's bound for the port registers (5% of the
+period, 37.0 ps for ``core_clk``), whichever registers stand at the ports.
+The memories are not counted in the skew. Their arrival is held separately
+(Memory clocks).
+
+The tree builder works to a bound of 20 ps (``CTS_MAX_SKEW``). The memory
+gates are off the clock net while the tree is built, so the builder sizes
+the trunks without them. The 24 memory buffers that are then hung on seven
+trunk nets add their inputs and the short connections to them, about 13 ps
+of skew on the placement estimate, and routing adds more. The builder
+reached 13.1 ps on its own estimate, and the final layout reads 22.3 ps at
+SS. With a bound of 30 ps the same netlist ended at 37.0 ps (Limits of these
+settings).
+
+Insertion delay is the late arrival of the rising edge at each register's
+clock pin:
+
+==========  ======  ========  =========  ========  ========
+Clock       Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+==========  ======  ========  =========  ========  ========
+core_clk    SS      269.1     283.0      291.4     22.3
+core_clk    TT      201.5     215.1      223.2     21.6
+core_clk    FF      163.6     176.8      184.9     21.3
+axil_clk    SS      286.0     287.6      288.5     2.5
+axil_clk    TT      213.6     214.9      216.2     2.6
+axil_clk    FF      172.2     173.9      175.5     3.3
+mac_clk     SS      120.3     121.8      122.9     2.6
+mac_clk     TT      88.4      90.0       91.4      3.0
+mac_clk     FF      70.4      72.2       73.9      3.5
+==========  ======  ========  =========  ========  ========
+
+On sign-off's own check the 55 port registers of ``core_clk`` lie within
+13.2 ps of their mean at SS, against its bound of 37.0 ps. The port budgets
+count from the mean arrival at the port registers, which the integration
+notes give for each corner.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+The constraints limit the slew on every clock path to 60 ps at every corner
+(``set_max_transition -clock_path``), the figure that sign-off allows at TT.
+The slew check reads it at every pin of each tree, gates and memory clock
+pins included, in both modes at SS, TT and FF, and fails on any pin over the
+limit. The largest slew at a register on the tree builder's own estimate was
+44.0 ps at SS. The worst slew at SS by pin class on the final layout:
+
+==========  ==========  ==========  ==========  ==========  ==========
+Clock       Tree cell   Gate clock  Register    Memory      Worst at
+            inputs      inputs      clock pins  clock pins  TT / FF
+==========  ==========  ==========  ==========  ==========  ==========
+core_clk    55.0 ps     56.2 ps     44.0 ps     33.0 ps     51.5 /
+                                                            50.7 ps
+axil_clk    28.4 ps     none        37.9 ps     none        29.8 /
+                                                            26.3 ps
+mac_clk     33.4 ps     none        38.9 ps     none        28.7 /
+                                                            24.0 ps
+==========  ==========  ==========  ==========  ==========  ==========
+
+The worst clock pin of the block is the clock input of tail 5's gate
+(``u_window.g_tail[5].u_tail.u_clock_gate.u_icg/CLK``), whose memory buffer
+stands at its tap 107.6 um from the gate. ``shift`` reads the same figures,
+since the tree is the same.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+Each memory wrapper clocks its macro through its own gate
+(``u_clock_gate.u_icg``, an ICGx8DC_ASAP7_75t_L in
+``fltx_memory_clock_gate``), enabled by the registered request that drives
+``ce_in``, with ``scan_en`` as its test enable. The macro's clock pin is
+25 fF. Into it and a short wire at SS, ICGx1 would give about 325 ps of
+rise, while ICGx8DC gives about 45 ps rise and 33 ps fall. Detailed
+placement puts the gate in the first row past the 2 um halo beside the
+macro's clock pin, so the gated net is a few um long and the macro's clock
+pin sees 32.4 to 33.0 ps at SS. ``make macro-clocks`` fails unless every
+macro's ``clk`` is driven by its own wrapper's gate alone, with the gate on
+the ``core_clk`` tree and its test enable on ``scan_en``.
+
+The memories are clocked early against the registers that launch into them,
+so that their inputs meet hold without hold buffers. A memory input keeps
+its margin at FF without a buffer when the memory's clock is early by
+
+    earliness = 50 ps hold + 8 ps uncertainty + 5 ps margin + OCV - launch
+
+where 50 ps is the macros' Liberty hold, which the constraints do not derate
+(they derate only the macros' own delays), OCV is the on-chip variation on
+the clock paths that the launching register and the memory do not share, and
+the launch path is the clock to output of the register (SDFHx1_ASAP7_75t_L),
+the inverter that restores the stored polarity and the wire. The planned
+earliness was set from the shortest launch path on sign-off's parasitics of
+release 1.3 (47 ps at FF, 88 ps at SS) and about 7 ps of OCV, which gives
+50 + 8 + 5 + 7 - 47 = 23 ps at FF (``MACRO_EARLY_FF``). At SS the same terms
+give 50 + 8 + 5 + 7 - 88 = -18 ps, and a memory clock may be at most 15 ps
+late there (``MACRO_EARLY_SS`` = -15).
+
+The gate's feed is chosen after the tree is built. For each wrapper the flow
+starts from the leaf net that clocks most of the wrapper's registers and
+moves up the tree one net at a time. At each net a BUFx12 is connected at
+the net's pin nearest to the gate, and the first net at which the memory's
+inputs meet hold at both corners with 15 ps of slack on the placement
+estimate (``MEMORY_HOLD_TARGET``) keeps the buffer. The buffer drives the
+wire to the gate, so the trunk net takes no long branch. BUFx12 has half the
+input capacitance of BUFx12f (1.16 fF against 2.26 fF), which matters
+because up to ten memory buffers hang on one trunk net, and it still drives
+the gate's wire within the slew limit. A trunk net that feeds memory buffers
+carries their inputs and short connections on top of its own sinks, so its
+driver becomes a BUFx24, which has the input of a BUFx12f and keeps the net
+within 60 ps at SS. On the final layout seven trunk nets are tapped, four to
+six stages above the leaf, and ``clknet_2_0_0_core_clk`` feeds ten of the
+buffers.
+
+The skew check reports each macro's arrival against the mean arrival at the
+address, request and write registers of its wrapper. The planned earliness
+is a lower bound at FF and at SS, and a macro that is less early fails the
+check. TT is reported without a bound. Measured:
+
+======  ======  ===============  ===============  ============  ============
+Corner  Bound   Memories early   Worst input      Launch path   OCV (ps)
+        (ps)    (ps)             hold (ps)        (ps)
+======  ======  ===============  ===============  ============  ============
+FF      23      35.5 to 88.6     14.9 to 59.6     47.5 to 52.5  10.3 to 20.2
+TT      none    43.1 to 105.9    34.9 to 88.4     63.2 to 69.5  13.4 to 25.2
+SS      -15     57.1 to 136.9    69.4 to 137.8    89.5 to 98.2  19.4 to 34.3
+======  ======  ===============  ===============  ============  ============
+
+By memory, with the worst input's hold at FF:
+
+======================  ========================  =======  ==========  ==========  ==========
+Memory                  Tapped net                Above    Early at    Early at    Hold at
+                                                  leaf     FF (ps)     SS (ps)     FF (ps)
+======================  ========================  =======  ==========  ==========  ==========
+interleaver bank 0 hi   clknet_2_0_0_core_clk     5        53.0        84.9        29.7
+interleaver bank 0 lo   clknet_3_0_0_core_clk     4        35.5        57.1        16.4
+interleaver bank 1 hi   clknet_2_0_0_core_clk     5        45.2        76.4        20.4
+interleaver bank 1 lo   clknet_2_0_0_core_clk     5        43.4        73.8        16.9
+payload bank 0          clknet_2_0_0_core_clk     5        49.3        79.2        27.5
+payload bank 1          clknet_2_0_0_core_clk     5        40.6        70.4        16.4
+table of lane 0         clknet_3_4_0_core_clk     4        35.9        57.5        16.2
+table of lane 1         clknet_2_0_0_core_clk     5        52.8        84.5        27.1
+table of lane 2         clknet_2_0_0_core_clk     5        51.7        82.5        25.1
+table of lane 3         clknet_1_0__f_core_clk    6        88.6        136.9       59.6
+table of lane 4         clknet_2_1_0_core_clk     5        57.4        86.9        30.6
+table of lane 5         clknet_2_0_0_core_clk     5        46.2        74.4        19.4
+table of lane 6         clknet_2_0_0_core_clk     5        43.4        71.5        16.7
+table of lane 7         clknet_2_0_0_core_clk     5        42.3        68.9        15.5
+table of lane 8         clknet_1_0__f_core_clk    6        87.2        130.0       56.8
+table of lane 9         clknet_1_0__f_core_clk    6        83.6        128.2       53.0
+subcarrier bank 0       clknet_2_1_0_core_clk     5        59.1        93.4        33.2
+subcarrier bank 1       clknet_3_6_0_core_clk     4        38.6        61.6        16.7
+tail 0                  clknet_3_7_0_core_clk     4        35.9        57.4        15.1
+tail 1                  clknet_3_7_0_core_clk     4        36.5        57.4        14.9
+tail 2                  clknet_2_1_0_core_clk     5        47.1        78.9        17.8
+tail 3                  clknet_2_1_0_core_clk     5        49.7        81.2        24.5
+tail 4                  clknet_2_1_0_core_clk     5        49.7        80.4        24.0
+tail 5                  clknet_1_0__f_core_clk    6        71.2        116.7       41.8
+======================  ========================  =======  ==========  ==========  ==========
+
+No hold buffer stands on a memory input (``make hold-report``). The memories
+are earlier than the bounds because a tap must clear 15 ps of hold on the
+placement estimate, and the nets that can feed a gate lie one tree stage
+apart (about 12 to 28 ps at FF), so the chosen net usually clears it by
+more.
+
+The OCV term grows with the height of the tap, because the launching
+register's clock path below the shared tree pin grows with it. Measured as
+the skew check measures earliness (late arrivals at both clock pins), it is
+the launch clock's spread between its late and early arrival below that pin.
+At FF it is 10.3 to 11.4 ps for taps four stages above the leaf, 14.7 to
+19.2 ps for five and 18.5 to 20.2 ps for six, more than the 7 ps from which
+the bounds were set. With the OCV and launch paths of this layout, the
+earliness at which each memory's worst input keeps exactly 5 ps of hold is
+24.1 to 35.6 ps at FF and -10.9 to 8.0 ps at SS, above the bounds of 23 and
+-15 ps. The bound therefore catches a gate fed from too low a net, but it
+does not prove hold on its own. Hold into the memories is held by sign-off's
+hold check at FF and SS, and the hold report shows that no buffer was
+needed.
+
+The figures beyond the skew check (taps, gate slew, launch paths, OCV and
+hold by memory at each corner) are printed by
+``scripts/clock_structure.tcl`` on the final database.
+
+Root delay of axil_clk
+~~~~~~~~~~~~~~~~~~~~~~
+
+``axil_clk`` is a clock generated from ``core_clk`` at its port, so the two
+are timed as one clock, and the difference of their insertion delays is skew
+on every path between them. The ``axil_clk`` tree needs two levels for its
+181 registers and ``core_clk`` eight for 16,173, so on the placement
+estimate ``axil_clk`` reached its registers 226.1 ps before ``core_clk``
+(run ``main``). That skew would have to be made up by hold buffers on every
+path from ``axil_clk`` to ``core_clk``.
+
+After the tree is built, BUFx12f buffers are inserted one at a time at the
+``axil_clk`` port, each followed by a new estimate, until the mean
+``axil_clk`` register arrival is within 15 ps of the mean ``core_clk``
+register arrival (``AXIL_GAP_LIMIT``, gates and memories left out). One
+buffer adds about 16.8 ps there, so the limit stops the step at the first
+buffer count that leaves less than one buffer's delay. The step fails the
+stage if 16 buffers (``AXIL_DELAY_BUFFERS``), about 270 ps, do not close the
+gap, rather than let the layout go on with skew between the two clocks. Run
+``main`` took 13 buffers, which brought the gap from 226.1 to 8.1 ps on the
+estimate. The chain stands beside the ``axil_clk`` pin at the north edge. On
+the final layout the ``axil_clk`` registers are 4.6 ps later than the
+``core_clk`` mean at SS, 0.2 ps earlier at TT and 2.9 ps earlier at FF.
+
+The edges of the two clocks at their ports may still differ by 20 ps
+(Clocks, resets and modes), which the constraints add to the uncertainty of
+the paths between them.
+
+Shift mode
+~~~~~~~~~~
+
+In ``shift`` (Modes) the shift constraints create a plain 5.0 ns clock on
+each port, all three with the same waveform, and none is generated from
+another, so ``axil_clk`` is not divided. Paths between ``core_clk`` and
+``axil_clk`` are timed as between two clocks that rise together at their
+ports, with the uncertainty of every clock and without the 20 ps that
+``func`` adds between them. The crossings with ``mac_clk`` keep the bounds
+of ``func``, and every scan chain stays within one clock. ``test_mode`` and
+``scan_en`` are held at 1, so every clock gate passes every edge and the
+memories are clocked on each shift cycle. The trees, the root delay of
+``axil_clk`` and the memory feeds are those of ``func``.
+
+Limits of these settings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tap rules of release 1.4 (a BUFx12 at the tap pin nearest the gate,
+BUFx24 drivers on tapped trunks) and the builder's bound of 20 ps were found
+on the 1.4 netlist alone. With the settings of release 1.3 (BUFx12f memory
+buffers a tenth of the way from the tap to the gate, BUFx16f tapped drivers
+and a bound of 30 ps) the first 1.4 layout read 70.4 ps of clock-path slew
+and 40.4 ps of skew at SS, because the builder gave the new netlist another
+topology. The settings were then changed in turn:
+
+=============  ==============================================  ==========  ==========
+Run            Tree settings on the 1.4 netlist                Slew at SS  Skew at SS
+=============  ==============================================  ==========  ==========
+main, first    settings of release 1.3                         70.4 ps     40.4 ps
+main, second   BUFx8 memory buffers on the tap                 125.8 ps    31.4 ps
+exp1           BUFx12f memory buffers on the tap               58.3 ps     37.0 ps
+exp2           as exp1, bound 20 ps                            63.8 ps     28.4 ps
+exp5           as exp2, BUFx24 drivers                         60.2 ps     35.5 ps
+exp4, main     BUFx12 on the tap, bound 20 ps, BUFx24 drivers  56.2 ps     22.3 ps
+=============  ==============================================  ==========  ==========
+
+A later netlist may need them chosen again. A layout that needs them fails
+the project's slew or skew check rather than passing unnoticed. The run
+record "release 1.4, solver steps by carrier pair" gives these runs.
 
 Spare cells
 -----------

@@ -165,8 +165,9 @@ main's placement (run ``axilfault``) it stopped as it must::
 
    Error: clock_tree.tcl, 181 axil_clk tree still 188.0 ps behind core_clk after 1 delay buffers
 
-On run main the gap closed after two buffers (37.2, 20.4 and 3.7 ps on the
-estimate in the first pass).
+On run main the gap closed after 13 buffers, from 226.1 to 8.1 ps on the
+estimate (``build/flow/main/logs/9_cts.log``). An earlier text of this
+record said two buffers, which is not what the log of run main shows.
 
 Timing against 1.3
 ------------------
