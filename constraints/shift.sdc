@@ -59,7 +59,7 @@ set_output_delay {*}$outside -min 0 $core_outputs
 # reset pins
 # the tester holds each reset pin still while the chains shift; the pin
 # clears its reset synchronizer at once and, in test_mode, reaches the
-# functional flip-flops directly, so it keeps only a bound of one core period
+# functional flip-flops directly, so it keeps only the 740 ps bound of func
 set reset_pins [get_ports {core_rst_n axil_rst_n mac_rst_n}]
 set_max_delay 740 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

@@ -169,6 +169,24 @@ $(CHECK_REPORTS)/clock_structure.txt: $(CLOCK_STRUCTURE_PARTS) $(CHECK_SETTINGS)
 	    | wc -l) -eq $(words $(CLOCK_STRUCTURE_PARTS)) ] && echo PASS || echo FAIL)"; } > $@.new
 	@mv $@.new $@
 
+# every endpoint under a path exception, by mode, with the launch and
+# capture clocks of its paths; fails on an exception that matches nothing or
+# covers a path inside one clock
+EXCEPTION_PARTS = $(foreach mode,$(CHECK_MODES),$(CHECK_WORK)/exceptions_$(mode).txt)
+
+$(CHECK_WORK)/exceptions_%.txt: $(CHECK_TIMING_INPUTS) $(CHECK_SDC_func) $(CHECK_SDC_shift) scripts/exception_endpoints.tcl
+	@echo "exception endpoints: $*"
+	$(call check_session,exception_endpoints,exceptions_$*,MODE=$* SDC=$(CHECK_SDC_$*) OUT=$@ \
+	  LIBERTY="$(CHECK_LIBERTY_SS) $$(ls $(MEMORY_DIR)/*.lib)") || true
+	@test -s $@ || echo "FAIL exception endpoints $*: no report, see $(CHECK_WORK)/logs/exceptions_$*.log" > $@
+
+$(CHECK_REPORTS)/exceptions.txt: $(EXCEPTION_PARTS) $(CHECK_SETTINGS)
+	@mkdir -p $(@D)
+	@{ cat $(EXCEPTION_PARTS); \
+	  echo "exception endpoints $(CHECK_STAGE): $$([ $$(grep -l '^exception endpoints .*: PASS, 0 failures$$' \
+	    $(EXCEPTION_PARTS) | wc -l) -eq $(words $(EXCEPTION_PARTS)) ] && echo PASS || echo FAIL)"; } > $@.new
+	@mv $@.new $@
+
 # spare cells: each of the map in the checked layout with its cell, place and
 # orientation, inputs on the cluster's tie, outputs unread, gates, ties and
 # tie nets dont_touch and every spare fixed in the database, and every placed
@@ -226,7 +244,7 @@ $(CHECK_REPORTS)/macro_clocks.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/c
 
 # each target shows its report's failures and verdict, and fails with it
 .PHONY: scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room macro-clocks clock-structure \
-  project-checks
+  exception-endpoints project-checks
 scan-shift: $(CHECK_REPORTS)/scan_shift.txt
 unknown-outputs: $(CHECK_REPORTS)/unknown_outputs.txt
 clock-slew: $(CHECK_REPORTS)/clock_slew.txt
@@ -235,8 +253,10 @@ spare-check: $(CHECK_REPORTS)/spares.txt
 fifo-room: $(CHECK_REPORTS)/fifo_room.txt
 macro-clocks: $(CHECK_REPORTS)/macro_clocks.txt
 clock-structure: $(CHECK_REPORTS)/clock_structure.txt
+exception-endpoints: $(CHECK_REPORTS)/exceptions.txt
 
-scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room macro-clocks clock-structure:
+scan-shift unknown-outputs clock-slew final-layout spare-check fifo-room macro-clocks clock-structure \
+  exception-endpoints:
 	@grep -hE '^(FAIL|worst|core |SLVT |spares: |reach: |used: |macros|mac_clk|core_clk|axil_clk)' $< | head -24 || true
 	@tail -1 $<
 	@tail -1 $< | grep -q ': PASS$$'
