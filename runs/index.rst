@@ -53,6 +53,9 @@ Record  Run                                      Stage reached                  
 016     ``exp4``, BUFx12, BUFx24, bound 20 ps    filled layout, clock checks pass            +26.5      0          +2.4       0         0        32,440 core
 016     ``axilfault``, one axil delay buffer     stopped at the clock tree, as it must       not timed  not timed  not timed  not run   not run  32,440 core
 016     ``main``, as exp4, release 1.4           GDS, SIGNOFF PASS, release run              +32.5      0          +6.1       0         0        32,440 core, 66.2%
+017     ``main``, hand-off update, CI            final layout, DEF as release 1.4            not timed  not timed  not timed  0         0        32,440 core, 66.2%
+017     ``main``, ec42ed8, fresh clone           GDS, sign-off (faults could not run)        +32.5      0          +6.1       0         0        32,440 core, 66.2%
+017     ``main``, def174e, fresh clone           GDS, SIGNOFF PASS                           +32.5      0          +6.1       0         0        32,440 core, 66.2%
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 
 WNS and TNS are setup figures at the slow corner with 5% OCV and the
