@@ -90,6 +90,41 @@ proc nearest_pin {net x y} {
 # up to five of them can sit at the far end of one trunk net
 set tree_buffer [lindex $::env(CTS_BUFFERS) 0]
 set master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
+set dbu [$block getDbUnitsPerMicron]
+set reach $::env(MEMORY_CLOCK_REACH)
+
+# a gate further than MEMORY_CLOCK_REACH from its tap gets a second buffer
+# halfway, because one buffer cannot drive that much wire within the
+# clock-path slew limit at the slow corner: the west columns of release 1.5
+# stand over 100 um from the trunk nets that can clock them early enough
+proc feed_gate {index buffer feed tap_x tap_y gate_x gate_y} {
+  global block master dbu reach
+  set repeater [$block findInst memory_clock_repeater_$index]
+  set distance [expr {(abs($tap_x - $gate_x) + abs($tap_y - $gate_y)) / $dbu}]
+  if {$distance <= $reach} {
+    if {$repeater ne "NULL"} {
+      set link [[$repeater findITerm A] getNet]
+      [$repeater findITerm A] disconnect
+      [$repeater findITerm Y] disconnect
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $link
+      [$buffer findITerm Y] connect $feed
+    }
+    return
+  }
+  if {$repeater eq "NULL"} {
+    set repeater [odb::dbInst_create $block $master memory_clock_repeater_$index]
+    set link [odb::dbNet_create $block memory_clock_link_$index]
+    $link setSigType CLOCK
+    [$buffer findITerm Y] disconnect
+    [$buffer findITerm Y] connect $link
+    [$repeater findITerm A] connect $link
+    [$repeater findITerm Y] connect $feed
+    $repeater setPlacementStatus PLACED
+  }
+  $repeater setLocation [expr {round(($tap_x + $gate_x) / 2)}] [expr {round(($tap_y + $gate_y) / 2)}]
+}
+
 set index 0
 set tapped {}
 foreach entry $gates {
@@ -114,6 +149,7 @@ foreach entry $gates {
     lassign [nearest_pin $net $gate_x $gate_y] tap_x tap_y
     $buffer setLocation [expr {round($tap_x)}] [expr {round($tap_y)}]
     [$buffer findITerm A] connect $net
+    feed_gate $index $buffer $feed $tap_x $tap_y $gate_x $gate_y
     estimate_parasitics -placement
     set slack [memory_hold $memory]
     if {$slack >= $::env(MEMORY_HOLD_TARGET)} {
@@ -126,8 +162,9 @@ foreach entry $gates {
     estimate_parasitics -placement
     set slack [memory_hold $memory]
   }
-  puts [format "memory clock: %s gate on %s through %s, %d levels above its leaf, hold %.1f ps" \
-    [$memory getName] [$net getName] [$buffer getName] $level $slack]
+  set repeated [expr {[$block findInst memory_clock_repeater_$index] ne "NULL" ? ", repeated halfway" : ""}]
+  puts [format "memory clock: %s gate on %s through %s%s, %d levels above its leaf, hold %.1f ps" \
+    [$memory getName] [$net getName] [$buffer getName] $repeated $level $slack]
   dict incr tapped [$net getName]
   incr index
 }

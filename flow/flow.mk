@@ -49,15 +49,26 @@ CORE_MARGIN ?= 2.16
 MACRO_HALO ?= 2
 MACRO_CHANNEL ?= 14
 TAP_DISTANCE ?= 25
-export CORE_SITES CORE_ROWS CORE_UTILIZATION CORE_ASPECT CELL_AREA_GROWTH CORE_MARGIN MACRO_HALO MACRO_CHANNEL TAP_DISTANCE
+
+# macro plan: the tables in the north and south rows, face to face across
+# the lane channel; the payload and interleaver macros in two columns at the
+# west edge (columns) or at the west end of the rows (rows)
+MACRO_PLAN ?= columns
+LANE_CHANNEL ?= 24
+WEST_CHANNEL ?= 18
+export CORE_SITES CORE_ROWS CORE_UTILIZATION CORE_ASPECT CELL_AREA_GROWTH CORE_MARGIN MACRO_HALO MACRO_CHANNEL TAP_DISTANCE \
+  MACRO_PLAN LANE_CHANNEL WEST_CHANNEL
 
 # pins
 PIN_LAYERS_HORIZONTAL ?= M6
 PIN_LAYERS_VERTICAL ?= M5 M7
 export PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL
 
-# placement and repair
+# placement and repair; each lane's region reaches LANE_DEPTH into the band,
+# and LANE_STRIP of rows under the north edge stays free of them
 PLACE_DENSITY ?= 0.72
+LANE_DEPTH ?= 22
+LANE_STRIP ?= 4
 DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG*
 SIGNAL_LAYERS ?= M2-M7
 CLOCK_LAYERS ?= M4-M7
@@ -91,6 +102,10 @@ MACRO_EARLY_SS ?= -15
 # tree: BUFx12 has half the input of BUFx12f and drives the gate's wire as
 # well, where BUFx8's longer delay pushed the gates' taps up to the root
 MEMORY_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
+# the longest wire from a memory clock buffer to its gate, in um, beyond
+# which a second buffer stands halfway: BUFx12 drove 133 um to a gate at
+# 71.8 ps of slew at SS on sign-off's parasitics of release 1.5's first pass
+MEMORY_CLOCK_REACH ?= 60
 
 # the axil_clk root is delayed by tree buffers until it is within
 # AXIL_GAP_LIMIT ps of the core_clk tree's mean latency; a tree that needs
@@ -98,17 +113,20 @@ MEMORY_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
 AXIL_GAP_LIMIT ?= 15
 AXIL_DELAY_BUFFERS ?= 16
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_TAP_BUFFER CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MEMORY_HOLD_TARGET MACRO_EARLY_FF MACRO_EARLY_SS \
-  MEMORY_CLOCK_BUFFER AXIL_GAP_LIMIT AXIL_DELAY_BUFFERS
+  MEMORY_CLOCK_BUFFER MEMORY_CLOCK_REACH AXIL_GAP_LIMIT AXIL_DELAY_BUFFERS
 
 # spare cells: the specification's reach from a flip-flop to a cluster in um, the
-# units around which the grid is denser, and a cluster's cells and tie
+# units around which the grid is denser and the flip-flops of such a unit
+# that a dense point must serve, and a cluster's cells and tie
 SPARE_REACH ?= 20
 SPARE_DENSE ?= u_ingress u_regs u_frame_ctrl
+SPARE_DENSE_FLOPS ?= 4
+SPARE_REACH_MARGIN ?= 2
 SPARE_CELLS ?= SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AND2x2_ASAP7_75t_L \
   OR2x2_ASAP7_75t_L XOR2x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L \
   BUFx2_ASAP7_75t_L
 SPARE_TIE ?= TIELOx1_ASAP7_75t_L
-export SPARE_REACH SPARE_DENSE SPARE_CELLS SPARE_TIE
+export SPARE_REACH SPARE_DENSE SPARE_DENSE_FLOPS SPARE_REACH_MARGIN SPARE_CELLS SPARE_TIE
 
 # routing
 ROUTE_SEED ?= 1
@@ -167,7 +185,8 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 # floorplan: outline, rows, macros and taps
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(MEMORY_DIR)/release.txt \
     flow/read_design.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl flow/macros.tcl FORCE
-	$(call stamp,$(CORE_SITES) $(CORE_ROWS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CELL_AREA_GROWTH) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(TAP_DISTANCE))
+	$(call stamp,$(CORE_SITES) $(CORE_ROWS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CELL_AREA_GROWTH) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(TAP_DISTANCE) \
+	  $(MACRO_PLAN) $(LANE_CHANNEL) $(WEST_CHANNEL))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
 	$(call layout,floorplan,none,2_floorplan)
@@ -193,12 +212,22 @@ $(FLOW_DIR)/5_scan.stamp: $(FLOW_DIR)/4_pins.odb flow/read_design.tcl $(LAYOUT_H
 $(FLOW_DIR)/5_scan.odb: $(FLOW_DIR)/5_scan.stamp
 	$(call layout,scan_swap,4_pins,5_scan)
 
+# lane regions for global placement: each lane's group, by the placement
+# table's rule, and its region in front of its own table
+$(FLOW_DIR)/5_lanes.stamp: $(FLOW_DIR)/5_scan.odb scripts/lane_field.py scripts/floorplan_tables.py scripts/check_floorplan.py FORCE
+	$(call stamp,$(MACRO_HALO) $(LANE_CHANNEL) $(LANE_DEPTH) $(LANE_STRIP))
+
+$(FLOW_DIR)/5_lanes.tcl: $(FLOW_DIR)/5_lanes.stamp
+	@python3 scripts/lane_field.py --def $(FLOW_DIR)/5_scan.def --lef $(TECH_LEF) $(CELL_LEF) $(MEMORY_DIR)/*.lef \
+	  --halo $(MACRO_HALO) --channel $(LANE_CHANNEL) --depth $(LANE_DEPTH) --strip $(LANE_STRIP) --tcl $@
+
 # global placement
-$(FLOW_DIR)/6_place.stamp: $(FLOW_DIR)/5_scan.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/global_place.tcl FORCE
+$(FLOW_DIR)/6_place.stamp: $(FLOW_DIR)/5_scan.odb $(FLOW_DIR)/5_lanes.tcl flow/read_design.tcl $(LAYOUT_HOOKS) \
+    flow/global_place.tcl FORCE
 	$(call stamp,$(PLACE_DENSITY) $(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/6_place.stamp
-	$(call layout,global_place,5_scan,6_place)
+	$(call layout,global_place,5_scan,6_place,LANE_REGIONS=$(FLOW_DIR)/5_lanes.tcl)
 
 # scan chains by place
 $(FLOW_DIR)/7_stitch.stamp: $(FLOW_DIR)/6_place.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/scan_stitch.tcl FORCE
@@ -211,7 +240,7 @@ $(FLOW_DIR)/7_stitch_chains.txt: $(FLOW_DIR)/7_stitch.odb ;
 
 # spare cells, after the chains and ahead of legalization
 $(FLOW_DIR)/7_spares.stamp: $(FLOW_DIR)/7_stitch.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/spares.tcl FORCE
-	$(call stamp,$(SPARE_REACH) $(SPARE_DENSE) $(SPARE_CELLS) $(SPARE_TIE) $(MACRO_HALO))
+	$(call stamp,$(SPARE_REACH) $(SPARE_DENSE) $(SPARE_DENSE_FLOPS) $(SPARE_REACH_MARGIN) $(SPARE_CELLS) $(SPARE_TIE) $(MACRO_HALO))
 
 $(FLOW_DIR)/7_spares.odb: $(FLOW_DIR)/7_spares.stamp
 	$(call layout,spares,7_stitch,7_spares)
@@ -251,7 +280,7 @@ $(FLOW_DIR)/reports/floorplan_check.txt: $(FLOW_DIR)/8_detail.odb scripts/check_
 
 # clock tree, then setup repair at both corners
 $(FLOW_DIR)/9_cts.stamp: $(FLOW_DIR)/8_detail.odb $(FUNC_SDC) flow/read_design.tcl $(LAYOUT_HOOKS) flow/clock_tree.tcl FORCE
-	$(call stamp,$(DONT_USE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_TAP_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MEMORY_HOLD_TARGET) $(MEMORY_CLOCK_BUFFER) $(AXIL_GAP_LIMIT) $(AXIL_DELAY_BUFFERS) $(FAST_LIBERTY))
+	$(call stamp,$(DONT_USE) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_TAP_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MEMORY_HOLD_TARGET) $(MEMORY_CLOCK_BUFFER) $(MEMORY_CLOCK_REACH) $(AXIL_GAP_LIMIT) $(AXIL_DELAY_BUFFERS) $(FAST_LIBERTY))
 
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/9_cts.stamp
 	$(call layout,clock_tree,8_detail,9_cts,$(CORNERS))

@@ -66,41 +66,107 @@ proc height {name} {
   expr {[[[memory $name] getMaster] getHeight] / $dbu}
 }
 
-# north and south rows, west to east: the payload macro with its pins toward
-# the ingress, then pairs that face each other across a channel and stand
-# back to back with their neighbours; neighbours abut exactly, because a
-# sliver between their obstructions breaks the wide-metal spacing on M1 to M4
-proc place_row {names y toward_west toward_east} {
-  global core_left channel halo face_gap site_width
-  set x [expr {$core_left + $channel + $halo}]
-  set facing west
-  foreach name $names {
-    if {$facing eq "west"} {
-      lassign [put $name $x $y $toward_west] left bottom right top
-      set x $right
-      set facing east
-    } else {
-      lassign [put $name $x $y $toward_east] left bottom right top
-      set x [expr {ceil(($right + $face_gap) / $site_width) * $site_width}]
-      set facing west
+# a row of macros from x to the east; each entry is a name, the edge that
+# its pins face and the channel of rows in front of a pin edge that faces
+# another macro. Macros back to back abut exactly, because a sliver between
+# their obstructions breaks the wide-metal spacing on M1 to M4. The row ends
+# half a channel past the last pin edge that faces east
+proc place_row {entries x y row} {
+  global halo site_width
+  set facing_west [dict create north MX south R0]
+  set facing_east [dict create north R180 south MY]
+  set previous ""
+  foreach {name face channel} $entries {
+    if {($face eq "west" && $previous ne "") || ($face eq "east" && $previous eq "east")} {
+      set x [expr {ceil(($x + 2 * $halo + $channel) / $site_width) * $site_width}]
     }
+    if {$face eq "west"} {
+      lassign [put $name $x $y [dict get $facing_west $row]] left bottom right top
+    } else {
+      lassign [put $name $x $y [dict get $facing_east $row]] left bottom right top
+    }
+    set x $right
+    set previous $face
   }
-  return $x
+  if {$previous eq "east"} {
+    return [expr {$x + $halo + $channel / 2}]
+  }
+  return [expr {$x + $halo}]
 }
 
-set north_lanes [expr {($lanes + 1) / 2}]
-set north {u_payload.u_bank0.u_ram u_interleaver.u_bank0_lo.u_ram u_interleaver.u_bank0_hi.u_ram}
-set south {u_payload.u_bank1.u_ram u_interleaver.u_bank1_lo.u_ram u_interleaver.u_bank1_hi.u_ram}
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  if {$lane < $north_lanes} {
-    lappend north "u_solver.g_lane\[$lane\].u_lane.u_table.u_ram"
-  } else {
-    lappend south "u_solver.g_lane\[$lane\].u_lane.u_table.u_ram"
+# a column of three macros, stacked two M4 tracks apart so that their
+# obstructions and the wire to a pin at a lower edge keep the wide-metal
+# spacing on M4, centred on the core's height
+proc place_column {names x orientation} {
+  global core_bottom core_top row_height
+  set stack_gap 0.096
+  set height [height [lindex $names 0]]
+  set y [expr {$core_bottom + round(($core_top - $core_bottom - 3 * $height) / 2 / $row_height) * $row_height}]
+  foreach name $names {
+    set y [expr {[lindex [put $name $x $y $orientation] 3] + $stack_gap}]
   }
 }
+
+# lanes by their tables' order in each row, west to east, so that the lanes of
+# a first-level pair of the reduction tree face each other across one channel,
+# and lanes 4 and 5 stand at the east end of the field across the band
+set lane_channel [expr {ceil($::env(LANE_CHANNEL) / $site_width) * $site_width}]
+set north_lanes {0 1 2 3 4}
+set south_lanes {8 9 6 7 5}
+if {$lanes != 10} {
+  error "the macro plan is drawn for 10 lanes, the netlist has $lanes"
+}
+proc table {lane} {
+  return "u_solver.g_lane\[$lane\].u_lane.u_table.u_ram"
+}
 set memory_height [height u_payload.u_bank0.u_ram]
-set north_end [place_row $north [expr {$core_top - $memory_height}] MX R180]
-set south_end [place_row $south $core_bottom R0 MY]
+set memory_width [width u_payload.u_bank0.u_ram]
+
+switch $::env(MACRO_PLAN) {
+  columns {
+    # payload and interleaver in two columns of three at the west edge, face to
+    # face across the encoders' channel; the payload banks stand at the middle
+    # of the columns, beside the west pins and the ingress
+    set west_channel [expr {ceil($::env(WEST_CHANNEL) / $site_width) * $site_width}]
+    place_column {u_interleaver.u_bank0_lo.u_ram u_payload.u_bank0.u_ram u_interleaver.u_bank0_hi.u_ram} \
+      $core_left MY
+    set inner [expr {ceil(($core_left + $memory_width + 2 * $halo + $west_channel) / $site_width) * $site_width}]
+    place_column {u_interleaver.u_bank1_lo.u_ram u_payload.u_bank1.u_ram u_interleaver.u_bank1_hi.u_ram} \
+      $inner R0
+    set field_west [expr {$inner + $memory_width}]
+
+    # the tables from the columns' back edge, in pairs across the lane channel
+    set north {}
+    set south {}
+    foreach lane $north_lanes face {east west east west east} {
+      lappend north [table $lane] $face $lane_channel
+    }
+    foreach lane $south_lanes face {east west east west east} {
+      lappend south [table $lane] $face $lane_channel
+    }
+  }
+  rows {
+    # payload at the west edge facing the first interleaver bank across the
+    # ingress channel; the second bank faces the first table
+    set north [list u_payload.u_bank0.u_ram east $channel u_interleaver.u_bank0_lo.u_ram west $channel \
+      u_interleaver.u_bank0_hi.u_ram east $channel]
+    set south [list u_payload.u_bank1.u_ram east $channel u_interleaver.u_bank1_lo.u_ram west $channel \
+      u_interleaver.u_bank1_hi.u_ram east $channel]
+    foreach lane [linsert [lrange $north_lanes 0 3] 0 [lindex $north_lanes 4]] face {west east west east west} {
+      lappend north [table $lane] $face $lane_channel
+    }
+    foreach lane [linsert [lrange $south_lanes 0 3] 0 [lindex $south_lanes 4]] face {west east west east west} {
+      lappend south [table $lane] $face $lane_channel
+    }
+    set field_west $core_left
+  }
+  default {
+    error "MACRO_PLAN is $::env(MACRO_PLAN), not columns or rows"
+  }
+}
+
+set north_end [place_row $north $field_west [expr {$core_top - $memory_height}] north]
+set south_end [place_row $south $field_west $core_bottom south]
 set row_end [expr {max($north_end, $south_end)}]
 
 # east zone: the tails in two columns of three, facing each other across the
@@ -110,8 +176,8 @@ set tail_height [height u_window.g_tail\[0\].u_tail.u_ram]
 set east_column [expr {$core_right - $tail_width}]
 set west_column [expr {floor(($east_column - $face_gap - $tail_width) / $site_width) * $site_width}]
 set column_bottom [expr {$core_bottom + round(($core_top - $core_bottom - 3 * $tail_height) / 2 / $row_height) * $row_height}]
-if {$west_column - $halo - $channel - $halo < $row_end} {
-  error [format "core too narrow: rows end at %.2f um, tails start at %.2f um" $row_end $west_column]
+if {$west_column - $halo - $channel < $row_end} {
+  error [format "core too narrow: the lane field ends at %.2f um, the tails start at %.2f um" $row_end $west_column]
 }
 
 # stacked macros stand two M4 tracks apart, so that their obstructions and
@@ -130,7 +196,7 @@ set band_bottom [expr {$core_bottom + $memory_height}]
 set band_top [expr {$core_top - $memory_height}]
 set subcarrier_width [width u_subcarrier.u_bank0.u_ram]
 set subcarrier_height [height u_subcarrier.u_bank0.u_ram]
-set x [expr {floor(($row_end - $face_gap - $subcarrier_width) / $site_width) * $site_width}]
+set x [expr {floor(($row_end - $halo - $subcarrier_width) / $site_width) * $site_width}]
 set y [expr {$band_bottom + round((($band_top - $band_bottom) / 2 - $subcarrier_height) / $row_height) * $row_height}]
 set y [expr {[lindex [put u_subcarrier.u_bank0.u_ram $x $y R0] 3] + $stack_gap}]
 put u_subcarrier.u_bank1.u_ram $x $y R0

@@ -93,7 +93,11 @@ for {set i 0} {$i < $columns} {incr i} {
 }
 
 # dense lattice: half the pitch over the middle 90% of each named unit's
-# flip-flops in x and y, grown by a quarter pitch, leaving out the base points
+# flip-flops in x and y, grown by a quarter pitch, leaving out the base
+# points; a dense point is kept only where SPARE_DENSE_FLOPS of the unit's
+# flip-flops lie within a quarter pitch of it, so that a unit spread thin
+# over the lane field, as the register block is, does not fill the field
+# with clusters for a stray flip-flop
 proc percentile {values fraction} {
   set values [lsort -real $values]
   return [lindex $values [expr {int(round($fraction * ([llength $values] - 1)))}]]
@@ -107,11 +111,15 @@ foreach inst [$block getInsts] {
 foreach unit $::env(SPARE_DENSE) {
   set xs {}
   set ys {}
+  set near {}
   foreach inst $flops {
     if {[string match "$unit.*" [$inst getName]]} {
       lassign [$inst getLocation] x y
-      lappend xs [expr {$x / $dbu}]
-      lappend ys [expr {$y / $dbu}]
+      set x [expr {$x / $dbu}]
+      set y [expr {$y / $dbu}]
+      lappend xs $x
+      lappend ys $y
+      dict incr near [list [expr {round(($x - $core_x0) / ($pitch_x / 2))}] [expr {round(($y - $core_y0) / ($pitch_y / 2))}]]
     }
   }
   if {[llength $xs] == 0} {
@@ -125,6 +133,9 @@ foreach unit $::env(SPARE_DENSE) {
   for {set i 0} {$i <= 2 * $columns} {incr i} {
     for {set j 0} {$j <= 2 * $rows} {incr j} {
       if {$i % 2 == 1 && $j % 2 == 1} {
+        continue
+      }
+      if {![dict exists $near [list $i $j]] || [dict get $near [list $i $j]] < $::env(SPARE_DENSE_FLOPS)} {
         continue
       }
       set x [expr {$core_x0 + $i * $pitch_x / 2}]
@@ -157,13 +168,41 @@ proc master {name} {
   return $found
 }
 
+# points that fall in a macro or its halo move to the nearest legal place,
+# which can leave a flip-flop beyond reach; each such flip-flop gets a
+# cluster of its own, SPARE_REACH_MARGIN inside the reach to allow for
+# legalization
+set places {}
+foreach point $points {
+  lassign $point kind tx ty
+  lappend places [list $kind $tx $ty {*}[nearest_legal $tx $ty]]
+}
+set limit [expr {$reach - $::env(SPARE_REACH_MARGIN)}]
+set covered 0
+foreach inst $flops {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] fx fy
+  set fx [expr {$fx / $dbu}]
+  set fy [expr {$fy / $dbu}]
+  set nearest 1e9
+  foreach place $places {
+    set nearest [expr {min($nearest, hypot($fx - [lindex $place 3], $fy - [lindex $place 4]))}]
+  }
+  if {$nearest > $limit} {
+    lappend places [list reach $fx $fy {*}[nearest_legal $fx $fy]]
+    incr covered
+  }
+}
+puts "spares: $covered clusters added where a flip-flop was beyond [format %.1f $limit] um of every cluster"
+
 set plan [open $::env(OUT)_plan.txt w]
 puts $plan "# cluster kind target_x target_y place_x place_y (um)"
 set index 0
 set area 0.0
-foreach point $points {
-  lassign $point kind tx ty
-  lassign [nearest_legal $tx $ty] x y
+foreach place $places {
+  lassign $place kind tx ty x y
   set cluster [format "spare_c%02d" $index]
   puts $plan [format "%s %s %.3f %.3f %.3f %.3f" $cluster $kind $tx $ty $x $y]
 

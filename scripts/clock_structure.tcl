@@ -221,6 +221,14 @@ foreach memory [$block getInsts] {
       }
     }
   }
+  # a far gate's feed has a second buffer halfway, behind the tapped one
+  if {$buffer ne "" && [string match memory_clock_repeater_* [$buffer getName]] && [[$buffer findITerm A] getNet] ne "NULL"} {
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+  }
   if {$buffer eq "" || [[$buffer findITerm A] getNet] eq "NULL"} {
     failure "$label: its gate has no feed buffer"
     continue

@@ -19,6 +19,13 @@ LABELS = {
     'resets': 'reset synchronizers',
 }
 
+# units that must stand in each zone of the core, west to east. The lane
+# field also holds the lanes
+WEST_UNITS = ['u_ingress', 'u_payload', 'u_rs_encoder', 'u_conv_encoder', 'u_interleaver', 'u_frame_ctrl', 'resets']
+FIELD_UNITS = ['u_solver.node', 'u_solver', 'u_subcarrier', 'u_regs', 'u_mapper']
+EAST_UNITS = ['u_ifft', 'u_window', 'u_egress']
+ROW_HEIGHT = 0.27
+
 # memories in the order of the data flow
 MEMORY_ORDER = ['u_payload', 'u_interleaver', 'u_subcarrier', 'u_solver', 'u_window']
 
@@ -62,7 +69,7 @@ def class_of(name, master, lef):
         return 'taps and end caps'
     if name.startswith('spare_'):
         return 'spare cells'
-    if re.match(r'(clkbuf_|memory_clock_buffer_|axil_clock_delay_)', name):
+    if re.match(r'(clkbuf_|memory_clock_(buffer|repeater)_|axil_clock_delay_)', name):
         return 'clock tree'
     if re.match(r'hold\d+$', name):
         return 'hold buffers'
@@ -70,7 +77,7 @@ def class_of(name, master, lef):
 
 
 class Layout:
-    def __init__(self, def_path, lef_paths):
+    def __init__(self, def_path, lef_paths, unplaced=False):
         with open(def_path, 'rb') as def_file:
             text = def_file.read()
         self.checksum = hashlib.sha256(text).hexdigest()
@@ -80,18 +87,21 @@ class Layout:
         self.masters = read_lef(lef_paths)
         try:
             self.die, self.rows, self.components, self.pins, self.nets, _ = read_def(def_path)
-        except (AttributeError, ValueError):
-            raise LayoutError('FAIL %s is not a DEF that the floorplan check can read' % def_path)
+        except (AttributeError, IndexError, ValueError) as error:
+            reason = str(error)
+            if def_path not in reason:
+                reason = '%s is not a DEF that the check can read (%s)' % (def_path, reason)
+            raise LayoutError('FAIL ' + reason)
         if not self.rows:
             raise LayoutError('FAIL %s has no rows' % def_path)
         self.core = (min(r[0] for r in self.rows), min(r[1] for r in self.rows),
-                     max(r[2] for r in self.rows), max(r[1] for r in self.rows) + 0.27)
+                     max(r[2] for r in self.rows), max(r[1] for r in self.rows) + ROW_HEIGHT)
         missing = sorted({master for master, _ in self.components.values() if master not in self.masters})
         if missing:
             raise LayoutError('FAIL no LEF for %d masters, such as %s' % (len(missing), missing[0]))
-        unplaced = [name for name, (_, location) in self.components.items() if location is None]
-        if unplaced:
-            raise LayoutError('FAIL %d components are not placed, such as %s' % (len(unplaced), unplaced[0]))
+        loose = [name for name, (_, location) in self.components.items() if location is None]
+        if loose and not unplaced:
+            raise LayoutError('FAIL %d components are not placed, such as %s' % (len(loose), loose[0]))
         self.assign()
 
     def size(self, name):
@@ -195,16 +205,27 @@ def statistics(layout, names):
     return {'cells': len(names), 'area': area, 'box': (x0, y0, x1, y1), 'centre': (cx, cy), 'rms': rms}
 
 
+# a cell may hold several lines; the rows they add leave the first column
+# blank, which marks them as continuation lines
 def rst_table(header, rows):
     columns = len(header[0])
-    widths = [max(len(line[i]) for line in header + rows) for i in range(columns)]
+    widths = [max(len(text) for line in header + rows for text in line[i].split('\n')) for i in range(columns)]
+
+    def lines(line):
+        cells = [cell.split('\n') for cell in line]
+        depth = max(len(cell) for cell in cells)
+        return ['  '.join((cell[k] if k < len(cell) else '').ljust(width) for cell, width in zip(cells, widths)).rstrip()
+                for k in range(depth)]
+
     rule = '  '.join('=' * width for width in widths)
-    lines = [rule]
-    lines += ['  '.join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in header]
-    lines.append(rule)
-    lines += ['  '.join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in rows]
-    lines.append(rule)
-    return lines
+    result = [rule]
+    for line in header:
+        result += lines(line)
+    result.append(rule)
+    for line in rows:
+        result += lines(line)
+    result.append(rule)
+    return result
 
 
 def label(unit):
@@ -269,7 +290,7 @@ def at_pins(layout, memory, flops, halo, channel):
     return near
 
 
-def macros_table(layout, halo, channel):
+def macros_table(layout, halo, channel, lane_channel):
     def order(name):
         unit = unit_of(name).split('.')[0]
         numbers = [int(number) for number in re.findall(r'\d+', plain(name))]
@@ -287,11 +308,62 @@ def macros_table(layout, halo, channel):
     for name in memories:
         master, (x, y, orientation) = layout.components[name]
         wrapper = plain(name)[:-len('.u_ram')]
-        near = at_pins(layout, name, flops[wrapper], halo, channel)
+        near = at_pins(layout, name, flops[wrapper], halo, lane_channel if 'g_lane[' in wrapper else channel)
         rows.append(['``%s``' % wrapper, master.split('_')[-1], '(%.3f, %.3f)' % (x, y),
                      '%s (%s)' % (ORIENTATIONS.get(orientation, orientation), orientation), pins_face(layout, name),
                      '%d of %d' % (near, len(flops[wrapper]))])
     return rows, header
+
+
+# the core split by x at the west edge of the westmost table and the east
+# edge of the easternmost lane region. A table at the west end that faces
+# west brings its region's channel into the field. Each zone's rows are set
+# against the cell area of the units that must stand in it
+def zones_table(layout, lane_regions, density):
+    from lane_field import table_of
+
+    region_boxes = [box for boxes in lane_regions.values() for box in boxes]
+    field_west = min([layout.box(table_of(layout, lane))[0] for lane in layout.lanes] + [box[0] for box in region_boxes])
+    field_east = max(box[2] for box in region_boxes)
+    lanes = 'lanes %s to %s (``u_solver.g_lane[*]``)' % tuple(re.search(r'\d+', lane).group(0)
+                                                            for lane in (layout.lanes[0], layout.lanes[-1]))
+    zones = [('west', layout.core[0], field_west, WEST_UNITS, []),
+             ('lane field', field_west, field_east, FIELD_UNITS + layout.lanes, [lanes]),
+             ('east', field_east, layout.core[2], EAST_UNITS, [])]
+
+    owned = collections.Counter()
+    placed = collections.Counter()
+    for name, row in layout.row.items():
+        if row in ('macro', 'fill'):
+            continue
+        box = layout.box(name)
+        area = (box[2] - box[0]) * (box[3] - box[1])
+        owned[row] += area
+        centre = (box[0] + box[2]) / 2
+        placed[0 if centre < field_west else 1 if centre < field_east else 2] += area
+
+    header = [['Zone', 'x (um)', 'Rows', 'Unit cell', 'Rows needed', 'Placed cell', 'Placed', 'Units that must stand there'],
+              ['', '', '(um2)', 'area (um2)', 'at %.2f (um2)' % density, 'area (um2)', 'over rows', '']]
+    rows = []
+    for index, (zone, west, east, units, named) in enumerate(zones):
+        row_area = sum(max(0.0, min(row[2], east) - max(row[0], west)) * ROW_HEIGHT for row in layout.rows)
+        unit_area = sum(owned[unit] for unit in units)
+        names = named + [label(unit) for unit in units if not unit.startswith('u_solver.g_lane[')]
+        rows.append([zone, '%.1f to %.1f' % (west, east), '{:,.0f}'.format(row_area), '{:,.0f}'.format(unit_area),
+                     '{:,.0f}'.format(unit_area / density), '{:,.0f}'.format(placed[index]),
+                     '%.1f%%' % (100 * placed[index] / row_area), wrap(names, 44)])
+    return rows, header
+
+
+def wrap(items, width):
+    lines = ['']
+    for index, item in enumerate(items):
+        text = item + (',' if index < len(items) - 1 else '')
+        if lines[-1] and len(lines[-1]) + 1 + len(text) > width:
+            lines.append(text)
+        else:
+            lines[-1] = (lines[-1] + ' ' + text).strip()
+    return '\n'.join(lines)
 
 
 def pins_table(layout):
@@ -343,18 +415,42 @@ def main():
     parser.add_argument('--units')
     parser.add_argument('--macros')
     parser.add_argument('--pins')
+    parser.add_argument('--lanes')
+    parser.add_argument('--zones')
     parser.add_argument('--halo', type=float, default=2.0)
     parser.add_argument('--channel', type=float, default=14.0)
+    parser.add_argument('--lane-channel', type=float)
+    parser.add_argument('--lane-depth', type=float)
+    parser.add_argument('--lane-strip', type=float)
+    parser.add_argument('--density', type=float, help='the placement density of the zone budget')
     arguments = parser.parse_args()
 
+    lane_settings = [arguments.lane_channel, arguments.lane_depth, arguments.lane_strip]
+    if arguments.macros and arguments.lane_channel is None:
+        print('FAIL floorplan tables: the macros table needs --lane-channel')
+        return 1
+    if (arguments.lanes or arguments.zones) and None in lane_settings:
+        print('FAIL floorplan tables: the lanes and zones tables need --lane-channel, --lane-depth and --lane-strip')
+        return 1
+    if arguments.zones and not arguments.density:
+        print('FAIL floorplan tables: the zones table needs --density')
+        return 1
+
     try:
+        from lane_field import figures, lanes_table, regions
+
         layout = Layout(arguments.def_path, arguments.lef)
         layout.check_units()
+        lane_regions = {}
+        if arguments.lanes or arguments.zones:
+            lane_regions = regions(layout, arguments.halo, *lane_settings)
         tables = [(path, build()) for path, build in [
             (arguments.units, lambda: units_table(layout)),
-            (arguments.macros, lambda: macros_table(layout, arguments.halo, arguments.channel)),
-            (arguments.pins, lambda: pins_table(layout))] if path]
-    except OSError as error:
+            (arguments.macros, lambda: macros_table(layout, arguments.halo, arguments.channel, arguments.lane_channel)),
+            (arguments.pins, lambda: pins_table(layout)),
+            (arguments.lanes, lambda: lanes_table(layout, figures(layout, lane_regions))),
+            (arguments.zones, lambda: zones_table(layout, lane_regions, arguments.density))] if path]
+    except (OSError, ValueError) as error:
         print('FAIL floorplan tables: %s' % error)
         return 1
     except LayoutError as error:
@@ -370,5 +466,8 @@ def main():
     return 0
 
 
+# lane_field imports this module by name: give it the running copy, so that
+# both raise the same LayoutError
 if __name__ == '__main__':
+    sys.modules.setdefault('floorplan_tables', sys.modules['__main__'])
     sys.exit(main())
