@@ -144,17 +144,18 @@ bench:
 # late-synchronizer model, the handshake mutants and the mutant proof. The
 # layout track: the layout at full size through detailed routing with the
 # floorplan and scan check, early sign-off, equivalence of the synthesized
-# and routed netlists to the RTL, the macro clock check, the spare check, the
-# scan shift through every chain, the final DEF against release 1.5's
-# checksum and the specification's floorplan tables and figure against that
-# DEF. Release 1.4's rebuild takes 13 minutes and runs outside CI.
+# and routed netlists to the RTL, each lane against its own table's region,
+# the macro clock check, the spare check, the scan shift through every
+# chain, the final DEF against release 1.5's checksum and the
+# specification's floorplan tables and figure against that DEF. Release
+# 1.4's rebuild takes 13 minutes and runs outside CI.
 # The layout keeps sign-off's thread count, so that it repeats exactly
 CI_LOGS := build/ci
 CI_LAYOUT_THREADS := 4
 CI_VERIFY_THREADS := 8
 CI_VERIFY_STEPS := bench unit bench-starts bench-late handshake-mutants mutant-proof
-CI_LAYOUT_STEPS := route placed-reports floorplan-check early synth-equivalence final-equivalence macro-clocks \
-  spare-check scan-shift release-1.5 floorplan-doc
+CI_LAYOUT_STEPS := route placed-reports floorplan-check early synth-equivalence final-equivalence lane-check \
+  macro-clocks spare-check scan-shift release-1.5 floorplan-doc
 
 ci: $(GATE_MODEL)
 	@rm -rf $(CI_LOGS)

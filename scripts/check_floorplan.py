@@ -57,24 +57,45 @@ def read_lef(paths):
     return masters
 
 
+class DefError(ValueError):
+    pass
+
+
 def statements(text):
     return [s.strip() for s in text.split(';') if s.strip()]
+
+
+def statement_name(path, section, statement):
+    match = re.match(r'-\s+(\S+)', statement)
+    if not match:
+        raise DefError('%s: unreadable statement in %s: %s' % (path, section, statement[:60]))
+    return match.group(1)
 
 
 def read_def(path):
     with open(path) as def_file:
         text = def_file.read()
-    units = float(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
-    die = [float(v) / units for v in re.search(r'DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)', text).groups()]
+    units = re.search(r'^\s*UNITS DISTANCE MICRONS (\d+)', text, re.M)
+    area = re.search(r'^\s*DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)', text, re.M)
+    if not units or not area:
+        raise DefError('%s has no %s statement' % (path, 'UNITS' if not units else 'DIEAREA'))
+    units = float(units.group(1))
+    die = [float(v) / units for v in area.groups()]
 
     rows = []
     for match in re.finditer(r'^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)', text, re.M):
         x, y, count, _, step, _ = match.groups()
         rows.append((float(x) / units, float(y) / units, (float(x) + int(count) * float(step)) / units))
+    if not rows:
+        raise DefError('%s has no ROW statements' % path)
 
+    # a section that is missing or cut short fails, so that a truncated DEF
+    # is never judged as an empty one
     def section(name):
         match = re.search(r'^%s \d+ ;(.*?)^END %s' % (name, name), text, re.M | re.S)
-        return statements(match.group(1)) if match else []
+        if not match:
+            raise DefError('%s has no whole %s section' % (path, name))
+        return statements(match.group(1))
 
     components = {}
     for statement in section('COMPONENTS'):
@@ -90,7 +111,7 @@ def read_def(path):
 
     pins = {}
     for statement in section('PINS'):
-        name = re.match(r'-\s+(\S+)', statement).group(1)
+        name = statement_name(path, 'PINS', statement)
         layer = re.search(r'\+ LAYER (\S+)', statement)
         placed = re.search(r'\+ (PLACED|FIXED|FIRM) \( (\S+) (\S+) \)', statement)
         use = re.search(r'\+ USE (\S+)', statement)
@@ -105,7 +126,7 @@ def read_def(path):
     nets = {}
     wires = collections.Counter()
     for statement in section('NETS'):
-        name = re.match(r'-\s+(\S+)', statement).group(1)
+        name = statement_name(path, 'NETS', statement)
         nets[name] = re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', statement.split('+')[0])
         for layer in re.findall(r'(?:ROUTED|NEW) (M\d+)', statement):
             wires[layer] += 1
@@ -134,6 +155,33 @@ def settings(path):
     return values
 
 
+# each lane's centre near its own table's pin edge and its cell area in its
+# own region, with the groups and regions that the flow placed them by
+def check_lanes(arguments, check):
+    from floorplan_tables import Layout, LayoutError
+    from lane_field import figures, judge, regions
+
+    settings = [arguments.lane_channel, arguments.lane_depth, arguments.lane_strip, arguments.lane_distance,
+                arguments.lane_share]
+    if not check.expect(None not in settings, 'lane check: --final needs --lane-channel, --lane-depth, --lane-strip, '
+                        '--lane-distance and --lane-share'):
+        return
+    try:
+        layout = Layout(arguments.def_path, arguments.lef)
+        lanes = figures(layout, regions(layout, arguments.halo, *settings[:3]))
+    except (OSError, ValueError, LayoutError) as error:
+        check.expect(False, 'lane check: %s' % str(error).replace('FAIL ', '', 1))
+        return
+    if not check.expect(lanes, 'lane check: no lane in the layout'):
+        return
+    distances = [lane['distance'] for lane in lanes.values()]
+    shares = [lane['share'] for lane in lanes.values()]
+    print('lanes: %d, centres %.1f to %.1f um from their tables\' pin edges, %.1f%% to %.1f%% of cell area in their regions'
+          % (len(lanes), min(distances), max(distances), 100 * min(shares), 100 * max(shares)))
+    for text in judge(layout, lanes, arguments.lane_distance, arguments.lane_share):
+        check.expect(False, text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='def_path', required=True)
@@ -145,10 +193,21 @@ def main():
     parser.add_argument('--channel', type=float, default=14.0)
     parser.add_argument('--final', action='store_true')
     parser.add_argument('--slvt', type=float, default=0.25)
+    parser.add_argument('--lane-channel', type=float, help='um')
+    parser.add_argument('--lane-depth', type=float, help='um')
+    parser.add_argument('--lane-strip', type=float, help='um')
+    parser.add_argument('--lane-distance', type=float, help='the farthest a lane\'s centre may stand from its table, um')
+    parser.add_argument('--lane-share', type=float, help='the least share of a lane\'s cell area in its region')
     arguments = parser.parse_args()
 
-    masters = read_lef(arguments.lef)
-    die, rows, components, pins, nets, wires = read_def(arguments.def_path)
+    try:
+        masters = read_lef(arguments.lef)
+        die, rows, components, pins, nets, wires = read_def(arguments.def_path)
+        values = settings(arguments.settings)
+    except (OSError, ValueError, IndexError) as error:
+        print('FAIL floorplan check: %s' % error)
+        print('floorplan check: FAIL, unreadable layout')
+        return 1
     check = Check()
     epsilon = 0.01
 
@@ -225,14 +284,24 @@ def main():
                        else abs(r[0] - (edge + arguments.halo)) < 0.2)]
         check.expect(facing, 'macro %s has its pins (%s) toward no rows' % (name, 'west' if pins_west else 'east'))
 
+    # a gap counts only between macros that face each other along the other
+    # axis; macros apart on both axes, or meeting at a corner, are diagonal
+    # neighbours with nothing between them to judge
     names = sorted(boxes)
     for i, first in enumerate(names):
         for second in names[i + 1:]:
             a, b = boxes[first], boxes[second]
-            gap_x = max(a[0] - b[2], b[0] - a[2])
-            gap_y = max(a[1] - b[3], b[1] - a[3])
-            gap = max(gap_x, gap_y)
-            check.expect(gap > -epsilon, 'macros %s and %s overlap' % (first, second))
+            overlap_x = min(a[2], b[2]) - max(a[0], b[0])
+            overlap_y = min(a[3], b[3]) - max(a[1], b[1])
+            if overlap_x > epsilon and overlap_y > epsilon:
+                check.expect(False, 'macros %s and %s overlap' % (first, second))
+                continue
+            if overlap_y > epsilon:
+                gap = max(a[0] - b[2], b[0] - a[2])
+            elif overlap_x > epsilon:
+                gap = max(a[1] - b[3], b[1] - a[3])
+            else:
+                continue
             check.expect(gap < 0.1 or gap >= 2 * arguments.halo + arguments.channel - epsilon,
                          'macros %s and %s %.2f um apart: neither abutting nor a channel' % (first, second, gap))
 
@@ -245,6 +314,10 @@ def main():
 
     short = [r for r in rows if r[2] - r[0] < arguments.channel - epsilon]
     check.expect(not short, '%d row pieces shorter than %.0f um, such as %s' % (len(short), arguments.channel, short[:1]))
+
+    # lanes, on the final layout only, where the targets are set
+    if arguments.final:
+        check_lanes(arguments, check)
 
     # pins by edge and layer
     for name, pin in pins.items():
@@ -266,7 +339,6 @@ def main():
             check.expect(False, 'pin %s has no edge' % name)
 
     # routing layers, in the flow's settings and in any wires
-    values = settings(arguments.settings)
     for key in ('SIGNAL_LAYERS', 'CLOCK_LAYERS'):
         top = values.get(key, '').split('-')[-1]
         check.expect(top.startswith('M') and layer_number(top) <= SIGNAL_TOP, '%s reaches %s' % (key, top))

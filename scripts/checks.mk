@@ -139,16 +139,48 @@ $(CHECK_WORK)/clock_skew_%.txt: $(CHECK_TIMING_INPUTS) $(CHECK_SDC_func) scripts
 
 CLOCK_SKEW_PARTS = $(foreach corner,$(CHECK_CORNERS),$(CHECK_WORK)/clock_skew_$(corner).txt)
 
-$(CHECK_REPORTS)/final_layout.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) scripts/check_floorplan.py $(CLOCK_SKEW_PARTS)
+# each lane's centre at most LANE_DISTANCE_LIMIT um from the midpoint of its
+# own table's pin edge, and at least LANE_SHARE_LIMIT of its cell area in its
+# own region, so that a table's read data and address stay off the band
+LANE_DISTANCE_LIMIT ?= 30
+LANE_SHARE_LIMIT ?= 0.9
+LANE_SETTINGS = --halo $(MACRO_HALO) --lane-channel $(LANE_CHANNEL) --lane-depth $(LANE_DEPTH) --lane-strip $(LANE_STRIP)
+CHECK_LANE_SETTINGS = $(CHECK_DIR)/lane_settings.txt
+
+$(CHECK_LANE_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo '$(LANE_SETTINGS) $(LANE_DISTANCE_LIMIT) $(LANE_SHARE_LIMIT)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+LANE_SCRIPTS = scripts/check_floorplan.py scripts/floorplan_tables.py scripts/lane_field.py
+
+$(CHECK_REPORTS)/final_layout.txt: $(CHECK_DATABASE) $(CHECK_SETTINGS) $(CHECK_LANE_SETTINGS) $(LANE_SCRIPTS) \
+    $(CLOCK_SKEW_PARTS)
 	@echo "layout: $(CHECK_STAGE)"
 	@mkdir -p $(@D)
-	@python3 scripts/check_floorplan.py --def $(CHECK_FLOW)/$(CHECK_STAGE).def --final \
+	@python3 scripts/check_floorplan.py --def $(CHECK_FLOW)/$(CHECK_STAGE).def --final $(LANE_SETTINGS) \
+	  --lane-distance $(LANE_DISTANCE_LIMIT) --lane-share $(LANE_SHARE_LIMIT) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MEMORY_DIR)/*.lef > $@.new; \
 	  status=$$?; cat $(CLOCK_SKEW_PARTS) >> $@.new; \
 	  echo "final layout $(CHECK_STAGE): $$([ $$status -eq 0 ] \
 	    && [ $$(grep -l '^clock skew .*: PASS, 0 failures$$' $(CLOCK_SKEW_PARTS) | wc -l) -eq $(words $(CLOCK_SKEW_PARTS)) ] \
 	    && echo PASS || echo FAIL)" >> $@.new
 	@mv $@.new $@
+
+# the lanes alone, with their table, for the layout track
+$(CHECK_REPORTS)/lane_check.txt: $(CHECK_DATABASE) $(CHECK_LANE_SETTINGS) $(LANE_SCRIPTS)
+	@echo "lane check: $(CHECK_STAGE)"
+	@mkdir -p $(@D)
+	@python3 scripts/lane_field.py --def $(CHECK_FLOW)/$(CHECK_STAGE).def --halo $(MACRO_HALO) --channel $(LANE_CHANNEL) \
+	  --depth $(LANE_DEPTH) --strip $(LANE_STRIP) --max-distance $(LANE_DISTANCE_LIMIT) --min-share $(LANE_SHARE_LIMIT) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MEMORY_DIR)/*.lef > $@.new; \
+	  status=$$?; echo "lane check $(CHECK_STAGE): $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $@.new
+	@mv $@.new $@
+
+.PHONY: lane-check
+lane-check: $(CHECK_REPORTS)/lane_check.txt
+	@cat $<
+	@tail -1 $< | grep -q ': PASS$$'
 
 # the clock structure of the final layout, for the specification: sinks,
 # tree cells, levels, slew by pin class, wire by layer and each memory's tap,

@@ -5,6 +5,7 @@ import re
 import sys
 
 from floorplan_tables import INTERFACES, Layout, LayoutError, pins_face, plain
+from lane_field import regions
 
 COLOURS = {
     'u_ingress': '#d62728', 'u_payload': '#ff9896', 'u_rs_encoder': '#8c564b', 'u_conv_encoder': '#c49c94',
@@ -21,6 +22,7 @@ NAMES = {
     'u_egress': 'egress', 'u_regs': 'regs', 'u_frame_ctrl': 'frame ctrl', 'resets': 'resets',
 }
 PIN_COLOUR = '#303030'
+LABEL_SIZE = 11
 
 
 def colour(unit):
@@ -116,19 +118,65 @@ def unit_regions(layout, drawing, size, least):
     return owner
 
 
-# a unit's name stands on its own colour, at the bin nearest the mean of its bins
+# a unit's name stands on its own colour, at the bin nearest the mean of its
+# bins where it covers no name already written
 def unit_labels(layout, drawing, owner, size):
     bins = collections.defaultdict(list)
     for key, unit in owner.items():
         bins[unit].append(key)
+    written = []
     for unit in layout.order():
         keys = bins.get(unit)
         if not keys:
             continue
         mean = (sum(k[0] for k in keys) / len(keys), sum(k[1] for k in keys) / len(keys))
-        key = min(keys, key=lambda k: (k[0] - mean[0]) ** 2 + (k[1] - mean[1]) ** 2)
-        drawing.text(layout.core[0] + (key[0] + 0.5) * size, layout.core[1] + (key[1] + 0.5) * size, name(unit), 11,
+        keys = sorted(keys, key=lambda k: (k[0] - mean[0]) ** 2 + (k[1] - mean[1]) ** 2)
+        half = (len(name(unit)) * 0.33 * LABEL_SIZE / drawing.scale, 0.65 * LABEL_SIZE / drawing.scale)
+        for key in keys + keys[:1]:
+            x = layout.core[0] + (key[0] + 0.5) * size
+            y = layout.core[1] + (key[1] + 0.5) * size
+            box = (x - half[0], y - half[1], x + half[0], y + half[1])
+            if not any(box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+                       for other in written):
+                break
+        written.append(box)
+        drawing.text(x, y, name(unit), LABEL_SIZE,
                      'font-weight="bold" fill="black" stroke="white" stroke-width="3" paint-order="stroke"')
+
+
+# each lane's region as the outline of the union of its boxes
+def lane_outlines(drawing, lane_regions):
+    for boxes in lane_regions.values():
+        xs = sorted({box[0] for box in boxes} | {box[2] for box in boxes})
+        ys = sorted({box[1] for box in boxes} | {box[3] for box in boxes})
+
+        def covered(i, j):
+            if not (0 <= i < len(xs) - 1 and 0 <= j < len(ys) - 1):
+                return False
+            x, y = (xs[i] + xs[i + 1]) / 2, (ys[j] + ys[j + 1]) / 2
+            return any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes)
+
+        edges = []
+        for i in range(len(xs)):
+            start = None
+            for j in range(len(ys)):
+                border = j < len(ys) - 1 and covered(i - 1, j) != covered(i, j)
+                if border and start is None:
+                    start = j
+                elif not border and start is not None:
+                    edges.append((xs[i], ys[start], xs[i], ys[j]))
+                    start = None
+        for j in range(len(ys)):
+            start = None
+            for i in range(len(xs)):
+                border = i < len(xs) - 1 and covered(i, j - 1) != covered(i, j)
+                if border and start is None:
+                    start = i
+                elif not border and start is not None:
+                    edges.append((xs[start], ys[j], xs[i], ys[j]))
+                    start = None
+        for edge in edges:
+            drawing.line(*edge, 'stroke="black" stroke-width="1.5" stroke-dasharray="6 4"')
 
 
 def memories(layout, drawing):
@@ -181,12 +229,17 @@ def main():
     parser.add_argument('--scale', type=float, default=4.0, help='pixels a um')
     parser.add_argument('--bin', type=float, default=2.0, help='um')
     parser.add_argument('--least', type=float, default=0.15, help='cell area a bin needs for a colour')
+    parser.add_argument('--halo', type=float, default=2.0)
+    parser.add_argument('--lane-channel', type=float, required=True)
+    parser.add_argument('--lane-depth', type=float, required=True)
+    parser.add_argument('--lane-strip', type=float, required=True)
     arguments = parser.parse_args()
 
     try:
         layout = Layout(arguments.def_path, arguments.lef)
         layout.check_units()
-    except OSError as error:
+        lane_regions = regions(layout, arguments.halo, arguments.lane_channel, arguments.lane_depth, arguments.lane_strip)
+    except (OSError, ValueError) as error:
         print('FAIL floorplan figure: %s' % error)
         return 1
     except LayoutError as error:
@@ -201,6 +254,7 @@ def main():
     owner = unit_regions(layout, drawing, arguments.bin, arguments.least)
     drawing.items.append('</g>')
     memories(layout, drawing)
+    lane_outlines(drawing, lane_regions)
     unit_labels(layout, drawing, owner, arguments.bin)
     pins(layout, drawing)
 
