@@ -59,10 +59,10 @@ WEST_CHANNEL ?= 18
 export CORE_SITES CORE_ROWS CORE_UTILIZATION CORE_ASPECT CELL_AREA_GROWTH CORE_MARGIN MACRO_HALO MACRO_CHANNEL TAP_DISTANCE \
   MACRO_PLAN LANE_CHANNEL WEST_CHANNEL
 
-# pins
-PIN_LAYERS_HORIZONTAL ?= M6
-PIN_LAYERS_VERTICAL ?= M5 M7
-export PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL
+# pins, each where release 1.4 placed it (scripts/pin_places.py wrote the
+# file from release 1.4's final DEF)
+PIN_PLACES ?= flow/pin_places.txt
+export PIN_PLACES
 
 # placement and repair; each lane's region reaches LANE_DEPTH into the band,
 # and LANE_STRIP of rows under the north edge stays free of them
@@ -199,8 +199,8 @@ $(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/3_grid.stamp
 	$(call layout,grid,2_floorplan,3_grid)
 
 # pins by edge
-$(FLOW_DIR)/4_pins.stamp: $(FLOW_DIR)/3_grid.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/pins.tcl FORCE
-	$(call stamp,$(PIN_LAYERS_HORIZONTAL) $(PIN_LAYERS_VERTICAL))
+$(FLOW_DIR)/4_pins.stamp: $(FLOW_DIR)/3_grid.odb flow/read_design.tcl $(LAYOUT_HOOKS) flow/pins.tcl $(PIN_PLACES) FORCE
+	$(call stamp)
 
 $(FLOW_DIR)/4_pins.odb: $(FLOW_DIR)/4_pins.stamp
 	$(call layout,pins,3_grid,4_pins)

@@ -1,31 +1,34 @@
 source flow/read_design.tcl
 
-proc port_names {patterns} {
-  lmap port [get_ports $patterns] { get_name $port }
-}
-
+# every signal pin stands where release 1.4 placed it, so that the hub's
+# abstract and its wiring to the block stay as they were; release 1.4 placed
+# each interface in the middle 40% of its edge (payload west, samples east,
+# registers north, test ports and the core clock south) by wire length
 set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set die_width [expr {[[$block getDieArea] xMax] / $dbu}]
-set die_height [expr {[[$block getDieArea] yMax] / $dbu}]
+set placed {}
+set places [open $::env(PIN_PLACES)]
+foreach line [split [read $places] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pin places: no port $name"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  dict set placed $name 1
+}
+close $places
 
-# payload and MAC clock on the west edge, beside the ingress in the central band
-set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {0.3 * $die_height}] [expr {0.7 * $die_height}]] \
-  -pin_names [port_names {mac_clk mac_rst_n s_axis_*}]
-
-# samples on the east edge, over the outer tail column
-set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {0.3 * $die_height}] [expr {0.7 * $die_height}]] \
-  -pin_names [port_names {m_axis_*}]
-
-# registers on the north edge, over the register block
-set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {0.3 * $die_width}] [expr {0.7 * $die_width}]] \
-  -pin_names [port_names {axil_clk axil_rst_n s_axil_* irq}]
-
-# test ports and the core clock on the south edge
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {0.3 * $die_width}] [expr {0.7 * $die_width}]] \
-  -pin_names [port_names {core_clk core_rst_n scan_* test_mode}]
-
-place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) -corner_avoidance 5
+foreach port [$block getBTerms] {
+  if {[[$port getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $placed [$port getName]]} {
+    error "pin places: port [$port getName] has no place"
+  }
+}
+puts "pins: [dict size $placed] placed as in release 1.4"
 
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
