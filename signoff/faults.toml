@@ -42,6 +42,14 @@ command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -
 says = "toward no rows"
 needs = ["build/flow/main/final.odb", "build/flow/main/final.def", "build/flow/main/7_stitch.odb", "build/flow/main/1_synth.v"]
 
+# lanes: lane 3's named cells moved out of their region
+[[fault]]
+name = "lane_outside_region"
+build = "make -f tests/cases/faults/faults.mk lane_outside_region"
+command = "make -o build/flow/main/final.stamp -o build/flow/main/7_stitch.odb -o build/flow/main/1_synth.v lane-check"
+says = "FAIL u_solver.g_lane[3]"
+needs = ["build/flow/main/final.odb", "build/flow/main/final.def", "build/flow/main/7_stitch.odb", "build/flow/main/1_synth.v"]
+
 # final layout: a core clock branch delayed by a delay cell
 [[fault]]
 name = "delayed_clock_branch"
