@@ -12,9 +12,13 @@ and hold recovery, with the released SRAM wrappers, clock tree, scan
 stitching and hold records, added P1 to P5. For release 1.4 a reading of
 the plan's section on solver steps by carrier pair, with the released
 specification, interface description, solver and register RTL, model and
-testbench, added S1 to S5. The plan and the specification
-carry every fix below. The last column names the test or run that covers the
-finding. What has been run so far is listed under Status.
+testbench, added S1 to S5. For release 1.5 a reading of the plan's section
+on the lane field sized to the solver, with the released specification
+(Floorplan, Clock structure, Lanes and schedule), its generated macro and
+unit tables, the solver's microarchitecture and the floorplan, pin, grid,
+spare, placement and tree scripts, added L1 to L5. The plan and the
+specification carry every fix below. The last column names the test or run
+that covers the finding. What has been run so far is listed under Status.
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +324,64 @@ finding. What has been run so far is listed under Status.
      - the ``backpressure`` run, which writes STEP and then SOLVER during
        traffic and checks the first symbol at each new setting, and the
        solver unit bench's settings changing from one symbol to the next
+   * - L1
+     - The plan sized the lane field for the solver alone, 7,494 / 0.72 =
+       10,400 um2 of rows. The subcarrier pair with its halos and cells,
+       the register block under the AXI4-Lite pins, which lie wholly over
+       the field, and the taps bring the need to about 11,300 um2. The east
+       zone alone could give about 2,980 um2 of it at 0.72, about 1,100
+       short, while the west zone had about 3,900 um2 to spare.
+     - serious
+     - The field is sized from a row budget by zone with these items
+       listed, and it grows both ways. The IFFT and window keep at least
+       about 5,000 um2 of rows.
+     - the zone table of the specification (Floorplan, Row budget), and the
+       first placement's lane distances and congestion map in record 018
+   * - L2
+     - At L = 10 a lane has about 814 flip-flops and 9 clock gates, about
+       300 um2 of lane 0's 666 um2. The rest, about 3,000 of its 3,850
+       cells, are gates named by number, which a query on the lane's name
+       does not find. As a fence they are pushed out, and 90% in the region
+       cannot be reached. As a guide 55% of the lane stays free.
+     - serious
+     - Each group is the lane's named cells and the numbered gates that
+       belong to it by the placement table's rule (the cells they drive,
+       or failing that the cells that drive them), built by the same code
+       as the table and the check.
+     - the lanes table's share of each lane in its region on the final
+       DEF, held by the floorplan check, seen failing on a lane placed
+       outside its region
+   * - L3
+     - Ten lane fences over the channels and most of the band, kept
+       through the flow, shut out the spare clusters, the clock tree (about
+       30 leaf buffers a lane, the memory feed buffers, the ``axil_clk``
+       delay chain), the hold buffers and the AXI4-Lite port registers. A
+       read-data register at the die end of lane 1's channel would be about
+       65 um from free rows against the spares' 20 um reach, and leaf nets
+       would reach 40 to 60 um into the fences.
+     - serious
+     - The regions hold global placement only and are removed before scan
+       stitching, the spares, the tree, repair and the hold buffers. Each
+       lane's share is measured on the final DEF, and a strip of rows stays
+       free under the AXI4-Lite pins.
+     - the spare check (reach at most 20 um), the clock-path slew and skew
+       checks and the floorplan check on the final layout
+   * - L4
+     - The 1.4 rows with lane regions alone put 7,494 um2 of solver in
+       about 7,200 um2 of rows, a density of 1.04, and 1.16 for the lanes
+       once the reduction tree, update, subcarrier pair and register block
+       take their share of the field.
+     - minor
+     - That candidate is dropped.
+     - the row budget by zone (L1)
+   * - L5
+     - Power was held to exactly 1.4's 142.72 mW, while the tree, the hold
+       buffers and the spare grid are all built again, where every other
+       target keeps a margin over its 1.4 figure.
+     - minor
+     - Power at most 144 mW at TT on the same workload, with the change by
+       class explained in the run record.
+     - sign-off's power on the locked ``workload`` run
 
 Status
 ------
@@ -462,6 +524,26 @@ S5            the ``backpressure`` run passes, with the first symbol at the
               index advances it fails with ``frame 2 (channel 71) symbol 22
               matches neither the old setting nor the first symbol at the
               new one``; the solver unit bench fails the same change too
+L1            on the final layout of run main (record 018) the lane field
+              holds 12,067 um2 of rows for 11,045 um2 of its units' cells at
+              0.72, and the east zone 6,477 um2 for 4,724 um2. At placement
+              the two candidates of the plan gave the field 12,067 and 9,954
+              um2 of rows, with 14.29% and 14.74% of the global-route
+              resources used and no overflow
+L2            the groups hold 3,723 to 3,980 cells a lane. On the final
+              layout of run main every lane has 97.5% to 99.6% of its cell
+              area in its region and its centre 14.9 to 16.4 um from its
+              table. The floorplan check fails on release 1.4's final DEF
+              with 14 failures (lane 4 at 111.2 um and 1.6%)
+L3            the regions are removed after global placement. On the final
+              layout of run main the clock-path slew passes at every corner
+              and mode (47.6 ps at SS), the skew at SS is 15.0 ps, the
+              floorplan check passes, and the spare check passes with every
+              flip-flop within 18.16 um of a cluster
+L4            at placement the rows candidate's field held 9,954 um2 of rows
+              for 11,046 um2 needed, and the placer raised the density above
+              0.72 in 9 of its 10 lane regions
+L5            sign-off's power of the release 1.5 layout is not given here
 ============  ==================================================================
 
 Three waits of the FIFO's stop and clear handshake survive as mutants in a

@@ -16,15 +16,28 @@ The ports, the schedule, the latencies, the memories and the outline of
 release 1.3 stay as they were, and at STEP's reset value the block gives
 1.3's samples exactly. ID reads version 2.
 
-Measured figures on this page are from the final layout of release 1.4
-(run ``main`` at commit 23ec702) and its sign-off run.
+Release 1.5 is a new layout of release 1.4's netlist, in which each solver
+lane stands in front of its own kernel table (specification, Floorplan).
+The function, the ports, the registers, the latencies, the die, every
+signal pin with its place and layer, the power grid and its feed points
+stay as in release 1.4. For the hub, every view is new (Views), and the
+spare cells are placed again (Spare cells and metal-only changes).
+
+The chains and the spare cells on this page are those of the final layout
+of release 1.5 (run ``main``, record 018). The mean clock arrivals
+(Clocks) are from the sign-off run of release 1.4 (run ``main`` at commit
+23ec702).
 
 Views
 -----
 
 ``make views`` builds every view into ``build/views/`` from the final
 layout. The LEF, the three Liberty files and the spare map are also kept
-under ``views/``.
+under ``views/``. Every view of release 1.5 replaces that of 1.4. The
+abstract keeps 1.4's outline and places every signal pin where 1.4 placed
+it, with the same layer and size, so the chip's wiring to the block stays
+as it was. Its obstructions, the timing models and the parasitics follow
+the new layout.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +236,7 @@ layout to layout. The scan description (Views) gives the order of the
 delivered layout and must be used with its netlist.
 
 Every flip-flop is on a chain except the synchronizers, the reset
-synchronizers and the 156 spare flip-flops, whose clock, scan enable and
+synchronizers and the 166 spare flip-flops, whose clock, scan enable and
 scan input are tied low. The memories have no test access of their own.
 While ``scan_en`` is high every memory clock gate is open, and the request
 and write-enable registers at the macros' pins shift with their chains, so
@@ -236,37 +249,37 @@ proved equal to the RTL with ``scan_en`` at 0.
 Spare cells and metal-only changes
 ----------------------------------
 
-The layout carries 78 clusters of spare cells, 1,014 cells and 136.5 um2 in
-all, about 1% of the standard-cell area and counted in the utilization.
-Every spare is free. Their derivation, placement and checks are in the
-spare cells description.
+The layout carries 83 clusters of spare cells, 1,079 cells and 145.2 um2 in
+all, about 1% of the standard-cell area and counted in the utilization
+(1.4: 78 clusters, 1,014 cells). Every spare is free. Their derivation,
+placement and checks are in the spare cells description.
 
 =======================  ===========  ======
 Cell                     Per cluster  Total
 =======================  ===========  ======
-``SDFHx1_ASAP7_75t_L``   2            156
-``NAND2x1_ASAP7_75t_L``  1            78
-``NOR2x1_ASAP7_75t_L``   1            78
-``AND2x2_ASAP7_75t_L``   1            78
-``OR2x2_ASAP7_75t_L``    1            78
-``XOR2x1_ASAP7_75t_L``   1            78
-``AOI22x1_ASAP7_75t_L``  1            78
-``OAI22x1_ASAP7_75t_L``  1            78
-``INVx1_ASAP7_75t_L``    2            156
-``BUFx2_ASAP7_75t_L``    1            78
-``TIELOx1_ASAP7_75t_L``  1            78
+``SDFHx1_ASAP7_75t_L``   2            166
+``NAND2x1_ASAP7_75t_L``  1            83
+``NOR2x1_ASAP7_75t_L``   1            83
+``AND2x2_ASAP7_75t_L``   1            83
+``OR2x2_ASAP7_75t_L``    1            83
+``XOR2x1_ASAP7_75t_L``   1            83
+``AOI22x1_ASAP7_75t_L``  1            83
+``OAI22x1_ASAP7_75t_L``  1            83
+``INVx1_ASAP7_75t_L``    2            166
+``BUFx2_ASAP7_75t_L``    1            83
+``TIELOx1_ASAP7_75t_L``  1            83
 =======================  ===========  ======
 
 The clusters stand on a grid of 8 columns by 6 rows over the core, at a
 pitch of 26.629 x 25.380 um from the core's lower left corner, one at the
-centre of each grid cell, with 30 more on the half-pitch lattice over the
-ingress (12), the register block (7) and the frame controller (11).
-Clusters whose grid point falls in a macro row stand in the nearest channel
-or in the central band, and none is in a halo. Every placed flip-flop lies
-within 20 um of a cluster's centre (18.57 um at most). The spare map
-(Views) gives every cell's place. Its last column (``used_as``) names the
-function of a spare that a metal-only change has used, and it is empty in
-this release.
+centre of each grid cell, with 27 more on the half-pitch lattice over the
+ingress (13), the register block (11) and the frame controller (3), and 8
+beside flip-flops that the others left beyond reach. Clusters whose grid
+point falls on a macro stand in the nearest channel or in the central band,
+and none is in a halo. Every placed flip-flop lies within 20 um of a
+cluster's centre (18.16 um at most). The spare map (Views) gives every
+cell's place. Its last column (``used_as``) names the function of a spare
+that a metal-only change has used, and it is empty in this release.
 
 Every spare input, the flip-flops' clock, scan enable and scan input
 included, is on the tie-low net of its cluster (``spare_cNN_low``), and
@@ -290,7 +303,11 @@ of the commit that signed it off (c2ddf30), in a tree of its own, and its
 final DEF is held to a committed checksum; this passed from a fresh clone
 in release 1.4 (record 016). Release 1.4's layout uses the same floorplan,
 die, pins, grid and spare scheme, with a new netlist, tree and routing, so
-it is not a metal-only change of 1.3.
+it is not a metal-only change of 1.3. The layout of release 1.4 is rebuilt
+by ``make release-1.4`` from the commit that signed it off (23ec702) in the
+same way. Release 1.5 keeps 1.4's netlist, die, pins and grid, with a new
+macro plan, placement, tree and routing, so it is not a metal-only change
+of 1.4 either.
 
 Release 1.2 made the payload FIFO's reset hold (microarchitecture, Ingress)
 as a metal-only change on 32 spares of the 1.1 layout. From release 1.3

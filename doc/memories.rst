@@ -143,11 +143,14 @@ structure).
 Placement
 ---------
 
-The floorplan finds each macro by its instance name above. The 256x32
-macros stand in a row along the north and the south edge of the core and in
-two columns at its east edge, and the two 64x28 macros in the central band.
-The place and orientation of each macro, and the reason for it, are given in
-the specification (Floorplan).
+The floorplan finds each macro by its instance name above. The payload and
+interleaver macros stand in two columns of three at the west edge of the
+core and the tail macros in two columns of three at its east edge. The ten
+kernel tables stand in a row along the north and the south edge between
+them, each in front of its own lane, and the two 64x28 macros stand in the
+central band at the east end of the lanes. The place and orientation of
+each macro, and the reason for it, are given in the specification
+(Floorplan).
 
 Totals
 ------
@@ -189,8 +192,8 @@ one interleaver bank. The design does not use them, for these reasons:
 - The macro count stays the same, and the pair takes 722.30 um2 against
   702.24 um2 for two 256x32.
 - Two 128x64 are 43.2 um high when stacked or 33.44 um wide side by side.
-  Neither fits the rows, which are built from 8.36 x 42 um macros in
-  face-to-face pairs across their channels.
+  Neither fits the columns and rows of the floorplan, which are built from
+  8.36 x 42 um macros in face-to-face pairs across their channels.
 - The wider word gains nothing. The mapper takes one bit a cycle, and the
   interleaver already reads only the 32-bit half that holds it.
 - The specification's IR drop target gives a power allowance for the

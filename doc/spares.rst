@@ -5,9 +5,9 @@ The layout carries spare cells, so that a small logic change after
 tape-out can be made in metal alone. The spares are added by the layout
 flow and have no RTL. They were introduced in release 1.1, and release 1.2
 used 32 of them for its change to the payload FIFO. That change is part of
-the RTL from release 1.3, so every spare of the 1.3 layout is free. What a
-metal-only change may alter is in the integration notes (Spare cells and
-metal-only changes).
+the RTL from release 1.3, so every spare of the 1.3 and later layouts is
+free. What a metal-only change may alter is in the integration notes
+(Spare cells and metal-only changes).
 
 Mix of a cluster
 ----------------
@@ -68,26 +68,40 @@ placement of the units that it names.
 - Dense lattice. Control fixes are likeliest in the ingress, the register
   block and the frame controller (``u_ingress``, ``u_regs``,
   ``u_frame_ctrl``). Over the middle 90% of each unit's flip-flops in x and
-  in y, grown by a quarter pitch, clusters stand at every point of the
-  half-pitch lattice (13.314 x 12.690 um) that is not a base point: 12, 7
-  and 11 on the placement of run main, 30 in all.
+  in y, grown by a quarter pitch, a cluster stands at each point of the
+  half-pitch lattice (13.314 x 12.690 um) that is not a base point and that
+  is the nearest lattice point of at least four of the unit's flip-flops
+  (``SPARE_DENSE_FLOPS``), that is, four lie within a quarter pitch of it.
+  On the first placement of release 1.5 the register block's core-side
+  registers stood spread over the middle of the lane field (its flip-flops
+  over x = 51 to 163 um), and without that count the lattice put 44 points
+  there and 110 clusters in all, 1.48% of the cells and over the check's
+  1.25%. On the placement of run main the lattice holds 13, 11 and 3
+  points, 27 in all.
 - Halos and edges. A point whose cluster would reach into a macro's halo or
   past the core's edge (half a cluster, 1.8 um in x and 0.6 um in y, beyond
   the 2 um halo) moves to the nearest legal point, searched on rings 0.25 um
-  apart. Points in the macro rows thus move into the channels and the
-  central band.
+  apart. Points on the macros thus move into the channels and the central
+  band.
+- Reach. A point moved out of a halo can leave a flip-flop beyond the
+  reach. Every flip-flop that is then more than 18 um from each cluster
+  (the reach less ``SPARE_REACH_MARGIN``, 2 um for the moves of
+  legalization) gets a cluster of its own at the nearest legal point.
 
-In release 1.3 that gives 78 clusters, 1,014 cells and 136.5 um2, exactly
-the count. In run main they are 1.05% of the 12,973 um2 of cells placed
-ahead of them and 1.02% of the other 13,366 um2 of cells of the final
-layout. The 1.1 and 1.2 layouts, on the larger core of 1.0, had 76
-clusters and 988 cells. The settings are ``SPARE_REACH``, ``SPARE_DENSE``,
-``SPARE_CELLS`` and ``SPARE_TIE`` in the flow's make file.
+Run main of release 1.5 has 83 clusters (48 on the base grid, 27 on the
+dense lattice and 8 for the reach), 1,079 cells and 145.2 um2. They are
+1.12% of the 13,014 um2 of cells placed ahead of them and 1.08% of the
+other 13,417 um2 of cells of the final layout. Releases 1.3 and 1.4 had 78
+clusters, 1,014 cells and 136.5 um2, and the 1.1 and 1.2 layouts, on the
+larger core of 1.0, 76 clusters and 988 cells. The settings are
+``SPARE_REACH``, ``SPARE_DENSE``, ``SPARE_DENSE_FLOPS``,
+``SPARE_REACH_MARGIN``, ``SPARE_CELLS`` and ``SPARE_TIE`` in the flow's make
+file.
 
 The spare check of run main reports the reach on the final layout of
-release 1.4 (commit 23ec702)::
+release 1.5 (record 018)::
 
-    reach: 17792 flip-flops, largest distance to a cluster 18.57 um (u_solver.g_lane\[7\].u_lane.g_point\[0\].g_word.a_re_q\[32\]$_DFF_P_ to spare_c14), 99th percentile 16.57 um, limit 20.0 um
+    reach: 17792 flip-flops, largest distance to a cluster 18.16 um (u_window.g_row\[7\].sample\[4\]$_DFF_P_ to spare_c35), 99th percentile 15.74 um, limit 20.0 um
 
 Placement and protection
 ------------------------
@@ -116,7 +130,7 @@ Design for test
 ---------------
 
 Every flip-flop is on a scan chain except the synchronizers, the reset
-synchronizers and the 156 spare flip-flops. The spare flip-flops are clocked by
+synchronizers and the 166 spare flip-flops. The spare flip-flops are clocked by
 nothing until a metal-only change uses one; such a flip-flop is then clocked
 from the nearest leaf buffer of its domain's tree and is not scanned, and the
 change's record states the coverage lost. The stitcher skips ``spare_*``, the

@@ -537,26 +537,33 @@ Floorplan
 The block is one flat layout whose data flows from west to east. Payload
 enters at the west edge, the samples leave at the east edge, and the
 registers are loaded from the north edge. The standard cells stand in rows.
-Sixteen macros stand in two rows along the north and south edges of the
-core, the six tail macros in two columns at its east edge, and the two 64x28
-macros in the central band between the rows, which holds most of the logic.
+The payload and interleaver macros stand in two columns of three at the
+core's west edge, and the tail macros in two columns of three at its east
+edge. Between them lies the lane field. Its ten kernel tables stand in a
+north and a south row, and each lane stands in the rows in front of its own
+table's pins. The reduction tree and the weight update stand in the middle
+of the central band, and the two 64x28 macros in the band at the field's
+east end.
 
 Figures of the layout in this section are measured on the final layout of
-run main at commit 23ec702, which was signed off as release 1.4 (run record
-016, "release 1.4, solver steps by carrier pair"). The figure and the tables
-of macros, units and pins are written from its final DEF by
-``make floorplan-doc``, which also reports whether the copies kept here
-still match the layout. Coordinates are in um from the lower left corner of
-the die.
+run main of release 1.5 (record 018, "release 1.5, the lane field sized to
+the solver"). Release 1.5 is a new layout of release 1.4's netlist, and
+where a figure of release 1.4 is given for comparison, it is from the final
+layout of run main at commit 23ec702 (record 016). The figure and the
+tables of macros, zones, lanes, units and pins are written from the final
+DEF by ``make floorplan-doc``, which also reports whether the copies kept
+here still match the layout. Coordinates are in um from the lower left
+corner of the die.
 
 .. figure:: floorplan.svg
    :width: 100%
 
-   The final layout of release 1.4. Each 2 um square takes the colour of the
+   The final layout of release 1.5. Each 2 um square takes the colour of the
    unit with the most cell area in it, and a square with less than 15% cell
    area stays white. Macros are outlined, with a heavy line on the edge that
-   carries their pins. The bars along the die's edges span the pins of each
-   interface.
+   carries their pins. Dashed lines outline the lanes' regions of global
+   placement (Lane regions). The bars along the die's edges span the pins of
+   each interface.
 
 Outline
 ~~~~~~~
@@ -572,7 +579,9 @@ margins              3.078 um west and east, 2.16 um south and north
 utilization          66% of the core within 0.5 percentage points, on the
                      final layout
 macro halo           2 um
-channel              14 um of rows between two halos
+channels             14 um of rows between the halos of the tail columns,
+                     18 um between the west columns and 24 um between
+                     facing kernel tables (the lane channel)
 placement density    0.72
 ===================  ==========================================================
 
@@ -588,39 +597,66 @@ of macros. At 66% these need 21,395 / 0.66 = 32,417 um2, which at 1.4:1 on
 the grid of sites and rows is a core of 213.03 x 152.28 um. The south and
 north margins are eight rows. The west and east margins are widened to
 3.078 um, so that the die, which is what the chip sees, is 1.4:1 within one
-site. The final layout of release 1.4 measures 66.2%, with 13,578 um2 of
-cells and 7,900 um2 of macros (record 016, 23ec702). Releases 1.0 to 1.2
-had a core of 213.948 x 152.82 um (3,962 sites by 566 rows), sized in the
-same way from the first routed pass of the frozen RTL.
+site. Release 1.5 keeps this die, core and rows. Its final layout measures
+66.2%, with 13,563 um2 of cells and 7,900 um2 of macros (release 1.4:
+66.2%, with 13,578 um2 of cells). Releases 1.0 to 1.2 had a core of
+213.948 x 152.82 um (3,962 sites by 566 rows), sized in the same way from
+the first routed pass of the frozen RTL.
 
 Macros face each other in pairs across a channel of standard-cell rows, and
-neighbouring pairs stand back to back. A channel holds 14 um of rows between
-two 2 um halos, and facing macro edges stand 18.16 um apart on the site
-grid. A row piece under 14 um beside a macro gets no tap, so the tap step
-removes such pieces, and the floorplan check fails any that remain. The
-shortest row beside a macro on the final layout is 14.04 um (260 sites).
-Back-to-back macros abut exactly, and stacked macros stand 0.096 um (two M4
-tracks) apart, because a narrower gap between their obstructions breaks the
+neighbouring pairs stand back to back. A channel holds at least 14 um of
+rows between two 2 um halos, and the floorplan check fails a narrower one.
+A row piece under 14 um beside a macro gets no tap, so the tap step removes
+such pieces, and the floorplan check fails any that remain. Back-to-back
+macros abut exactly, and stacked macros stand 0.096 um (two M4 tracks)
+apart, because a narrower gap between their obstructions breaks the
 wide-metal spacing on M1 to M4 (run record 005, "first detailed route and
 the macro spacing").
 
-The south row stands on the core's south edge (y = 2.16 to 44.16) and the
-north row against its north edge (y = 112.44 to 154.44), so the central band
-between them is 68.28 um high. West of each macro row, 14 um of cell rows
-run along the core's west edge, where the ingress stands. Each macro row
-then holds a payload bank, an interleaver bank of two macros and five kernel
-tables. East of the last table the rows run on to the tail columns, which
-stand against the core's east edge, centred in its height. The rows hold
-21,846 um2 in 2,411 pieces.
+The north row of tables stands against the core's north edge (y = 112.44
+to 154.44) and the south row on its south edge (y = 2.16 to 44.16), so the
+central band between them is 68.28 um high. The two column groups are
+centred in the core's height. The rows hold 21,709 um2 in all.
 
-Global placement holds each bin of the rows to a cell density of 0.72. At
-that stage the cells fill 59.6% of the rows on average, and 62.2% on the
-final layout, once the clock tree, the repairs and the hold buffers are in.
-The limit lets the placer gather the closely connected logic of the lanes
-and the IFFT at about 1.2 times the mean density, and it leaves about 28% of
-each bin for the cells that the later steps add beside it. On the final
-layout nine in ten 10 um squares of rows are less than 77% full, and the
-fullest is 93% full (record 016, 23ec702).
+Global placement holds each bin of the rows to a cell density of 0.72. The
+limit lets the placer gather the closely connected logic of the lanes and
+the IFFT above the mean density, and it leaves about 28% of each bin for
+the cells that the later steps add beside it. On the final layout the cells
+fill 62.5% of the rows.
+
+Row budget
+~~~~~~~~~~
+
+The macro plan is derived from a budget of rows by zone. The core is split
+in x at the west edge of the first kernel table and at the east edge of the
+easternmost lane region, and each zone's rows are set against the cell area
+of the units that must stand in it, at the placement density.
+
+- Lane field. It holds the ten lanes, the reduction tree, the solver's
+  sequencer, update and clip, the subcarrier buffer, the register block
+  (the AXI4-Lite pins lie wholly over the field) and the mapper. With the
+  two 64x28 macros and their halos and the taps, that is about 11,300 um2
+  of rows.
+- East zone. The IFFT, the window and the egress keep at least about
+  5,000 um2 of rows, since their cells need 4,724 um2 at the placement
+  density.
+- West zone. The ingress, the payload, the encoders, the interleaver and
+  the frame controller keep their rows at no more than the placement
+  density.
+
+Release 1.4 fails this budget. Split by the same rule, its final layout
+gives the field (x = 62.4 to 154.5) 9,153 um2 of rows for 11,033 um2
+needed, while the west zone has 6,289 um2 for 1,630 um2 of its own units.
+Moving the payload and interleaver macros out of the rows into the west
+columns gives the field the west zone's spare rows. On the final layout of
+release 1.5:
+
+.. include:: floorplan_zones.inc
+
+The placed cell area counts every cell, the clock tree, hold buffers,
+spares and taps included, in the zone that holds its centre. The field
+holds 12,067 um2 of rows against the 11,045 um2 that its units need, and
+no zone is filled beyond 67.4%.
 
 Macro plan
 ~~~~~~~~~~
@@ -630,53 +666,112 @@ M4 only, so wires on M5 to M7 cross them. The table gives each macro's
 orientation with its DEF name in parentheses. Only R0, MX, MY and R180 are
 used, so no macro is rotated by 90 degrees. The last column counts the
 flip-flops of the macro's wrapper (address, write data, read data and
-control registers) that stand in the 14 um of rows facing its pins, along
+control registers) that stand in the channel rows facing its pins, along
 its height.
 
 .. include:: floorplan_macros.inc
 
-- Payload. Bank 0 opens the north row and bank 1 the south row, both with
-  their pins toward the ingress in the rows along the core's west edge. The
-  ingress writes one word a cycle into one bank while the RS encoder reads
-  the other. The read data registers of both banks stand at the south end of
-  that strip, beside the RS encoder.
-- Interleaver. Each bank is a pair (``lo`` and ``hi``) whose macros face
-  each other across a channel, back to back with the payload bank to the
-  west. Bank 0 is in the north row and bank 1 in the south row at the same
-  x, so the convolutional encoder that writes them and the mapper that reads
-  them work from the band between. The read data registers of all four
-  macros stand in the pairs' channels.
-- Kernel tables. Tables 0 to 4 stand in the north row and 5 to 9 in the
-  south row. Tables 0 and 1, 2 and 3, 5 and 6, and 7 and 8 face each other
-  across a channel, and tables 4 and 9 face east into the rows that run on
-  to the tail columns. Each table's write data register and clock gate stand
-  in the channel at its pins. The address pins are at the band's end of the
-  macro, and the address register stands in the first rows of the band
-  beside them. The read data pins are at the die's end, and the read data
-  register stands in the channel for tables 0, 2, 8 and 9 and beside its
-  lane's datapath for the others.
-- Subcarrier pair. The two 64x28 macros are stacked in the band at the east
-  end of the lane field, between the lanes and the IFFT, with their pins
-  west. The mapper's write data and the address registers stand west of
-  them, and the read data registers of both read ports east of them, toward
-  the IFFT.
-- Tails. The six tail macros form two columns of three, face to face across
-  the window's channel, with the eastern column against the core's east
-  edge. The window's tail registers and the egress stand in that channel,
-  and the ``m_axis_`` pins cross the eastern column on M6.
+- Payload. The two banks stand in the middle of the west columns, bank 0
+  in the outer column against the core's west edge with its pins east and
+  bank 1 in the inner column with its pins west, face to face across the
+  18 um west channel. The ingress writes one word a cycle into one bank
+  while the RS encoder reads the other, and both work from that channel.
+- Interleaver. Bank 0's halves (``lo`` below, ``hi`` above) stand below
+  and above payload bank 0 in the outer column, and bank 1's halves around
+  payload bank 1 in the inner column, so every interleaver macro faces the
+  same channel. The convolutional encoder that writes them and the mapper's
+  reads work from it, and 65 to 76 of each wrapper's 76 flip-flops stand in
+  it. The west pins (y = 47.0 to 109.6) cross the outer column on M6.
+- Kernel tables. The tables start at x = 41.948, abutting the inner
+  column's back edge. They stand in pairs face to face across a 24 um lane
+  channel (28.15 um between facing edges), and back-to-back pairs abut.
+  From west to east the north row holds tables 0 and 1, 2 and 3, and 4, and
+  the south row tables 8 and 9, 6 and 7, and 5. The lanes of each
+  first-level pair of the reduction tree, (0, 1), (2, 3), (6, 7) and
+  (8, 9), thus face each other across one channel, and lanes 4 and 5 stand
+  at the east end of the field, across the band from each other. Tables 4
+  and 5 face east into half a lane channel. Each table's address pins are
+  at the band's end of the macro and its read data pins at the die's end,
+  and 41 to 48 of each wrapper's 59 flip-flops stand in the channel rows at
+  its pins.
+- Subcarrier pair. The two 64x28 macros are stacked in the band at the
+  east end of the lane field, with their pins west. The subcarrier
+  buffer's cells stand east of them, toward the IFFT.
+- Tails. The six tail macros form two columns of three, face to face
+  across the window's channel, with the eastern column against the core's
+  east edge. The window's tail registers and the egress stand in that
+  channel, and the ``m_axis_`` pins cross the eastern column on M6.
 
-The lanes' datapaths are not fenced, and global placement did not keep each
-one beside its table (Unit placement). Lanes 0, 2, 8 and 9 stand in the rows
-that face their table's pins and in the band beside them, and lane 6 in the
-band beside its table's channel. Lane 3 fills the rows east of table 4,
-lanes 1 and 5 the interleaver's channels and lane 7 the channel of tables 5
-and 6, while lane 4 stands in the band's west part. A table's read data is
-registered in its wrapper, and sign-off's setup check passes on every path
-at SS, the worst being inside a lane multiplier (record 016, 23ec702). The
-solver's reduction tree stands at the centre of the lane field, and its
-update, clip and weight registers at the east end of the band beside the
-subcarrier pair. The broadcast register of the weights is duplicated in
-every lane.
+The other candidate kept the payload and interleaver macros in the rows.
+Each payload bank stood at the west edge facing the first interleaver macro
+across a 14 um channel, the second interleaver macro stood back to back
+with it and faced a table, and each row held five tables in pairs across an
+18 um lane channel. Both plans were placed and judged before any route:
+
+==============================================  ====================  ====================
+At placement                                    Columns (chosen)      Rows
+==============================================  ====================  ====================
+lane centres from their tables (um)             15.0 to 16.5          15.4 to 17.2
+lane cell area in its region                    97.9 to 99.8%         96.4 to 99.1%
+lane field rows, and needed at 0.72 (um2)       12,067, 10,954        9,954, 11,046
+west and east zone rows (um2)                   3,165, 6,477          5,528, 6,187
+lane regions placed above 0.72                  none                  9 of 10
+global-route resources used, overflow           14.29%, 0             14.74%, 0
+worst setup, ``core_clk`` at SS, ideal clocks   +16.7 ps              +21.9 ps
+update loop, reduction levels                   +38.1 to +63.3 ps     +45.5 to +79.0 ps
+update loop, step                               +36.0 ps              +71.0 ps
+update loop, broadcast register                 +108.2 ps over 58 um  +113.4 ps over 105 um
+==============================================  ====================  ====================
+
+The rows plan was not taken, for three reasons. Its field cannot reach the
+rows that the solver needs without taking the IFFT and window below about
+5,000 um2 of rows, because the payload and interleaver take 59 um of each
+row and each 1 um of lane channel costs 3 um of row width there (2.5 um in
+the columns plan). Its lanes stood above the placement density, since the
+placer raised the density in 9 of its 10 lane regions. Its congestion map
+is hotter along the middle of the band. The worst setup path of both plans
+lies inside the IFFT's twiddle logic, away from the lane field. The step's
+endpoints stand 2 um apart in both plans, so its slack differs by logic,
+not by distance. Release 1.4 read +38.5 to +56.9 ps on the reduction levels
+and +107.2 ps on the broadcast register (over 49 um) at the same stage, so
+the columns plan keeps the update loop of 8 cycles without a change to the
+RTL.
+
+Lane regions
+~~~~~~~~~~~~
+
+Each lane is placed by a region in front of its own table. The lane's group
+is its named cells (registers, clock gates and its table's wrapper) and the
+gates named by number that belong to it by the rule of the unit table (Unit
+placement), so that the group holds the whole lane, 3,723 to 3,980 cells.
+Its region has two parts:
+
+- the lane's side of its table's channel, from the halo to the channel's
+  midpoint, or half a lane channel (12 um) where no macro faces the table,
+  over the table's height. In the north row this part stops 4 um below the
+  core's north edge (``LANE_STRIP``), so that a strip of rows stays free
+  under the AXI4-Lite pins.
+- the band rows in front of the table and that half channel, 22 um deep
+  (``LANE_DEPTH``).
+
+A region admits only its group. The regions exist for global placement
+only and are removed right after it, before scan stitching, the spares, the
+clock tree, repair and the hold buffers, so that none of these is shut out
+of the field. The groups and regions are built by ``scripts/lane_field.py``
+from the DEF ahead of global placement (``5_lanes``), and the same code
+writes the lanes table and serves the floorplan check.
+
+.. include:: floorplan_lanes.inc
+
+The distance is from the lane's centre to the midpoint of its table's pin
+edge, and the share counts the cell area whose centres stand in the lane's
+region. Every lane's centre must be within 30 um of that midpoint
+(``LANE_DISTANCE_LIMIT``), with at least 90% of its cell area in its region
+(``LANE_SHARE_LIMIT``). The floorplan check holds both on the final DEF
+(``make final-layout``, and ``make lane-check`` in CI's layout track) and
+fails otherwise. It fails on release 1.4's final DEF with 14 failures,
+lane 4's centre standing 111.2 um from its table with 1.6% of its cell
+area in its region.
 
 Unit placement
 ~~~~~~~~~~~~~~
@@ -691,34 +786,42 @@ the unit to which most of the named cells that it drives belong, or failing
 that the cells that drive it. The solver's lanes and its reduction tree are
 counted apart. The clock tree, the hold buffers, the spare cells and the
 taps and end caps carry no unit name and have a row each, and fill is left
-out. The cells of no unit are ties of constant outputs. Sign-off's count of
-placed cells (79,061) leaves out the taps and end caps.
+out. The cells of no unit are ties of constant outputs. Without the taps
+and end caps the layout holds 79,072 cells.
 
 .. include:: floorplan_units.inc
 
-Along the data flow, the ingress stands in the rows along the west edge, the
-payload and the RS encoder at the west end of the band, and the
-convolutional encoder and the interleaver west of the lane field. The mapper
-spreads across the band. The reduction tree stands at the centre of the lane
-field, and the update and the subcarrier buffer at its east end. The IFFT
-fills the south half of the zone east of the rows and the window its north
-half, and the egress stands in the window's channel by the east pins. The
-register block stands in the north row's channels under the AXI4-Lite pins.
-A few far cells can stretch a unit's box well past its centre, so the spread
-is the better measure of where a unit stands.
+Along the data flow, the ingress, the payload and the RS encoder stand in
+the west channel between the two columns, with the RS encoder at its south
+end. The convolutional encoder and the interleaver spread along the channel
+to the pins of the four interleaver macros. The frame controller stands
+partly in that channel and partly at the west end of the band, beside the
+mapper. The lanes stand in front of their tables (Lane regions), and the
+reduction tree and the solver's sequencer, update and clip stand between
+the north and south lanes in the middle of the band. The subcarrier buffer
+stands east of its two macros. The IFFT fills the south of the east zone
+and the rows between the field and the tail columns, and the window its
+north and the window's channel. The egress stands in that channel by the
+east pins. The register block stands in the free strip under the AXI4-Lite
+pins. A few far cells can stretch a unit's box well past its centre, so the
+spread is the better measure of where a unit stands.
 
 Pins
 ~~~~
 
-Each interface has its pins on one edge, within the middle 40% of it, clear
-of the corners. Pins on the west and east edges are on M6, and those on the
-north and south edges alternate between M5 and M7, the layers that run at
-right angles to their edge. Every signal pin is on M5 to M7, above the
-macros' obstructions, and the supply pins are the M9 straps. Within its span
-the pin placer orders the pins by wire length, not by bit index. Pins that
-nothing reads or that carry a constant (``s_axil_wdata[31:24]``, the
-``prot`` inputs, ``s_axil_bresp[0]``) mostly stand at the ends of the span.
-The abstract (integration notes, Views) gives each pin's place and layer.
+Every signal pin stands where release 1.4 placed it. ``flow/pin_places.txt``
+gives each pin's layer, centre and size, written by
+``scripts/pin_places.py`` from release 1.4's final DEF, so the block's
+abstract and the hub's wiring to it stay as they were. Each interface has
+its pins on one edge, within the middle 40% of it, clear of the corners.
+Pins on the west and east edges are on M6, and those on the north and south
+edges alternate between M5 and M7, the layers that run at right angles to
+their edge. Every signal pin is on M5 to M7, above the macros' obstructions,
+and the supply pins are the M9 straps. Within its span release 1.4 ordered
+the pins by wire length, not by bit index. Pins that nothing reads or that
+carry a constant (``s_axil_wdata[31:24]``, the ``prot`` inputs,
+``s_axil_bresp[0]``) mostly stand at the ends of the span. The abstract
+(integration notes, Views) gives each pin's place and layer.
 
 .. include:: floorplan_pins.inc
 
@@ -728,19 +831,16 @@ outside delays are given in the integration notes (Port timing).
 
 - West. The MAC abuts the west edge. The outside delay and the setup
   uncertainty leave 528 ps of the ``mac_clk`` period, less setup, from the
-  pin to the input register. The pins lie within the height of the central
-  band, so no macro stands between them and the ingress, whose input
-  registers stand in the first sites of the west rows.
+  pin to the input register. The wires from the pins cross the outer
+  column on M6 to the ingress's input registers in the west channel.
 - East. The fronthaul framer takes the samples. After the outside delay and
   the uncertainty the egress has 388.7 ps from its output registers to the
-  pins, and the registers stand in the window's channel, about 15 to 18 um
-  inside the die's edge. The wires to the pins cross the eastern tail
-  column on M6.
+  pins. The registers stand in the window's channel, and the wires to the
+  pins cross the eastern tail column on M6.
 - North. The AXI4-Lite fabric is distant and takes half of the ``axil_clk``
   period each way, which leaves 719.4 ps inside the block after the
-  uncertainty. The register block's AXI4-Lite registers stand in the north
-  row's channels under the pins, and the wires from the pins cross the
-  north row on M5 and M7.
+  uncertainty. The pins lie over the north row of tables, and the register
+  block's AXI4-Lite registers stand in the free strip under them.
 - South. The south edge carries no data interface, so it takes the test
   ports, ``core_clk`` and ``core_rst_n``. The core clock enters near the
   middle of the edge.
@@ -770,15 +870,15 @@ M9     vertical    mesh, pins  2.0    1.0      6.0
 The rails reach M5 through via stacks at each M5 strap, and each pair of
 strap layers is joined where its straps cross. The vias from M6 to M7 and
 from M8 to M9 are set at a cut pitch of 0.078 and 0.114 um, because the
-default via arrays there break the cut spacing rules. The straps cover 4% of
-M5, 11% of M6 and 20% of M7.
+default via arrays there break the cut spacing rules.
 
-Each macro reaches the grid through a macro grid. A 256x32 macro's M4 rails
-connect to M5 straps of 0.12 um every 1.08 um over the macro, which the
-core's M6 straps cross. The 64x28 pair stands stacked in the band, 12 um
-high in all, where the core's M6 straps did not cross its M5 straps, so it
-carries M6 straps of its own every 1.08 um up to the M7 mesh (run record
-006, "first sign-off of the routed layout").
+Each macro reaches the grid through a macro grid, which the grid step
+chooses by the macro's cell, wherever the macro stands. A 256x32 macro's M4
+rails connect to M5 straps of 0.12 um every 1.08 um over the macro, which
+the core's M6 straps cross. The 64x28 pair stands stacked in the band,
+12 um high in all, where the core's M6 straps did not cross its M5 straps,
+so it carries M6 straps of its own every 1.08 um up to the M7 mesh (run
+record 006, "first sign-off of the routed layout").
 
 The static drop may be at most 3% of 0.7 V on each rail, with the memories'
 allowance added to their Liberty power (fltx memories, Totals), and release
@@ -791,10 +891,10 @@ straps every 5.4 um to 4.0% and the M7 mesh every 5.4 um to 3.0%. Twenty
 feed points a rail, the memories' M5 straps every 1.08 um and the two rails'
 feed points set apart brought VDD to 2.3% and VSS to 2.4%.
 
-On the final layout of release 1.4 the block draws 142.7 mW at TT on the
-testbench's workload, 68 mW of it the memories' allowance. Sign-off's static
-drop is 1.88% on VDD (13.2 mV, at the ``axil_clk`` root delay buffers by the
-north edge) and 1.44% on VSS (10.1 mV) (record 016, 23ec702).
+Release 1.4's final layout drew 142.7 mW at TT on the testbench's
+workload, 68 mW of it the memories' allowance, with a static drop of 1.88%
+on VDD (13.2 mV, at the ``axil_clk`` root delay buffers by the north edge)
+and 1.44% on VSS (10.1 mV) (record 016, 23ec702).
 
 The drop is analysed with each rail fed at 20 points on its M9 straps,
 where the chip's bumps must connect (integration notes, Power, lists them).
@@ -803,7 +903,9 @@ die's height. Each rail has five columns a fifth of the die's width apart,
 the VDD columns from a twentieth of the width and the VSS columns a tenth of
 the width east of them, and each point lies on the nearest strap of its
 rail. ``scripts/feed_points.py`` derives them from the final DEF for the
-``[power]`` table of the sign-off configuration.
+``[power]`` table of the sign-off configuration. The points depend only on
+the die and the M9 straps, and on the final DEF of release 1.5 the script
+gives the same 20 points a rail as on release 1.4's.
 
 Clock structure
 ---------------
@@ -818,12 +920,10 @@ and the other clocks is bounded without clock latency (Clocks, resets and
 modes).
 
 Unless another run is named, every measured figure in this section is from
-the final layout of release 1.4, run ``main`` at commit 23ec702. Skew,
-insertion delay and slew are those of the project's clock checks, which read
-the router's extraction of that layout in ``func`` with the constraints' 5%
-on-chip variation. Sign-off's own extraction of the same layout gives the
-skew, the insertion delays and the memories' earliness within 2 ps of these,
-and the worst clock-path slew at SS as 58.7 ps, at the same pin as below.
+the final layout of release 1.5, run ``main`` (record 018). Skew, insertion
+delay and slew are those of the project's clock checks, which read the
+router's extraction of that layout in ``func`` with the constraints' 5%
+on-chip variation.
 
 Trees
 ~~~~~
@@ -831,35 +931,31 @@ Trees
 The tree builder takes BUFx12f_ASAP7_75t_L as root and as tree buffer. After
 the tree is built, the drivers of the trunk nets that feed the memory clocks
 become BUFx24_ASAP7_75t_L, each memory gate gets a BUFx12_ASAP7_75t_L of its
-own (Memory clocks), and the ``axil_clk`` root gets its delay buffers. The
-root buffer of each tree stands near its port.
+own (and a second one halfway where the gate stands far from its tap, see
+Memory clocks), and the ``axil_clk`` root gets its delay buffers. The root
+buffer of each tree stands near its port.
 
 ==========  =========  ==========  ========  ==========  ====================  ===========
 Clock       Registers  Behind a    Memories  Clock       Tree cells            Cells to a
                        clock gate            gates                             register
 ==========  =========  ==========  ========  ==========  ====================  ===========
-core_clk    16,173     7,516       24        137 ICGx1,  737 BUFx12f           8
-                                             24 ICGx8DC  (603 leaves),
-                                                         7 BUFx24, 24 BUFx12
-axil_clk    181        none        none      none        19 BUFx12f (5         15
-                                                         leaves, 13 root
+core_clk    16,173     7,516       24        137 ICGx1,  743 BUFx12f,          8 or 9
+                                             24 ICGx8DC  4 BUFx24, 28 BUFx12
+axil_clk    181        none        none      none        28 BUFx12f (9 root    13 or 14
                                                          delay)
-mac_clk     1,438      none        none      none        45 BUFx12f            4
-                                                         (31 leaves)
+mac_clk     1,438      none        none      none        37 BUFx12f            3
 ==========  =========  ==========  ========  ==========  ====================  ===========
 
-Every register of a clock lies the same number of cells from its port, the
-gate included for the 7,516 registers behind the 137 register clock gates,
-since the builder balances the gated branches with the free ones. A leaf
-buffer drives about 27 registers in ``core_clk``, 46 in ``mac_clk`` and 36
-in ``axil_clk``. The leaf counts are those of the tree builder's report in
-run ``main``. The 156 spare flip-flops have their clock pins tied low and
-are on no tree.
+The cells to a register count the gate for the 7,516 registers behind the
+137 register clock gates. The builder's report in run ``main`` counts 591
+leaf buffers in ``core_clk``, 31 in ``mac_clk`` and 11 in ``axil_clk``, so
+a leaf drives about 27, 46 and 16 registers. The 166 spare flip-flops have
+their clock pins tied low and are on no tree.
 
 The clock nets are routed on M4 to M7, which the flow sets as the router's
 clock layers at every stage from placement on. The router leaves them only
-for the short connection down to each clock pin on M2 and M3 (none longer
-than 5.5 um). Before routing, the leaf wires are estimated with the RC of M5
+for the short connection down to each clock pin on M2 and M3. Before
+routing, the leaf wires are estimated with the RC of M5
 (``CLOCK_WIRE_LAYER``) and the trunks by the layers on which they will be
 routed. The tree builder gives its trunk nets a non-default rule that keeps
 the default width and widens the spacing, to twice the default on M5 to M7
@@ -870,16 +966,14 @@ against 24 nm on M4. The final wire of each tree:
 Clock       Trunk nets      Other nets       Other nets by layer (um)
             (spaced rule)
 ==========  ==============  ===============  ======================================
-core_clk    16, 840 um      914, 28,209 um   M2 3,107, M3 7,580, M4 7,404,
-            (M6 and M7:                      M5 3,715, M6 4,147, M7 2,257
-            714 um)
-axil_clk    15, 88 um       5, 195 um        M2 63, M3 72, M4 30, M5 6, M6 24
-mac_clk     6, 157 um       40, 1,471 um     M2 411, M3 564, M4 286, M5 157,
-                                             M6 39, M7 13
+core_clk    11, 813 um      926, 28,433 um   M2 3,006, M3 7,651, M4 7,149,
+            (M6 and M7:                      M5 4,532, M6 4,197, M7 1,898
+            748 um)
+axil_clk    13, 210 um      16, 602 um       M2 59, M3 90, M4 56, M5 50, M6 292,
+                                             M7 55
+mac_clk     2, 112 um       36, 1,548 um     M2 468, M3 616, M4 271, M5 101,
+                                             M6 35, M7 56
 ==========  ==============  ===============  ======================================
-
-The spaced nets of ``axil_clk`` are its port net, the delay chain and the
-root net.
 
 Skew
 ~~~~
@@ -894,12 +988,10 @@ The memories are not counted in the skew. Their arrival is held separately
 
 The tree builder works to a bound of 20 ps (``CTS_MAX_SKEW``). The memory
 gates are off the clock net while the tree is built, so the builder sizes
-the trunks without them. The 24 memory buffers that are then hung on seven
-trunk nets add their inputs and the short connections to them, about 13 ps
-of skew on the placement estimate, and routing adds more. The builder
-reached 13.1 ps on its own estimate, and the final layout reads 22.3 ps at
-SS. With a bound of 30 ps the same netlist ended at 37.0 ps (Limits of these
-settings).
+the trunks without them, and the memory buffers that are then hung on four
+trunk nets add their inputs and the short connections to them. The builder
+reached 12.2 ps on its own estimate, and the final layout reads 15.0 ps at
+SS (release 1.4: 22.3 ps).
 
 Insertion delay is the late arrival of the rising edge at each register's
 clock pin:
@@ -907,21 +999,19 @@ clock pin:
 ==========  ======  ========  =========  ========  ========
 Clock       Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ==========  ======  ========  =========  ========  ========
-core_clk    SS      269.1     283.0      291.4     22.3
-core_clk    TT      201.5     215.1      223.2     21.6
-core_clk    FF      163.6     176.8      184.9     21.3
-axil_clk    SS      286.0     287.6      288.5     2.5
-axil_clk    TT      213.6     214.9      216.2     2.6
-axil_clk    FF      172.2     173.9      175.5     3.3
-mac_clk     SS      120.3     121.8      122.9     2.6
-mac_clk     TT      88.4      90.0       91.4      3.0
-mac_clk     FF      70.4      72.2       73.9      3.5
+core_clk    SS      277.9     285.4      292.9     15.0
+core_clk    TT      208.9     216.8      223.2     14.3
+core_clk    FF      169.9     178.2      185.4     15.5
+axil_clk    SS      275.8     278.6      280.3     4.5
+axil_clk    TT      205.8     208.4      209.8     3.9
+axil_clk    FF      166.0     168.5      170.2     4.2
+mac_clk     SS      112.2     114.5      116.5     4.3
+mac_clk     TT      82.0      84.1       86.1      4.1
+mac_clk     FF      64.6      67.0       69.1      4.5
 ==========  ======  ========  =========  ========  ========
 
-On sign-off's own check the 55 port registers of ``core_clk`` lie within
-13.2 ps of their mean at SS, against its bound of 37.0 ps. The port budgets
-count from the mean arrival at the port registers, which the integration
-notes give for each corner.
+The port budgets count from the mean arrival at the port registers, which
+the integration notes give for each corner.
 
 Clock-path slew
 ~~~~~~~~~~~~~~~
@@ -931,24 +1021,23 @@ The constraints limit the slew on every clock path to 60 ps at every corner
 The slew check reads it at every pin of each tree, gates and memory clock
 pins included, in both modes at SS, TT and FF, and fails on any pin over the
 limit. The largest slew at a register on the tree builder's own estimate was
-44.0 ps at SS. The worst slew at SS by pin class on the final layout:
+42.6 ps at SS. The worst slew at SS by pin class on the final layout:
 
 ==========  ==========  ==========  ==========  ==========  ==========
 Clock       Tree cell   Gate clock  Register    Memory      Worst at
             inputs      inputs      clock pins  clock pins  TT / FF
 ==========  ==========  ==========  ==========  ==========  ==========
-core_clk    55.0 ps     56.2 ps     44.0 ps     33.0 ps     51.5 /
-                                                            50.7 ps
-axil_clk    28.4 ps     none        37.9 ps     none        29.8 /
-                                                            26.3 ps
-mac_clk     33.4 ps     none        38.9 ps     none        28.7 /
-                                                            24.0 ps
+core_clk    47.6 ps     43.9 ps     42.0 ps     33.1 ps     41.8 /
+                                                            40.4 ps
+axil_clk    31.0 ps     none        27.7 ps     none        25.0 /
+                                                            22.8 ps
+mac_clk     36.9 ps     none        39.1 ps     none        29.2 /
+                                                            26.0 ps
 ==========  ==========  ==========  ==========  ==========  ==========
 
-The worst clock pin of the block is the clock input of tail 5's gate
-(``u_window.g_tail[5].u_tail.u_clock_gate.u_icg/CLK``), whose memory buffer
-stands at its tap 107.6 um from the gate. ``shift`` reads the same figures,
-since the tree is the same.
+The worst clock pin of the block is the input of the tree buffer
+``clkbuf_3_3__f_core_clk``. ``shift`` reads the same figures, since the
+tree is the same.
 
 Memory clocks
 ~~~~~~~~~~~~~
@@ -961,7 +1050,7 @@ Each memory wrapper clocks its macro through its own gate
 rise, while ICGx8DC gives about 45 ps rise and 33 ps fall. Detailed
 placement puts the gate in the first row past the 2 um halo beside the
 macro's clock pin, so the gated net is a few um long and the macro's clock
-pin sees 32.4 to 33.0 ps at SS. ``make macro-clocks`` fails unless every
+pin sees 32.4 to 33.1 ps at SS. ``make macro-clocks`` fails unless every
 macro's ``clk`` is driven by its own wrapper's gate alone, with the gate on
 the ``core_clk`` tree and its test enable on ``scan_en``.
 
@@ -990,94 +1079,109 @@ inputs meet hold at both corners with 15 ps of slack on the placement
 estimate (``MEMORY_HOLD_TARGET``) keeps the buffer. The buffer drives the
 wire to the gate, so the trunk net takes no long branch. BUFx12 has half the
 input capacitance of BUFx12f (1.16 fF against 2.26 fF), which matters
-because up to ten memory buffers hang on one trunk net, and it still drives
-the gate's wire within the slew limit. A trunk net that feeds memory buffers
-carries their inputs and short connections on top of its own sinks, so its
-driver becomes a BUFx24, which has the input of a BUFx12f and keeps the net
-within 60 ps at SS. On the final layout seven trunk nets are tapped, four to
-six stages above the leaf, and ``clknet_2_0_0_core_clk`` feeds ten of the
-buffers.
+because up to eleven memory buffers hang on one trunk net. A trunk net that
+feeds memory buffers carries their inputs and short connections on top of
+its own sinks, so its driver becomes a BUFx24, which has the input of a
+BUFx12f and keeps the net within 60 ps at SS. On the final layout four
+trunk nets are tapped, four to six stages above the leaf.
+
+A gate that stands more than 60 um from its tap (``MEMORY_CLOCK_REACH``,
+measured along x and y) gets a second BUFx12 halfway along the wire
+(``memory_clock_repeater_N``), because one BUFx12 cannot drive that much
+wire within the slew limit. The payload and interleaver macros stand in the
+west columns, far from the trunk nets that can clock them early enough. On
+sign-off's parasitics of release 1.5's first pass, the buffer of
+``u_interleaver.u_bank0_hi`` drove 133 um to its gate at 71.8 ps of slew at
+SS. On the final layout the gates of interleaver bank 0 hi and bank 1 hi
+and of both payload banks have a repeater. They stand 69.3 to 127.2 um from
+their taps, and their clock inputs see 24.3 to 35.5 ps at SS. Every other gate
+stands at most 58.0 um from its tap.
 
 The skew check reports each macro's arrival against the mean arrival at the
 address, request and write registers of its wrapper. The planned earliness
 is a lower bound at FF and at SS, and a macro that is less early fails the
 check. TT is reported without a bound. Measured:
 
-======  ======  ===============  ===============  ============  ============
-Corner  Bound   Memories early   Worst input      Launch path   OCV (ps)
+======  ======  ===============  ===============  =============  ============
+Corner  Bound   Memories early   Worst input      Launch path    OCV (ps)
         (ps)    (ps)             hold (ps)        (ps)
-======  ======  ===============  ===============  ============  ============
-FF      23      35.5 to 88.6     14.9 to 59.6     47.5 to 52.5  10.3 to 20.2
-TT      none    43.1 to 105.9    34.9 to 88.4     63.2 to 69.5  13.4 to 25.2
-SS      -15     57.1 to 136.9    69.4 to 137.8    89.5 to 98.2  19.4 to 34.3
-======  ======  ===============  ===============  ============  ============
+======  ======  ===============  ===============  =============  ============
+FF      23      36.3 to 62.0     16.3 to 37.4     47.8 to 55.9   11.5 to 20.5
+TT      none    42.8 to 73.9     35.7 to 61.7     63.4 to 73.3   14.9 to 26.0
+SS      -15     54.4 to 96.3     68.9 to 103.4    89.9 to 103.9  20.4 to 35.8
+======  ======  ===============  ===============  =============  ============
 
-By memory, with the worst input's hold at FF:
+By memory, with the worst input's hold at FF. The feed is the distance from
+the tapped buffer to the gate, along x and y.
 
-======================  ========================  =======  ==========  ==========  ==========
-Memory                  Tapped net                Above    Early at    Early at    Hold at
-                                                  leaf     FF (ps)     SS (ps)     FF (ps)
-======================  ========================  =======  ==========  ==========  ==========
-interleaver bank 0 hi   clknet_2_0_0_core_clk     5        53.0        84.9        29.7
-interleaver bank 0 lo   clknet_3_0_0_core_clk     4        35.5        57.1        16.4
-interleaver bank 1 hi   clknet_2_0_0_core_clk     5        45.2        76.4        20.4
-interleaver bank 1 lo   clknet_2_0_0_core_clk     5        43.4        73.8        16.9
-payload bank 0          clknet_2_0_0_core_clk     5        49.3        79.2        27.5
-payload bank 1          clknet_2_0_0_core_clk     5        40.6        70.4        16.4
-table of lane 0         clknet_3_4_0_core_clk     4        35.9        57.5        16.2
-table of lane 1         clknet_2_0_0_core_clk     5        52.8        84.5        27.1
-table of lane 2         clknet_2_0_0_core_clk     5        51.7        82.5        25.1
-table of lane 3         clknet_1_0__f_core_clk    6        88.6        136.9       59.6
-table of lane 4         clknet_2_1_0_core_clk     5        57.4        86.9        30.6
-table of lane 5         clknet_2_0_0_core_clk     5        46.2        74.4        19.4
-table of lane 6         clknet_2_0_0_core_clk     5        43.4        71.5        16.7
-table of lane 7         clknet_2_0_0_core_clk     5        42.3        68.9        15.5
-table of lane 8         clknet_1_0__f_core_clk    6        87.2        130.0       56.8
-table of lane 9         clknet_1_0__f_core_clk    6        83.6        128.2       53.0
-subcarrier bank 0       clknet_2_1_0_core_clk     5        59.1        93.4        33.2
-subcarrier bank 1       clknet_3_6_0_core_clk     4        38.6        61.6        16.7
-tail 0                  clknet_3_7_0_core_clk     4        35.9        57.4        15.1
-tail 1                  clknet_3_7_0_core_clk     4        36.5        57.4        14.9
-tail 2                  clknet_2_1_0_core_clk     5        47.1        78.9        17.8
-tail 3                  clknet_2_1_0_core_clk     5        49.7        81.2        24.5
-tail 4                  clknet_2_1_0_core_clk     5        49.7        80.4        24.0
-tail 5                  clknet_1_0__f_core_clk    6        71.2        116.7       41.8
-======================  ========================  =======  ==========  ==========  ==========
+======================  ========================  =====  ==========  ========  ========  ========
+Memory                  Tapped net                Above  Feed (um)   Early at  Early at  Hold at
+                                                  leaf               FF (ps)   SS (ps)   FF (ps)
+======================  ========================  =====  ==========  ========  ========  ========
+interleaver bank 0 hi   clknet_1_0__f_core_clk    6      127.2,      53.2      84.8      23.2
+                                                         repeated
+interleaver bank 0 lo   clknet_2_0_0_core_clk     5      56.4        46.5      75.7      18.2
+interleaver bank 1 hi   clknet_1_0__f_core_clk    6      112.5,      53.1      85.5      22.9
+                                                         repeated
+interleaver bank 1 lo   clknet_2_0_0_core_clk     5      39.2        48.5      79.5      21.0
+payload bank 0          clknet_1_0__f_core_clk    6      85.9,       59.2      92.6      32.7
+                                                         repeated
+payload bank 1          clknet_1_0__f_core_clk    6      69.3,       62.0      96.3      31.2
+                                                         repeated
+table of lane 0         clknet_2_0_0_core_clk     5      55.4        49.3      79.9      22.7
+table of lane 1         clknet_2_0_0_core_clk     5      38.3        53.8      85.9      27.8
+table of lane 2         clknet_2_0_0_core_clk     5      53.4        46.2      76.5      21.6
+table of lane 3         clknet_2_0_0_core_clk     5      37.0        50.6      81.9      24.9
+table of lane 4         clknet_leaf_0_core_clk    5      45.8        46.2      75.7      17.2
+table of lane 5         clknet_3_3__f_core_clk    4      5.7         36.3      54.4      16.3
+table of lane 6         clknet_leaf_0_core_clk    5      49.2        47.9      77.0      18.0
+table of lane 7         clknet_leaf_0_core_clk    5      29.6        51.5      81.6      22.6
+table of lane 8         clknet_2_0_0_core_clk     5      8.6         50.5      83.5      25.4
+table of lane 9         clknet_2_0_0_core_clk     5      17.2        49.0      83.9      26.5
+subcarrier bank 0       clknet_leaf_0_core_clk    5      40.1        57.8      85.6      37.4
+subcarrier bank 1       clknet_leaf_0_core_clk    5      44.7        56.4      83.9      36.4
+tail 0                  clknet_leaf_0_core_clk    5      25.5        53.3      80.7      27.6
+tail 1                  clknet_leaf_0_core_clk    5      48.7        59.0      87.4      32.1
+tail 2                  clknet_leaf_0_core_clk    5      30.7        47.8      78.5      18.9
+tail 3                  clknet_leaf_0_core_clk    5      36.4        52.8      79.8      22.9
+tail 4                  clknet_leaf_0_core_clk    5      58.0        55.4      82.9      29.4
+tail 5                  clknet_leaf_0_core_clk    5      41.5        46.6      77.4      19.3
+======================  ========================  =====  ==========  ========  ========  ========
 
 No hold buffer stands on a memory input (``make hold-report``). The memories
 are earlier than the bounds because a tap must clear 15 ps of hold on the
 placement estimate, and the nets that can feed a gate lie one tree stage
-apart (about 12 to 28 ps at FF), so the chosen net usually clears it by
-more.
+apart, so the chosen net usually clears it by more.
 
 The OCV term grows with the height of the tap, because the launching
 register's clock path below the shared tree pin grows with it. Measured as
 the skew check measures earliness (late arrivals at both clock pins), it is
 the launch clock's spread between its late and early arrival below that pin.
-At FF it is 10.3 to 11.4 ps for taps four stages above the leaf, 14.7 to
-19.2 ps for five and 18.5 to 20.2 ps for six, more than the 7 ps from which
-the bounds were set. With the OCV and launch paths of this layout, the
+At FF it is 11.5 ps for the tap four stages above the leaf, 14.3 to 20.5 ps
+for five and 18.7 to 20.0 ps for six, more than the 7 ps from which the
+bounds were set. With the OCV and launch paths of this layout, the
 earliness at which each memory's worst input keeps exactly 5 ps of hold is
-24.1 to 35.6 ps at FF and -10.9 to 8.0 ps at SS, above the bounds of 23 and
--15 ps. The bound therefore catches a gate fed from too low a net, but it
-does not prove hold on its own. Hold into the memories is held by sign-off's
-hold check at FF and SS, and the hold report shows that no buffer was
-needed.
+20.0 to 30.8 ps at FF and -17.8 to 2.4 ps at SS, against the bounds of 23
+and -15 ps. The bound therefore catches a gate fed from too low a net, but
+it does not prove hold on its own. Hold into the memories is held by
+sign-off's hold check at FF and SS, and the hold report shows that no
+buffer was needed.
 
-The figures beyond the skew check (taps, gate slew, launch paths, OCV and
-hold by memory at each corner) are printed by
-``scripts/clock_structure.tcl`` on the final database.
+The figures beyond the skew check (taps, feeds, gate slew, launch paths,
+OCV and hold by memory at each corner) are printed by
+``scripts/clock_structure.tcl`` on the final database (``make
+clock-structure``).
 
 Root delay of axil_clk
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``axil_clk`` is a clock generated from ``core_clk`` at its port, so the two
 are timed as one clock, and the difference of their insertion delays is skew
-on every path between them. The ``axil_clk`` tree needs two levels for its
-181 registers and ``core_clk`` eight for 16,173, so on the placement
-estimate ``axil_clk`` reached its registers 226.1 ps before ``core_clk``
-(run ``main``). That skew would have to be made up by hold buffers on every
-path from ``axil_clk`` to ``core_clk``.
+on every path between them. The builder gives the ``axil_clk`` tree four or
+five levels for its 181 registers and ``core_clk`` eight or nine for
+16,173, so on the placement estimate ``axil_clk`` reached its registers
+158.3 ps before ``core_clk`` (run ``main``). That skew would have to be made
+up by hold buffers on every path from ``axil_clk`` to ``core_clk``.
 
 After the tree is built, BUFx12f buffers are inserted one at a time at the
 ``axil_clk`` port, each followed by a new estimate, until the mean
@@ -1087,10 +1191,11 @@ buffer adds about 16.8 ps there, so the limit stops the step at the first
 buffer count that leaves less than one buffer's delay. The step fails the
 stage if 16 buffers (``AXIL_DELAY_BUFFERS``), about 270 ps, do not close the
 gap, rather than let the layout go on with skew between the two clocks. Run
-``main`` took 13 buffers, which brought the gap from 226.1 to 8.1 ps on the
-estimate. The chain stands beside the ``axil_clk`` pin at the north edge. On
-the final layout the ``axil_clk`` registers are 4.6 ps later than the
-``core_clk`` mean at SS, 0.2 ps earlier at TT and 2.9 ps earlier at FF.
+``main`` took 9 buffers, which brought the gap from 158.3 to 11.8 ps on the
+estimate (release 1.4: 13 buffers, from 226.1 ps). The chain stands beside
+the ``axil_clk`` pin at the north edge. On the final layout the
+``axil_clk`` registers are 6.8 ps earlier than the ``core_clk`` mean at SS,
+8.4 ps earlier at TT and 9.7 ps earlier at FF.
 
 The edges of the two clocks at their ports may still differ by 20 ps
 (Clocks, resets and modes), which the constraints add to the uncertainty of
@@ -1115,11 +1220,12 @@ Limits of these settings
 
 The tap rules of release 1.4 (a BUFx12 at the tap pin nearest the gate,
 BUFx24 drivers on tapped trunks) and the builder's bound of 20 ps were found
-on the 1.4 netlist alone. With the settings of release 1.3 (BUFx12f memory
-buffers a tenth of the way from the tap to the gate, BUFx16f tapped drivers
-and a bound of 30 ps) the first 1.4 layout read 70.4 ps of clock-path slew
-and 40.4 ps of skew at SS, because the builder gave the new netlist another
-topology. The settings were then changed in turn:
+on the 1.4 netlist and placement alone. With the settings of release 1.3
+(BUFx12f memory buffers a tenth of the way from the tap to the gate,
+BUFx16f tapped drivers and a bound of 30 ps) the first 1.4 layout read
+70.4 ps of clock-path slew and 40.4 ps of skew at SS, because the builder
+gave the new netlist another topology. The settings were then changed in
+turn:
 
 =============  ==============================================  ==========  ==========
 Run            Tree settings on the 1.4 netlist                Slew at SS  Skew at SS
@@ -1132,20 +1238,28 @@ exp5           as exp2, BUFx24 drivers                         60.2 ps     35.5 
 exp4, main     BUFx12 on the tap, bound 20 ps, BUFx24 drivers  56.2 ps     22.3 ps
 =============  ==============================================  ==========  ==========
 
-A later netlist may need them chosen again. A layout that needs them fails
-the project's slew or skew check rather than passing unnoticed. The run
-record "release 1.4, solver steps by carrier pair" gives these runs.
+Release 1.5 keeps these settings on the same netlist and a new placement.
+That placement moved the payload and interleaver macros into the west
+columns, and their gates' feeds grew past what one BUFx12 drives within
+the limit (133 um at 71.8 ps in the first pass), so the repeater rule and
+``MEMORY_CLOCK_REACH`` were added for that reason. Release 1.4's longest
+feed, 107.6 um to tail 5's gate, already read 56.2 ps there. A later
+netlist or placement may need the settings chosen again. A layout that
+needs them fails the project's slew or skew check rather than passing
+unnoticed. The run records "release 1.4, solver steps by carrier pair" and
+"release 1.5, the lane field sized to the solver" give these runs.
 
 Spare cells
 -----------
 
-From release 1.1 the layout carries spare cells for metal-only changes. They are about 1% of the standard-cell
-area, counted in the utilization, which stays at 66% within half a
-percentage point. They stand in clusters, each of two scan flip-flops of the
-design's type and one each of NAND2, NOR2, AND2, OR2, XOR2, AOI22 and OAI22,
-two inverters and a buffer of drive 2 to 4, all LVT, with every input on a
-tie-low cell of the cluster and every output open. Every placed flip-flop
-lies within 20 um of a cluster's centre, and the grid is denser around the
-ingress, the register block and the frame controller. No spare lies in a
-macro's halo. Spare flip-flops are on no scan chain. The derivation and the
-checks are in the spare cells description.
+From release 1.1 the layout carries spare cells for metal-only changes.
+They are about 1% of the standard-cell area, counted in the utilization,
+which stays at 66% within half a percentage point. They stand in clusters,
+each of two scan flip-flops of the design's type and one each of NAND2,
+NOR2, AND2, OR2, XOR2, AOI22 and OAI22, two inverters and a buffer of drive
+2 to 4, all LVT, with every input on a tie-low cell of the cluster and
+every output open. Every placed flip-flop lies within 20 um of a cluster's
+centre, and the grid is denser around the ingress, the register block and
+the frame controller. The grid is derived again from each placement. No
+spare lies in a macro's halo. Spare flip-flops are on no scan chain. The
+derivation and the checks are in the spare cells description.
