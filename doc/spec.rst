@@ -731,8 +731,8 @@ the columns plan). Its lanes stood above the placement density, since the
 placer raised the density in 9 of its 10 lane regions. Its congestion map
 is hotter along the middle of the band. The worst setup path of both plans
 lies inside the IFFT's twiddle logic, away from the lane field. The step's
-endpoints stand 2 um apart in both plans, so its slack differs by logic,
-not by distance. Release 1.4 read +38.5 to +56.9 ps on the reduction levels
+endpoints stand within 10 um of each other in both plans, so its slack
+differs by logic, not by distance. Release 1.4 read +38.5 to +56.9 ps on the reduction levels
 and +107.2 ps on the broadcast register (over 49 um) at the same stage, so
 the columns plan keeps the update loop of 8 cycles without a change to the
 RTL.
@@ -754,7 +754,7 @@ Its region has two parts:
 - the band rows in front of the table and that half channel, 22 um deep
   (``LANE_DEPTH``).
 
-A region admits only its group. The regions exist for global placement
+Global placement keeps each group inside its region. The regions exist for global placement
 only and are removed right after it, before scan stitching, the spares, the
 clock tree, repair and the hold buffers, so that none of these is shut out
 of the field. The groups and regions are built by ``scripts/lane_field.py``
@@ -802,8 +802,9 @@ the north and south lanes in the middle of the band. The subcarrier buffer
 stands east of its two macros. The IFFT fills the south of the east zone
 and the rows between the field and the tail columns, and the window its
 north and the window's channel. The egress stands in that channel by the
-east pins. The register block stands in the free strip under the AXI4-Lite
-pins. A few far cells can stretch a unit's box well past its centre, so the
+east pins. The register block's AXI4-Lite registers stand in the free
+strip under the AXI4-Lite pins, and its core-side registers spread over the
+middle of the band, outside the lanes' regions. A few far cells can stretch a unit's box well past its centre, so the
 spread is the better measure of where a unit stands.
 
 Pins
