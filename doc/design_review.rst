@@ -543,7 +543,9 @@ L3            the regions are removed after global placement. On the final
 L4            at placement the rows candidate's field held 9,954 um2 of rows
               for 11,046 um2 needed, and the placer raised the density above
               0.72 in 9 of its 10 lane regions
-L5            sign-off's power of the release 1.5 layout is not given here
+L5            sign-off's power of the release 1.5 layout on the ``workload``
+              run is 142.79 mW at TT (1.4: 142.72 mW), under the 144 mW
+              target, with the change by class in record 018
 ============  ==================================================================
 
 Three waits of the FIFO's stop and clear handshake survive as mutants in a

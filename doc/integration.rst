@@ -24,9 +24,8 @@ stay as in release 1.4. For the hub, every view is new (Views), and the
 spare cells are placed again (Spare cells and metal-only changes).
 
 The chains and the spare cells on this page are those of the final layout
-of release 1.5 (run ``main``, record 018). The mean clock arrivals
-(Clocks) are from the sign-off run of release 1.4 (run ``main`` at commit
-23ec702).
+of release 1.5 (run ``main``, record 018), and the mean clock arrivals
+(Clocks) are from its sign-off run at commit 48f18b0.
 
 Views
 -----
@@ -76,7 +75,7 @@ the new layout.
      - Plain SDC for each mode and corner, with the comments of the project
        constraints. The port budgets, which the project constraints place
        from the mean clock arrival in the layout, are written as numbers.
-       That arrival differs by up to 105 ps between corners (Clocks), so
+       That arrival differs by up to 102 ps between corners (Clocks), so
        each corner has its own file. ``make views`` checks that no file
        times a port more loosely than the project constraints do.
    * - Scan
@@ -127,9 +126,9 @@ measures it in ``func`` at each corner:
 ==========  ============  ============  ============
 Clock       SS            TT            FF
 ==========  ============  ============  ============
-core_clk    262.3 ps      200.4 ps      165.4 ps
-axil_clk    267.1 ps      200.2 ps      162.5 ps
-mac_clk     111.1 ps      82.6 ps       66.6 ps
+core_clk    263.7 ps      201.3 ps      166.2 ps
+axil_clk    259.1 ps      194.3 ps      157.6 ps
+mac_clk     103.9 ps      76.7 ps       61.5 ps
 ==========  ============  ============  ============
 
 The clocks inside the block, the memories' early clocks among them, are

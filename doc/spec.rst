@@ -892,10 +892,12 @@ straps every 5.4 um to 4.0% and the M7 mesh every 5.4 um to 3.0%. Twenty
 feed points a rail, the memories' M5 straps every 1.08 um and the two rails'
 feed points set apart brought VDD to 2.3% and VSS to 2.4%.
 
-Release 1.4's final layout drew 142.7 mW at TT on the testbench's
-workload, 68 mW of it the memories' allowance, with a static drop of 1.88%
-on VDD (13.2 mV, at the ``axil_clk`` root delay buffers by the north edge)
-and 1.44% on VSS (10.1 mV) (record 016, 23ec702).
+Release 1.5's final layout draws 142.8 mW at TT on the testbench's
+workload, 68 mW of it the memories' allowance, with a static drop of 1.54%
+on VDD (10.8 mV, at a ``core_clk`` leaf buffer at (44.55, 46.17) um) and
+1.09% on VSS (7.6 mV, at a table's write data register in the south row)
+(record 018, 48f18b0). Release 1.4's drew 142.7 mW, with 1.88% on VDD and
+1.44% on VSS (record 016, 23ec702).
 
 The drop is analysed with each rail fed at 20 points on its M9 straps,
 where the chip's bumps must connect (integration notes, Power, lists them).

@@ -5,7 +5,10 @@ Every run of the full design that decided something has a record here. Each
 run lives in ``build/flow/NAME``. Up to release 1.1 sign-off read the run
 named ``main``; release 1.2 was the change ``change-1.2`` on the run
 ``base``; from release 1.3 sign-off reads ``main`` again, whose last stage
-is the hold ECO on sign-off's parasitics.
+is the hold ECO on sign-off's parasitics. Placed figures are with ideal
+clocks. Routed figures of record 018 are the flow's on sign-off's
+parasitics, but for the second pass of ``main`` (sign-off's slack check)
+and the last row (sign-off).
 
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 Record  Run                                      Stage reached                               WNS (ps)   TNS (ps)   Hold       Overflow  DRC      Area (um2)
@@ -56,6 +59,13 @@ Record  Run                                      Stage reached                  
 017     ``main``, hand-off update, CI            final layout, DEF as release 1.4            not timed  not timed  not timed  0         0        32,440 core, 66.2%
 017     ``main``, ec42ed8, fresh clone           GDS, sign-off (faults could not run)        +32.5      0          +6.1       0         0        32,440 core, 66.2%
 017     ``main``, def174e, fresh clone           GDS, SIGNOFF PASS                           +32.5      0          +6.1       0         0        32,440 core, 66.2%
+018     ``canda``, rows plan                     detailed placement                          +21.9      0          not timed  0         not run  32,440 core
+018     ``candb``, columns plan                  detailed placement                          +16.7      0          not timed  0         not run  32,440 core
+018     ``main``, columns, first pass            final, clock slew and spare check failed    +28.8      0          +6.2       0         0        32,440 core, 66.3%
+018     ``main``, spare rule, second buffer      final, spare reach failed                   +29.0      0          +5.6       0         0        32,440 core
+018     ``main4``, and spares within reach       final, project checks pass                  +37.8      0          +6.2       0         0        32,440 core, 66.3%
+018     ``main``, pins at 1.4's places, fresh    GDS, SIGNOFF PASS, release run              +30.8      0          +6.1       0         0        32,440 core, 66.2%
+        clone of 48f18b0
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 
 WNS and TNS are setup figures at the slow corner with 5% OCV and the
