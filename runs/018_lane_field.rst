@@ -309,6 +309,7 @@ views                                             about 10 min
 sign-off, ``--only faults``                       3 min 10 s
 ``make signoff``, fresh clone, ``--record``       51 min 59 s
 release run (``--release``)                       28 min 4 s
+CI (``.ci/run``), fresh clone of 7900304, alone   23 min 35 s
 ``make release-1.4``, fresh clone                 13 min 14 s
 ================================================  ============================
 
