@@ -114,3 +114,12 @@ set fifo_storage [get_cells {u_ingress.*storage*}]
 set fifo_read [get_cells {u_ingress.*rd_data*}]
 set_max_delay 740 -ignore_clock_latency -from $fifo_storage -to $fifo_read
 set_false_path -hold -from $fifo_storage -to $fifo_read
+
+# the read side loads the write side's restart point only while the write
+# side's stop flag shows high through its synchronizer, and the point changes
+# only at the flag's rise or while it is up, two core cycles before any load
+# at the least, so it is settled within the same bound
+set fifo_restart [get_cells {u_ingress.*wr_restart*}]
+set fifo_read_pointer [get_cells {u_ingress.*rd_ptr* u_ingress.*rd_gray*}]
+set_max_delay 740 -ignore_clock_latency -from $fifo_restart -to $fifo_read_pointer
+set_false_path -hold -from $fifo_restart -to $fifo_read_pointer

@@ -50,6 +50,8 @@ module fltx #(
   logic clk;
   logic rst;
   logic mac_rst;
+  logic core_rst_mac;
+  logic core_fall;
   logic axil_rst;
 
   assign clk = core_clk;
@@ -67,6 +69,25 @@ module fltx #(
     .rst_n    (core_rst_n),
     .test_mode(test_mode),
     .rst      (rst)
+  );
+
+  // Each fall of the core reset pin, released one edge after the pin rises
+  // so that a second fall soon after a short pulse is seen as its own
+  fltx_reset_sync #(
+    .RELEASE_STAGES(1)
+  ) u_core_fall (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .test_mode(test_mode),
+    .rst      (core_fall)
+  );
+
+  // the core reset as the payload FIFO's write side sees it
+  fltx_reset_sync u_core_reset_mac (
+    .clk      (mac_clk),
+    .rst_n    (core_rst_n),
+    .test_mode(test_mode),
+    .rst      (core_rst_mac)
   );
 
   fltx_reset_sync u_axil_reset (
@@ -166,6 +187,8 @@ module fltx #(
   fltx_ingress u_ingress (
     .mac_clk      (mac_clk),
     .mac_rst      (mac_rst),
+    .core_rst_mac (core_rst_mac),
+    .core_fall    (core_fall),
     .s_axis_tdata (s_axis_tdata),
     .s_axis_tkeep (s_axis_tkeep),
     .s_axis_tuser (s_axis_tuser),
@@ -419,8 +442,7 @@ module fltx #(
     .out_ready  (out_ready),
     .out_data   (out_data),
     .out_user   (out_user),
-    .out_last   (out_last),
-    .frame_sent (frame_sent)
+    .out_last   (out_last)
   );
 
   fltx_egress u_egress (
@@ -435,7 +457,8 @@ module fltx #(
     .m_axis_tuser (m_axis_tuser),
     .m_axis_tlast (m_axis_tlast),
     .m_axis_tvalid(m_axis_tvalid),
-    .m_axis_tready(m_axis_tready)
+    .m_axis_tready(m_axis_tready),
+    .frame_sent   (frame_sent)
   );
 
   // registers

@@ -3,6 +3,7 @@ module fltx_async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
+  input  logic             wr_read_rst,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_run,
@@ -10,6 +11,7 @@ module fltx_async_fifo #(
 
   input  logic             rd_clk,
   input  logic             rd_rst,
+  input  logic             rd_fall,
   output logic             rd_stop,
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
@@ -27,10 +29,14 @@ module fltx_async_fifo #(
 
   logic             wr_stop;
   logic             wr_clear;
+  logic             wr_write;
   logic             wr_stopped;
   logic [4:0]       wr_ptr;
   logic [4:0]       wr_ptr_next;
   logic [4:0]       wr_gray;
+  logic [4:0]       wr_before_fall;
+  logic [4:0]       wr_restart;
+  logic             read_reset_seen;
   logic             read_reset;
   logic             read_stopped;
   logic [4:0]       read_gray;
@@ -46,6 +52,10 @@ module fltx_async_fifo #(
   logic             write_reset;
   logic             write_stopped;
   logic [4:0]       write_gray;
+  logic [4:0]       write_binary;
+  logic             rd_fall_seen;
+  logic             rd_window;
+  logic             rd_drop;
 
   // Each side holds its reset for 15 of its cycles after the reset ends, so
   // that a reset of any length lasts longer than the stop and clear
@@ -108,20 +118,29 @@ module fltx_async_fifo #(
     .q  (read_gray)
   );
 
-  // write side stop and clear. each side clears its pointer only after
-  // the other side has stopped, because the jump to zero is not a Gray
-  // step and must never be read by a running side
-  assign wr_stop = wr_reset || read_reset;
+  // Write side stop and clear. A pointer jumps, to zero or to the restart
+  // point, only while the other side is stopped, because the jump is not a
+  // Gray step and must never be read by a running side. The write side
+  // stops on the core reset pin through a synchronizer of its own clock,
+  // which is faster than the read side's held reset. Its stop flag stays up
+  // until that held reset is seen to end, so the read side runs again only
+  // once the write side no longer sees it stopped, and a MAC reset in
+  // between cannot clear under a running read side.
+  assign wr_stop = wr_reset || wr_read_rst;
   assign wr_run = !wr_stop && !read_stopped;
-  assign wr_clear = wr_stop && read_stopped;
+  assign wr_clear = wr_reset && read_stopped;
 
   always_ff @(posedge wr_clk) begin
     if (wr_reset) begin
       wr_stopped <= 1'b1;
     end else begin
-      wr_stopped <= read_reset;
+      wr_stopped <= wr_read_rst || read_reset;
     end
   end
+
+  // A beat taken at the port is written even after the stop, so that no
+  // accepted beat is lost to a read side reset
+  assign wr_write = wr_valid && !wr_reset;
 
   // write pointer
   assign wr_ptr_next = wr_ptr + 5'd1;
@@ -130,15 +149,38 @@ module fltx_async_fifo #(
     if (wr_clear) begin
       wr_ptr <= '0;
       wr_gray <= '0;
-    end else if (wr_run && wr_valid) begin
+    end else if (wr_write) begin
       wr_ptr <= wr_ptr_next;
       wr_gray <= wr_ptr_next ^ (wr_ptr_next >> 1);
     end
   end
 
   always_ff @(posedge wr_clk) begin
-    if (wr_run && wr_valid) begin
+    if (wr_write) begin
       storage[wr_ptr[3:0]] <= wr_data;
+    end
+  end
+
+  // Restart point for a read side reset. It follows the write pointer
+  // while the synchronized pin shows no reset and holds from the first
+  // edge that shows one. The synchronizer's output at an edge is its input
+  // of two edges before, and a beat taken at an edge is written at the
+  // next, so the held point is the first entry taken after the pin fell.
+  // On the first edge of the reset it is copied into the restart register,
+  // which the read side loads.
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      wr_before_fall <= '0;
+      wr_restart <= '0;
+      read_reset_seen <= 1'b0;
+    end else begin
+      read_reset_seen <= wr_read_rst;
+      if (!wr_read_rst) begin
+        wr_before_fall <= wr_ptr;
+      end
+      if (wr_read_rst && !read_reset_seen) begin
+        wr_restart <= wr_before_fall;
+      end
     end
   end
 
@@ -172,7 +214,8 @@ module fltx_async_fifo #(
     .q  (write_gray)
   );
 
-  // read side stop and clear
+  // Read side stop and clear. The restart point is held still while the
+  // write side's stop flag is up, and the flag rises with it or later
   assign rd_stop = rd_reset || write_reset;
   assign rd_run = !rd_stop && !write_stopped;
   assign rd_clear = rd_stop && write_stopped;
@@ -185,14 +228,41 @@ module fltx_async_fifo #(
     end
   end
 
+  // A pin fall inside the window of a read side reset comes after the write
+  // side stopped for the first, so every entry written by then was taken
+  // before it. The read side then follows the synchronized write pointer to
+  // the end of its reset, which drops them all.
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      write_binary[i] = ^(write_gray >> i);
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    rd_fall_seen <= rd_fall;
+    if (rd_fall) begin
+      rd_window <= 1'b1;
+    end else if (!rd_reset) begin
+      rd_window <= 1'b0;
+    end
+    if (!rd_window || write_reset) begin
+      rd_drop <= 1'b0;
+    end else if (rd_fall && !rd_fall_seen) begin
+      rd_drop <= 1'b1;
+    end
+  end
+
   // read pointer, moved only over published entries
   assign rd_load = rd_run && (rd_gray != write_gray) && (!rd_valid || rd_take);
   assign rd_ptr_next = rd_ptr + 5'd1;
 
   always_ff @(posedge rd_clk) begin
-    if (rd_clear) begin
-      rd_ptr <= '0;
-      rd_gray <= '0;
+    if (rd_drop && rd_reset) begin
+      rd_ptr <= write_binary;
+      rd_gray <= write_gray;
+    end else if (rd_clear) begin
+      rd_ptr <= wr_restart;
+      rd_gray <= wr_restart ^ (wr_restart >> 1);
     end else if (rd_load) begin
       rd_ptr <= rd_ptr_next;
       rd_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
@@ -228,7 +298,7 @@ module fltx_async_fifo #(
 
   // overflow and underflow
   always @(posedge wr_clk) begin
-    if (wr_reset_applied && wr_run && wr_valid) begin
+    if (wr_reset_applied && wr_write) begin
       assert (wr_used < 5'd16)
         else $error("fltx_async_fifo: write into a full fifo");
     end
@@ -259,7 +329,7 @@ module fltx_async_fifo #(
     if (wr_clear) begin
       wr_clears <= wr_clears + 1;
     end
-    if (wr_run && wr_valid) begin
+    if (wr_write) begin
       entry_clears[wr_ptr[3:0]] <= wr_clears;
     end
   end

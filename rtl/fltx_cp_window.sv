@@ -15,8 +15,7 @@ module fltx_cp_window (
   input  logic        out_ready,
   output logic [23:0] out_data,
   output logic [15:0] out_user,
-  output logic        out_last,
-  output logic        frame_sent
+  output logic        out_last
 );
 
   localparam int TAIL_BANKS = 6;
@@ -324,14 +323,6 @@ module fltx_cp_window (
   always_ff @(posedge clk) begin
     if (advance && weight_valid && weight_store) begin
       write_channel <= weight_user[7:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      frame_sent <= 1'b0;
-    end else begin
-      frame_sent <= out_valid && out_ready && out_last;
     end
   end
 

@@ -12,7 +12,9 @@ module fltx_egress (
   output logic [15:0] m_axis_tuser,
   output logic        m_axis_tlast,
   output logic        m_axis_tvalid,
-  input  logic        m_axis_tready
+  input  logic        m_axis_tready,
+
+  output logic        frame_sent
 );
 
   logic        skid_valid;
@@ -46,6 +48,15 @@ module fltx_egress (
       m_axis_tdata <= skid_valid ? skid_data : in_data;
       m_axis_tuser <= skid_valid ? skid_user : in_user;
       m_axis_tlast <= skid_valid ? skid_last : in_last;
+    end
+  end
+
+  // a frame counts as sent at the handshake of its last sample on the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_sent <= 1'b0;
+    end else begin
+      frame_sent <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
     end
   end
 

@@ -1,6 +1,8 @@
 module fltx_ingress (
   input  logic        mac_clk,
   input  logic        mac_rst,
+  input  logic        core_rst_mac,
+  input  logic        core_fall,
   input  logic [63:0] s_axis_tdata,
   input  logic [7:0]  s_axis_tkeep,
   input  logic [31:0] s_axis_tuser,
@@ -120,12 +122,14 @@ module fltx_ingress (
   ) u_fifo (
     .wr_clk  (mac_clk),
     .wr_rst  (mac_rst),
+    .wr_read_rst(core_rst_mac),
     .wr_valid(in_valid),
     .wr_data (wr_entry),
     .wr_run  (wr_run),
     .wr_used (wr_used),
     .rd_clk  (clk),
     .rd_rst  (rst),
+    .rd_fall (core_fall),
     .rd_stop (rd_stop),
     .rd_valid(rd_valid),
     .rd_data (rd_entry),

@@ -1,20 +1,22 @@
-module fltx_reset_sync (
+module fltx_reset_sync #(
+  parameter int RELEASE_STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
   output logic rst
 );
 
-  logic [1:0] release_q;
+  logic [RELEASE_STAGES-1:0] release_q;
   logic       release_sync;
   (* keep *) logic pin_reset;
 
   // asynchronous assertion, release on the clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_q <= 2'b00;
+      release_q <= '0;
     end else begin
-      release_q <= {release_q[0], 1'b1};
+      release_q <= {release_q, 1'b1};
     end
   end
 
@@ -22,7 +24,7 @@ module fltx_reset_sync (
   // synchronized too before any of them sees it
   fltx_sync u_sync (
     .clk(clk),
-    .d  (release_q[1]),
+    .d  (release_q[RELEASE_STAGES-1]),
     .q  (release_sync)
   );
 

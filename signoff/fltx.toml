@@ -48,19 +48,24 @@ reason = "stop flags of the FIFO's stop and clear handshake"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.u_fifo.wr_reset_sent_n*", "u_ingress.u_fifo.rd_reset_sent_n*"]
-reason = "each side's held reset, brought into the other side to stop and clear it"
+reason = "each side's held reset, brought into the other side: the write side's to stop and clear the read side, the read side's to hold the write side's stop flag up until it ends"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ingress.u_fifo.storage*"]
 reason = "FIFO words written on mac_clk; the core-side read register loads one only once the synchronized write pointer has passed it"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_fifo.wr_restart*"]
+reason = "the write side's restart point after a core reset; the read side loads it only while the write side's stop flag shows high through its synchronizer, and it changes only at the flag's rise or while the flag is up"
+
 # reset pins
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axil_rst_n", "mac_rst_n"]
 modes = ["func"]
-reason = "each pin clears its reset synchronizer asynchronously, which releases on its own clock"
+reason = "each pin clears its reset synchronizers asynchronously, which release on their own clocks; core_rst_n also clears one on mac_clk for the FIFO's write side and a second one on core_clk that marks each fall"
 
 # scan
 [[inserted]]
