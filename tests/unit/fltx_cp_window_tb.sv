@@ -39,8 +39,7 @@ module fltx_cp_window_tb;
     .out_ready  (out_ready),
     .out_data   (out_data),
     .out_user   (out_user),
-    .out_last   (out_last),
-    .frame_sent (frame_sent)
+    .out_last   (out_last)
   );
 
   fltx_egress u_egress (
@@ -55,7 +54,8 @@ module fltx_cp_window_tb;
     .m_axis_tuser (m_axis_tuser),
     .m_axis_tlast (m_axis_tlast),
     .m_axis_tvalid(m_axis_tvalid),
-    .m_axis_tready(m_axis_tready)
+    .m_axis_tready(m_axis_tready),
+    .frame_sent   (frame_sent)
   );
 
   // vectors
@@ -74,6 +74,7 @@ module fltx_cp_window_tb;
   int ready_mode;
   int expected_next;
   int sent_count;
+  logic last_taken = 1'b0;
   logic checking;
   logic [23:0] held_data;
   logic [15:0] held_user;
@@ -86,6 +87,7 @@ module fltx_cp_window_tb;
   always @(posedge clk) begin
     if (rst) begin
       held <= 1'b0;
+      last_taken <= 1'b0;
     end else begin
       cycles++;
       if (held) begin
@@ -97,6 +99,12 @@ module fltx_cp_window_tb;
           errors++;
         end
       end
+      // a frame counts as sent in the cycle after its last sample's handshake
+      if (frame_sent !== last_taken) begin
+        $error("frame_sent %b in the cycle after a handshake with tlast %b", frame_sent, last_taken);
+        errors++;
+      end
+      last_taken <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
       held <= m_axis_tvalid && !m_axis_tready;
       held_data <= m_axis_tdata;
       held_user <= m_axis_tuser;
