@@ -1,7 +1,7 @@
 include tools/tools.mk
 
-# release 1.5: the lane field sized to the solver, built from the tree in
-# the run main
+# release 1.6: the payload FIFO and egress mended, laid out on release
+# 1.5's floorplan in the run main
 FLOW_RUN ?= main
 
 include flow/flow.mk
@@ -146,16 +146,17 @@ bench:
 # floorplan and scan check, early sign-off, equivalence of the synthesized
 # and routed netlists to the RTL, each lane against its own table's region,
 # the macro clock check, the spare check, the scan shift through every
-# chain, the final DEF against release 1.5's checksum and the
-# specification's floorplan tables and figure against that DEF. Release
-# 1.4's rebuild takes 13 minutes and runs outside CI.
+# chain, the final DEF against release 1.6's checksum and the
+# specification's floorplan tables and figure against that DEF. The
+# rebuilds of earlier releases take 13 minutes or more each and run outside
+# CI.
 # The layout keeps sign-off's thread count, so that it repeats exactly
 CI_LOGS := build/ci
 CI_LAYOUT_THREADS := 4
 CI_VERIFY_THREADS := 8
 CI_VERIFY_STEPS := bench unit bench-starts bench-late handshake-mutants mutant-proof
 CI_LAYOUT_STEPS := route placed-reports floorplan-check early synth-equivalence final-equivalence lane-check \
-  macro-clocks spare-check scan-shift release-1.5 floorplan-doc
+  macro-clocks spare-check scan-shift release-1.6 floorplan-doc
 
 ci: $(GATE_MODEL)
 	@rm -rf $(CI_LOGS)
@@ -195,7 +196,7 @@ define release_check
 	@tail -1 build/history/$(1).txt | grep -q ': PASS$$'
 endef
 
-.PHONY: release-1.1 release-1.2 release-1.3 release-1.4
+.PHONY: release-1.1 release-1.2 release-1.3 release-1.4 release-1.5
 
 release-1.1: $(HISTORY_DIR)/tree.stamp
 	@echo "make -C $(HISTORY_DIR) THREADS=$(HISTORY_THREADS) release-1.1"
@@ -241,18 +242,34 @@ release-1.4: $(RELEASE_1_4_DIR)/tree.stamp
 	@$(HISTORY_ENV) $(MAKE) -C $(RELEASE_1_4_DIR) THREADS=$(HISTORY_THREADS) final
 	$(call release_check,release-1.4,$(RELEASE_1_4_DIR)/build/flow/main/final.def,flow/release_1_4_final.sha256)
 
-# release 1.5 is this tree's own layout, held to its committed checksum.
+# release 1.5, rebuilt from its own commit like release 1.3
+RELEASE_1_5_COMMIT := 48f18b0988156a836cfe174046bf827fcba37a85
+RELEASE_1_5_DIR := build/history/release_1_5
+
+$(RELEASE_1_5_DIR)/tree.stamp:
+	@echo "history: $(RELEASE_1_5_COMMIT) in $(RELEASE_1_5_DIR)"
+	@rm -rf $(RELEASE_1_5_DIR)
+	@mkdir -p $(RELEASE_1_5_DIR)
+	git archive $(RELEASE_1_5_COMMIT) | tar -x -C $(RELEASE_1_5_DIR)
+	@touch $@
+
+release-1.5: $(RELEASE_1_5_DIR)/tree.stamp
+	@echo "make -C $(RELEASE_1_5_DIR) THREADS=$(HISTORY_THREADS) final"
+	@$(HISTORY_ENV) $(MAKE) -C $(RELEASE_1_5_DIR) THREADS=$(HISTORY_THREADS) final
+	$(call release_check,release-1.5,$(RELEASE_1_5_DIR)/build/flow/main/final.def,flow/release_1_5_final.sha256)
+
+# release 1.6 is this tree's own layout, held to its committed checksum.
 # Without that file the target fails at once instead of after a layout
-RELEASE_1_5_CHECKSUM := flow/release_1_5_final.sha256
+RELEASE_1_6_CHECKSUM := flow/release_1_6_final.sha256
 
-.PHONY: release-1.5
+.PHONY: release-1.6
 
-release-1.5: $(if $(wildcard $(RELEASE_1_5_CHECKSUM)),final)
-	@test -f $(RELEASE_1_5_CHECKSUM) || { echo "release-1.5 check: FAIL, no $(RELEASE_1_5_CHECKSUM)"; exit 1; }
+release-1.6: $(if $(wildcard $(RELEASE_1_6_CHECKSUM)),final)
+	@test -f $(RELEASE_1_6_CHECKSUM) || { echo "release-1.6 check: FAIL, no $(RELEASE_1_6_CHECKSUM)"; exit 1; }
 	@mkdir -p build/history
-	$(call release_check,release-1.5,$(FLOW_DIR)/final.def,$(RELEASE_1_5_CHECKSUM))
+	$(call release_check,release-1.6,$(FLOW_DIR)/final.def,$(RELEASE_1_6_CHECKSUM))
 
-# the whole sign-off run of release 1.5 and the project's own checks on its
+# the whole sign-off run of release 1.6 and the project's own checks on its
 # layout, with the specification's floorplan tables and figure; the views
 # come first, since sign-off holds the kept ones to them.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
