@@ -98,6 +98,13 @@ set reset_pins [get_ports {core_rst_n axil_rst_n mac_rst_n}]
 set_max_delay 740 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
+# core_rst_n reaches its synchronizers on core_clk and mac_clk within 300 ps
+# of each other. The payload FIFO keeps every beat taken while the core is
+# in reset only if the write side sees the fall less than 480 ps after the
+# core side, two core periods against one mac period
+set core_reset_syncs [get_cells {u_core_reset.release_q* u_core_reset_mac.release_q* u_core_fall.release_q*}]
+set_max_delay 300 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_syncs
+
 # crossings with mac_clk, all inside the payload FIFO
 # the first stage of each FIFO synchronizer takes a bit of the other clock (a
 # Gray pointer bit, a stop flag or the other side's reset); one core period,
@@ -115,10 +122,10 @@ set fifo_read [get_cells {u_ingress.*rd_data*}]
 set_max_delay 740 -ignore_clock_latency -from $fifo_storage -to $fifo_read
 set_false_path -hold -from $fifo_storage -to $fifo_read
 
-# the read side loads the write side's restart point only while the write
-# side's stop flag shows high through its synchronizer, and the point changes
-# only at the flag's rise or while it is up, two core cycles before any load
-# at the least, so it is settled within the same bound
+# the read side loads the write side's restart point at every edge while the
+# write side's stop flag shows high through its synchronizer. The point
+# changes only at the flag's rise or while it is up, and the flag stays up at
+# least 7 ns after its last change, so the last load takes a settled value
 set fifo_restart [get_cells {u_ingress.*wr_restart*}]
 set fifo_read_pointer [get_cells {u_ingress.*rd_ptr* u_ingress.*rd_gray*}]
 set_max_delay 740 -ignore_clock_latency -from $fifo_restart -to $fifo_read_pointer

@@ -79,7 +79,8 @@ set fifo_read [get_cells {u_ingress.*rd_data*}]
 set_max_delay 740 -ignore_clock_latency -from $fifo_storage -to $fifo_read
 set_false_path -hold -from $fifo_storage -to $fifo_read
 
-# the restart point, loaded only while the synchronized stop flag is up
+# the restart point, loaded at every edge while the synchronized stop flag
+# is up, which it outlasts by 7 ns
 set fifo_restart [get_cells {u_ingress.*wr_restart*}]
 set fifo_read_pointer [get_cells {u_ingress.*rd_ptr* u_ingress.*rd_gray*}]
 set_max_delay 740 -ignore_clock_latency -from $fifo_restart -to $fifo_read_pointer

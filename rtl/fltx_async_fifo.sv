@@ -25,7 +25,6 @@ module fltx_async_fifo #(
   logic             wr_reset_sent_n;
   logic             rd_reset;
   logic [3:0]       rd_reset_step;
-  logic             rd_reset_sent_n;
 
   logic             wr_stop;
   logic             wr_clear;
@@ -37,7 +36,8 @@ module fltx_async_fifo #(
   logic [4:0]       wr_before_fall;
   logic [4:0]       wr_restart;
   logic             read_reset_seen;
-  logic             read_reset;
+  logic             read_wait;
+  logic [2:0]       read_wait_count;
   logic             read_stopped;
   logic [4:0]       read_gray;
   logic [4:0]       read_binary;
@@ -93,17 +93,7 @@ module fltx_async_fifo #(
     end
   end
 
-  always_ff @(posedge rd_clk) begin
-    rd_reset_sent_n <= !rd_reset;
-  end
-
   // read side state seen on the write clock
-  fltx_sync u_read_reset_sync (
-    .clk(wr_clk),
-    .d  (!rd_reset_sent_n),
-    .q  (read_reset)
-  );
-
   fltx_sync u_read_stopped_sync (
     .clk(wr_clk),
     .d  (rd_stopped),
@@ -122,19 +112,35 @@ module fltx_async_fifo #(
   // point, only while the other side is stopped, because the jump is not a
   // Gray step and must never be read by a running side. The write side
   // stops on the core reset pin through a synchronizer of its own clock,
-  // which is faster than the read side's held reset. Its stop flag stays up
-  // until that held reset is seen to end, so the read side runs again only
-  // once the write side no longer sees it stopped, and a MAC reset in
-  // between cannot clear under a running read side.
-  assign wr_stop = wr_reset || wr_read_rst;
+  // which is faster than the read side's held reset.
+  assign wr_stop = wr_reset || wr_read_rst || (read_wait && read_wait_count != 3'd7);
   assign wr_run = !wr_stop && !read_stopped;
   assign wr_clear = wr_reset && read_stopped;
+
+  // After the pin's reset the write side keeps its own flag up until it has
+  // seen the read side's stopped flag for that reset fall, and fall. The
+  // read side then runs again only once the write side no longer sees it
+  // stopped, so a MAC reset that follows cannot clear under a running read
+  // side. The read side's flag arrives at most six edges after the pin's
+  // reset rises here, and the count starts only when that reset ends, so
+  // after a short pulse the write side also stays stopped until the flag
+  // is up and cannot run while the read side's restart jump crosses.
+  always_ff @(posedge wr_clk) begin
+    if (wr_read_rst) begin
+      read_wait <= 1'b1;
+      read_wait_count <= 3'd0;
+    end else if (read_wait_count != 3'd7) begin
+      read_wait_count <= read_wait_count + 3'd1;
+    end else if (!read_stopped) begin
+      read_wait <= 1'b0;
+    end
+  end
 
   always_ff @(posedge wr_clk) begin
     if (wr_reset) begin
       wr_stopped <= 1'b1;
     end else begin
-      wr_stopped <= wr_read_rst || read_reset;
+      wr_stopped <= wr_read_rst || read_wait;
     end
   end
 

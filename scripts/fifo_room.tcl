@@ -13,7 +13,7 @@ puts $report "payload FIFO stop and clear logic, corner $corner, func, parasitic
 # synchronizers of the other side's state (on mac_clk also the core reset
 # pin's), on the write (mac_clk) and read (core_clk) sides
 set sides {
-  mac_clk {u_ingress.u_fifo.wr_stopped* u_ingress.u_fifo.wr_restart* u_core_reset_mac.* u_ingress.u_fifo.u_read_reset_sync.* u_ingress.u_fifo.u_read_stopped_sync.*}
+  mac_clk {u_ingress.u_fifo.wr_stopped* u_ingress.u_fifo.wr_restart* u_ingress.u_fifo.read_wait* u_core_reset_mac.* u_ingress.u_fifo.u_read_stopped_sync.*}
   core_clk {u_ingress.u_fifo.rd_stopped* u_ingress.u_fifo.u_write_reset_sync.* u_ingress.u_fifo.u_write_stopped_sync.*}
 }
 set failures 0

@@ -44,11 +44,11 @@ scheme = "synchroniser"
 from = ["u_ingress.u_fifo.wr_stopped*", "u_ingress.u_fifo.rd_stopped*"]
 reason = "stop flags of the FIFO's stop and clear handshake"
 
-# the reset as the FIFO holds it leaves each side from one flip-flop
+# the write side's reset as the FIFO holds it leaves from one flip-flop
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.u_fifo.wr_reset_sent_n*", "u_ingress.u_fifo.rd_reset_sent_n*"]
-reason = "each side's held reset, brought into the other side: the write side's to stop and clear the read side, the read side's to hold the write side's stop flag up until it ends"
+from = ["u_ingress.u_fifo.wr_reset_sent_n*"]
+reason = "the write side's held reset, brought into the read side to stop and clear it"
 
 [[crossing]]
 scheme = "qualified"
@@ -58,7 +58,7 @@ reason = "FIFO words written on mac_clk; the core-side read register loads one o
 [[crossing]]
 scheme = "qualified"
 from = ["u_ingress.u_fifo.wr_restart*"]
-reason = "the write side's restart point after a core reset; the read side loads it only while the write side's stop flag shows high through its synchronizer, and it changes only at the flag's rise or while the flag is up"
+reason = "the write side's restart point after a core reset; the read side loads it at every edge while the write side's stop flag shows high through its synchronizer, it changes only at the flag's rise or while the flag is up, and the flag stays up at least 7 ns after its last change"
 
 # reset pins
 [[crossing]]
