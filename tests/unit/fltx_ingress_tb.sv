@@ -8,49 +8,84 @@ module fltx_ingress_tb;
   localparam realtime RESET_LENGTH = 64000.0;
   localparam realtime SWEEP_STEP = 53.0;
 
-  // bounds after a reset pin falls or the last one rises, in mac cycles
-  // except the core side's return, which is in core cycles
-  localparam int STOP_MAC_LIMIT = 5;
-  localparam int STOP_CORE_LIMIT = 9;
-  localparam int RESTART_LIMIT = 30;
-  localparam int READ_RESTART_LIMIT = 34;
+  // bounds after a reset pin falls or the last one rises, for a mac reset,
+  // a core reset and both, in mac cycles except the core side's return,
+  // which is in core cycles. The write side takes the core reset through a
+  // synchronizer of its own clock, so a core reset stops it as fast as a
+  // mac reset does.
+  localparam int PULSE_MAC = 0;
+  localparam int PULSE_CORE = 1;
+  localparam int PULSE_BOTH = 2;
+  localparam int STOP_LIMIT [3] = '{5, 5, 5};
+  localparam int RESTART_LIMIT [3] = '{30, 22, 30};
+  localparam int READ_RESTART_LIMIT [3] = '{34, 33, 46};
 
   // The fifo holds each side's reset for 15 of its cycles after the
   // functional reset ends, so a held reset ends at the 19th edge after its
   // pin rises, or the 20th when the reset synchronizer resolves late. The
   // return is also counted from the last edge at which either side's held
-  // reset is seen, which leaves the two crossings and the stop flag.
+  // reset is seen. A flag that leaves a flip-flop reaches the other side's
+  // synchronizer within 740 ps, its first stage takes it at the next edge
+  // and its output one edge later, or two when it resolves late, and the
+  // bench sees a register one edge after it changes.
+  // After a mac reset the write side's held reset leaves at the 21st mac
+  // edge, the read side sees it within 2.96 ns and its stop flag falls at
+  // the next core edge, 3.70 ns after that mac edge. The write side sees
+  // that flag fall by 7.44 ns, which is the 28th mac edge since mac edges
+  // are whole nanoseconds apart, and tready is seen high at the 30th, the
+  // 10th after the hold. The write side's stop flag falls at the 21st mac
+  // edge too, so the core side reads within 3.70 ns of it, 24.70 ns after
+  // the pin rose: by the 34th core edge, the 7th after the last one that saw
+  // the hold.
+  // After a core reset the read side's stop flag falls at the 21st core
+  // edge, 15.56 ns after the rise, and the write side sees it fall within
+  // 3.74 ns, by the 20th mac edge, so tready is seen high at the 22nd, the
+  // 7th after the hold. read_wait falls at the next mac edge and the write
+  // side's stop flag at the one after, 5.74 ns after that core edge
+  // (read_wait's count is done by the 12th mac edge), and the core side
+  // reads 3.70 ns later, 9.44 ns or 12 core edges after it: by the 33rd
+  // after the rise and the 13th after the hold.
+  // With both resets tready returns as after a mac reset, but read_wait now
+  // waits for the read side's stop flag, which waits for the write side's
+  // held reset. The write side sees it fall by the 28th mac edge, read_wait
+  // and its own flag fall at the 29th and 30th, 9 ns after the 21st, and the
+  // core side reads 3.70 ns later, 33.70 ns after the pin rose: by the 46th
+  // core edge and the 19th after the last one that saw the hold.
   localparam int HOLD_CYCLES = 15;
   localparam int HOLD_END_FIRST = HOLD_CYCLES + 4;
   localparam int HOLD_END_LAST = HOLD_CYCLES + 5;
-  localparam int HOLD_RESTART_LIMIT = 10;
-  localparam int HOLD_READ_RESTART_LIMIT = 12;
+  localparam int HOLD_RESTART_LIMIT [3] = '{10, 7, 10};
+  localparam int HOLD_READ_RESTART_LIMIT [3] = '{7, 13, 19};
 
-  // mac edges, as a mask of the sampled core side's held reset, at which
-  // tready must be low. The held reset leaves through a flip-flop, so it
-  // reaches the other side's synchronizer a core cycle after it changes.
+  // The core side's held reset reaches the write side through the read
+  // side's stop flag, set at a core edge, and a synchronizer. tready can be
+  // high at a mac edge only if the synchronizer's first stage took the flag
+  // low three mac edges before, so where the held reset was high at every
+  // core edge from CORE_STOP_WINDOW to CORE_STOP_LAG before a mac edge,
+  // tready must be low there. The held reset is sampled on its own clock,
+  // since a hold that ends just as a new core reset falls is low for one
+  // core cycle only.
+  localparam realtime CORE_STOP_LAG = 3000.0;
 `ifdef FLTX_SYNC_LATE
   // a synchronizer may take one cycle more and its input up to 740 ps, so the
-  // core side's held reset stops the write side up to three mac cycles later
-  // but never releases it earlier, and the sweep covers a whole round trip of
-  // a pointer
-  localparam logic [5:0] CORE_STOPPED = 6'b111100;
+  // flag may have been low up to 1.74 ns earlier, and the sweep covers a
+  // whole round trip of a pointer
+  localparam realtime CORE_STOP_WINDOW = 5480.0;
   localparam int SWEEP_STEPS = 160;
 `else
-  localparam logic [5:0] CORE_STOPPED = 6'b001100;
+  localparam realtime CORE_STOP_WINDOW = 4480.0;
   localparam int SWEEP_STEPS = 80;
 `endif
 
-  // A beat taken up to EXPOSED_BEFORE after a reset pin falls can still
-  // be cleared, and a commit or drop up to EXPOSED_AFTER after the fall
-  // can still come from a frame that began before it. The core side stops
-  // at most 7 ns after a mac pin falls: three mac edges to the reset, one
-  // to the held reset's register, 740 ps and three core edges.
-  localparam realtime EXPOSED_BEFORE = 10000.0;
-  localparam realtime EXPOSED_AFTER = 8000.0;
+  // A restart point takes effect on the read side within 4.5 ns of being
+  // set, through the write side's stop flag, so a point set less than
+  // CLEAR_SETTLE before the read side runs again belongs to the next reset.
+  localparam realtime CLEAR_SETTLE = 6000.0;
+  localparam realtime MAC_PERIOD = 1000.0;
+  localparam int BEATS_KEPT = 64;
   localparam realtime PAIR_GAP_STEP = 500.0;
   localparam int SHORT_MINIMUM = 4;
-  localparam int PAIR_GAPS = 20;
+  localparam int PAIR_GAPS = 50;
   localparam realtime TIME_LIMIT = 2.0e9;
 
   localparam int VALID = 0;
@@ -68,6 +103,8 @@ module fltx_ingress_tb;
   logic core_rst_n = 1'b1;
   logic mac_rst;
   logic rst;
+  logic core_rst_mac;
+  logic core_fall;
 
   logic [63:0] s_axis_tdata = '0;
   logic [7:0]  s_axis_tkeep = '0;
@@ -114,9 +151,27 @@ module fltx_ingress_tb;
     .rst      (rst)
   );
 
+  fltx_reset_sync u_core_reset_mac (
+    .clk      (mac_clk),
+    .rst_n    (core_rst_n),
+    .test_mode(1'b0),
+    .rst      (core_rst_mac)
+  );
+
+  fltx_reset_sync #(
+    .RELEASE_STAGES(1)
+  ) u_core_fall (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .test_mode(1'b0),
+    .rst      (core_fall)
+  );
+
   fltx_ingress dut (
     .mac_clk      (mac_clk),
     .mac_rst      (mac_rst),
+    .core_rst_mac (core_rst_mac),
+    .core_fall    (core_fall),
     .s_axis_tdata (s_axis_tdata),
     .s_axis_tkeep (s_axis_tkeep),
     .s_axis_tuser (s_axis_tuser),
@@ -175,7 +230,7 @@ module fltx_ingress_tb;
   logic [7:0]  frame_fault_keep [FRAMES_MAX];
   bit          frame_valid [FRAMES_MAX];
   bit          frame_complete [FRAMES_MAX];
-  realtime     frame_first_time [FRAMES_MAX];
+  int          frame_first_beat [FRAMES_MAX];
   int          frames_made;
   int          frames_stored;
   int          frames_dropped;
@@ -275,18 +330,65 @@ module fltx_ingress_tb;
   realtime reset_fall [RESETS_MAX];
   int      resets;
 
-  // the falls are in time order, so the search stops at the first one
-  // before the frame's window
-  function automatic bit exposed(input int frame, input realtime now);
-    for (int i = resets - 1; i >= 0; i--) begin
-      if (reset_fall[i] <= frame_first_time[frame] - EXPOSED_BEFORE) begin
+  // accepted beats, numbered by the handshakes before them, kept until the
+  // core side takes them or a reset drops them
+  logic [63:0] beat_data [BEATS_KEPT];
+  logic [10:0] beat_header [BEATS_KEPT];
+  bit          beat_first [BEATS_KEPT];
+  bit          beat_last [BEATS_KEPT];
+  realtime     beat_time [BEATS_KEPT];
+  int          beats_taken;
+
+  // Points up to which a reset drops the accepted beats, each as the count
+  // of beats accepted before it. A mac reset drops every beat. A core reset
+  // drops the beats taken before its pin fell as the write side's reset
+  // synchronizer saw it, whose output at an edge is its input of two edges
+  // before. A second fall inside the read side's reset drops every beat.
+  // The read side starts again at the highest point set before it runs.
+  int      clear_beats [$];
+  realtime clear_time [$];
+  bit      clear_mac [$];
+  int      restart_beats;
+  int      read_origin;
+  int      write_origin;
+  int      accepted_before [3];
+  logic    core_rst_mac_seen;
+  realtime core_fall_time [$];
+  int      core_fall_beats [$];
+
+  function automatic void set_clear_point(input int beats, input bit mac);
+    if (clear_beats.size() > 0 && clear_beats[$] == beats && clear_mac[$] == mac) begin
+      return;
+    end
+    clear_beats.push_back(beats);
+    clear_time.push_back($realtime);
+    clear_mac.push_back(mac);
+  endfunction
+
+  // Late or not, the synchronizer puts the point between the beats taken
+  // before the pin fell and those taken before the second mac edge after
+  // it, so every beat from that edge on is kept. The fall is the last one at
+  // least two mac cycles back, which passes over a fall that a high pulse
+  // too short to see has merged with the one before.
+  function automatic void set_core_point(input int beats);
+    int first;
+    int last;
+    int slot;
+    for (int i = core_fall_time.size() - 1; i >= 0; i--) begin
+      if (core_fall_time[i] < $realtime - 2.0 * MAC_PERIOD) begin
+        first = core_fall_beats[i];
+        last = first;
+        slot = first % BEATS_KEPT;
+        if (handshakes > first && beat_time[slot] < core_fall_time[i] + MAC_PERIOD) begin
+          last = first + 1;
+        end
+        if (checks_armed && (beats < first || beats > last)) begin
+          fail($sformatf("core reset drops the beats before beat %0d, expected %0d to %0d", beats, first, last));
+        end
         break;
       end
-      if (reset_fall[i] <= now - EXPOSED_AFTER) begin
-        return 1'b1;
-      end
     end
-    return 1'b0;
+    set_clear_point(beats, 1'b0);
   endfunction
 
   // mac side driver, reset by any pulse of its pin, even one between two
@@ -306,12 +408,22 @@ module fltx_ingress_tb;
     logic [63:0] data;
     logic [7:0]  keep;
     logic [31:0] user;
+    int          slot;
     accepted = s_axis_tvalid && s_axis_tready;
     if (accepted) begin
-      handshakes++;
-      if (drive_beat == 0) begin
-        frame_first_time[drive_frame] = $realtime;
+      slot = handshakes % BEATS_KEPT;
+      if (checks_armed && handshakes - beats_taken >= BEATS_KEPT) begin
+        fail("more beats outstanding than the bench keeps");
       end
+      beat_data[slot] = s_axis_tdata;
+      beat_header[slot] = s_axis_tuser[10:0];
+      beat_first[slot] = drive_beat == 0;
+      beat_last[slot] = s_axis_tlast;
+      beat_time[slot] = $realtime;
+      if (drive_beat == 0) begin
+        frame_first_beat[drive_frame] = handshakes;
+      end
+      handshakes++;
       if (s_axis_tlast) begin
         frame_complete[drive_frame] = 1'b1;
         drive_frame = -1;
@@ -319,6 +431,20 @@ module fltx_ingress_tb;
         drive_beat++;
       end
     end
+
+    // restart points on the mac side
+    if (mac_rst) begin
+      set_clear_point(handshakes, 1'b1);
+      write_origin = handshakes;
+    end
+    if (core_rst_mac && !core_rst_mac_seen) begin
+      set_core_point(accepted_before[2]);
+    end
+    core_rst_mac_seen = core_rst_mac;
+    accepted_before[2] <= accepted_before[1];
+    accepted_before[1] <= accepted_before[0];
+    accepted_before[0] <= handshakes;
+
     if (!mac_rst_n || mac_pin_fell) begin
       s_axis_tvalid <= 1'b0;
       drive_frame = -1;
@@ -358,29 +484,61 @@ module fltx_ingress_tb;
   // ready while a side is stopped, and the stop and restart times in mac
   // cycles. The stopped test takes each side's held reset, which covers the
   // functional reset and the fifo's lengthening of a short one.
+  localparam int STOP = 0;
+  localparam int RESTART = 1;
+  localparam int READ_RESTART = 2;
+  localparam int HOLD_RESTART = 3;
+  localparam int HOLD_READ_RESTART = 4;
+
   logic [3:0] mac_rst_history = '0;
-  logic [5:0] core_rst_history = '0;
+  realtime    core_held_time [16];
+  bit         core_held [16];
   bit         checks_armed;
   bit         port_checks = 1'b1;
   int         mac_edges;
   int         core_edges;
+  int         core_low_edges;
   int         stop_edges;
   int         restart_edges;
   bit         stop_pending;
-  int         stop_limit;
+  int         stop_kind;
   bit         restart_pending;
-  int         stop_minimum = 1000;
-  int         stop_maximum;
-  int         restart_minimum = 1000;
-  int         restart_maximum;
+  int         restart_kind;
+  bit         pulsed_mac;
+  bit         pulsed_core;
   logic       hold_active;
   bit         hold_restart_pending;
   bit         hold_restart_seen;
   int         hold_restart_edges;
-  int         hold_restart_minimum = 1000;
-  int         hold_restart_maximum;
+  int         bound_minimum [5][3];
+  int         bound_maximum [5][3];
 
   assign hold_active = dut.u_fifo.wr_reset || dut.u_fifo.rd_reset;
+
+  function automatic bit core_stopped(input realtime now);
+    bit seen;
+    seen = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      if (core_held_time[i] >= now - CORE_STOP_WINDOW && core_held_time[i] <= now - CORE_STOP_LAG) begin
+        if (!core_held[i]) begin
+          return 1'b0;
+        end
+        seen = 1'b1;
+      end
+    end
+    return seen;
+  endfunction
+
+  function automatic void measure(input int bound, input int edges, input int limit, input string head,
+                                  input string tail);
+    int kind;
+    kind = bound == STOP ? stop_kind : restart_kind;
+    if (edges > limit) begin
+      fail($sformatf("%s %0d %s", head, edges, tail));
+    end
+    bound_minimum[bound][kind] = edges < bound_minimum[bound][kind] ? edges : bound_minimum[bound][kind];
+    bound_maximum[bound][kind] = edges > bound_maximum[bound][kind] ? edges : bound_maximum[bound][kind];
+  endfunction
 
   // where each side's held reset ends, in edges of its own clock after
   // its pin rose
@@ -405,6 +563,7 @@ module fltx_ingress_tb;
 
   always @(posedge mac_clk) begin
     mac_edges++;
+    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
     if (write_hold_pending) begin
       if (dut.u_fifo.wr_reset) begin
         write_hold_seen = 1'b1;
@@ -418,35 +577,30 @@ module fltx_ingress_tb;
       if ($isunknown(s_axis_tready)) begin
         fail("s_axis_tready unknown");
       end
-      if (s_axis_tready && (mac_rst_history != 4'd0 || (core_rst_history & CORE_STOPPED) == CORE_STOPPED)) begin
+      if (s_axis_tready && (mac_rst_history != 4'd0 || core_stopped($realtime))) begin
         fail("s_axis_tready high while a side is stopped");
+      end
+      if (s_axis_tready && core_low_edges >= STOP_LIMIT[PULSE_CORE]) begin
+        fail($sformatf("s_axis_tready high %0d mac cycles after the core reset pin fell", core_low_edges));
       end
       if (s_axis_tvalid && s_axis_tready && mac_rst) begin
         fail("s_axis_ handshake at an edge where the mac side's reset acts");
       end
     end
     mac_rst_history <= {mac_rst_history[2:0], dut.u_fifo.wr_reset};
-    core_rst_history <= {core_rst_history[4:0], dut.u_fifo.rd_reset};
     if (stop_pending) begin
       stop_edges++;
       if (!s_axis_tready) begin
         stop_pending = 1'b0;
-        if (stop_edges > stop_limit) begin
-          fail($sformatf("s_axis_tready low only %0d mac cycles after the reset pin fell", stop_edges));
-        end
-        stop_minimum = stop_edges < stop_minimum ? stop_edges : stop_minimum;
-        stop_maximum = stop_edges > stop_maximum ? stop_edges : stop_maximum;
+        measure(STOP, stop_edges, STOP_LIMIT[stop_kind], "s_axis_tready low only", "mac cycles after the reset pin fell");
       end
     end
     if (restart_pending) begin
       restart_edges++;
       if (s_axis_tready) begin
         restart_pending = 1'b0;
-        if (restart_edges > RESTART_LIMIT) begin
-          fail($sformatf("s_axis_tready back only %0d mac cycles after the reset pins rose", restart_edges));
-        end
-        restart_minimum = restart_edges < restart_minimum ? restart_edges : restart_minimum;
-        restart_maximum = restart_edges > restart_maximum ? restart_edges : restart_maximum;
+        measure(RESTART, restart_edges, RESTART_LIMIT[restart_kind], "s_axis_tready back only",
+                "mac cycles after the reset pins rose");
       end
     end
     if (hold_restart_pending) begin
@@ -457,11 +611,8 @@ module fltx_ingress_tb;
         hold_restart_edges++;
         if (s_axis_tready) begin
           hold_restart_pending = 1'b0;
-          if (hold_restart_edges > HOLD_RESTART_LIMIT) begin
-            fail($sformatf("s_axis_tready back only %0d mac cycles after the held resets ended", hold_restart_edges));
-          end
-          hold_restart_minimum = hold_restart_edges < hold_restart_minimum ? hold_restart_edges : hold_restart_minimum;
-          hold_restart_maximum = hold_restart_edges > hold_restart_maximum ? hold_restart_edges : hold_restart_maximum;
+          measure(HOLD_RESTART, hold_restart_edges, HOLD_RESTART_LIMIT[restart_kind], "s_axis_tready back only",
+                  "mac cycles after the held resets ended");
         end
       end
     end
@@ -471,16 +622,14 @@ module fltx_ingress_tb;
   // and after the held resets end
   int read_restart_edges;
   bit read_restart_pending;
-  int read_restart_minimum = 1000;
-  int read_restart_maximum;
   bit hold_read_restart_pending;
   bit hold_read_restart_seen;
   int hold_read_restart_edges;
-  int hold_read_restart_minimum = 1000;
-  int hold_read_restart_maximum;
 
   always @(posedge clk) begin
     core_edges++;
+    core_held_time[core_edges % 16] = $realtime;
+    core_held[core_edges % 16] = dut.u_fifo.rd_reset;
     if (read_hold_pending) begin
       if (dut.u_fifo.rd_reset) begin
         read_hold_seen = 1'b1;
@@ -494,11 +643,8 @@ module fltx_ingress_tb;
       read_restart_edges++;
       if (dut.u_fifo.rd_run) begin
         read_restart_pending = 1'b0;
-        if (read_restart_edges > READ_RESTART_LIMIT) begin
-          fail($sformatf("core side reads again only %0d core cycles after the reset pins rose", read_restart_edges));
-        end
-        read_restart_minimum = read_restart_edges < read_restart_minimum ? read_restart_edges : read_restart_minimum;
-        read_restart_maximum = read_restart_edges > read_restart_maximum ? read_restart_edges : read_restart_maximum;
+        measure(READ_RESTART, read_restart_edges, READ_RESTART_LIMIT[restart_kind], "core side reads again only",
+                "core cycles after the reset pins rose");
       end
     end
     if (hold_read_restart_pending) begin
@@ -509,32 +655,130 @@ module fltx_ingress_tb;
         hold_read_restart_edges++;
         if (dut.u_fifo.rd_run) begin
           hold_read_restart_pending = 1'b0;
-          if (hold_read_restart_edges > HOLD_READ_RESTART_LIMIT) begin
-            fail($sformatf("core side reads again only %0d core cycles after the held resets ended", hold_read_restart_edges));
-          end
-          hold_read_restart_minimum = hold_read_restart_edges < hold_read_restart_minimum ? hold_read_restart_edges : hold_read_restart_minimum;
-          hold_read_restart_maximum = hold_read_restart_edges > hold_read_restart_maximum ? hold_read_restart_edges : hold_read_restart_maximum;
+          measure(HOLD_READ_RESTART, hold_read_restart_edges, HOLD_READ_RESTART_LIMIT[restart_kind],
+                  "core side reads again only", "core cycles after the held resets ended");
         end
       end
     end
   end
 
-  // both pointers are clear whenever a side starts to run again
-  logic write_running = 1'b0;
-  logic read_running = 1'b0;
+  // A side that starts to run again finds its pointer where the resets
+  // left it. After a mac reset both pointers are clear. After a core reset
+  // alone the write side has written every beat that it accepted up to two
+  // edges before, the beats taken after the stop included, and the read
+  // side starts at the restart point set above, with nothing in its read
+  // register.
+  logic       write_running = 1'b0;
+  logic       read_running = 1'b0;
+  bit         write_mac_reset;
+  logic [4:0] write_expected;
 
   always @(posedge mac_clk) begin
-    if (checks_armed && dut.u_fifo.wr_run && !write_running
-        && (dut.u_fifo.wr_ptr != '0 || dut.u_fifo.read_gray != '0)) begin
-      fail($sformatf("write side runs again with pointers %0d and %0d", dut.u_fifo.wr_ptr, dut.u_fifo.read_binary));
+    if (mac_rst) begin
+      write_mac_reset = 1'b1;
+    end
+    if (dut.u_fifo.wr_run && !write_running) begin
+      if (checks_armed && write_mac_reset && (dut.u_fifo.wr_ptr != '0 || dut.u_fifo.read_gray != '0)) begin
+        fail($sformatf("write side runs again with pointers %0d and %0d", dut.u_fifo.wr_ptr, dut.u_fifo.read_binary));
+      end
+      write_expected = 5'(accepted_before[1] - write_origin);
+      if (checks_armed && !write_mac_reset && dut.u_fifo.wr_ptr != write_expected) begin
+        fail($sformatf("write side runs again with pointer %0d after a core reset, expected %0d",
+                       dut.u_fifo.wr_ptr, write_expected));
+      end
+      write_mac_reset = 1'b0;
     end
     write_running <= dut.u_fifo.wr_run;
   end
 
+  // the core side's reads against the beats accepted
+  bit   drop_window;
+  logic core_fall_seen;
+
+  function automatic void read_restart();
+    int         expected;
+    bit         mac;
+    logic [4:0] pointer;
+    logic [4:0] offset;
+    expected = restart_beats;
+    mac = 1'b0;
+    while (clear_time.size() > 0 && clear_time[0] < $realtime - CLEAR_SETTLE) begin
+      if (clear_beats[0] > expected) begin
+        expected = clear_beats[0];
+      end
+      if (clear_mac[0]) begin
+        read_origin = clear_beats[0];
+        mac = 1'b1;
+      end
+      void'(clear_beats.pop_front());
+      void'(clear_time.pop_front());
+      void'(clear_mac.pop_front());
+    end
+    pointer = 5'(expected - read_origin);
+
+    // A core pulse below the minimum can end before the write side's stop
+    // flag has crossed, so the read side may keep its pointer, which is
+    // then behind the restart point but never past it.
+    if (!port_checks && !mac && expected >= beats_taken && dut.u_fifo.rd_ptr != pointer) begin
+      offset = dut.u_fifo.rd_ptr - 5'(beats_taken - read_origin);
+      if (checks_armed && beats_taken + int'(offset) > expected) begin
+        fail($sformatf("read side runs again with pointer %0d past the restart point %0d", dut.u_fifo.rd_ptr,
+                       pointer));
+      end
+      expected = beats_taken + int'(offset);
+      pointer = dut.u_fifo.rd_ptr;
+    end
+
+    if (checks_armed && (dut.u_fifo.rd_ptr != pointer || dut.u_fifo.rd_valid)) begin
+      fail($sformatf("read side runs again with pointer %0d, expected %0d", dut.u_fifo.rd_ptr, pointer));
+    end
+    if (checks_armed && expected < beats_taken) begin
+      fail($sformatf("read side runs again at beat %0d after taking beat %0d", expected, beats_taken - 1));
+    end
+    beats_taken = expected;
+    restart_beats = expected;
+
+    // frames begun before the restart point are gone
+    while (match_next < drive_next) begin
+      if (frame_first_beat[match_next] >= expected
+          || (frame_first_beat[match_next] < 0 && match_next == drive_frame)) begin
+        break;
+      end
+      frames_abandoned++;
+      match_next++;
+    end
+  endfunction
+
+  function automatic void take_beat(input logic [80:0] entry);
+    int slot;
+    slot = beats_taken % BEATS_KEPT;
+    if (checks_armed && beats_taken >= handshakes) begin
+      fail("core side takes a beat that was never accepted");
+    end else if (checks_armed && (entry[80:17] !== beat_data[slot] || entry[16:6] !== beat_header[slot]
+                                  || entry[4] !== beat_last[slot] || (port_checks && entry[5] !== beat_first[slot]))) begin
+      fail($sformatf("core side takes another beat than beat %0d", beats_taken));
+    end
+    beats_taken++;
+  endfunction
+
+  // The window of a read side reset opens at a fall and closes once the
+  // held reset has ended, which can be over 20 core cycles before the core
+  // side reads again. A fall in that gap is an ordinary core reset.
   always @(posedge clk) begin
-    if (checks_armed && dut.u_fifo.rd_run && !read_running
-        && (dut.u_fifo.rd_ptr != '0 || dut.u_fifo.rd_valid)) begin
-      fail($sformatf("read side runs again with pointer %0d", dut.u_fifo.rd_ptr));
+    if (core_fall && !core_fall_seen && drop_window) begin
+      set_clear_point(handshakes, 1'b0);
+    end
+    if (core_fall) begin
+      drop_window = 1'b1;
+    end else if (!dut.u_fifo.rd_reset) begin
+      drop_window = 1'b0;
+    end
+    core_fall_seen = core_fall;
+    if (dut.u_fifo.rd_run && !read_running) begin
+      read_restart();
+    end
+    if (checks_armed && dut.rd_valid && dut.rd_take && !dut.rd_stop) begin
+      take_beat(dut.rd_entry);
     end
     read_running <= dut.u_fifo.rd_run;
   end
@@ -567,6 +811,47 @@ module fltx_ingress_tb;
         write_stopped_edges));
     end
     read_stopped_edges <= dut.u_fifo.rd_stopped === 1'b1 ? read_stopped_edges + 1 : 0;
+  end
+
+  // A pointer jumps, to zero or to a restart point, only while the other
+  // side is stopped, since the jump is not a Gray step. The other side's
+  // synchronizer can take a mix of the old and the new pointer at an edge
+  // up to 740 ps after the jump, and its logic can use that mix up to three
+  // edges later when the synchronizer resolves late, so no side may run
+  // within that time of a jump.
+  localparam realtime READ_JUMP_CROSSING = 3740.0;
+  localparam realtime WRITE_JUMP_CROSSING = 2962.1;
+  logic [4:0] read_gray_before;
+  logic [4:0] write_gray_before;
+  realtime    read_jump_time = -1.0e9;
+  realtime    write_jump_time = -1.0e9;
+
+  always @(dut.u_fifo.rd_gray) begin
+    if ($countones(dut.u_fifo.rd_gray ^ read_gray_before) > 1) begin
+      read_jump_time = $realtime;
+    end
+    read_gray_before = dut.u_fifo.rd_gray;
+  end
+
+  always @(dut.u_fifo.wr_gray) begin
+    if ($countones(dut.u_fifo.wr_gray ^ write_gray_before) > 1) begin
+      write_jump_time = $realtime;
+    end
+    write_gray_before = dut.u_fifo.wr_gray;
+  end
+
+  always @(posedge mac_clk) begin
+    if (checks_armed && dut.u_fifo.wr_run && $realtime - read_jump_time < READ_JUMP_CROSSING) begin
+      fail($sformatf("write side runs %0.2f ns after a jump of the read pointer",
+        ($realtime - read_jump_time) / 1000.0));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && dut.u_fifo.rd_run && $realtime - write_jump_time < WRITE_JUMP_CROSSING) begin
+      fail($sformatf("read side runs %0.2f ns after a jump of the write pointer",
+        ($realtime - write_jump_time) / 1000.0));
+    end
   end
 
   // payload bank control and consumer
@@ -634,12 +919,15 @@ module fltx_ingress_tb;
     end
   endfunction
 
+  // Every frame from the read side's restart point on is stored or dropped
+  // in order. One that the mac side left unfinished at a mac reset is
+  // skipped.
   function automatic void match_event(input bit commit);
     realtime now;
     now = $realtime;
     last_event = now;
     for (int frame = match_next; frame < drive_next; frame++) begin
-      if (!frame_complete[frame] || exposed(frame, now)) begin
+      if (!frame_complete[frame]) begin
         frames_abandoned++;
         continue;
       end
@@ -722,9 +1010,12 @@ module fltx_ingress_tb;
       reset_fall[resets] = $realtime;
       resets++;
     end
+    pulsed_mac |= mac;
+    pulsed_core |= core;
+    restart_kind = pulsed_mac && pulsed_core ? PULSE_BOTH : (pulsed_core ? PULSE_CORE : PULSE_MAC);
     if (s_axis_tready) begin
       stop_edges = 0;
-      stop_limit = mac ? STOP_MAC_LIMIT : STOP_CORE_LIMIT;
+      stop_kind = mac && core ? PULSE_BOTH : (core ? PULSE_CORE : PULSE_MAC);
       stop_pending = 1'b1;
     end
     if (mac) begin
@@ -734,6 +1025,12 @@ module fltx_ingress_tb;
     if (core) begin
       read_hold_pending = 1'b0;
       core_rst_n = 1'b0;
+      core_fall_time.push_back($realtime);
+      core_fall_beats.push_back(handshakes);
+      if (core_fall_time.size() > 4) begin
+        void'(core_fall_time.pop_front());
+        void'(core_fall_beats.pop_front());
+      end
     end
     #(length);
     mac_rst_n = 1'b1;
@@ -781,6 +1078,8 @@ module fltx_ingress_tb;
       write_hold_pending = 1'b0;
       read_hold_pending = 1'b0;
     end
+    pulsed_mac = 1'b0;
+    pulsed_core = 1'b0;
   endtask
 
   task automatic wait_full();
@@ -831,6 +1130,17 @@ module fltx_ingress_tb;
     last_event = $realtime;
     while (match_next < frames_made && $realtime - last_event < 3000.0 * 740.7) begin
       @(posedge clk);
+      if (!enable) begin
+        last_event = $realtime;
+      end
+    end
+    count = 0;
+    while (beats_taken < handshakes && count < 1000) begin
+      @(posedge clk);
+      count++;
+    end
+    if (beats_taken != handshakes) begin
+      fail($sformatf("%0d accepted beats never reached the core side", handshakes - beats_taken));
     end
   endtask
 
@@ -881,9 +1191,10 @@ module fltx_ingress_tb;
     end
   endtask
 
-  // Two resets, the second falling 0 to 10 ns after the first rises, on
-  // the same pins or the other ones, in every order. A short pair takes
-  // random pulses of 4 to 14 cycles.
+  // Two resets, the second falling 0 to 25 ns after the first rises, on
+  // the same pins or the other ones, in every order. That spans the return
+  // of either side, the read side's after a mac reset being the longest. A
+  // short pair takes random pulses of 4 to 14 cycles.
   int pairs;
 
   task automatic paired_resets(input bit short);
@@ -891,7 +1202,7 @@ module fltx_ingress_tb;
     release_maximum = 20;
     for (int first = 0; first < 3; first++) begin
       for (int second = 0; second < 3; second++) begin
-        for (int gap = 0; gap <= PAIR_GAPS; gap++) begin
+        for (int gap = 0; gap <= pair_gaps; gap++) begin
           if (frames_made - drive_next < 3) begin
             make_mixed_frames(4, 20);
           end
@@ -911,7 +1222,7 @@ module fltx_ingress_tb;
 
   function automatic void check_lost();
     for (int frame = match_next; frame < frames_made; frame++) begin
-      if (frame_complete[frame] && !exposed(frame, $realtime)) begin
+      if (frame_complete[frame]) begin
         fail($sformatf("frame %0d lost", frame));
       end else begin
         frames_abandoned++;
@@ -929,6 +1240,7 @@ module fltx_ingress_tb;
 
   // sequence
   int sweep_steps;
+  int pair_gaps;
   int random_resets;
   int short_steps;
   int short_first;
@@ -941,6 +1253,8 @@ module fltx_ingress_tb;
     random_resets = 12;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sweep_steps=%d", sweep_steps));
+    pair_gaps = PAIR_GAPS;
+    void'($value$plusargs("pair_gaps=%d", pair_gaps));
     void'($value$plusargs("random_resets=%d", random_resets));
     short_steps = SWEEP_STEPS;
     void'($value$plusargs("short_steps=%d", short_steps));
@@ -951,6 +1265,12 @@ module fltx_ingress_tb;
     random_state = mix(seed);
     for (int frame = 0; frame < FRAMES_MAX; frame++) begin
       frame_complete[frame] = 1'b0;
+      frame_first_beat[frame] = -1;
+    end
+    for (int bound = 0; bound < 5; bound++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        bound_minimum[bound][kind] = 1000;
+      end
     end
     for (int w = 0; w < 256; w++) begin
       bank_memory[0][w] = '0;
@@ -1135,12 +1455,16 @@ module fltx_ingress_tb;
              kind_count[SHORT], kind_count[LONG], kind_count[KEEP_MIDDLE], kind_count[KEEP_LAST]);
     $display("fltx_ingress_tb: stored by scheme %0d %0d %0d %0d %0d %0d",
              scheme_stored[0], scheme_stored[1], scheme_stored[2], scheme_stored[3], scheme_stored[4], scheme_stored[5]);
-    $display("fltx_ingress_tb: mac cycles from pin fall to ready low %0d..%0d, from release to ready high %0d..%0d",
-             stop_minimum, stop_maximum, restart_minimum, restart_maximum);
-    $display("fltx_ingress_tb: core cycles from release to reading again %0d..%0d",
-             read_restart_minimum, read_restart_maximum);
-    $display("fltx_ingress_tb: from the end of the held resets, mac cycles to ready high %0d..%0d, core cycles to reading again %0d..%0d",
-             hold_restart_minimum, hold_restart_maximum, hold_read_restart_minimum, hold_read_restart_maximum);
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("fltx_ingress_tb: %0s reset, mac cycles from pin fall to ready low %0d..%0d, from release to ready high %0d..%0d, core cycles from release to reading again %0d..%0d",
+               kind == PULSE_MAC ? "mac" : (kind == PULSE_CORE ? "core" : "both"),
+               bound_minimum[STOP][kind], bound_maximum[STOP][kind], bound_minimum[RESTART][kind],
+               bound_maximum[RESTART][kind], bound_minimum[READ_RESTART][kind], bound_maximum[READ_RESTART][kind]);
+      $display("fltx_ingress_tb: %0s reset, from the end of the held resets, mac cycles to ready high %0d..%0d, core cycles to reading again %0d..%0d",
+               kind == PULSE_MAC ? "mac" : (kind == PULSE_CORE ? "core" : "both"),
+               bound_minimum[HOLD_RESTART][kind], bound_maximum[HOLD_RESTART][kind],
+               bound_minimum[HOLD_READ_RESTART][kind], bound_maximum[HOLD_READ_RESTART][kind]);
+    end
     $display("fltx_ingress_tb: a held reset ends at edge %0d..%0d after its pin rose; %0d paired resets",
              hold_end_minimum, hold_end_maximum, pairs);
     if (errors == 0 && frames_stored > 0 && frames_dropped > 0) begin
