@@ -44,6 +44,12 @@ if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
 } else {
   estimate_parasitics -global_routing
 }
+# In shift mode the reset pins reach the functional flip-flops through the
+# reset synchronizers' test bypass, under the same 740 ps bound as their
+# other paths. Freeing test_mode times those paths here as well, so that
+# they are repaired with the rest; test_mode feeds nothing else.
+unset_case_analysis [get_ports test_mode]
+
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts "eco: worst setup slack $setup_slack, worst hold slack $hold_slack"
