@@ -336,8 +336,11 @@ $(FLOW_DIR)/13_fill_SS.spef $(FLOW_DIR)/13_fill_FF.spef &: $(FLOW_DIR)/13_fill.o
 	@for corner in SS FF; do cp $(SIGNOFF_EXTRACTION)/parasitics/$$corner.spef $(FLOW_DIR)/13_fill_$$corner.spef; done
 
 # the last hold repair, on sign-off's parasitics, as an ECO on the routed
-# and filled database; it leaves a layout that meets its margins as it stands
-ECO_HOLD_MARGIN ?= 6
+# and filled database; it leaves a layout that meets its margins as it stands.
+# The margin stands 2 ps over the +5 ps hold target, because the ECO's own
+# rerouting moved an end it left at +6.0 ps to +4.98 ps in sign-off on the
+# release 1.6 layout
+ECO_HOLD_MARGIN ?= 7
 
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/13_fill.odb $(FLOW_DIR)/13_fill_SS.spef $(FLOW_DIR)/13_fill_FF.spef \
     flow/read_design.tcl $(LAYOUT_HOOKS) flow/eco.tcl FORCE
