@@ -16,7 +16,11 @@ testbench, added S1 to S5. For release 1.5 a reading of the plan's section
 on the lane field sized to the solver, with the released specification
 (Floorplan, Clock structure, Lanes and schedule), its generated macro and
 unit tables, the solver's microarchitecture and the floorplan, pin, grid,
-spare, placement and tree scripts, added L1 to L5. The plan and the
+spare, placement and tree scripts, added L1 to L5. For release 1.6 a
+reading of the payload FIFO's change for core resets (interface
+description, Reset of each domain; microarchitecture, Ingress), with its
+RTL, constraints and crossing list, worked through with a bench of its own
+over reset pulses, phases and synchronizer timings, added F1 to F8. The plan and the
 specification carry every fix below. The last column names the test or run
 that covers the finding. What has been run so far is listed under Status.
 
@@ -382,6 +386,85 @@ that covers the finding. What has been run so far is listed under Status.
      - Power at most 144 mW at TT on the same workload, with the change by
        class explained in the run record.
      - sign-off's power on the locked ``workload`` run
+   * - F1
+     - After a core pulse shorter than a ``mac_clk`` cycle the write
+       side's view of the core reset ended four edges after the rise,
+       before the read side's stopped flag had come back, so
+       ``s_axis_tready`` rose for a cycle during the read side's hold; with
+       a second 1-cycle pulse 3.0 ns after the first, a beat taken 2.9 ns
+       after the second fall was then dropped with the entries before it.
+     - serious
+     - The write side stays stopped until it has seen the read side's
+       stopped flag for that fall rise and fall, with a floor of seven
+       edges after its own view of the reset ends, and keeps its stop flag
+       up until then.
+     - the ingress unit bench and ``make short-resets`` (pairs of core
+       pulses 0 to 25 ns apart, pulses from a fraction of a cycle up), and
+       the handshake mutants write_wait_unstopped, wait_unheld,
+       wait_count_unrestarted and write_flag_unheld
+   * - F2
+     - A minimum pulse whose fall the write side's synchronizer resolves
+       late, and a second fall 0.85 ns after its rise: the write side
+       stopped at the fourth edge, after the second fall, and the beat
+       taken there was dropped with those before the fall.
+     - serious with the late-synchronizer model only
+     - None in the RTL. The interface description states that a second
+       fall within about 1 ns of a rise can lose a beat taken after it.
+     - the interface description (Reset of each domain); the case was run
+       only on the review's bench
+   * - F3
+     - A 0.74 ns core pulse between two ``mac_clk`` edges gave the write
+       side's stop flag for one cycle only, which the read side's
+       synchronizer could miss, so the read side left its reset at its old
+       pointer and delivered frames taken before the fall.
+     - serious with the late-synchronizer model only
+     - The held stop flag of F1.
+     - ``make short-resets`` (pulses below a cycle)
+   * - F4
+     - ``core_rst_n`` reaches its synchronizers on ``core_clk`` and
+       ``mac_clk`` by separate paths bounded only to 740 ps each, while the
+       FIFO's margin between the two is 480 ps (two core periods against
+       one mac period): with 0.7 ns of skew a beat taken 52 ps after the
+       core's reset acted was dropped.
+     - minor
+     - The functional constraints bound ``core_rst_n`` to its three
+       synchronizers to 300 ps (113 ps measured at SS).
+     - sign-off's constrained and slack checks in ``func``
+   * - F5
+     - The plan said that a fall less than two core cycles after a rise may
+       merge with the reset before; with the synchronizer resolving late it
+       is up to three.
+     - minor
+     - The interface description gives three, two without a late
+       resolution.
+     - the interface description
+   * - F6
+     - A ready of the AXI4-Lite slave is a register raised one edge ahead
+       of its handshake, so a request can be taken up to one ``core_clk``
+       cycle after the core's reset acts: a STATUS write then gets SLVERR
+       and a FRAMES_OUT read OKAY with 0. The reset table still said that
+       requests are refused during a core reset.
+     - minor
+     - No RTL change, since withdrawing the ready earlier would cost a cycle
+       of the core reset's bound on ``m_axis_tvalid``. The interface
+       description states the case and its answers.
+     - the register unit bench (ready raised while a reset is active, and
+       requests cut by a core reset) and the ``reset_regs`` run
+   * - F7
+     - The return figures after a core reset still gave 9 ``mac_clk``
+       edges to the stop and a read side back after a round trip that the
+       first form of the change did not make.
+     - minor
+     - The figures come from the ingress unit bench's measured maxima.
+     - the ingress unit bench with the late-synchronizer model
+   * - F8
+     - The constraints' reason for the restart point's crossing said it
+       changes two core cycles before any load, but with a MAC reset over
+       a core reset the read side loads it 0.1 to 0.7 ns after it changes.
+     - minor
+     - The reason now rests on the read side loading it at every edge
+       while the stop flag is up, which outlasts its last change by 7 ns.
+     - sign-off's crossings and exceptions checks
 
 Status
 ------

@@ -23,20 +23,27 @@ signal pin with its place and layer, the power grid and its feed points
 stay as in release 1.4. For the hub, every view is new (Views), and the
 spare cells are placed again (Spare cells and metal-only changes).
 
+Release 1.6 changes the payload FIFO's behaviour after a core reset and the
+count of sent frames (Resets, and the interface description), and lays out
+its new netlist with release 1.5's floorplan. The die, every signal pin,
+the power grid and its feed points stay as in release 1.5, and every view
+but the abstract is new (Views).
+
 The chains and the spare cells on this page are those of the final layout
-of release 1.5 (run ``main``, record 018), and the mean clock arrivals
-(Clocks) are from its sign-off run at commit 48f18b0.
+of release 1.6 (run ``main``, record 019), and the mean clock arrivals
+(Clocks) are from its sign-off run (record 019).
 
 Views
 -----
 
 ``make views`` builds every view into ``build/views/`` from the final
 layout. The LEF, the three Liberty files and the spare map are also kept
-under ``views/``. Every view of release 1.5 replaces that of 1.4. The
-abstract keeps 1.4's outline and places every signal pin where 1.4 placed
-it, with the same layer and size, so the chip's wiring to the block stays
-as it was. Its obstructions, the timing models and the parasitics follow
-the new layout.
+under ``views/``. Every view of release 1.6 replaces that of 1.5. The
+abstract comes out the same as release 1.5's, outline, pins and obstructions
+included, so the chip's wiring to the block stays as it was. The timing
+models and the parasitics follow the new layout, and the models add a setup
+arc from ``core_rst_n`` to ``mac_clk`` for the reset synchronizer that the
+payload FIFO's write side now has on that clock.
 
 .. list-table::
    :header-rows: 1
@@ -126,9 +133,9 @@ measures it in ``func`` at each corner:
 ==========  ============  ============  ============
 Clock       SS            TT            FF
 ==========  ============  ============  ============
-core_clk    263.7 ps      201.3 ps      166.2 ps
-axil_clk    259.1 ps      194.3 ps      157.6 ps
-mac_clk     103.9 ps      76.7 ps       61.5 ps
+core_clk    267.1 ps      203.8 ps      167.9 ps
+axil_clk    261.0 ps      195.4 ps      158.7 ps
+mac_clk     125.7 ps      93.3 ps       75.2 ps
 ==========  ============  ============  ============
 
 The clocks inside the block, the memories' early clocks among them, are
@@ -143,12 +150,19 @@ asserted at any time, in any order, alone or together. Each must be held low
 across at least four rising edges of its own clock with all three clocks
 running (specification, Clocks, resets and modes). The MAC and the AXI4-Lite
 fabric may share the pin of their side and resume as soon as it rises.
-Assertion is asynchronous, and each pin is synchronized to its own clock
-inside the block, so its release needs no timing relation to any clock. The
+Assertion is asynchronous, and each pin is synchronized inside the block to
+every clock that uses it (``core_rst_n`` to ``core_clk`` and ``mac_clk``), so
+its release needs no timing relation to any clock. The
 payload FIFO keeps each of its sides stopped for a while after the reset
 ends, so ``s_axis_tready`` returns later than the reset synchronizer alone
-would let it. The outcome of each reset at the ports, and how soon each port
-answers it, are in the interface description (Reset of each domain).
+would let it. A core reset alone does not reset the FIFO's write side, which
+is in the MAC domain. The beats that the MAC hands over after ``core_rst_n``
+falls are kept and sent once the core is out of reset, so a MAC that is not
+reset with the core loses only the frames whose first beat it handed over
+before the fall, or at the first ``mac_clk`` edge after it when the
+synchronizer resolves late. The outcome of each reset at the ports, and how
+soon each port answers it, are in the interface description (Reset of each
+domain).
 
 In ``test_mode`` each pin reaches the functional flip-flops of its domain
 directly, so the tester holds the reset pins still while the chains shift.
@@ -212,17 +226,17 @@ shift cycles, the length of the longest chain.
 =======  ======================  ==========  ===========  ==============
 Chain    Ports                   Clock       Flip-flops   ``scan_out``
 =======  ======================  ==========  ===========  ==============
-0        ``[0]``                 mac_clk     1,420        not inverted
+0        ``[0]``                 mac_clk     1,435        inverted
 1        ``[1]``                 axil_clk    177          inverted
-2, 4, 6  ``[2]``, ``[4]``,       core_clk    2,692 each   not inverted
-         ``[6]``
-3, 5, 7  ``[3]``, ``[5]``,       core_clk    2,693 each   inverted
-         ``[7]``
+2        ``[2]``                 core_clk    2,692        not inverted
+3 to 7   ``[3]`` to ``[7]``      core_clk    2,693 each   inverted
 =======  ======================  ==========  ===========  ==============
 
 The registers of release 1.4 (the STEP register in ``axil_clk`` and the
 solver's per-pair setting in ``core_clk``) make the chains longer than in
-1.3 (167, 2,688 and 2,689 flip-flops).
+1.3 (167, 2,688 and 2,689 flip-flops). The RTL of release 1.6 adds 15
+flip-flops to chain 0 and two to the ``core_clk`` chains (1.5: 1,420 on
+chain 0, not inverted, and 2,692 on chains 2, 4 and 6).
 
 Every scan flip-flop inverts, because the ASAP7 scan flip-flop has only a
 QN output, so a chain of odd length returns its input inverted. The chains
@@ -235,7 +249,7 @@ layout to layout. The scan description (Views) gives the order of the
 delivered layout and must be used with its netlist.
 
 Every flip-flop is on a chain except the synchronizers, the reset
-synchronizers and the 166 spare flip-flops, whose clock, scan enable and
+synchronizers and the 162 spare flip-flops, whose clock, scan enable and
 scan input are tied low. The memories have no test access of their own.
 While ``scan_en`` is high every memory clock gate is open, and the request
 and write-enable registers at the macros' pins shift with their chains, so
@@ -248,35 +262,35 @@ proved equal to the RTL with ``scan_en`` at 0.
 Spare cells and metal-only changes
 ----------------------------------
 
-The layout carries 83 clusters of spare cells, 1,079 cells and 145.2 um2 in
+The layout carries 81 clusters of spare cells, 1,053 cells and 141.7 um2 in
 all, about 1% of the standard-cell area and counted in the utilization
-(1.4: 78 clusters, 1,014 cells). Every spare is free. Their derivation,
+(1.5: 83 clusters, 1,079 cells). Every spare is free. Their derivation,
 placement and checks are in the spare cells description.
 
 =======================  ===========  ======
 Cell                     Per cluster  Total
 =======================  ===========  ======
-``SDFHx1_ASAP7_75t_L``   2            166
-``NAND2x1_ASAP7_75t_L``  1            83
-``NOR2x1_ASAP7_75t_L``   1            83
-``AND2x2_ASAP7_75t_L``   1            83
-``OR2x2_ASAP7_75t_L``    1            83
-``XOR2x1_ASAP7_75t_L``   1            83
-``AOI22x1_ASAP7_75t_L``  1            83
-``OAI22x1_ASAP7_75t_L``  1            83
-``INVx1_ASAP7_75t_L``    2            166
-``BUFx2_ASAP7_75t_L``    1            83
-``TIELOx1_ASAP7_75t_L``  1            83
+``SDFHx1_ASAP7_75t_L``   2            162
+``NAND2x1_ASAP7_75t_L``  1            81
+``NOR2x1_ASAP7_75t_L``   1            81
+``AND2x2_ASAP7_75t_L``   1            81
+``OR2x2_ASAP7_75t_L``    1            81
+``XOR2x1_ASAP7_75t_L``   1            81
+``AOI22x1_ASAP7_75t_L``  1            81
+``OAI22x1_ASAP7_75t_L``  1            81
+``INVx1_ASAP7_75t_L``    2            162
+``BUFx2_ASAP7_75t_L``    1            81
+``TIELOx1_ASAP7_75t_L``  1            81
 =======================  ===========  ======
 
 The clusters stand on a grid of 8 columns by 6 rows over the core, at a
 pitch of 26.629 x 25.380 um from the core's lower left corner, one at the
-centre of each grid cell, with 27 more on the half-pitch lattice over the
-ingress (13), the register block (11) and the frame controller (3), and 8
+centre of each grid cell, with 25 more on the half-pitch lattice over the
+ingress (11), the register block (9) and the frame controller (5), and 8
 beside flip-flops that the others left beyond reach. Clusters whose grid
 point falls on a macro stand in the nearest channel or in the central band,
 and none is in a halo. Every placed flip-flop lies within 20 um of a
-cluster's centre (18.16 um at most). The spare map (Views) gives every
+cluster's centre (17.91 um at most). The spare map (Views) gives every
 cell's place. Its last column (``used_as``) names the function of a spare
 that a metal-only change has used, and it is empty in this release.
 
@@ -306,7 +320,11 @@ it is not a metal-only change of 1.3. The layout of release 1.4 is rebuilt
 by ``make release-1.4`` from the commit that signed it off (23ec702) in the
 same way. Release 1.5 keeps 1.4's netlist, die, pins and grid, with a new
 macro plan, placement, tree and routing, so it is not a metal-only change
-of 1.4 either.
+of 1.4 either. Its layout is rebuilt by ``make release-1.5`` from the
+commit that signed it off (48f18b0) in the same way. Release 1.6 lays out
+a new netlist (the payload FIFO and the egress changed) with 1.5's
+floorplan, macro plan, pins, grid and flow settings, so it is a new layout,
+not a metal-only change of 1.5.
 
 Release 1.2 made the payload FIFO's reset hold (microarchitecture, Ingress)
 as a metal-only change on 32 spares of the 1.1 layout. From release 1.3

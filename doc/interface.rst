@@ -119,10 +119,13 @@ core_rst_n    Every core flip-flop is reset: the FIFO read side, the payload
               writer, the encoder, the mapper, the solver, the IFFT, the
               window, the egress and the status counters. Every tail becomes
               invalid. ``m_axis_tvalid`` falls in the cycle after the reset
-              reaches the egress. The FIFO's write side is told and stops
-              (``s_axis_tready`` low), and both pointers are cleared. New
-              AXI4-Lite requests are refused while the core is in reset.
-              SRAM contents, among them the kernel tables, are kept.
+              reaches the egress. The FIFO's write side is in the MAC domain
+              and is not reset. It stops taking beats (``s_axis_tready``
+              low) and keeps every beat taken after the pin fell, which the
+              core side reads once its reset ends. The entries taken before
+              the fall are dropped. The AXI4-Lite slave raises no new ready
+              while the core is in reset (below). SRAM contents, among them
+              the kernel tables, are kept.
 axil_rst_n    The AXI4-Lite slave and the registers of the ``axil_clk``
               domain return to their reset values (CONTROL.enable becomes 0,
               so no new frame is taken from the FIFO once the frame being
@@ -130,18 +133,47 @@ axil_rst_n    The AXI4-Lite slave and the registers of the ``axil_clk``
 ============  ==============================================================
 
 ``s_axis_tready`` is low while either side of the FIFO is stopped, and rises
-again only when both sides are out of reset and both pointers are clear. The
-FIFO holds each side in reset for 15 cycles of that side's clock after the
-reset ends, so a reset of any length lasts longer than the FIFO's stop and
-clear handshake, and a second reset that falls within that time simply
-extends the first. The first beat of a frame is the first beat after reset of
-the MAC side, or the beat after a beat with ``tlast``. The MAC side marks it,
-so a core-only reset in the middle of a frame does not turn the rest of that
-frame into a new one.
+again only when both sides are out of reset and the core side has taken up
+its new read position. The FIFO holds each side in reset for 15 cycles of that
+side's clock after the reset ends, so a reset of any length lasts longer than
+the FIFO's stop and clear handshake, and a second reset that falls within
+that time simply extends the first. The first beat of a frame is the first
+beat after reset of the MAC side, or the beat after a beat with ``tlast``.
+The MAC side marks it, so a core-only reset in the middle of a frame does not
+turn the rest of that frame into a new one.
 
-The AXI4-Lite slave accepts no new request (``awready``, ``wready`` and
-``arready`` stay low) while ``axil_rst_n`` or the core's reset is active.
-An accepted request is always answered exactly once. If the core enters
+The write side sees ``core_rst_n`` through a reset synchronizer on
+``mac_clk`` and stops at the third ``mac_clk`` edge after the pin falls, the
+fourth when the synchronizer resolves late. A beat already taken is still
+written. The write side also marks the first entry taken after the fall, and
+the core side restarts there once its reset and hold end, so that the entries
+taken before the fall are dropped and those taken after it are read. Every
+beat taken from the second ``mac_clk`` edge after the fall on is kept, and a
+beat at the first edge is kept unless the synchronizer resolves late. The
+core's reset acts no sooner than the third ``core_clk`` edge after the fall,
+which comes after the first ``mac_clk`` edge, so every beat taken while the
+core is in reset is kept. A frame whose first beat is kept is stored and sent, or dropped and
+counted, by its own content. The frame that the core side was storing when
+its reset acted is abandoned. The core side then discards the rest of that
+frame's beats up to the next first beat, and counts them nowhere.
+
+If ``core_rst_n`` falls again before the core side's reset and hold have
+ended, the beats taken between the two falls are dropped as well. When the
+first pulse was of the minimum length or longer and the second fall comes
+more than about 1 ns after its rise, the write side has stopped before the
+second fall, so no beat taken after it is lost. After a shorter first pulse
+or a closer second fall, a beat taken after the second fall can be dropped
+with the others. A fall that follows a rise by less than three ``core_clk``
+cycles (two when the synchronizer does not resolve late) may be taken as
+part of the same reset.
+
+The AXI4-Lite slave raises no ready (``awready``, ``wready`` and
+``arready`` stay low) at an ``axil_clk`` edge at which the register reset
+or the core's reset is active. A ready is a register, raised one edge ahead
+of its handshake, so a request whose ready rose at the edge before the
+core's reset began still completes its handshake, up to one ``core_clk``
+cycle into that reset, and is answered as a request cut by the core reset
+below. An accepted request is always answered exactly once. If the core enters
 reset while a kernel table access is waiting for the solver, the access is
 completed with SLVERR. A response that is already offered (``bvalid`` or
 ``rvalid`` high) stays offered until its handshake, through a core-only reset.
@@ -157,34 +189,45 @@ named clock after the reset pin falls:
 Port                                   Reset       Low within
 =====================================  ==========  ======================
 ``s_axis_tready``                      mac_rst_n   5 ``mac_clk`` cycles
-``s_axis_tready``                      core_rst_n  9 ``mac_clk`` cycles
+``s_axis_tready``                      core_rst_n  5 ``mac_clk`` cycles
 ``m_axis_tvalid``                      core_rst_n  5 ``core_clk`` cycles
 ``awready``, ``wready``, ``arready``   axil_rst_n  4 ``axil_clk`` cycles
 ``awready``, ``wready``, ``arready``   core_rst_n  6 ``axil_clk`` cycles
 =====================================  ==========  ======================
 
 After the last reset pin rises, ``s_axis_tready`` is high at the 30th rising
-edge of ``mac_clk`` at the latest, and the core side reads again from the 34th
-rising edge of ``core_clk`` at the latest. These bounds hold for every pulse
-from the specified minimum up, because the hold starts where the reset ends.
-Both follow a MAC reset. Its reset synchronizer releases four edges after the
-pin rises, five when it resolves late, and the hold adds 15, so the write
-side's reset ends at the 20th edge. From there ``s_axis_tready`` is high
-within 10 edges. The held reset leaves through a flip-flop, crosses in at most
-740 ps, waits for the next ``core_clk`` edge and takes two synchronizer
-stages. The read side's stop flag register follows, the flag comes back the
-same way and reaches the port register, and each of the two synchronizers may
-take one cycle more for a late resolution. The core side only waits for the
-write side's stop flag, which falls one edge after the hold ends and arrives
-at most 3.96 ns later. It reads again from the next ``core_clk`` edge, at most
+edge of ``mac_clk`` at the latest. The core side reads again from the 34th
+rising edge of ``core_clk`` at the latest after a MAC reset, from the 33rd
+after a core reset alone, and from the 46th when the two overlap. These
+bounds hold for every pulse from the specified minimum up, because the hold
+starts where the reset ends.
+
+After a MAC reset, its reset synchronizer releases four edges after the pin
+rises, five when it resolves late, and the hold adds 15, so the write side's
+reset ends at the 20th edge. From there ``s_axis_tready`` is high within 10
+edges. The held reset leaves through a flip-flop, crosses in at most 740 ps,
+waits for the next ``core_clk`` edge and takes two synchronizer stages. The
+read side's stop flag register follows, the flag comes back the same way and
+reaches the port register, and each of the two synchronizers may take one
+cycle more for a late resolution. The core side only waits for the write
+side's stop flag, which falls one edge after the hold ends and arrives at
+most 3.70 ns later. It reads again from the next ``core_clk`` edge, at most
 24.7 ns after the pin rises, because the 15 ``mac_clk`` cycles of the hold
-last 20.25 ``core_clk`` cycles. After a core reset alone, the core side reads
-again within 32 ``core_clk`` edges (20 to the end of its hold and 12 for the
-round trip through the write side) and ``s_axis_tready`` is high within 22
-``mac_clk`` edges. The ingress unit bench with the late-synchronizer model
-measures exactly these maxima: 9 ``mac_clk`` edges to the stop after a core
-reset, 30 and 34 edges to the return, and 10 and 12 edges from the end of the
-hold.
+last 20.25 ``core_clk`` cycles.
+
+After a core reset alone, the read side's hold ends at the 20th ``core_clk``
+edge after the pin rises, and its stop flag falls at the 21st. The write
+side sees it within 3.74 ns, so ``s_axis_tready`` is high within 22
+``mac_clk`` edges. The write side's own stop flag falls two ``mac_clk``
+edges later, and the core side reads again 12 ``core_clk`` edges after the
+21st, at the 33rd. When a MAC reset overlaps the core reset, the read side's
+stop flag falls only after the write side's hold has ended and crossed, the
+write side's flag follows, and the core side reads again from the 46th
+edge, 19 after its own hold. The ingress unit bench with the
+late-synchronizer model measures exactly these maxima: 5 ``mac_clk`` edges
+to the stop after either reset, 30, 22 and 30 ``mac_clk`` edges to the
+return after a MAC, a core and both resets, and 34, 33 and 46 ``core_clk``
+edges until the core side reads again.
 
 ``m_axis_tvalid`` falls in the cycle after the core reset reaches the
 egress, which is at the 4th ``core_clk`` edge after the pin falls, or the
@@ -209,12 +252,14 @@ Offset  Name             Type  Reset     Fields
                                          23:16 schemes (6)
 0x0008  CONTROL          RW    0         0 enable: the payload writer takes new frames
 0x000C  STATUS           W1C   0         0 dropped (a frame was dropped),
-                                         1 sent (a frame's last sample left)
+                                         1 sent (a frame's last sample left:
+                                         its ``m_axis_`` handshake)
 0x0010  IRQ_ENABLE       RW    0         1:0 enables for the STATUS bits
 0x0014  SOLVER           RW    2         3:0 mu_shift
 0x0018  CLIP             RW    4096      12:0 limit
 0x001C  FRAMES_IN        RO    0         frames stored in the payload buffer
-0x0020  FRAMES_OUT       RO    0         frames whose last sample left
+0x0020  FRAMES_OUT       RO    0         frames whose last sample left (its
+                                         ``m_axis_`` handshake)
 0x0024  FRAMES_DROPPED   RO    0         frames dropped
 0x002C  STEP             RW    0         4:0 s_outer, 12:8 s_inner
 0x1000  KERNEL[0..255]   RW              23:0 entry (0x1000 + 4 a), 31:24 read as 0
@@ -262,7 +307,11 @@ read latency                         ``rvalid`` three ``axil_clk`` cycles after
                                      cycle after the address handshake), for
                                      registers other than KERNEL
 STATUS event and W1C in one cycle    the event wins, the bit stays set
-counter update                       one core cycle after the event
+STATUS and counter update            the STATUS bit at the ``core_clk`` edge
+                                     after the event, the counter at the
+                                     edge after that; the event of ``sent``
+                                     is the handshake of the sample with
+                                     ``tlast``
 STATUS write lost to a core reset    SLVERR, as for a kernel access
 ===================================  ==========================================
 

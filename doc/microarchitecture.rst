@@ -27,6 +27,9 @@ The floorplan finds macros through these instance names, so they are fixed.
 Instance                                    Contents
 ==========================================  ===================================
 u_mac_reset, u_core_reset, u_axil_reset     fltx_reset_sync
+u_core_reset_mac, u_core_fall               fltx_reset_sync, ``core_rst_n`` on
+                                            ``mac_clk`` and its falls on
+                                            ``core_clk``
 u_ingress                                   fltx_ingress, asynchronous FIFO
 u_payload                                   fltx_payload_buffer
 u_payload/u_bank0, u_bank1                  fltx_sram_256x32, macro ``u_ram``
@@ -96,8 +99,12 @@ subcarrier buffer, solver lanes and window) takes ``test_enable`` from
 ``fltx_sync`` is a plain two-stage synchronizer (``d``, ``q``, no reset).
 ``fltx_reset_sync`` takes a reset pin (``rst_n``), its clock and
 ``test_mode``, and gives the functional reset ``rst`` (active high): two
-flip-flops with asynchronous clear, then a ``fltx_sync``, then a test-mode
-selection of the pin. ``fltx_clock_gate`` holds an ICG cell (``clk``,
+flip-flops with asynchronous clear (``RELEASE_STAGES``), then a
+``fltx_sync``, then a test-mode selection of the pin. ``u_core_reset_mac``
+gives the payload FIFO's write side its view of ``core_rst_n`` on
+``mac_clk``. ``u_core_fall`` has one release flip-flop, so that its output
+falls one ``core_clk`` edge after the pin rises and a second fall soon after
+a short pulse shows as a new rise. ``fltx_clock_gate`` holds an ICG cell (``clk``,
 ``enable``, ``test_enable`` on ``scan_en``, ``gclk``), ICGx1_ASAP7_75t_L.
 ``fltx_memory_clock_gate`` has the same ports and holds the stronger
 ICGx8DC_ASAP7_75t_L, which drives a macro's clock pin within the clock-path
@@ -158,37 +165,72 @@ payload into the payload buffer, one 32-bit word a cycle (word w holds bytes
 ``wr_commit`` and a ``frame_stored`` pulse; a dropped one with a
 ``frame_dropped`` pulse and no commit.
 
-The FIFO's stop and clear between the two clocks works as follows. Each
-side's stop is its own held reset or the other side's, brought over by a
-``fltx_sync``. A side that is stopped neither reads nor writes. The write side
-clears its pointer only once it sees that the read side has stopped, and the
-read side clears its pointer only once it sees that the write side has
-stopped. A side runs again only when it and the other side are both out of
-stop. ``s_axis_tready`` is low whenever the write side is stopped or sees the
-read side stopped.
+The FIFO's stop and clear between the two clocks works as follows. A side
+that is stopped does not read, and the write side takes no new beat, but a
+beat already taken at the port is still written. The write side stops on its
+own held reset or on ``core_rst_n`` seen through ``u_core_reset_mac``
+(``wr_read_rst``), and from then on until it has seen the read side's
+stopped flag for that reset fall (``read_wait``). The flag arrives at most six
+``mac_clk`` edges after ``wr_read_rst`` rises, and ``read_wait`` ends no
+sooner than seven edges after ``wr_read_rst`` falls, at the first edge that
+shows the flag low. The read side stops on its own held reset or on the write
+side's, which reaches it from a flip-flop of its own (``wr_reset_sent_n``,
+stored inverted), because the count's gates could glitch into the
+synchronizer, and a ``fltx_sync``. Each side also sends a stopped flag. The
+write side's (``wr_stopped``) is up during its own held reset and while it is
+stopped for the core reset. The read side's (``rd_stopped``) is up during its
+own held reset and while it sees the write side's. A side runs again only
+when it is out of stop and the other side's stopped flag has fallen.
+``s_axis_tready`` is low whenever the write side is stopped or sees the read
+side stopped.
+
+After a MAC reset both pointers are cleared. The write side clears its
+pointer only once it sees that the read side has stopped, and the read side
+clears its pointer only once it sees that the write side has stopped,
+because the jump to zero is not a Gray step and must never be read by a
+running side. After a core reset the write pointer stays, and the read side
+takes the write side's restart point (``wr_restart``) in place of zero. The
+write side keeps ``wr_before_fall`` equal to its pointer while
+``wr_read_rst`` is low and holds it from the edge at which it rises, and
+copies it into ``wr_restart`` at that edge. The synchronizer's output at an
+edge is its input of two edges before, and a beat taken at an edge is
+written at the next, so ``wr_restart`` is the entry of the first beat taken
+after the pin fell. The read side loads it while it is stopped and sees the
+write side's stopped flag, and ``wr_restart`` changes only when that flag
+rises or while it is up. The write side's flag stays up until it has seen the
+read side's stopped flag fall, so the read side runs again only after the
+write side no longer sees it stopped. A MAC reset that acts in between
+therefore never clears a pointer under a running read side, and after a
+pulse shorter than the minimum the write side never runs while the read
+side's jump to the restart point crosses.
+
+A rise of ``u_core_fall``'s output while the read side's reset window is open
+(from the first rise to the end of the hold) marks a second fall
+(``rd_drop``). For the rest of its reset the read side then follows the
+synchronized write pointer in place of the restart point, so it drops every
+entry written so far. After a pulse of the minimum length the write side has
+stopped before a second fall that comes more than about 1 ns after the rise,
+so those entries were all taken before it.
 
 Each side works from a held reset (``wr_reset``, ``rd_reset``), which is its
 functional reset followed by 15 cycles of its own clock. A 4-bit LFSR
 (x^4 + x^3 + 1) counts them. The reset clears it to 0000, and it then runs
 through 0001 to 1000, its 15th state, where it waits, since that takes fewer
-spare gates than a binary counter. The held reset reaches the other side from
-a flip-flop of its own (``wr_reset_sent_n``, ``rd_reset_sent_n``, stored
-inverted), because the count's gates could glitch into the synchronizer.
+spare gates than a binary counter.
 
 The hold makes every reset outlast the handshake's round trip, so that both
-sides clear their pointers within the same reset however short the pulse.
-A side must still be in reset when the other side's stopped flag comes back,
-or it leaves stop without clearing while the other side has cleared. For the
-read side, the held reset leaves through its flip-flop one ``core_clk`` edge
-after it rises, crosses in at most 740 ps, waits for the next ``mac_clk``
-edge and takes two synchronizer stages, plus one for a late resolution,
-which is at most 4.48 ns. The write side's stopped flag is set at the next
-``mac_clk`` edge and comes back in the same way, so it is seen after a
-``core_clk`` edge at most 8.44 ns (11.4 cycles) after the read side's reset
-rose, and the clear needs the reset held at the 12th edge. The write side's
-round trip takes 9 ``mac_clk`` edges by the same count. A reset pulse gives
-at least one cycle of functional reset, so the held reset lasts at least 16
-cycles, four more than the longer round trip.
+sides take their new pointers within the same reset however short the
+pulse. A side must still be in reset when the other side's stopped flag
+comes back, or it leaves stop without taking its pointer. For a core reset
+the write side's flag rises at most four ``mac_clk`` edges after the pin
+falls (three for the synchronizer, one late, then the flag's register),
+crosses in at most 740 ps and takes two synchronizer stages, plus one for a
+late resolution, so it is seen within 8.0 ns of the fall. The read side's
+held reset lasts at least 16 ``core_clk`` cycles from the third edge after
+the fall, which is 13.3 ns. For a MAC reset the read side's stop flag is
+set at its next ``core_clk`` edge and comes back to the write side in the
+same way, within 9 ``mac_clk`` edges of the write side's reset, whose held
+reset lasts at least 16.
 
 Payload buffer
 ~~~~~~~~~~~~~~
@@ -306,14 +348,15 @@ tail at a frame's last symbol (six 256x32 macros and the 256-bit valid
 register). ``sym_ready`` is high when the store is empty and the window can
 take a whole symbol. Output starts once all 64 samples are stored. A frame's
 last tail is written while its later samples are still leaving, so the next
-frame's tail read always comes after it. It pulses ``frame_sent`` when a frame's last sample is
-taken by the egress.
+frame's tail read always comes after it.
 
 Egress
 ~~~~~~
 
 ``fltx_egress`` is a two-entry skid buffer whose outputs are registers at the
-``m_axis_`` pins.
+``m_axis_`` pins. It pulses ``frame_sent`` in the cycle after the
+``m_axis_`` handshake of a sample with ``tlast``, which sets STATUS.sent and
+counts FRAMES_OUT.
 
 Registers
 ~~~~~~~~~

@@ -76,8 +76,8 @@ placement of the units that it names.
   registers stood spread over the middle of the lane field (its flip-flops
   over x = 51 to 163 um), and without that count the lattice put 44 points
   there and 110 clusters in all, 1.48% of the cells and over the check's
-  1.25%. On the placement of run main the lattice holds 13, 11 and 3
-  points, 27 in all.
+  1.25%. On the placement of release 1.6's run main the lattice holds 11,
+  9 and 5 points, 25 in all.
 - Halos and edges. A point whose cluster would reach into a macro's halo or
   past the core's edge (half a cluster, 1.8 um in x and 0.6 um in y, beyond
   the 2 um halo) moves to the nearest legal point, searched on rings 0.25 um
@@ -88,20 +88,21 @@ placement of the units that it names.
   (the reach less ``SPARE_REACH_MARGIN``, 2 um for the moves of
   legalization) gets a cluster of its own at the nearest legal point.
 
-Run main of release 1.5 has 83 clusters (48 on the base grid, 27 on the
-dense lattice and 8 for the reach), 1,079 cells and 145.2 um2. They are
-1.12% of the 13,014 um2 of cells placed ahead of them and 1.08% of the
-other 13,417 um2 of cells of the final layout. Releases 1.3 and 1.4 had 78
-clusters, 1,014 cells and 136.5 um2, and the 1.1 and 1.2 layouts, on the
-larger core of 1.0, 76 clusters and 988 cells. The settings are
+Run main of release 1.6 has 81 clusters (48 on the base grid, 25 on the
+dense lattice and 8 for the reach), 1,053 cells and 141.7 um2. They are
+1.08% of the 13,074 um2 of cells placed ahead of them and 1.05% of the
+other 13,488 um2 of cells of the final layout. Release 1.5 had 83
+clusters, 1,079 cells and 145.2 um2, releases 1.3 and 1.4 had 78 clusters,
+1,014 cells and 136.5 um2, and the 1.1 and 1.2 layouts, on the larger core
+of 1.0, 76 clusters and 988 cells. The settings are
 ``SPARE_REACH``, ``SPARE_DENSE``, ``SPARE_DENSE_FLOPS``,
 ``SPARE_REACH_MARGIN``, ``SPARE_CELLS`` and ``SPARE_TIE`` in the flow's make
 file.
 
 The spare check of run main reports the reach on the final layout of
-release 1.5 (record 018)::
+release 1.6 (record 019)::
 
-    reach: 17792 flip-flops, largest distance to a cluster 18.16 um (u_window.g_row\[7\].sample\[4\]$_DFF_P_ to spare_c35), 99th percentile 15.74 um, limit 20.0 um
+    reach: 17814 flip-flops, largest distance to a cluster 17.91 um (u_window.tail_valid\[200\]$_DFFE_PP_ to spare_c39), 99th percentile 15.56 um, limit 20.0 um
 
 Placement and protection
 ------------------------
@@ -130,7 +131,7 @@ Design for test
 ---------------
 
 Every flip-flop is on a scan chain except the synchronizers, the reset
-synchronizers and the 166 spare flip-flops. The spare flip-flops are clocked by
+synchronizers and the 162 spare flip-flops. The spare flip-flops are clocked by
 nothing until a metal-only change uses one; such a flip-flop is then clocked
 from the nearest leaf buffer of its domain's tree and is not scanned, and the
 change's record states the coverage lost. The stitcher skips ``spare_*``, the

@@ -68,8 +68,12 @@ then passes through a plain two-stage synchronizer, so the reset that the
 functional flip-flops see both asserts and releases on a clock edge. It
 asserts two clock cycles after the pin falls, once the clock runs, and
 releases four cycles after the pin rises. All functional flip-flops use this
-synchronous reset or none. In ``test_mode`` the functional reset of each
-domain is taken straight from its port, so the tester controls it.
+synchronous reset or none. ``core_rst_n`` also has a reset synchronizer on
+``mac_clk``, through which the payload FIFO's write side sees the core reset,
+and one on ``core_clk`` with a single release flip-flop, which marks each
+fall of the pin for the FIFO's read side. In ``test_mode`` the functional
+reset of each domain is taken straight from its port, so the tester controls
+it.
 
 Each reset pin must be held low across at least four rising edges of its own
 clock, with all three clocks running. A pulse of at least 4.0 ns on
@@ -483,6 +487,15 @@ short-reset test. Each side holds its reset for 15 cycles after it ends
 spare cells below. The sources now hold the change, and the layouts of
 releases 1.1 and 1.2 are rebuilt from the commit that signed off 1.2.
 
+Release 1.6 changes the payload FIFO, the egress and the window after the
+freeze, for two failing tests of the testbench. A core reset no longer
+clears the FIFO's write pointer. The write side stops on its own view of
+``core_rst_n`` and keeps every beat taken after the pin fell, and the read
+side restarts at the first of them (microarchitecture, Ingress). STATUS.sent
+and FRAMES_OUT now count the ``m_axis_`` handshake of a frame's last sample,
+which the egress reports, in place of the window's handover to the egress.
+The schedule, the read latencies and the frame latency stay as they are.
+
 Release 1.3 changes the SRAM wrappers after the freeze. Each wrapper clocks
 its macro through a clock gate of its own, enabled by the registered request
 that drives the macro's ``ce_in``, so a macro gets a clock edge only in a
@@ -546,19 +559,21 @@ of the central band, and the two 64x28 macros in the band at the field's
 east end.
 
 Figures of the layout in this section are measured on the final layout of
-run main of release 1.5 (record 018, "release 1.5, the lane field sized to
-the solver"). Release 1.5 is a new layout of release 1.4's netlist, and
-where a figure of release 1.4 is given for comparison, it is from the final
-layout of run main at commit 23ec702 (record 016). The figure and the
-tables of macros, zones, lanes, units and pins are written from the final
-DEF by ``make floorplan-doc``, which also reports whether the copies kept
-here still match the layout. Coordinates are in um from the lower left
-corner of the die.
+release 1.6, run main (record 019). Release 1.6 lays out a new netlist with
+release 1.5's floorplan, macro plan, pins, grid and flow settings. Where a
+figure of release 1.5 is given for comparison, it is from the final layout
+of run main at commit 48f18b0 (record 018, "release 1.5, the lane field
+sized to the solver"), and a figure of release 1.4 is from the final layout
+of run main at commit 23ec702 (record 016). The figure and the tables of
+macros, zones, lanes, units and pins are written from the final DEF by
+``make floorplan-doc``, which also reports whether the copies kept here
+still match the layout. Coordinates are in um from the lower left corner of
+the die.
 
 .. figure:: floorplan.svg
    :width: 100%
 
-   The final layout of release 1.5. Each 2 um square takes the colour of the
+   The final layout of release 1.6. Each 2 um square takes the colour of the
    unit with the most cell area in it, and a square with less than 15% cell
    area stays white. Macros are outlined, with a heavy line on the edge that
    carries their pins. Dashed lines outline the lanes' regions of global
@@ -595,13 +610,13 @@ The core was sized from the first routed pass of release 1.3, which was laid
 out in the outline of release 1.2 and held 13,495 um2 of cells and 7,900 um2
 of macros. At 66% these need 21,395 / 0.66 = 32,417 um2, which at 1.4:1 on
 the grid of sites and rows is a core of 213.03 x 152.28 um. The south and
-north margins are eight rows. The west and east margins are widened to
-3.078 um, so that the die, which is what the chip sees, is 1.4:1 within one
-site. Release 1.5 keeps this die, core and rows. Its final layout measures
-66.2%, with 13,563 um2 of cells and 7,900 um2 of macros (release 1.4:
-66.2%, with 13,578 um2 of cells). Releases 1.0 to 1.2 had a core of
-213.948 x 152.82 um (3,962 sites by 566 rows), sized in the same way from
-the first routed pass of the frozen RTL.
+north margins are eight rows. The west and east margins are widened to 3.078
+um, so that the die, which is what the chip sees, is 1.4:1 within one site.
+Releases 1.5 and 1.6 keep this die, core and rows. The final layout of
+release 1.6 measures 66.4%, with 13,633 um2 of cells and 7,900 um2 of macros
+(release 1.5: 66.2%, with 13,563 um2 of cells). Releases 1.0 to 1.2 had a
+core of 213.948 x 152.82 um (3,962 sites by 566 rows), sized in the same way
+from the first routed pass of the frozen RTL.
 
 Macros face each other in pairs across a channel of standard-cell rows, and
 neighbouring pairs stand back to back. A channel holds at least 14 um of
@@ -622,7 +637,7 @@ Global placement holds each bin of the rows to a cell density of 0.72. The
 limit lets the placer gather the closely connected logic of the lanes and
 the IFFT above the mean density, and it leaves about 28% of each bin for
 the cells that the later steps add beside it. On the final layout the cells
-fill 62.5% of the rows.
+fill 62.8% of the rows.
 
 Row budget
 ~~~~~~~~~~
@@ -638,7 +653,7 @@ of the units that must stand in it, at the placement density.
   two 64x28 macros and their halos and the taps, that is about 11,300 um2
   of rows.
 - East zone. The IFFT, the window and the egress keep at least about
-  5,000 um2 of rows, since their cells need 4,724 um2 at the placement
+  5,000 um2 of rows, since their cells need 4,729 um2 at the placement
   density.
 - West zone. The ingress, the payload, the encoders, the interleaver and
   the frame controller keep their rows at no more than the placement
@@ -649,14 +664,14 @@ gives the field (x = 62.4 to 154.5) 9,153 um2 of rows for 11,033 um2
 needed, while the west zone has 6,289 um2 for 1,630 um2 of its own units.
 Moving the payload and interleaver macros out of the rows into the west
 columns gives the field the west zone's spare rows. On the final layout of
-release 1.5:
+release 1.6:
 
 .. include:: floorplan_zones.inc
 
 The placed cell area counts every cell, the clock tree, hold buffers,
 spares and taps included, in the zone that holds its centre. The field
-holds 12,067 um2 of rows against the 11,045 um2 that its units need, and
-no zone is filled beyond 67.4%.
+holds 12,067 um2 of rows against the 11,103 um2 that its units need, and
+no zone is filled beyond 67.0%.
 
 Macro plan
 ~~~~~~~~~~
@@ -680,7 +695,7 @@ its height.
   and above payload bank 0 in the outer column, and bank 1's halves around
   payload bank 1 in the inner column, so every interleaver macro faces the
   same channel. The convolutional encoder that writes them and the mapper's
-  reads work from it, and 65 to 76 of each wrapper's 76 flip-flops stand in
+  reads work from it, and 60 to 76 of each wrapper's 76 flip-flops stand in
   it. The west pins (y = 47.0 to 109.6) cross the outer column on M6.
 - Kernel tables. The tables start at x = 41.948, abutting the inner
   column's back edge. They stand in pairs face to face across a 24 um lane
@@ -692,7 +707,7 @@ its height.
   at the east end of the field, across the band from each other. Tables 4
   and 5 face east into half a lane channel. Each table's address pins are
   at the band's end of the macro and its read data pins at the die's end,
-  and 41 to 48 of each wrapper's 59 flip-flops stand in the channel rows at
+  and 46 to 49 of each wrapper's 59 flip-flops stand in the channel rows at
   its pins.
 - Subcarrier pair. The two 64x28 macros are stacked in the band at the
   east end of the lane field, with their pins west. The subcarrier
@@ -706,7 +721,8 @@ The other candidate kept the payload and interleaver macros in the rows.
 Each payload bank stood at the west edge facing the first interleaver macro
 across a 14 um channel, the second interleaver macro stood back to back
 with it and faced a table, and each row held five tables in pairs across an
-18 um lane channel. Both plans were placed and judged before any route:
+18 um lane channel. In release 1.5 both plans were placed on release 1.4's
+netlist and judged before any route:
 
 ==============================================  ====================  ====================
 At placement                                    Columns (chosen)      Rows
@@ -743,7 +759,7 @@ Lane regions
 Each lane is placed by a region in front of its own table. The lane's group
 is its named cells (registers, clock gates and its table's wrapper) and the
 gates named by number that belong to it by the rule of the unit table (Unit
-placement), so that the group holds the whole lane, 3,723 to 3,980 cells.
+placement), so that the group holds the whole lane, 3,772 to 3,968 cells.
 Its region has two parts:
 
 - the lane's side of its table's channel, from the halo to the channel's
@@ -787,25 +803,33 @@ that the cells that drive it. The solver's lanes and its reduction tree are
 counted apart. The clock tree, the hold buffers, the spare cells and the
 taps and end caps carry no unit name and have a row each, and fill is left
 out. The cells of no unit are ties of constant outputs. Without the taps
-and end caps the layout holds 79,072 cells.
+and end caps the layout holds 79,548 cells.
 
 .. include:: floorplan_units.inc
 
 Along the data flow, the ingress, the payload and the RS encoder stand in
-the west channel between the two columns, with the RS encoder at its south
-end. The convolutional encoder and the interleaver spread along the channel
-to the pins of the four interleaver macros. The frame controller stands
-partly in that channel and partly at the west end of the band, beside the
-mapper. The lanes stand in front of their tables (Lane regions), and the
-reduction tree and the solver's sequencer, update and clip stand between
-the north and south lanes in the middle of the band. The subcarrier buffer
-stands east of its two macros. The IFFT fills the south of the east zone
-and the rows between the field and the tail columns, and the window its
-north and the window's channel. The egress stands in that channel by the
-east pins. The register block's AXI4-Lite registers stand in the free
-strip under the AXI4-Lite pins, and its core-side registers spread over the
-middle of the band, outside the lanes' regions. A few far cells can stretch a unit's box well past its centre, so the
-spread is the better measure of where a unit stands.
+the west channel between the two columns, with the RS encoder beside the
+south end of the payload banks. The convolutional encoder and the
+interleaver spread along the channel to the pins of the four interleaver
+macros. The mapper stands in two parts, a smaller one from the west channel
+to the field's west end and a larger one in the middle of the band west of
+the subcarrier macros. The frame controller stands in three groups of
+similar size, all at the height of the band's north half: in that channel,
+at the field's west end and between x = 100 and 140. The lanes stand in
+front of their tables (Lane regions), and the reduction tree and the
+solver's sequencer, update and clip stand between the north and south lanes
+in the middle of the band. The subcarrier buffer stands east of its two
+macros. The IFFT fills the south of the east zone and the rows between the
+field and the tail columns, and the window its north and the window's
+channel. The egress stands in that channel by the east pins. Most of the
+register block's AXI4-Lite registers stand along the north edge, under the
+AXI4-Lite pins and, for the read data, west of them, but the solver settings
+(SOLVER and STEP) and the enable bit of CONTROL stand in the middle of the
+band by the solver's update. Of its core-side registers, the frame counters
+and the read data stand along the north edge, from above the west columns to
+the field's west end, and the table load registers at the field's east end.
+A few far cells can stretch a unit's box well past its centre, so the spread
+is the better measure of where a unit stands.
 
 Pins
 ~~~~
@@ -892,12 +916,13 @@ straps every 5.4 um to 4.0% and the M7 mesh every 5.4 um to 3.0%. Twenty
 feed points a rail, the memories' M5 straps every 1.08 um and the two rails'
 feed points set apart brought VDD to 2.3% and VSS to 2.4%.
 
-Release 1.5's final layout draws 142.8 mW at TT on the testbench's
-workload, 68 mW of it the memories' allowance, with a static drop of 1.54%
-on VDD (10.8 mV, at a ``core_clk`` leaf buffer at (44.55, 46.17) um) and
-1.09% on VSS (7.6 mV, at a table's write data register in the south row)
-(record 018, 48f18b0). Release 1.4's drew 142.7 mW, with 1.88% on VDD and
-1.44% on VSS (record 016, 23ec702).
+The final layout of release 1.6, run main, draws 143.4 mW at TT on the
+testbench's workload, 68 mW of it the memories' allowance, with a static
+drop of 1.42% on VDD (9.9 mV, at a ``core_clk`` tree buffer at (89.26,
+46.17) um in front of table 6) and 1.38% on VSS (9.7 mV, at a ``core_clk``
+leaf buffer at (97.96, 125.28) um in the lane channel of tables 2 and 3)
+(record 019). Release 1.5's drew 142.8 mW, with 1.54% on VDD and 1.09% on
+VSS (record 018, 48f18b0).
 
 The drop is analysed with each rail fed at 20 points on its M9 straps,
 where the chip's bumps must connect (integration notes, Power, lists them).
@@ -907,8 +932,8 @@ the VDD columns from a twentieth of the width and the VSS columns a tenth of
 the width east of them, and each point lies on the nearest strap of its
 rail. ``scripts/feed_points.py`` derives them from the final DEF for the
 ``[power]`` table of the sign-off configuration. The points depend only on
-the die and the M9 straps, and on the final DEF of release 1.5 the script
-gives the same 20 points a rail as on release 1.4's.
+the die and the M9 straps, and on the final DEF of release 1.6 the script
+gives the same 20 points a rail as on those of releases 1.4 and 1.5.
 
 Clock structure
 ---------------
@@ -923,7 +948,7 @@ and the other clocks is bounded without clock latency (Clocks, resets and
 modes).
 
 Unless another run is named, every measured figure in this section is from
-the final layout of release 1.5, run ``main`` (record 018). Skew, insertion
+the final layout of release 1.6, run ``main`` (record 019). Skew, insertion
 delay and slew are those of the project's clock checks, which read the
 router's extraction of that layout in ``func`` with the constraints' 5%
 on-chip variation.
@@ -942,17 +967,17 @@ buffer of each tree stands near its port.
 Clock       Registers  Behind a    Memories  Clock       Tree cells            Cells to a
                        clock gate            gates                             register
 ==========  =========  ==========  ========  ==========  ====================  ===========
-core_clk    16,173     7,516       24        137 ICGx1,  743 BUFx12f,          8 or 9
-                                             24 ICGx8DC  4 BUFx24, 28 BUFx12
-axil_clk    181        none        none      none        28 BUFx12f (9 root    13 or 14
+core_clk    16,178     7,516       24        137 ICGx1,  729 BUFx12f,          8 or 9
+                                             24 ICGx8DC  8 BUFx24, 26 BUFx12
+axil_clk    181        none        none      none        25 BUFx12f (10 root   13
                                                          delay)
-mac_clk     1,438      none        none      none        37 BUFx12f            3
+mac_clk     1,455      none        none      none        45 BUFx12f            4
 ==========  =========  ==========  ========  ==========  ====================  ===========
 
 The cells to a register count the gate for the 7,516 registers behind the
-137 register clock gates. The builder's report in run ``main`` counts 591
+137 register clock gates. The builder's report in run ``main`` counts 586
 leaf buffers in ``core_clk``, 31 in ``mac_clk`` and 11 in ``axil_clk``, so
-a leaf drives about 27, 46 and 16 registers. The 166 spare flip-flops have
+a leaf drives about 28, 47 and 16 registers. The 162 spare flip-flops have
 their clock pins tied low and are on no tree.
 
 The clock nets are routed on M4 to M7, which the flow sets as the router's
@@ -969,13 +994,13 @@ against 24 nm on M4. The final wire of each tree:
 Clock       Trunk nets      Other nets       Other nets by layer (um)
             (spaced rule)
 ==========  ==============  ===============  ======================================
-core_clk    11, 813 um      926, 28,433 um   M2 3,006, M3 7,651, M4 7,149,
-            (M6 and M7:                      M5 4,532, M6 4,197, M7 1,898
-            748 um)
-axil_clk    13, 210 um      16, 602 um       M2 59, M3 90, M4 56, M5 50, M6 292,
-                                             M7 55
-mac_clk     2, 112 um       36, 1,548 um     M2 468, M3 616, M4 271, M5 101,
-                                             M6 35, M7 56
+core_clk    18, 846 um      907, 28,368 um   M2 2,961, M3 7,748, M4 7,342,
+            (M6 and M7:                      M5 4,222, M6 4,011, M7 2,084
+            719 um)
+axil_clk    12, 184 um      14, 671 um       M2 51, M3 78, M4 51, M5 71, M6 234,
+                                             M7 186
+mac_clk     6, 238 um       40, 1,573 um     M2 349, M3 595, M4 405, M5 202,
+                                             M6 22
 ==========  ==============  ===============  ======================================
 
 Skew
@@ -991,10 +1016,10 @@ The memories are not counted in the skew. Their arrival is held separately
 
 The tree builder works to a bound of 20 ps (``CTS_MAX_SKEW``). The memory
 gates are off the clock net while the tree is built, so the builder sizes
-the trunks without them, and the memory buffers that are then hung on four
+the trunks without them, and the memory buffers that are then hung on eight
 trunk nets add their inputs and the short connections to them. The builder
-reached 12.2 ps on its own estimate, and the final layout reads 15.0 ps at
-SS (release 1.4: 22.3 ps).
+reached 12.7 ps on its own estimate, and the final layout reads 27.6 ps at
+SS (release 1.5: 15.0 ps).
 
 Insertion delay is the late arrival of the rising edge at each register's
 clock pin:
@@ -1002,15 +1027,15 @@ clock pin:
 ==========  ======  ========  =========  ========  ========
 Clock       Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ==========  ======  ========  =========  ========  ========
-core_clk    SS      277.9     285.4      292.9     15.0
-core_clk    TT      208.9     216.8      223.2     14.3
-core_clk    FF      169.9     178.2      185.4     15.5
-axil_clk    SS      275.8     278.6      280.3     4.5
-axil_clk    TT      205.8     208.4      209.8     3.9
-axil_clk    FF      166.0     168.5      170.2     4.2
-mac_clk     SS      112.2     114.5      116.5     4.3
-mac_clk     TT      82.0      84.1       86.1      4.1
-mac_clk     FF      64.6      67.0       69.1      4.5
+core_clk    SS      274.7     288.2      302.3     27.6
+core_clk    TT      208.5     219.1      231.3     22.8
+core_clk    FF      168.4     179.9      191.5     23.2
+axil_clk    SS      278.3     280.1      281.9     3.6
+axil_clk    TT      207.1     209.2      210.9     3.7
+axil_clk    FF      166.7     169.4      171.1     4.3
+mac_clk     SS      134.7     137.3      139.1     4.4
+mac_clk     TT      98.4      101.4      103.1     4.6
+mac_clk     FF      78.1      81.3       83.2      5.1
 ==========  ======  ========  =========  ========  ========
 
 The port budgets count from the mean arrival at the port registers, which
@@ -1024,22 +1049,22 @@ The constraints limit the slew on every clock path to 60 ps at every corner
 The slew check reads it at every pin of each tree, gates and memory clock
 pins included, in both modes at SS, TT and FF, and fails on any pin over the
 limit. The largest slew at a register on the tree builder's own estimate was
-42.6 ps at SS. The worst slew at SS by pin class on the final layout:
+46.3 ps at SS. The worst slew at SS by pin class on the final layout:
 
 ==========  ==========  ==========  ==========  ==========  ==========
 Clock       Tree cell   Gate clock  Register    Memory      Worst at
             inputs      inputs      clock pins  clock pins  TT / FF
 ==========  ==========  ==========  ==========  ==========  ==========
-core_clk    47.6 ps     43.9 ps     42.0 ps     33.1 ps     41.8 /
-                                                            40.4 ps
-axil_clk    31.0 ps     none        27.7 ps     none        25.0 /
-                                                            22.8 ps
-mac_clk     36.9 ps     none        39.1 ps     none        29.2 /
-                                                            26.0 ps
+core_clk    46.1 ps     36.0 ps     46.3 ps     33.6 ps     40.4 /
+                                                            38.7 ps
+axil_clk    38.9 ps     none        26.2 ps     none        31.4 /
+                                                            28.4 ps
+mac_clk     42.7 ps     none        41.2 ps     none        34.6 /
+                                                            31.4 ps
 ==========  ==========  ==========  ==========  ==========  ==========
 
-The worst clock pin of the block is the input of the tree buffer
-``clkbuf_3_3__f_core_clk``. ``shift`` reads the same figures, since the
+The worst clock pin of the block is the clock pin of the register
+``u_rs_encoder.fifo_words[39]``. ``shift`` reads the same figures, since the
 tree is the same.
 
 Memory clocks
@@ -1053,7 +1078,7 @@ Each memory wrapper clocks its macro through its own gate
 rise, while ICGx8DC gives about 45 ps rise and 33 ps fall. Detailed
 placement puts the gate in the first row past the 2 um halo beside the
 macro's clock pin, so the gated net is a few um long and the macro's clock
-pin sees 32.4 to 33.1 ps at SS. ``make macro-clocks`` fails unless every
+pin sees 32.4 to 33.6 ps at SS. ``make macro-clocks`` fails unless every
 macro's ``clk`` is driven by its own wrapper's gate alone, with the gate on
 the ``core_clk`` tree and its test enable on ``scan_en``.
 
@@ -1082,11 +1107,11 @@ inputs meet hold at both corners with 15 ps of slack on the placement
 estimate (``MEMORY_HOLD_TARGET``) keeps the buffer. The buffer drives the
 wire to the gate, so the trunk net takes no long branch. BUFx12 has half the
 input capacitance of BUFx12f (1.16 fF against 2.26 fF), which matters
-because up to eleven memory buffers hang on one trunk net. A trunk net that
+because up to six memory buffers hang on one trunk net. A trunk net that
 feeds memory buffers carries their inputs and short connections on top of
 its own sinks, so its driver becomes a BUFx24, which has the input of a
-BUFx12f and keeps the net within 60 ps at SS. On the final layout four
-trunk nets are tapped, four to six stages above the leaf.
+BUFx12f and keeps the net within 60 ps at SS. On the final layout eight
+trunk nets are tapped, four to seven stages above the leaf.
 
 A gate that stands more than 60 um from its tap (``MEMORY_CLOCK_REACH``,
 measured along x and y) gets a second BUFx12 halfway along the wire
@@ -1095,10 +1120,10 @@ wire within the slew limit. The payload and interleaver macros stand in the
 west columns, far from the trunk nets that can clock them early enough. On
 sign-off's parasitics of release 1.5's first pass, the buffer of
 ``u_interleaver.u_bank0_hi`` drove 133 um to its gate at 71.8 ps of slew at
-SS. On the final layout the gates of interleaver bank 0 hi and bank 1 hi
-and of both payload banks have a repeater. They stand 69.3 to 127.2 um from
-their taps, and their clock inputs see 24.3 to 35.5 ps at SS. Every other gate
-stands at most 58.0 um from its tap.
+SS. On the final layout the gates of interleaver bank 0 hi and of tail 3
+have a repeater. They stand 112.3 and 61.9 um from their taps, and their
+clock inputs see 33.4 and 21.6 ps at SS. Every other gate stands at most
+53.9 um from its tap.
 
 The skew check reports each macro's arrival against the mean arrival at the
 address, request and write registers of its wrapper. The planned earliness
@@ -1109,9 +1134,9 @@ check. TT is reported without a bound. Measured:
 Corner  Bound   Memories early   Worst input      Launch path    OCV (ps)
         (ps)    (ps)             hold (ps)        (ps)
 ======  ======  ===============  ===============  =============  ============
-FF      23      36.3 to 62.0     16.3 to 37.4     47.8 to 55.9   11.5 to 20.5
-TT      none    42.8 to 73.9     35.7 to 61.7     63.4 to 73.3   14.9 to 26.0
-SS      -15     54.4 to 96.3     68.9 to 103.4    89.9 to 103.9  20.4 to 35.8
+FF      23      34.7 to 90.0     12.7 to 59.9     47.5 to 56.7   9.9 to 20.2
+TT      none    42.7 to 107.9    32.8 to 88.6     63.2 to 75.1   13.4 to 25.2
+SS      -15     55.7 to 140.2    67.5 to 138.6    89.6 to 106.1  18.6 to 33.5
 ======  ======  ===============  ===============  =============  ============
 
 By memory, with the worst input's hold at FF. The feed is the distance from
@@ -1121,34 +1146,32 @@ the tapped buffer to the gate, along x and y.
 Memory                  Tapped net                Above  Feed (um)   Early at  Early at  Hold at
                                                   leaf               FF (ps)   SS (ps)   FF (ps)
 ======================  ========================  =====  ==========  ========  ========  ========
-interleaver bank 0 hi   clknet_1_0__f_core_clk    6      127.2,      53.2      84.8      23.2
+interleaver bank 0 hi   clknet_1_0__f_core_clk    6      112.3,      64.2      100.8     34.8
                                                          repeated
-interleaver bank 0 lo   clknet_2_0_0_core_clk     5      56.4        46.5      75.7      18.2
-interleaver bank 1 hi   clknet_1_0__f_core_clk    6      112.5,      53.1      85.5      22.9
+interleaver bank 0 lo   clknet_2_0_0_core_clk     5      46.8        51.4      80.1      25.4
+interleaver bank 1 hi   clknet_2_0_0_core_clk     5      52.2        52.7      85.8      24.1
+interleaver bank 1 lo   clknet_2_0_0_core_clk     5      31.9        53.2      83.0      26.0
+payload bank 0          clknet_3_0_0_core_clk     4      53.9        34.7      58.3      15.2
+payload bank 1          clknet_2_0_0_core_clk     5      37.3        58.8      93.2      30.6
+table of lane 0         clknet_3_0_0_core_clk     4      11.1        42.3      66.4      22.0
+table of lane 1         clknet_2_0_0_core_clk     5      21.0        55.7      88.6      23.8
+table of lane 2         clknet_2_0_0_core_clk     5      41.5        54.0      85.3      23.0
+table of lane 3         clknet_1_0__f_core_clk    6      31.0        90.0      140.2     59.9
+table of lane 4         clknet_leaf_0_core_clk    5      31.5        49.7      82.4      21.6
+table of lane 5         clknet_2_1_0_core_clk     6      19.8        45.6      75.0      20.2
+table of lane 6         clknet_3_4_0_core_clk     4      6.6         38.1      60.4      19.0
+table of lane 7         clknet_2_1_0_core_clk     6      30.2        46.2      75.1      21.1
+table of lane 8         clknet_3_2_0_core_clk     4      12.1        35.3      55.7      12.7
+table of lane 9         clknet_2_1_0_core_clk     5      22.4        52.6      83.1      25.3
+subcarrier bank 0       clknet_3_5_0_core_clk     4      23.4        38.8      62.5      26.1
+subcarrier bank 1       clknet_3_5_0_core_clk     4      19.3        39.5      63.4      26.7
+tail 0                  clknet_2_1_0_core_clk     6      39.9        44.2      69.8      16.3
+tail 1                  clknet_leaf_0_core_clk    5      35.2        57.7      86.5      33.2
+tail 2                  clknet_leaf_0_core_clk    5      17.8        46.1      76.4      20.8
+tail 3                  clknet_1_0__f_core_clk    7      61.9,       59.5      91.4      30.4
                                                          repeated
-interleaver bank 1 lo   clknet_2_0_0_core_clk     5      39.2        48.5      79.5      21.0
-payload bank 0          clknet_1_0__f_core_clk    6      85.9,       59.2      92.6      32.7
-                                                         repeated
-payload bank 1          clknet_1_0__f_core_clk    6      69.3,       62.0      96.3      31.2
-                                                         repeated
-table of lane 0         clknet_2_0_0_core_clk     5      55.4        49.3      79.9      22.7
-table of lane 1         clknet_2_0_0_core_clk     5      38.3        53.8      85.9      27.8
-table of lane 2         clknet_2_0_0_core_clk     5      53.4        46.2      76.5      21.6
-table of lane 3         clknet_2_0_0_core_clk     5      37.0        50.6      81.9      24.9
-table of lane 4         clknet_leaf_0_core_clk    5      45.8        46.2      75.7      17.2
-table of lane 5         clknet_3_3__f_core_clk    4      5.7         36.3      54.4      16.3
-table of lane 6         clknet_leaf_0_core_clk    5      49.2        47.9      77.0      18.0
-table of lane 7         clknet_leaf_0_core_clk    5      29.6        51.5      81.6      22.6
-table of lane 8         clknet_2_0_0_core_clk     5      8.6         50.5      83.5      25.4
-table of lane 9         clknet_2_0_0_core_clk     5      17.2        49.0      83.9      26.5
-subcarrier bank 0       clknet_leaf_0_core_clk    5      40.1        57.8      85.6      37.4
-subcarrier bank 1       clknet_leaf_0_core_clk    5      44.7        56.4      83.9      36.4
-tail 0                  clknet_leaf_0_core_clk    5      25.5        53.3      80.7      27.6
-tail 1                  clknet_leaf_0_core_clk    5      48.7        59.0      87.4      32.1
-tail 2                  clknet_leaf_0_core_clk    5      30.7        47.8      78.5      18.9
-tail 3                  clknet_leaf_0_core_clk    5      36.4        52.8      79.8      22.9
-tail 4                  clknet_leaf_0_core_clk    5      58.0        55.4      82.9      29.4
-tail 5                  clknet_leaf_0_core_clk    5      41.5        46.6      77.4      19.3
+tail 4                  clknet_leaf_0_core_clk    5      46.3        55.8      83.7      30.7
+tail 5                  clknet_leaf_0_core_clk    5      28.4        44.8      74.6      19.3
 ======================  ========================  =====  ==========  ========  ========  ========
 
 No hold buffer stands on a memory input (``make hold-report``). The memories
@@ -1156,19 +1179,20 @@ are earlier than the bounds because a tap must clear 15 ps of hold on the
 placement estimate, and the nets that can feed a gate lie one tree stage
 apart, so the chosen net usually clears it by more.
 
-The OCV term grows with the height of the tap, because the launching
+The OCV term mostly grows with the height of the tap, because the launching
 register's clock path below the shared tree pin grows with it. Measured as
 the skew check measures earliness (late arrivals at both clock pins), it is
 the launch clock's spread between its late and early arrival below that pin.
-At FF it is 11.5 ps for the tap four stages above the leaf, 14.3 to 20.5 ps
-for five and 18.7 to 20.0 ps for six, more than the 7 ps from which the
-bounds were set. With the OCV and launch paths of this layout, the
-earliness at which each memory's worst input keeps exactly 5 ps of hold is
-20.0 to 30.8 ps at FF and -17.8 to 2.4 ps at SS, against the bounds of 23
+At FF it is 9.9 to 11.5 ps for the taps four stages above the leaf (19.3 ps
+for the table of lane 8), 14.2 to 20.2 ps for five, 13.9 to 19.7 ps for six
+and 17.6 ps for tail 3's tap at seven, more than the 7 ps from which the
+bounds were set. With the OCV and launch paths of this layout, the earliness
+at which each memory's worst input would meet hold with no slack left is
+12.7 to 31.9 ps at FF and -27.2 to 1.6 ps at SS, against the bounds of 23
 and -15 ps. The bound therefore catches a gate fed from too low a net, but
 it does not prove hold on its own. Hold into the memories is held by
-sign-off's hold check at FF and SS, and the hold report shows that no
-buffer was needed.
+sign-off's hold check at FF and SS, and the hold report shows that no buffer
+was needed.
 
 The figures beyond the skew check (taps, feeds, gate slew, launch paths,
 OCV and hold by memory at each corner) are printed by
@@ -1180,11 +1204,11 @@ Root delay of axil_clk
 
 ``axil_clk`` is a clock generated from ``core_clk`` at its port, so the two
 are timed as one clock, and the difference of their insertion delays is skew
-on every path between them. The builder gives the ``axil_clk`` tree four or
-five levels for its 181 registers and ``core_clk`` eight or nine for
-16,173, so on the placement estimate ``axil_clk`` reached its registers
-158.3 ps before ``core_clk`` (run ``main``). That skew would have to be made
-up by hold buffers on every path from ``axil_clk`` to ``core_clk``.
+on every path between them. The builder gives the ``axil_clk`` tree three
+levels for its 181 registers and ``core_clk`` eight or nine for 16,178, so
+on the placement estimate ``axil_clk`` reached its registers 172.8 ps before
+``core_clk`` (run ``main``). That skew would have to be made up by hold
+buffers on every path from ``axil_clk`` to ``core_clk``.
 
 After the tree is built, BUFx12f buffers are inserted one at a time at the
 ``axil_clk`` port, each followed by a new estimate, until the mean
@@ -1194,11 +1218,11 @@ buffer adds about 16.8 ps there, so the limit stops the step at the first
 buffer count that leaves less than one buffer's delay. The step fails the
 stage if 16 buffers (``AXIL_DELAY_BUFFERS``), about 270 ps, do not close the
 gap, rather than let the layout go on with skew between the two clocks. Run
-``main`` took 9 buffers, which brought the gap from 158.3 to 11.8 ps on the
-estimate (release 1.4: 13 buffers, from 226.1 ps). The chain stands beside
-the ``axil_clk`` pin at the north edge. On the final layout the
-``axil_clk`` registers are 6.8 ps earlier than the ``core_clk`` mean at SS,
-8.4 ps earlier at TT and 9.7 ps earlier at FF.
+``main`` took 10 buffers, which brought the gap from 172.8 to 12.2 ps on the
+estimate (release 1.5: 9 buffers, from 158.3 ps). The chain stands beside
+the ``axil_clk`` pin at the north edge. On the final layout the ``axil_clk``
+registers are 8.1 ps earlier than the ``core_clk`` mean at SS, 9.9 ps
+earlier at TT and 10.5 ps earlier at FF.
 
 The edges of the two clocks at their ports may still differ by 20 ps
 (Clocks, resets and modes), which the constraints add to the uncertainty of
@@ -1243,14 +1267,17 @@ exp4, main     BUFx12 on the tap, bound 20 ps, BUFx24 drivers  56.2 ps     22.3 
 
 Release 1.5 keeps these settings on the same netlist and a new placement.
 That placement moved the payload and interleaver macros into the west
-columns, and their gates' feeds grew past what one BUFx12 drives within
-the limit (133 um at 71.8 ps in the first pass), so the repeater rule and
+columns, and their gates' feeds grew past what one BUFx12 drives within the
+limit (133 um at 71.8 ps in the first pass), so the repeater rule and
 ``MEMORY_CLOCK_REACH`` were added for that reason. Release 1.4's longest
-feed, 107.6 um to tail 5's gate, already read 56.2 ps there. A later
-netlist or placement may need the settings chosen again. A layout that
-needs them fails the project's slew or skew check rather than passing
-unnoticed. The run records "release 1.4, solver steps by carrier pair" and
-"release 1.5, the lane field sized to the solver" give these runs.
+feed, 107.6 um to tail 5's gate, already read 56.2 ps there. Release 1.6
+keeps the settings of release 1.5 on a new netlist, and its final layout
+passes the slew and skew checks, with the skew at SS nearer its limit than
+in release 1.5 (Skew). A later netlist or placement may need the settings
+chosen again. A layout that needs them fails the project's slew or skew
+check rather than passing unnoticed. The run records "release 1.4, solver
+steps by carrier pair" and "release 1.5, the lane field sized to the solver"
+give these runs.
 
 Spare cells
 -----------
