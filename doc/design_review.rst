@@ -629,6 +629,21 @@ L4            at placement the rows candidate's field held 9,954 um2 of rows
 L5            sign-off's power of the release 1.5 layout on the ``workload``
               run is 142.79 mW at TT (1.4: 142.72 mW), under the 144 mW
               target, with the change by class in record 018
+F1            the ingress unit bench, with and without the late-synchronizer
+              model, and ``make short-resets`` pass, the paired core resets
+              0 to 25 ns apart among them; the four mutants of the write
+              side's wait are caught (record 019)
+F2            not run in the project's benches; stated in the interface
+              description
+F3            ``make short-resets`` passes on pulses below one cycle
+F4            sign-off's constrained and slack checks pass in ``func`` on
+              the release 1.6 layout with the 300 ps bound
+F5            the interface description gives the window
+F6            the register unit bench and the ``reset_regs`` run pass
+F7            the ingress unit bench measures the figures that the
+              interface description gives, 48 seeds with the
+              late-synchronizer model
+F8            sign-off's crossings and exceptions checks pass
 ============  ==================================================================
 
 Three waits of the FIFO's stop and clear handshake survive as mutants in a

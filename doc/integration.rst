@@ -249,7 +249,7 @@ layout to layout. The scan description (Views) gives the order of the
 delivered layout and must be used with its netlist.
 
 Every flip-flop is on a chain except the synchronizers, the reset
-synchronizers and the 162 spare flip-flops, whose clock, scan enable and
+synchronizers and the 158 spare flip-flops, whose clock, scan enable and
 scan input are tied low. The memories have no test access of their own.
 While ``scan_en`` is high every memory clock gate is open, and the request
 and write-enable registers at the macros' pins shift with their chains, so
@@ -262,7 +262,7 @@ proved equal to the RTL with ``scan_en`` at 0.
 Spare cells and metal-only changes
 ----------------------------------
 
-The layout carries 81 clusters of spare cells, 1,053 cells and 141.7 um2 in
+The layout carries 79 clusters of spare cells, 1,027 cells and 138.2 um2 in
 all, about 1% of the standard-cell area and counted in the utilization
 (1.5: 83 clusters, 1,079 cells). Every spare is free. Their derivation,
 placement and checks are in the spare cells description.
@@ -270,27 +270,27 @@ placement and checks are in the spare cells description.
 =======================  ===========  ======
 Cell                     Per cluster  Total
 =======================  ===========  ======
-``SDFHx1_ASAP7_75t_L``   2            162
-``NAND2x1_ASAP7_75t_L``  1            81
-``NOR2x1_ASAP7_75t_L``   1            81
-``AND2x2_ASAP7_75t_L``   1            81
-``OR2x2_ASAP7_75t_L``    1            81
-``XOR2x1_ASAP7_75t_L``   1            81
-``AOI22x1_ASAP7_75t_L``  1            81
-``OAI22x1_ASAP7_75t_L``  1            81
-``INVx1_ASAP7_75t_L``    2            162
-``BUFx2_ASAP7_75t_L``    1            81
-``TIELOx1_ASAP7_75t_L``  1            81
+``SDFHx1_ASAP7_75t_L``   2            158
+``NAND2x1_ASAP7_75t_L``  1            79
+``NOR2x1_ASAP7_75t_L``   1            79
+``AND2x2_ASAP7_75t_L``   1            79
+``OR2x2_ASAP7_75t_L``    1            79
+``XOR2x1_ASAP7_75t_L``   1            79
+``AOI22x1_ASAP7_75t_L``  1            79
+``OAI22x1_ASAP7_75t_L``  1            79
+``INVx1_ASAP7_75t_L``    2            158
+``BUFx2_ASAP7_75t_L``    1            79
+``TIELOx1_ASAP7_75t_L``  1            79
 =======================  ===========  ======
 
 The clusters stand on a grid of 8 columns by 6 rows over the core, at a
 pitch of 26.629 x 25.380 um from the core's lower left corner, one at the
-centre of each grid cell, with 25 more on the half-pitch lattice over the
-ingress (11), the register block (9) and the frame controller (5), and 8
+centre of each grid cell, with 23 more on the half-pitch lattice over the
+ingress (11), the register block (9) and the frame controller (3), and 8
 beside flip-flops that the others left beyond reach. Clusters whose grid
 point falls on a macro stand in the nearest channel or in the central band,
 and none is in a halo. Every placed flip-flop lies within 20 um of a
-cluster's centre (17.91 um at most). The spare map (Views) gives every
+cluster's centre (18.19 um at most). The spare map (Views) gives every
 cell's place. Its last column (``used_as``) names the function of a spare
 that a metal-only change has used, and it is empty in this release.
 

@@ -77,7 +77,7 @@ placement of the units that it names.
   over x = 51 to 163 um), and without that count the lattice put 44 points
   there and 110 clusters in all, 1.48% of the cells and over the check's
   1.25%. On the placement of release 1.6's run main the lattice holds 11,
-  9 and 5 points, 25 in all.
+  9 and 3 points, 23 in all.
 - Halos and edges. A point whose cluster would reach into a macro's halo or
   past the core's edge (half a cluster, 1.8 um in x and 0.6 um in y, beyond
   the 2 um halo) moves to the nearest legal point, searched on rings 0.25 um
@@ -88,10 +88,10 @@ placement of the units that it names.
   (the reach less ``SPARE_REACH_MARGIN``, 2 um for the moves of
   legalization) gets a cluster of its own at the nearest legal point.
 
-Run main of release 1.6 has 81 clusters (48 on the base grid, 25 on the
-dense lattice and 8 for the reach), 1,053 cells and 141.7 um2. They are
-1.08% of the 13,074 um2 of cells placed ahead of them and 1.05% of the
-other 13,488 um2 of cells of the final layout. Release 1.5 had 83
+Run main of release 1.6 has 79 clusters (48 on the base grid, 23 on the
+dense lattice and 8 for the reach), 1,027 cells and 138.2 um2. They are
+1.06% of the 13,043 um2 of cells placed ahead of them and 1.03% of the
+other 13,423 um2 of cells of the final layout. Release 1.5 had 83
 clusters, 1,079 cells and 145.2 um2, releases 1.3 and 1.4 had 78 clusters,
 1,014 cells and 136.5 um2, and the 1.1 and 1.2 layouts, on the larger core
 of 1.0, 76 clusters and 988 cells. The settings are
@@ -102,7 +102,7 @@ file.
 The spare check of run main reports the reach on the final layout of
 release 1.6 (record 019)::
 
-    reach: 17814 flip-flops, largest distance to a cluster 17.91 um (u_window.tail_valid\[200\]$_DFFE_PP_ to spare_c39), 99th percentile 15.56 um, limit 20.0 um
+    reach: 17814 flip-flops, largest distance to a cluster 18.19 um (u_window.g_row\[7\].sample\[12\]$_DFF_P_ to spare_c41), 99th percentile 15.64 um, limit 20.0 um
 
 Placement and protection
 ------------------------
@@ -131,7 +131,7 @@ Design for test
 ---------------
 
 Every flip-flop is on a scan chain except the synchronizers, the reset
-synchronizers and the 162 spare flip-flops. The spare flip-flops are clocked by
+synchronizers and the 158 spare flip-flops. The spare flip-flops are clocked by
 nothing until a metal-only change uses one; such a flip-flop is then clocked
 from the nearest leaf buffer of its domain's tree and is not scanned, and the
 change's record states the coverage lost. The stitcher skips ``spare_*``, the

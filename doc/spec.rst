@@ -613,7 +613,7 @@ the grid of sites and rows is a core of 213.03 x 152.28 um. The south and
 north margins are eight rows. The west and east margins are widened to 3.078
 um, so that the die, which is what the chip sees, is 1.4:1 within one site.
 Releases 1.5 and 1.6 keep this die, core and rows. The final layout of
-release 1.6 measures 66.4%, with 13,633 um2 of cells and 7,900 um2 of macros
+release 1.6 measures 66.2%, with 13,562 um2 of cells and 7,900 um2 of macros
 (release 1.5: 66.2%, with 13,563 um2 of cells). Releases 1.0 to 1.2 had a
 core of 213.948 x 152.82 um (3,962 sites by 566 rows), sized in the same way
 from the first routed pass of the frozen RTL.
@@ -637,7 +637,7 @@ Global placement holds each bin of the rows to a cell density of 0.72. The
 limit lets the placer gather the closely connected logic of the lanes and
 the IFFT above the mean density, and it leaves about 28% of each bin for
 the cells that the later steps add beside it. On the final layout the cells
-fill 62.8% of the rows.
+fill 62.5% of the rows.
 
 Row budget
 ~~~~~~~~~~
@@ -653,7 +653,7 @@ of the units that must stand in it, at the placement density.
   two 64x28 macros and their halos and the taps, that is about 11,300 um2
   of rows.
 - East zone. The IFFT, the window and the egress keep at least about
-  5,000 um2 of rows, since their cells need 4,729 um2 at the placement
+  5,000 um2 of rows, since their cells need 4,726 um2 at the placement
   density.
 - West zone. The ingress, the payload, the encoders, the interleaver and
   the frame controller keep their rows at no more than the placement
@@ -670,8 +670,8 @@ release 1.6:
 
 The placed cell area counts every cell, the clock tree, hold buffers,
 spares and taps included, in the zone that holds its centre. The field
-holds 12,067 um2 of rows against the 11,103 um2 that its units need, and
-no zone is filled beyond 67.0%.
+holds 12,067 um2 of rows against the 11,039 um2 that its units need, and
+no zone is filled beyond 66.5%.
 
 Macro plan
 ~~~~~~~~~~
@@ -695,7 +695,7 @@ its height.
   and above payload bank 0 in the outer column, and bank 1's halves around
   payload bank 1 in the inner column, so every interleaver macro faces the
   same channel. The convolutional encoder that writes them and the mapper's
-  reads work from it, and 60 to 76 of each wrapper's 76 flip-flops stand in
+  reads work from it, and 73 to 76 of each wrapper's 76 flip-flops stand in
   it. The west pins (y = 47.0 to 109.6) cross the outer column on M6.
 - Kernel tables. The tables start at x = 41.948, abutting the inner
   column's back edge. They stand in pairs face to face across a 24 um lane
@@ -707,7 +707,7 @@ its height.
   at the east end of the field, across the band from each other. Tables 4
   and 5 face east into half a lane channel. Each table's address pins are
   at the band's end of the macro and its read data pins at the die's end,
-  and 46 to 49 of each wrapper's 59 flip-flops stand in the channel rows at
+  and 43 to 49 of each wrapper's 59 flip-flops stand in the channel rows at
   its pins.
 - Subcarrier pair. The two 64x28 macros are stacked in the band at the
   east end of the lane field, with their pins west. The subcarrier
@@ -759,7 +759,7 @@ Lane regions
 Each lane is placed by a region in front of its own table. The lane's group
 is its named cells (registers, clock gates and its table's wrapper) and the
 gates named by number that belong to it by the rule of the unit table (Unit
-placement), so that the group holds the whole lane, 3,772 to 3,968 cells.
+placement), so that the group holds the whole lane, 3,758 to 4,002 cells.
 Its region has two parts:
 
 - the lane's side of its table's channel, from the halo to the channel's
@@ -803,7 +803,7 @@ that the cells that drive it. The solver's lanes and its reduction tree are
 counted apart. The clock tree, the hold buffers, the spare cells and the
 taps and end caps carry no unit name and have a row each, and fill is left
 out. The cells of no unit are ties of constant outputs. Without the taps
-and end caps the layout holds 79,548 cells.
+and end caps the layout holds 79,455 cells.
 
 .. include:: floorplan_units.inc
 
@@ -967,17 +967,17 @@ buffer of each tree stands near its port.
 Clock       Registers  Behind a    Memories  Clock       Tree cells            Cells to a
                        clock gate            gates                             register
 ==========  =========  ==========  ========  ==========  ====================  ===========
-core_clk    16,178     7,516       24        137 ICGx1,  729 BUFx12f,          8 or 9
-                                             24 ICGx8DC  8 BUFx24, 26 BUFx12
-axil_clk    181        none        none      none        25 BUFx12f (10 root   13
+core_clk    16,178     7,516       24        137 ICGx1,  697 BUFx12f,          8 or 9
+                                             24 ICGx8DC  6 BUFx24, 30 BUFx12
+axil_clk    181        none        none      none        29 BUFx12f (11 root   14
                                                          delay)
-mac_clk     1,455      none        none      none        45 BUFx12f            4
+mac_clk     1,455      none        none      none        35 BUFx12f            3
 ==========  =========  ==========  ========  ==========  ====================  ===========
 
 The cells to a register count the gate for the 7,516 registers behind the
-137 register clock gates. The builder's report in run ``main`` counts 586
-leaf buffers in ``core_clk``, 31 in ``mac_clk`` and 11 in ``axil_clk``, so
-a leaf drives about 28, 47 and 16 registers. The 162 spare flip-flops have
+137 register clock gates. The builder's report in run ``main`` counts 575
+leaf buffers in ``core_clk``, 29 in ``mac_clk`` and 14 in ``axil_clk``, so
+a leaf drives about 28, 50 and 13 registers. The 158 spare flip-flops have
 their clock pins tied low and are on no tree.
 
 The clock nets are routed on M4 to M7, which the flow sets as the router's
@@ -994,13 +994,13 @@ against 24 nm on M4. The final wire of each tree:
 Clock       Trunk nets      Other nets       Other nets by layer (um)
             (spaced rule)
 ==========  ==============  ===============  ======================================
-core_clk    18, 846 um      907, 28,368 um   M2 2,961, M3 7,748, M4 7,342,
-            (M6 and M7:                      M5 4,222, M6 4,011, M7 2,084
-            719 um)
-axil_clk    12, 184 um      14, 671 um       M2 51, M3 78, M4 51, M5 71, M6 234,
-                                             M7 186
-mac_clk     6, 238 um       40, 1,573 um     M2 349, M3 595, M4 405, M5 202,
-                                             M6 22
+core_clk    9, 613 um       886, 28,237 um   M2 3,008, M3 7,631, M4 7,259,
+            (M6 and M7:                      M5 3,936, M6 3,954, M7 2,450
+            583 um)
+axil_clk    13, 131 um      17, 616 um       M2 60, M3 89, M4 82, M5 77, M6 157,
+                                             M7 151
+mac_clk     2, 164 um       34, 1,685 um     M2 347, M3 578, M4 372, M5 192,
+                                             M6 134, M7 62
 ==========  ==============  ===============  ======================================
 
 Skew
@@ -1016,9 +1016,9 @@ The memories are not counted in the skew. Their arrival is held separately
 
 The tree builder works to a bound of 20 ps (``CTS_MAX_SKEW``). The memory
 gates are off the clock net while the tree is built, so the builder sizes
-the trunks without them, and the memory buffers that are then hung on eight
+the trunks without them, and the memory buffers that are then hung on six
 trunk nets add their inputs and the short connections to them. The builder
-reached 12.7 ps on its own estimate, and the final layout reads 27.6 ps at
+reached 13.2 ps on its own estimate, and the final layout reads 20.4 ps at
 SS (release 1.5: 15.0 ps).
 
 Insertion delay is the late arrival of the rising edge at each register's
@@ -1027,15 +1027,15 @@ clock pin:
 ==========  ======  ========  =========  ========  ========
 Clock       Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ==========  ======  ========  =========  ========  ========
-core_clk    SS      274.7     288.2      302.3     27.6
-core_clk    TT      208.5     219.1      231.3     22.8
-core_clk    FF      168.4     179.9      191.5     23.2
-axil_clk    SS      278.3     280.1      281.9     3.6
-axil_clk    TT      207.1     209.2      210.9     3.7
-axil_clk    FF      166.7     169.4      171.1     4.3
-mac_clk     SS      134.7     137.3      139.1     4.4
-mac_clk     TT      98.4      101.4      103.1     4.6
-mac_clk     FF      78.1      81.3       83.2      5.1
+core_clk    SS      278.5     288.0      298.9     20.4
+core_clk    TT      210.3     219.2      226.3     15.9
+core_clk    FF      171.3     180.3      185.5     14.2
+axil_clk    SS      282.9     284.8      286.7     3.8
+axil_clk    TT      211.0     212.7      213.9     2.9
+axil_clk    FF      170.2     171.9      173.1     2.8
+mac_clk     SS      119.5     123.6      125.7     6.3
+mac_clk     TT      87.1      91.1       93.2      6.1
+mac_clk     FF      68.2      72.9       75.3      7.1
 ==========  ======  ========  =========  ========  ========
 
 The port budgets count from the mean arrival at the port registers, which
@@ -1049,23 +1049,23 @@ The constraints limit the slew on every clock path to 60 ps at every corner
 The slew check reads it at every pin of each tree, gates and memory clock
 pins included, in both modes at SS, TT and FF, and fails on any pin over the
 limit. The largest slew at a register on the tree builder's own estimate was
-46.3 ps at SS. The worst slew at SS by pin class on the final layout:
+46.6 ps at SS. The worst slew at SS by pin class on the final layout:
 
 ==========  ==========  ==========  ==========  ==========  ==========
 Clock       Tree cell   Gate clock  Register    Memory      Worst at
             inputs      inputs      clock pins  clock pins  TT / FF
 ==========  ==========  ==========  ==========  ==========  ==========
-core_clk    46.1 ps     36.0 ps     46.3 ps     33.6 ps     40.4 /
-                                                            38.7 ps
-axil_clk    38.9 ps     none        26.2 ps     none        31.4 /
-                                                            28.4 ps
-mac_clk     42.7 ps     none        41.2 ps     none        34.6 /
-                                                            31.4 ps
+core_clk    48.1 ps     50.8 ps     44.3 ps     33.1 ps     39.5 /
+                                                            35.2 ps
+axil_clk    37.8 ps     none        19.9 ps     none        30.2 /
+                                                            27.2 ps
+mac_clk     47.4 ps     none        42.4 ps     none        38.6 /
+                                                            35.1 ps
 ==========  ==========  ==========  ==========  ==========  ==========
 
-The worst clock pin of the block is the clock pin of the register
-``u_rs_encoder.fifo_words[39]``. ``shift`` reads the same figures, since the
-tree is the same.
+The worst clock pin of the block is the clock input of the register clock
+gate ``u_window.g_row[58].u_gate.u_icg`` (ICGx1). ``shift`` reads the same
+figures, since the tree is the same.
 
 Memory clocks
 ~~~~~~~~~~~~~
@@ -1078,7 +1078,7 @@ Each memory wrapper clocks its macro through its own gate
 rise, while ICGx8DC gives about 45 ps rise and 33 ps fall. Detailed
 placement puts the gate in the first row past the 2 um halo beside the
 macro's clock pin, so the gated net is a few um long and the macro's clock
-pin sees 32.4 to 33.6 ps at SS. ``make macro-clocks`` fails unless every
+pin sees 32.4 to 33.1 ps at SS. ``make macro-clocks`` fails unless every
 macro's ``clk`` is driven by its own wrapper's gate alone, with the gate on
 the ``core_clk`` tree and its test enable on ``scan_en``.
 
@@ -1110,8 +1110,8 @@ input capacitance of BUFx12f (1.16 fF against 2.26 fF), which matters
 because up to six memory buffers hang on one trunk net. A trunk net that
 feeds memory buffers carries their inputs and short connections on top of
 its own sinks, so its driver becomes a BUFx24, which has the input of a
-BUFx12f and keeps the net within 60 ps at SS. On the final layout eight
-trunk nets are tapped, four to seven stages above the leaf.
+BUFx12f and keeps the net within 60 ps at SS. On the final layout six
+trunk nets are tapped, four to six stages above the leaf.
 
 A gate that stands more than 60 um from its tap (``MEMORY_CLOCK_REACH``,
 measured along x and y) gets a second BUFx12 halfway along the wire
@@ -1120,10 +1120,10 @@ wire within the slew limit. The payload and interleaver macros stand in the
 west columns, far from the trunk nets that can clock them early enough. On
 sign-off's parasitics of release 1.5's first pass, the buffer of
 ``u_interleaver.u_bank0_hi`` drove 133 um to its gate at 71.8 ps of slew at
-SS. On the final layout the gates of interleaver bank 0 hi and of tail 3
-have a repeater. They stand 112.3 and 61.9 um from their taps, and their
-clock inputs see 33.4 and 21.6 ps at SS. Every other gate stands at most
-53.9 um from its tap.
+SS. On the final layout six gates have a repeater, those of the four
+interleaver macros, of the table of lane 8 and of tail 5. They stand 74.2
+to 127.4 um from their taps, and their clock inputs see 25.7 to 36.1 ps at
+SS. Every other gate stands at most 59.4 um from its tap.
 
 The skew check reports each macro's arrival against the mean arrival at the
 address, request and write registers of its wrapper. The planned earliness
@@ -1134,9 +1134,9 @@ check. TT is reported without a bound. Measured:
 Corner  Bound   Memories early   Worst input      Launch path    OCV (ps)
         (ps)    (ps)             hold (ps)        (ps)
 ======  ======  ===============  ===============  =============  ============
-FF      23      34.7 to 90.0     12.7 to 59.9     47.5 to 56.7   9.9 to 20.2
-TT      none    42.7 to 107.9    32.8 to 88.6     63.2 to 75.1   13.4 to 25.2
-SS      -15     55.7 to 140.2    67.5 to 138.6    89.6 to 106.1  18.6 to 33.5
+FF      23      31.0 to 68.9     15.8 to 39.3     46.8 to 55.6   11.3 to 21.0
+TT      none    38.7 to 81.8     35.8 to 63.5     62.0 to 73.7   14.6 to 26.5
+SS      -15     52.2 to 105.2    69.3 to 106.0    87.9 to 104.3  20.5 to 36.1
 ======  ======  ===============  ===============  =============  ============
 
 By memory, with the worst input's hold at FF. The feed is the distance from
@@ -1146,32 +1146,36 @@ the tapped buffer to the gate, along x and y.
 Memory                  Tapped net                Above  Feed (um)   Early at  Early at  Hold at
                                                   leaf               FF (ps)   SS (ps)   FF (ps)
 ======================  ========================  =====  ==========  ========  ========  ========
-interleaver bank 0 hi   clknet_1_0__f_core_clk    6      112.3,      64.2      100.8     34.8
+interleaver bank 0 hi   clknet_1_0__f_core_clk    6      127.4,      59.5      93.0      30.2
                                                          repeated
-interleaver bank 0 lo   clknet_2_0_0_core_clk     5      46.8        51.4      80.1      25.4
-interleaver bank 1 hi   clknet_2_0_0_core_clk     5      52.2        52.7      85.8      24.1
-interleaver bank 1 lo   clknet_2_0_0_core_clk     5      31.9        53.2      83.0      26.0
-payload bank 0          clknet_3_0_0_core_clk     4      53.9        34.7      58.3      15.2
-payload bank 1          clknet_2_0_0_core_clk     5      37.3        58.8      93.2      30.6
-table of lane 0         clknet_3_0_0_core_clk     4      11.1        42.3      66.4      22.0
-table of lane 1         clknet_2_0_0_core_clk     5      21.0        55.7      88.6      23.8
-table of lane 2         clknet_2_0_0_core_clk     5      41.5        54.0      85.3      23.0
-table of lane 3         clknet_1_0__f_core_clk    6      31.0        90.0      140.2     59.9
-table of lane 4         clknet_leaf_0_core_clk    5      31.5        49.7      82.4      21.6
-table of lane 5         clknet_2_1_0_core_clk     6      19.8        45.6      75.0      20.2
-table of lane 6         clknet_3_4_0_core_clk     4      6.6         38.1      60.4      19.0
-table of lane 7         clknet_2_1_0_core_clk     6      30.2        46.2      75.1      21.1
-table of lane 8         clknet_3_2_0_core_clk     4      12.1        35.3      55.7      12.7
-table of lane 9         clknet_2_1_0_core_clk     5      22.4        52.6      83.1      25.3
-subcarrier bank 0       clknet_3_5_0_core_clk     4      23.4        38.8      62.5      26.1
-subcarrier bank 1       clknet_3_5_0_core_clk     4      19.3        39.5      63.4      26.7
-tail 0                  clknet_2_1_0_core_clk     6      39.9        44.2      69.8      16.3
-tail 1                  clknet_leaf_0_core_clk    5      35.2        57.7      86.5      33.2
-tail 2                  clknet_leaf_0_core_clk    5      17.8        46.1      76.4      20.8
-tail 3                  clknet_1_0__f_core_clk    7      61.9,       59.5      91.4      30.4
+interleaver bank 0 lo   clknet_1_0__f_core_clk    6      101.9,      65.6      100.0     35.9
                                                          repeated
-tail 4                  clknet_leaf_0_core_clk    5      46.3        55.8      83.7      30.7
-tail 5                  clknet_leaf_0_core_clk    5      28.4        44.8      74.6      19.3
+interleaver bank 1 hi   clknet_1_0__f_core_clk    6      111.4,      61.8      96.7      31.0
+                                                         repeated
+interleaver bank 1 lo   clknet_1_0__f_core_clk    6      86.2,       67.3      102.7     36.3
+                                                         repeated
+payload bank 0          clknet_2_0_0_core_clk     5      54.2        57.8      91.7      34.0
+payload bank 1          clknet_2_0_0_core_clk     5      39.2        60.7      95.2      34.4
+table of lane 0         clknet_3_0_0_core_clk     4      17.2        39.4      62.1      15.8
+table of lane 1         clknet_3_0_0_core_clk     4      2.4         41.4      66.3      16.1
+table of lane 2         clknet_2_0_0_core_clk     5      38.6        66.8      103.3     39.3
+table of lane 3         clknet_2_0_0_core_clk     5      57.9        61.8      95.9      35.7
+table of lane 4         clknet_leaf_0_core_clk    5      29.6        60.9      96.8      32.1
+table of lane 5         clknet_2_0_0_core_clk     5      55.8        57.1      91.2      27.8
+table of lane 6         clknet_3_1_0_core_clk     4      14.5        40.0      64.3      19.0
+table of lane 7         clknet_3_1_0_core_clk     4      22.5        39.1      62.2      17.4
+table of lane 8         clknet_1_0__f_core_clk    6      74.2,       68.9      105.2     38.1
+                                                         repeated
+table of lane 9         clknet_2_0_0_core_clk     5      44.0        59.3      95.5      34.3
+subcarrier bank 0       clknet_3_2_0_core_clk     4      33.8        31.0      52.2      16.5
+subcarrier bank 1       clknet_3_2_0_core_clk     4      27.7        31.2      52.9      17.2
+tail 0                  clknet_leaf_0_core_clk    5      21.4        58.7      95.1      33.0
+tail 1                  clknet_leaf_0_core_clk    5      35.7        59.4      94.3      31.3
+tail 2                  clknet_leaf_0_core_clk    5      59.4        54.0      87.6      25.2
+tail 3                  clknet_leaf_0_core_clk    5      32.2        58.0      93.8      31.4
+tail 4                  clknet_leaf_0_core_clk    5      46.9        56.6      90.2      29.3
+tail 5                  clknet_1_0__f_core_clk    6      106.3,      61.6      96.7      29.4
+                                                         repeated
 ======================  ========================  =====  ==========  ========  ========  ========
 
 No hold buffer stands on a memory input (``make hold-report``). The memories
@@ -1183,14 +1187,14 @@ The OCV term mostly grows with the height of the tap, because the launching
 register's clock path below the shared tree pin grows with it. Measured as
 the skew check measures earliness (late arrivals at both clock pins), it is
 the launch clock's spread between its late and early arrival below that pin.
-At FF it is 9.9 to 11.5 ps for the taps four stages above the leaf (19.3 ps
-for the table of lane 8), 14.2 to 20.2 ps for five, 13.9 to 19.7 ps for six
-and 17.6 ps for tail 3's tap at seven, more than the 7 ps from which the
-bounds were set. With the OCV and launch paths of this layout, the earliness
-at which each memory's worst input would meet hold with no slack left is
-12.7 to 31.9 ps at FF and -27.2 to 1.6 ps at SS, against the bounds of 23
-and -15 ps. The bound therefore catches a gate fed from too low a net, but
-it does not prove hold on its own. Hold into the memories is held by
+At FF it is 11.3 to 12.1 ps for the taps four stages above the leaf
+(16.3 ps for the table of lane 1), 15.5 to 20.3 ps for five and 19.5 to
+21.0 ps for six, more than the 7 ps from which the bounds were set. With
+the OCV and launch paths of this layout, the earliness at which each
+memory's worst input would meet hold with no slack left is 14.0 to 32.3 ps
+at FF and -25.5 to 5.1 ps at SS, against the bounds of 23 and -15 ps. The
+bound therefore catches a gate fed from too low a net, but it does not
+prove hold on its own. Hold into the memories is held by
 sign-off's hold check at FF and SS, and the hold report shows that no buffer
 was needed.
 
@@ -1206,7 +1210,7 @@ Root delay of axil_clk
 are timed as one clock, and the difference of their insertion delays is skew
 on every path between them. The builder gives the ``axil_clk`` tree three
 levels for its 181 registers and ``core_clk`` eight or nine for 16,178, so
-on the placement estimate ``axil_clk`` reached its registers 172.8 ps before
+on the placement estimate ``axil_clk`` reached its registers 187.2 ps before
 ``core_clk`` (run ``main``). That skew would have to be made up by hold
 buffers on every path from ``axil_clk`` to ``core_clk``.
 
@@ -1218,11 +1222,11 @@ buffer adds about 16.8 ps there, so the limit stops the step at the first
 buffer count that leaves less than one buffer's delay. The step fails the
 stage if 16 buffers (``AXIL_DELAY_BUFFERS``), about 270 ps, do not close the
 gap, rather than let the layout go on with skew between the two clocks. Run
-``main`` took 10 buffers, which brought the gap from 172.8 to 12.2 ps on the
+``main`` took 11 buffers, which brought the gap from 187.2 to 5.8 ps on the
 estimate (release 1.5: 9 buffers, from 158.3 ps). The chain stands beside
 the ``axil_clk`` pin at the north edge. On the final layout the ``axil_clk``
-registers are 8.1 ps earlier than the ``core_clk`` mean at SS, 9.9 ps
-earlier at TT and 10.5 ps earlier at FF.
+registers are 3.2 ps earlier than the ``core_clk`` mean at SS, 6.5 ps
+earlier at TT and 8.4 ps earlier at FF.
 
 The edges of the two clocks at their ports may still differ by 20 ps
 (Clocks, resets and modes), which the constraints add to the uncertainty of
