@@ -82,7 +82,7 @@ payload FIFO's write side now has on that clock.
      - Plain SDC for each mode and corner, with the comments of the project
        constraints. The port budgets, which the project constraints place
        from the mean clock arrival in the layout, are written as numbers.
-       That arrival differs by up to 102 ps between corners (Clocks), so
+       That arrival differs by up to 104 ps between corners (Clocks), so
        each corner has its own file. ``make views`` checks that no file
        times a port more loosely than the project constraints do.
    * - Scan
@@ -133,9 +133,9 @@ measures it in ``func`` at each corner:
 ==========  ============  ============  ============
 Clock       SS            TT            FF
 ==========  ============  ============  ============
-core_clk    267.1 ps      203.8 ps      167.9 ps
-axil_clk    261.0 ps      195.4 ps      158.7 ps
-mac_clk     125.7 ps      93.3 ps       75.2 ps
+core_clk    267.7 ps      204.5 ps      168.8 ps
+axil_clk    265.1 ps      198.5 ps      160.9 ps
+mac_clk     113.3 ps      84.0 ps       67.6 ps
 ==========  ============  ============  ============
 
 The clocks inside the block, the memories' early clocks among them, are

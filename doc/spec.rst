@@ -916,12 +916,12 @@ straps every 5.4 um to 4.0% and the M7 mesh every 5.4 um to 3.0%. Twenty
 feed points a rail, the memories' M5 straps every 1.08 um and the two rails'
 feed points set apart brought VDD to 2.3% and VSS to 2.4%.
 
-The final layout of release 1.6, run main, draws 143.4 mW at TT on the
+The final layout of release 1.6, run main, draws 142.9 mW at TT on the
 testbench's workload, 68 mW of it the memories' allowance, with a static
-drop of 1.42% on VDD (9.9 mV, at a ``core_clk`` tree buffer at (89.26,
-46.17) um in front of table 6) and 1.38% on VSS (9.7 mV, at a ``core_clk``
-leaf buffer at (97.96, 125.28) um in the lane channel of tables 2 and 3)
-(record 019). Release 1.5's drew 142.8 mW, with 1.54% on VDD and 1.09% on
+drop of 1.74% on VDD (12.2 mV, at a ``core_clk`` leaf buffer at (130.46,
+110.43) um in front of tables 3 and 4) and 1.35% on VSS (9.5 mV, at a
+``core_clk`` leaf buffer at (97.79, 125.28) um in the lane channel of
+tables 2 and 3) (record 019). Release 1.5's drew 142.8 mW, with 1.54% on VDD and 1.09% on
 VSS (record 018, 48f18b0).
 
 The drop is analysed with each rail fed at 20 points on its M9 straps,
