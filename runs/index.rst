@@ -66,6 +66,18 @@ Record  Run                                      Stage reached                  
 018     ``main4``, and spares within reach       final, project checks pass                  +37.8      0          +6.2       0         0        32,440 core, 66.3%
 018     ``main``, pins at 1.4's places, fresh    GDS, SIGNOFF PASS, release run              +30.8      0          +6.1       0         0        32,440 core, 66.2%
         clone of 48f18b0
+019     ``main``, first FIFO form                GDS, sign-off subset passed                 +29.7      0          +5.8       0         0        32,440 core
+019     ``main``, read side's reset held         GDS, sign-off subset passed                 +30.7      0          +6.1       0         0        32,440 core
+019     ``main``, write side waits (read_wait)   GDS, sign-off subset (slack failed)         -5.1       -8.8       +5.8       0         0        32,440 core
+019     ``ecotest``, ECO frees test_mode         GDS, sign-off slack passed                  +31.5      0          +5.8       0         0        32,440 core
+019     ``main``, 300 ps reset bound, other      GDS, sign-off subset (hold under target)    +26.7      0          +5.0       0         0        32,440 core, 66.4%
+        thread count
+019     ``main``, ECO hold margin 7 ps, other    GDS, sign-off subset passed                 +26.7      0          +6.5       0         0        32,440 core, 66.4%
+        thread count
+019     ``main``, fresh clone of 876105d         final, project checks pass, stopped at the  not timed  not timed  not timed  0         0        32,440 core, 66.2%
+                                                 floorplan tables
+019     ``main``, fresh clone of 18b3569         GDS, sign-off (faults failed)               +29.1      0          +6.1       0         0        32,440 core, 66.2%
+019     ``main``, fresh clone of b01fda1         GDS, SIGNOFF PASS                           +29.1      0          +6.1       0         0        32,440 core, 66.2%
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 
 WNS and TNS are setup figures at the slow corner with 5% OCV and the
