@@ -228,6 +228,9 @@ checksum (a9048b30...), while other work ran on the machine.
 What was not run or not traced
 ------------------------------
 
+- The release run (``--release``) had not finished when this record was
+  written.
+
 - The rise of the ``core_clk`` skew at SS from 15.0 to 20.4 ps and of the
   worst clock-path slew from 47.6 to 50.8 ps comes with the new netlist and
   placement; the causes were not traced.
