@@ -172,7 +172,13 @@ its first run had built, and gave::
 
 in 19 min 45 s, with the figures below recorded in runs/signoff.csv. The
 release run, ``signoff run signoff/fltx.toml --release`` on the same build,
-was started after it; its outcome is given at the end of this record.
+passed with nothing open in 23 min 37 s::
+
+   SIGNOFF PASS fltx: 31 passed; not applicable: frozen, antenna, levels
+
+CI (``.ci/run``, fresh clone, empty environment and home) passed at 18b3569
+in 22 min 58 s beside the sign-off run, and at 70736f3 in 26 min 48 s beside
+the release run.
 
 Figures of the sign-off run against release 1.5's:
 
@@ -227,9 +233,6 @@ checksum (a9048b30...), while other work ran on the machine.
 
 What was not run or not traced
 ------------------------------
-
-- The release run (``--release``) had not finished when this record was
-  written.
 
 - The rise of the ``core_clk`` skew at SS from 15.0 to 20.4 ps and of the
   worst clock-path slew from 47.6 to 50.8 ps comes with the new netlist and

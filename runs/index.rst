@@ -77,7 +77,7 @@ Record  Run                                      Stage reached                  
 019     ``main``, fresh clone of 876105d         final, project checks pass, stopped at the  not timed  not timed  not timed  0         0        32,440 core, 66.2%
                                                  floorplan tables
 019     ``main``, fresh clone of 18b3569         GDS, sign-off (faults failed)               +29.1      0          +6.1       0         0        32,440 core, 66.2%
-019     ``main``, fresh clone of b01fda1         GDS, SIGNOFF PASS                           +29.1      0          +6.1       0         0        32,440 core, 66.2%
+019     ``main``, fresh clone of b01fda1         GDS, SIGNOFF PASS, release run              +29.1      0          +6.1       0         0        32,440 core, 66.2%
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 
 WNS and TNS are setup figures at the slow corner with 5% OCV and the
