@@ -27,7 +27,7 @@ UNIT_STARTS := zeros,ones,seed1,seed2,seed3
 UNIT_FLAGS = $(VERILATOR_FLAGS) --x-initial unique --x-assign unique
 VERILATOR_FLAGS := --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS)
 
-.PHONY: all cases unit bench ci signoff
+.PHONY: all cases unit bench sidelobe-check ci signoff
 
 all: place placed-reports
 
@@ -138,9 +138,21 @@ mutant-proof:
 bench:
 	signoff run signoff/fltx.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# sidelobe reduction at the recommended setting on real frames of every
+# scheme; a miss listed in signoff/pending leaves the check open, not failed
+SIDELOBE_REPORT := $(VERIFY_BUILD)/sidelobe.txt
+
+$(SIDELOBE_REPORT): model/fltx_model.py scripts/sidelobe_check.py signoff/pending
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/sidelobe_check.py --jobs $(THREADS) > $@.new; status=$$?; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; else cat $@.new; exit $$status; fi
+
+sidelobe-check: $(SIDELOBE_REPORT)
+	@cat $<
+
 # what every landing runs, in two tracks side by side. The verification
-# track: the bench with coverage and mutants, the unit benches (the short
-# resets included), the bench from random starts and with the
+# track: the bench with coverage and mutants, the sidelobe check, the unit
+# benches (the short resets included), the bench from random starts and with the
 # late-synchronizer model, the handshake mutants and the mutant proof. The
 # layout track: the layout at full size through detailed routing with the
 # floorplan and scan check, early sign-off, equivalence of the synthesized
@@ -154,7 +166,7 @@ bench:
 CI_LOGS := build/ci
 CI_LAYOUT_THREADS := 4
 CI_VERIFY_THREADS := 8
-CI_VERIFY_STEPS := bench unit bench-starts bench-late handshake-mutants mutant-proof
+CI_VERIFY_STEPS := bench sidelobe-check unit bench-starts bench-late handshake-mutants mutant-proof
 CI_LAYOUT_STEPS := route placed-reports floorplan-check early synth-equivalence final-equivalence lane-check \
   macro-clocks spare-check scan-shift release-1.6 floorplan-doc
 
@@ -273,5 +285,5 @@ release-1.6: $(if $(wildcard $(RELEASE_1_6_CHECKSUM)),final)
 # layout, with the specification's floorplan tables and figure; the views
 # come first, since sign-off holds the kept ones to them.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
-signoff: gds project-checks floorplan-doc views
+signoff: gds project-checks $(SIDELOBE_REPORT) floorplan-doc views
 	signoff run signoff/fltx.toml $(SIGNOFF_ARGS)

@@ -2,6 +2,7 @@
 import argparse
 import cmath
 import math
+import multiprocessing
 import os
 import random
 import sys
@@ -570,18 +571,23 @@ def random_data_bins(rng, scheme):
     return data_bins(bits, rng.randrange(SYNC_SYMBOLS, FRAME_SYMBOLS), per_carrier)
 
 
-# mean power over the symbols with zero and with solved weights, the
-# largest ratio on a single symbol (solved over zero), and the symbols whose
-# weights reach the clip
-def sidelobe_reduction(kernel, mu_shift, limit, symbols, seed, steps=(0, 0)):
-    rows = []
-    rng = random.Random(seed)
-    for scheme in range(len(SCHEMES)):
-        before = after = 0.0
-        worst = 0.0
-        clipped = 0
-        for _ in range(symbols):
-            bins = random_data_bins(rng, scheme)
+def random_frames(rng, scheme, count):
+    return [Frame(rng.randrange(CHANNELS), scheme, bytes(rng.randrange(256) for _ in range(SCHEMES[scheme].payload)))
+            for _ in range(count)]
+
+
+# mean power over the data symbols of frames built from random payload
+# bytes, with zero and with solved weights, the largest ratio on a single
+# symbol (solved over zero), and the symbols whose weights reach the clip.
+# each scheme draws from its own seed, so a scheme's figures do not depend
+# on which other schemes are measured
+def scheme_sidelobes(kernel, mu_shift, limit, frames, seed, steps, scheme):
+    rng = random.Random(seed * 16 + scheme)
+    before = after = 0.0
+    worst = 0.0
+    clipped = symbols = 0
+    for frame in random_frames(rng, scheme, frames):
+        for bins in frame_bins(frame)[SYNC_SYMBOLS:]:
             zero = [(0, 0)] * len(CANCELLATION)
             weights = solve(bins, kernel, mu_shift, limit, steps=steps)
             power_zero = sidelobe_power(ifft_output(ifft64(ifft_input(bins, zero))))
@@ -590,8 +596,16 @@ def sidelobe_reduction(kernel, mu_shift, limit, symbols, seed, steps=(0, 0)):
             after += power
             worst = max(worst, power / power_zero)
             clipped += any(abs(value) == limit for weight in weights for value in weight)
-        rows.append((scheme, before / symbols, after / symbols, worst, clipped))
-    return rows
+            symbols += 1
+    return (scheme, before / symbols, after / symbols, worst, clipped)
+
+
+def sidelobe_reduction(kernel, mu_shift, limit, frames, seed, steps=(0, 0), jobs=1):
+    work = [(kernel, mu_shift, limit, frames, seed, steps, scheme) for scheme in range(len(SCHEMES))]
+    if jobs <= 1:
+        return [scheme_sidelobes(*item) for item in work]
+    with multiprocessing.Pool(min(jobs, len(work))) as pool:
+        return pool.starmap(scheme_sidelobes, work)
 
 
 # normal matrix of the four carriers over the points, scaled by 2^-22, as
@@ -798,16 +812,17 @@ def command_sidelobe(arguments):
             sys.exit("a step shift is 0 or 6 to 26, not %d" % value)
     shifts = pair_shifts(arguments.mu_shift, steps)
     radii = step_radius(kernel, arguments.mu_shift, steps)
-    print("mu_shift %d, s_outer %d, s_inner %d (shifts %d and %d), limit %d, %d symbols a scheme, seed %d" % (
-        arguments.mu_shift, steps[0], steps[1], shifts[0], shifts[1], arguments.limit, arguments.symbols,
-        arguments.seed))
+    print("mu_shift %d, s_outer %d, s_inner %d (shifts %d and %d), limit %d, %d frames a scheme "
+          "(%d data symbols), seed %d" % (
+              arguments.mu_shift, steps[0], steps[1], shifts[0], shifts[1], arguments.limit, arguments.frames,
+              arguments.frames * DATA_SYMBOLS, arguments.seed))
     print("spectral radius of I - diag(2^(11 - s)) N: %.3f below, %.3f above, %s" % (
         radii[0], radii[1], "stable" if max(radii) < 1 else "diverges"))
     if arguments.radius_only:
         return
     print("scheme  modulation  rate  before  after  reduction  least on a symbol  at the clip")
     for scheme, before, after, worst, clipped in sidelobe_reduction(
-            kernel, arguments.mu_shift, arguments.limit, arguments.symbols, arguments.seed, steps):
+            kernel, arguments.mu_shift, arguments.limit, arguments.frames, arguments.seed, steps, arguments.jobs):
         print("%6d  %-10s  %-4s  %6.1f  %5.1f  %6.2f dB  %+14.2f dB  %11d" % (
             scheme, SCHEMES[scheme].modulation, SCHEMES[scheme].rate,
             10 * math.log10(before), 10 * math.log10(after), 10 * math.log10(before / after),
@@ -829,9 +844,10 @@ def main():
     sidelobe.add_argument("--s-outer", type=int, default=0)
     sidelobe.add_argument("--s-inner", type=int, default=0)
     sidelobe.add_argument("--limit", type=int, default=4096)
-    sidelobe.add_argument("--symbols", type=int, default=100)
+    sidelobe.add_argument("--frames", type=int, default=20, help="frames a scheme")
     sidelobe.add_argument("--seed", type=int, default=1)
     sidelobe.add_argument("--kernel", help="kernel hex file, default table if not given")
+    sidelobe.add_argument("--jobs", type=int, default=1, help="processes, one scheme each")
     sidelobe.add_argument("--radius-only", action="store_true", help="print the spectral radius alone")
 
     transmit_parser = commands.add_parser(
