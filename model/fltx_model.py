@@ -328,7 +328,7 @@ def pair_shifts(mu_shift, steps=(0, 0)):
     return (outer, inner, inner, outer)
 
 
-def solve(bins, kernel, mu_shift, limit, trace=None, steps=(0, 0)):
+def solve(bins, kernel, mu_shift, limit, trace=None, steps=(0, 0), iterations=ITERATIONS):
     table = [unpack(entry, 12) for entry in kernel]
     shifts = pair_shifts(mu_shift, steps)
 
@@ -347,7 +347,7 @@ def solve(bins, kernel, mu_shift, limit, trace=None, steps=(0, 0)):
         trace["iterations"] = []
 
     weights = [(0, 0)] * len(CANCELLATION)
-    for _ in range(ITERATIONS):
+    for _ in range(iterations):
         # residual
         r = []
         for m, point in enumerate(POINTS):
@@ -382,6 +382,27 @@ def solve(bins, kernel, mu_shift, limit, trace=None, steps=(0, 0)):
         if trace is not None:
             trace["iterations"].append({"r": r, "R": rounded, "G": g, "S": step, "w": weights})
     return weights
+
+
+# least-squares weights of the sidelobe at the points, rounded and clipped,
+# for comparison with the iteration; not a function of the block
+def exact_weights(bins, kernel, limit):
+    table = [complex(*unpack(entry, 12)) for entry in kernel]
+    columns = [[table[kernel_address(point, carrier)] for point in POINTS] for carrier in CANCELLATION]
+    a = [sum(table[kernel_address(point, n)] * complex(*bins[n % FFT_SIZE]) for n in CARRIERS) for point in POINTS]
+    size = len(CANCELLATION)
+    rows = [[sum(x.conjugate() * y for x, y in zip(columns[j], columns[k])) for k in range(size)]
+            + [-sum(x.conjugate() * y for x, y in zip(columns[j], a))] for j in range(size)]
+    for j in range(size):
+        pivot = max(range(j, size), key=lambda row: abs(rows[row][j]))
+        rows[j], rows[pivot] = rows[pivot], rows[j]
+        for row in range(size):
+            if row != j:
+                factor = rows[row][j] / rows[j][j]
+                rows[row] = [x - factor * y for x, y in zip(rows[row], rows[j])]
+    weights = [rows[j][size] / rows[j][j] for j in range(size)]
+    return [(max(-limit, min(limit, math.floor(w.real + 0.5))), max(-limit, min(limit, math.floor(w.imag + 0.5))))
+            for w in weights]
 
 
 # ifft
@@ -581,7 +602,7 @@ def random_frames(rng, scheme, count):
 # symbol (solved over zero), and the symbols whose weights reach the clip.
 # each scheme draws from its own seed, so a scheme's figures do not depend
 # on which other schemes are measured
-def scheme_sidelobes(kernel, mu_shift, limit, frames, seed, steps, scheme):
+def scheme_sidelobes(kernel, mu_shift, limit, frames, seed, steps, iterations, scheme):
     rng = random.Random(seed * 16 + scheme)
     before = after = 0.0
     worst = 0.0
@@ -589,7 +610,10 @@ def scheme_sidelobes(kernel, mu_shift, limit, frames, seed, steps, scheme):
     for frame in random_frames(rng, scheme, frames):
         for bins in frame_bins(frame)[SYNC_SYMBOLS:]:
             zero = [(0, 0)] * len(CANCELLATION)
-            weights = solve(bins, kernel, mu_shift, limit, steps=steps)
+            if iterations:
+                weights = solve(bins, kernel, mu_shift, limit, steps=steps, iterations=iterations)
+            else:
+                weights = exact_weights(bins, kernel, limit)
             power_zero = sidelobe_power(ifft_output(ifft64(ifft_input(bins, zero))))
             power = sidelobe_power(ifft_output(ifft64(ifft_input(bins, weights))))
             before += power_zero
@@ -600,8 +624,9 @@ def scheme_sidelobes(kernel, mu_shift, limit, frames, seed, steps, scheme):
     return (scheme, before / symbols, after / symbols, worst, clipped)
 
 
-def sidelobe_reduction(kernel, mu_shift, limit, frames, seed, steps=(0, 0), jobs=1):
-    work = [(kernel, mu_shift, limit, frames, seed, steps, scheme) for scheme in range(len(SCHEMES))]
+# iterations 0 takes the exact solve
+def sidelobe_reduction(kernel, mu_shift, limit, frames, seed, steps=(0, 0), jobs=1, iterations=ITERATIONS):
+    work = [(kernel, mu_shift, limit, frames, seed, steps, iterations, scheme) for scheme in range(len(SCHEMES))]
     if jobs <= 1:
         return [scheme_sidelobes(*item) for item in work]
     with multiprocessing.Pool(min(jobs, len(work))) as pool:
@@ -816,13 +841,16 @@ def command_sidelobe(arguments):
           "(%d data symbols), seed %d" % (
               arguments.mu_shift, steps[0], steps[1], shifts[0], shifts[1], arguments.limit, arguments.frames,
               arguments.frames * DATA_SYMBOLS, arguments.seed))
+    print("solve: %s" % ("exact (least squares, rounded)" if arguments.exact else
+                         "%d iterations" % arguments.iterations))
     print("spectral radius of I - diag(2^(11 - s)) N: %.3f below, %.3f above, %s" % (
         radii[0], radii[1], "stable" if max(radii) < 1 else "diverges"))
     if arguments.radius_only:
         return
     print("scheme  modulation  rate  before  after  reduction  least on a symbol  at the clip")
     for scheme, before, after, worst, clipped in sidelobe_reduction(
-            kernel, arguments.mu_shift, arguments.limit, arguments.frames, arguments.seed, steps, arguments.jobs):
+            kernel, arguments.mu_shift, arguments.limit, arguments.frames, arguments.seed, steps, arguments.jobs,
+            0 if arguments.exact else arguments.iterations):
         print("%6d  %-10s  %-4s  %6.1f  %5.1f  %6.2f dB  %+14.2f dB  %11d" % (
             scheme, SCHEMES[scheme].modulation, SCHEMES[scheme].rate,
             10 * math.log10(before), 10 * math.log10(after), 10 * math.log10(before / after),
@@ -848,6 +876,9 @@ def main():
     sidelobe.add_argument("--seed", type=int, default=1)
     sidelobe.add_argument("--kernel", help="kernel hex file, default table if not given")
     sidelobe.add_argument("--jobs", type=int, default=1, help="processes, one scheme each")
+    sidelobe.add_argument("--iterations", type=int, default=ITERATIONS,
+                          help="iterations of the solve; the block has %d" % ITERATIONS)
+    sidelobe.add_argument("--exact", action="store_true", help="least-squares weights instead of the iteration")
     sidelobe.add_argument("--radius-only", action="store_true", help="print the spectral radius alone")
 
     transmit_parser = commands.add_parser(
