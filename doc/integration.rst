@@ -341,13 +341,16 @@ Solver setting
 STEP (0x002C) holds s_outer for the carriers at -25 and 25 and s_inner for
 those at -24 and 24 (interface description, Register map). Software that
 never writes it gets the single step of release 1.3, 2^-(11 + mu_shift),
-which lowers the sidelobe power by only about 1 dB.
+which lowers the sidelobe power by only about 1 dB (0.4 dB on scheme 5).
 
 For the model's kernel table (specification, Kernel table) write STEP =
-0x0000070A, that is s_outer = 10 and s_inner = 7, with CLIP at 4096. Over
-random data symbols this lowers the sidelobe power at the 36 points by 5.2
-to 5.5 dB by scheme, and no symbol ends worse than with zero weights
-(specification, Convergence).
+0x0000070A, that is s_outer = 10 and s_inner = 7, with CLIP at 4096. On
+real frames this lowers the sidelobe power at the 36 points by 5.31 to 5.42
+dB on schemes 0 to 4 and by 4.18 dB on scheme 5, and no symbol ends worse
+than with zero weights (specification, Convergence). Scheme 5 misses the
+target of 5.0 dB a scheme, because the fill of its frames puts a fixed,
+large point on four carriers beside the upper cancellation carriers in
+every data symbol. No other stable setting reaches 5.0 dB on it.
 
 A table of software's own has its own stable range. Form the two 2 x 2
 blocks of the normal matrix N from the table, as the specification's
@@ -360,14 +363,15 @@ table file and a setting (``--kernel``, ``--s-outer``, ``--s-inner``,
 
 The block does not refuse a setting that diverges. Its weights then grow by
 about 1.4 an iteration toward the CLIP limit. At CLIP 4096 the sidelobes end
-about 13 dB above those with zero weights. A small CLIP holds the weights at
-the clip: at 512 the mean stays near that of zero weights, and single
-symbols end up to 7.4 dB above it.
+about 13 dB above those with zero weights (9 dB on scheme 5). A small CLIP
+holds the weights at the clip: at 512 the mean stays within about 1 dB below
+that of zero weights, and single symbols end up to 8.6 dB above it.
 
 A write to STEP, SOLVER or CLIP applies from the first symbol whose solve
-starts after it, and each symbol keeps one setting through all its
-iterations (interface description, Ordering). A frame that must go out with
-one setting throughout is best set up before its first beat is sent.
+starts after its ``bvalid`` rises, and each symbol keeps one setting through
+all its iterations (interface description, Ordering). A frame that must go
+out with one setting throughout is best set up before its first beat is
+sent.
 
 Estimates
 ---------

@@ -312,39 +312,56 @@ inner carriers. s_outer = 10 with s_inner = 7 gives a radius of 0.897 on
 each side.
 
 The table gives the reduction of the sidelobe power at the 36 points by
-scheme, over 100 random data symbols a scheme (seed 1), with the model's
-table and CLIP 4096, as the model's sidelobe command prints it. The last
-column but one is the least reduction of any single symbol of the 600, and
-the last the symbols whose weights reach the clip.
+scheme, with the model's table and CLIP 4096, as the model's sidelobe
+command prints it. Each scheme is measured over the 52 data symbols of 20
+frames built from random payload bytes (seed 1) through the frame path of
+the block: coding, fill, interleaver and mapping. The last column but one
+is the least reduction of any single symbol of the 6,240, and the last the
+symbols whose weights reach the clip.
 
 =======================  ======  ==========================================  ========  =======
 Setting                  Radius  Reduction by scheme 0 to 5 (dB)             Least on  At the
                                                                              a symbol  clip
 =======================  ======  ==========================================  ========  =======
-reset (mu_shift 2,       0.997   0.92  0.90  0.95  1.00  0.91  1.00          +0.06     0
+reset (mu_shift 2,       0.997   0.93  0.93  0.95  0.95  0.93  0.43          +0.04     0
 STEP 0)
-mu_shift 0, STEP 0       0.989   1.69  1.67  1.74  1.83  1.67  1.82          +0.42     0
-s_outer 10, s_inner 7    0.897   5.27  5.23  5.38  5.51  5.15  5.41          +3.41     0
-s_outer 9, s_inner 7     0.865   5.40  5.39  5.48  5.54  5.31  5.49          +3.99     0
-s_outer 10, s_inner 6    0.863   5.67  5.64  5.76  5.83  5.55  5.73          +4.04     0
-s_outer 9, s_inner 6     1.414   -12.79 -12.85 -12.78 -12.81 -12.50 -12.91   -17.49    90
+mu_shift 0, STEP 0       0.989   1.72  1.72  1.76  1.75  1.71  0.91          +0.35     0
+s_outer 10, s_inner 7    0.897   5.36  5.33  5.37  5.42  5.31  4.18          +2.30     0
+s_outer 9, s_inner 7     0.865   5.46  5.44  5.46  5.50  5.43  4.76          +2.46     0
+s_outer 10, s_inner 6    0.863   5.74  5.72  5.74  5.80  5.70  4.89          +2.45     0
+s_outer 9, s_inner 6     1.414   -12.96 -12.94 -12.80 -12.77 -12.68 -8.83    -18.13    872
 =======================  ======  ==========================================  ========  =======
 
 The recommended setting for the model's table is s_outer = 10 with
-s_inner = 7. Every scheme then loses more than 5 dB, and no symbol ends
-worse than with zero weights. It lies one power of two inside the stable
-range on each pair: doubling either step alone, (9, 7) or (10, 6), still
-converges, and doubling both, (9, 6), diverges. An exact solve reaches about
-8.3 dB.
+s_inner = 7. It lies one power of two inside the stable range on each pair:
+doubling either step alone, (9, 7) or (10, 6), still converges, and
+doubling both, (9, 6), diverges. Schemes 0 to 4 then lose 5.31 to 5.42 dB,
+scheme 5 loses 4.18 dB, and no symbol ends worse than with zero weights.
+The target of at least 5.0 dB a scheme is missed on scheme 5, and the miss
+is listed as open.
+
+Scheme 5 codes 11,784 bits into a frame capacity of 13,104. The 1,320 zero
+bits of the fill land, through the helical interleaver, on bits 227 to 251
+of every data symbol (and bit 226 of some), so carriers 19, 20, 22 and 23
+carry (-7, -7) x 316 in every data symbol of every scheme 5 frame, beside
+the upper cancellation carriers. That fixed energy raises the sidelobe
+power with zero weights by 3.6 dB over the other schemes, and six
+iterations remove less of it. No stable setting reaches 5.0 dB on scheme 5
+(the best is (10, 6) at 4.89 dB). With the recommended setting, seven
+iterations would give 4.60 dB and eight 4.98 dB (the sidelobe command's
+``--iterations``), and the exact solve (``--exact``, least squares, rounded
+weights) 8.14 to 8.31 dB on schemes 0 to 4 and 6.93 dB on scheme 5, where
+482 symbols' weights reach CLIP 4096 (7.00 dB at CLIP 8191).
 
 A diverging setting grows the fastest mode by about 1.4 an iteration, about
 5.7 times by the sixth update, so the weights grow toward the clip and the
-sidelobes end about 13 dB above those with zero weights. Only a small CLIP
-holds the weights there: at CLIP 512 the same setting leaves 598 of the 600
-symbols' weights at the clip and the mean power 0.2 to 0.8 dB below that
-with zero weights, while single symbols end up to 7.4 dB above it. The block does not
-check the setting. The table is written by software, so the stable range
-follows the table. The model's sidelobe command prints the radius for a
+sidelobes end 12.7 to 13.0 dB above those with zero weights on schemes 0
+to 4 (8.8 dB on scheme 5). Only a small CLIP holds the weights there: at
+CLIP 512 the same setting leaves 6,227 of the 6,240 symbols' weights at the
+clip and the mean power 0.4 to 1.1 dB below that with zero weights, while
+single symbols end up to 8.6 dB above it. The block does not check the
+setting. The table is written by software, so the stable range follows
+the table. The model's sidelobe command prints the radius for a
 table and a setting (``--kernel``, ``--s-outer``, ``--s-inner``,
 ``--radius-only``).
 
@@ -535,9 +552,9 @@ Each pair of cancellation carriers gets a step shift of its own from the
 new STEP register (Fixed-point iteration, and the interface description's
 register map), and ID reads version 2. The reason is the convergence
 figures above: one power-of-two step for carriers whose gains differ
-eightfold reduces the sidelobe power by only 1.0 dB at the reset setting
-and 1.7 dB at the best mu_shift, where per-pair shifts reach 5.2 to 5.5 dB
-with the model's table. At STEP's reset value the block gives release 1.3's
+eightfold reduces the sidelobe power by only 0.4 to 1.0 dB at the reset
+setting and 0.9 to 1.8 dB at the best mu_shift, where per-pair shifts reach
+4.2 to 5.4 dB with the model's table. At STEP's reset value the block gives release 1.3's
 samples exactly. The schedule, the update's 8 cycles and the frame latency
 are unchanged.
 
