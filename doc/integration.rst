@@ -114,8 +114,18 @@ core_clk    740.7 ps    baseband common clock, 1.35 GHz
 axil_clk    1481.4 ps   core clock divided by 2 outside the block,
                         rising edges aligned with every second
                         core_clk rising edge
-mac_clk     1000 ps     any phase and frequency offset to the others
+mac_clk     1000 to     any phase to the others
+            1022 ps
 ==========  ==========  ===============================================
+
+Sign-off times ``mac_clk`` at 1000 ps, so no shorter period is covered. The
+interface description's reset bounds in ``mac_clk`` and ``core_clk`` edges
+are derived at 1000 ps and hold for every period up to 1022 ps. The first to
+grow beyond it is the core side's return after a MAC reset (34 ``core_clk``
+edges), because the write side's 15-cycle hold lasts longer in core cycles.
+By the same derivation the block keeps every beat taken while the core is
+in reset up to about 1181 ps, but a period above 1022 ps is outside the
+bounds.
 
 The rising edges of ``axil_clk`` and ``core_clk`` may differ by at most
 20 ps at the block's ports, in either direction. The constraints add this

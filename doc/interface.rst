@@ -79,8 +79,14 @@ Bits       Field
 
 A frame is dropped, and counted in FRAMES_DROPPED and STATUS.dropped, when
 its scheme is 6 or 7, a reserved bit is set, its byte count differs from the
-scheme's payload (Schemes, in the specification), or ``tkeep`` breaks the rule above. Its beats are still
-accepted, so the stream is never stalled by a bad frame.
+scheme's payload (Schemes, in the specification), or ``tkeep`` breaks the
+rule above. The payload writer takes a frame to be dropped from the FIFO as
+it takes any other, only while CONTROL.enable is set and a payload bank is
+free, and then discards its beats at the rate of a stored frame's, so a bad
+frame never stalls the stream longer than a good one. The drop is counted
+once, after its last beat. A frame abandoned by a reset, and a frame whose
+entries a reset drops from the FIFO (Reset of each domain), is counted in
+neither FRAMES_DROPPED nor STATUS.dropped.
 
 Sample output
 -------------
@@ -179,28 +185,43 @@ completed with SLVERR. A response that is already offered (``bvalid`` or
 ``rvalid`` high) stays offered until its handshake, through a core-only reset.
 A request that needs no core logic (a register of the ``axil_clk`` domain,
 such as ID) and was accepted before the core reset is answered OKAY with its
-value. A kernel access cut by a core reset may be answered OKAY, if it was
-done before the reset, or SLVERR.
+value. A read of STATUS or a counter that a core reset cuts is answered
+OKAY, with the value before or after the clear. A kernel access cut by a
+core reset may be answered OKAY, if it was done before the reset, or
+SLVERR.
 
-The ports answer a reset within these bounds, counted in rising edges of the
-named clock after the reset pin falls:
+The ports answer a reset within these bounds. A bound of N means that the
+port is low as sampled at the N-th rising edge of the named clock after the
+reset pin falls, and at every later edge until the reset ends. The reset of
+a domain ends when its reset synchronizer releases, four edges after the pin
+rises (five when it resolves late). ``s_axis_tready`` stays low longer,
+until the FIFO has restarted (below), and ``m_axis_tvalid`` until a frame
+reaches the egress again.
 
-=====================================  ==========  ======================
-Port                                   Reset       Low within
-=====================================  ==========  ======================
-``s_axis_tready``                      mac_rst_n   5 ``mac_clk`` cycles
-``s_axis_tready``                      core_rst_n  5 ``mac_clk`` cycles
-``m_axis_tvalid``                      core_rst_n  5 ``core_clk`` cycles
-``awready``, ``wready``, ``arready``   axil_rst_n  4 ``axil_clk`` cycles
-``awready``, ``wready``, ``arready``   core_rst_n  6 ``axil_clk`` cycles
-=====================================  ==========  ======================
+=====================================  ==========  ======================  ===========
+Port                                   Reset       Low from edge           Otherwise
+                                                   (late synchronizer)
+=====================================  ==========  ======================  ===========
+``s_axis_tready``                      mac_rst_n   5th ``mac_clk``         4th
+``s_axis_tready``                      core_rst_n  5th ``mac_clk``         4th
+``m_axis_tvalid``                      core_rst_n  5th ``core_clk``        4th
+``awready``, ``wready``, ``arready``   axil_rst_n  5th ``axil_clk``        4th
+``awready``, ``wready``, ``arready``   core_rst_n  4th ``axil_clk``        4th
+=====================================  ==========  ======================  ===========
+
+The readies' reset by the core needs no hold: they follow the core's
+synchronized reset, which ends four ``core_clk`` edges after the pin rises
+(five when late). After a core pulse of the minimum length the readies are
+therefore low at the 4th and 5th ``axil_clk`` edges after the fall and can
+be high again from the 6th.
 
 After the last reset pin rises, ``s_axis_tready`` is high at the 30th rising
 edge of ``mac_clk`` at the latest. The core side reads again from the 34th
 rising edge of ``core_clk`` at the latest after a MAC reset, from the 33rd
 after a core reset alone, and from the 46th when the two overlap. These
 bounds hold for every pulse from the specified minimum up, because the hold
-starts where the reset ends.
+starts where the reset ends, and for every ``mac_clk`` period from 1000 to
+1022 ps (integration notes, Clocks).
 
 After a MAC reset, its reset synchronizer releases four edges after the pin
 rises, five when it resolves late, and the hold adds 15, so the write side's
@@ -229,12 +250,17 @@ to the stop after either reset, 30, 22 and 30 ``mac_clk`` edges to the
 return after a MAC, a core and both resets, and 34, 33 and 46 ``core_clk``
 edges until the core side reads again.
 
-``m_axis_tvalid`` falls in the cycle after the core reset reaches the
-egress, which is at the 4th ``core_clk`` edge after the pin falls, or the
-5th when the reset synchronizer resolves late. The testbench holds the
-port to 4 edges in its ordinary runs and to 5 with the late-synchronizer
-model, whose runs of every test (``make bench-late``) pass; the other bounds
-of the table hold with it as they stand.
+The core reset clears ``m_axis_tvalid`` at the 3rd ``core_clk`` edge after
+the pin falls (the 4th when the reset synchronizer resolves late), so the
+port is low from the 4th edge (5th). The testbench checks each port while
+the pin is low at every edge that comes more than a bound of its own after
+the fall: ``s_axis_tready`` from the 6th ``mac_clk`` edge (after a core
+reset, in the kept-beat phase of ``reset_core``, and later elsewhere),
+``m_axis_tvalid`` from the 5th ``core_clk`` edge (the 6th with the
+late-synchronizer model), and the readies from the 5th ``axil_clk`` edge
+after ``axil_rst_n`` and the 7th after ``core_rst_n``. Its runs of every
+test with the late-synchronizer model (``make bench-late``) pass. The
+ingress unit bench measures the ``s_axis_tready`` bounds at the edge itself.
 
 Register map
 ------------
@@ -265,7 +291,13 @@ Offset  Name             Type  Reset     Fields
 0x1000  KERNEL[0..255]   RW              23:0 entry (0x1000 + 4 a), 31:24 read as 0
 ======  ===============  ====  ========  ==============================================
 
-``irq`` is high while (STATUS and IRQ_ENABLE) is not zero. The counters wrap
+``irq`` is a register on ``axil_clk`` that is high when (STATUS and
+IRQ_ENABLE) is not zero. It follows a write to IRQ_ENABLE or STATUS at the
+first ``axil_clk`` edge after the write's address and data handshake, and a
+STATUS event two or three ``core_clk`` cycles after the event (for ``sent``,
+the handshake of the sample with ``tlast``). It therefore follows every
+change of STATUS or IRQ_ENABLE within three ``axil_clk`` cycles of the event
+or of the handshake of the write that makes it. The counters wrap
 at 2^32. STATUS and the counters belong to the core domain and are cleared by
 ``core_rst_n``. CONTROL, IRQ_ENABLE, SOLVER, CLIP and STEP belong to the
 AXI4-Lite domain and are cleared by ``axil_rst_n``. Bits that no field
@@ -283,8 +315,9 @@ write without the other. The block does not check that a setting converges
 for the table in use (specification, Convergence).
 
 A write to KERNEL[a] writes entry a of every lane's table. The write waits
-for a cycle in which no lane reads its table: while the solver is idle, or in
-a reduction gap between iterations. Its response follows once all tables are
+for a cycle in which no lane reads its table: while the solver is idle,
+while it waits between a(m) and the first iteration, or in the reduction gap
+after any of the six iterations. Its response follows once all tables are
 written. A symbol whose solve starts after the response uses the new entry.
 A symbol that is being solved while the entry is written may use the old
 entry in some steps and the new one in later steps. A read of KERNEL[a]
@@ -296,7 +329,8 @@ Access rules
 ===================================  ==========================================
 Case                                 Outcome
 ===================================  ==========================================
-write to a read-only register        OKAY, nothing changes
+write to a read-only register with   OKAY, nothing changes
+``wstrb`` all ones
 STEP write with a field not 0 or     SLVERR, neither field changes
 6 to 26
 unaligned address                    treated as not listed: SLVERR
@@ -318,10 +352,16 @@ STATUS write lost to a core reset    SLVERR, as for a kernel access
 Ordering
 --------
 
-The slave serves one request at a time. When a write (address and data) and
-a read are both waiting in the same cycle, the read is served first. A read
-of a register returns its value after every earlier write, including a write
-to the same register whose response has been given.
+The slave serves one request at a time. It picks the next request from its
+pin registers, that is from the valids of the cycle before: when it is
+free, it takes a read if ``arvalid`` was high at the previous ``axil_clk``
+edge, and otherwise a write if ``awvalid`` and ``wvalid`` were both high
+then. On an idle slave a read is therefore served first when its
+``arvalid`` rose no later than the later of ``awvalid`` and ``wvalid``, and
+a read that arrives while the slave is busy is served before a write that
+has waited longer. A read of a register returns its value after every
+earlier write, including a write to the same register whose response has
+been given.
 
 Where other requests meet on one resource, the outcome is as follows.
 
@@ -342,16 +382,30 @@ kernel write during traffic                 as in the register map: symbols whos
 SOLVER, CLIP or STEP written during         each symbol uses the values sampled when
 traffic                                     its solve starts, with every step of
                                             its six iterations; no symbol mixes
-                                            the old and the new setting. With
-                                            ``m_axis_tready`` high the solver runs
-                                            two symbols ahead of the port, so a
-                                            write answered while symbol b is on
-                                            ``m_axis_`` applies from symbol b + 2,
-                                            or b + 3 if the answer falls after b's
-                                            last sample
-CONTROL.enable cleared during a frame       the frame being stored completes; no new
-                                            frame is taken until enable is set
+                                            the old and the new setting (below)
+CONTROL.enable cleared during a frame       the frame being stored completes; while
+                                            enable is 0 no frame is taken from the
+                                            FIFO, one to be dropped included
 ``m_axis_tready`` low                       the block holds the sample and stalls;
                                             no sample is lost
 ==========================================  ========================================
+
+A write to SOLVER, CLIP or STEP takes effect at the ``axil_clk`` edge at
+which ``bvalid`` rises, and applies from the first symbol whose solve
+starts after that edge. With frames waiting and ``m_axis_tready`` high, the
+solve of symbol b + 2 starts S - 154 - ceil(log2 L) core cycles after the
+handshake of the first sample of symbol b, where S is the symbol period
+(specification, Lanes and schedule) and ceil(log2 L) the depth of the
+lanes' reduction tree. That is 288 cycles at L = 10 and 1,042 at L = 3, 158
+and 156 cycles before the first sample of b + 1. With ``bready`` high, a
+write answered up to 289 core cycles after b's first sample applies from
+b + 2, and one answered from 290 cycles on from b + 3 (1,043 and 1,044
+cycles at L = 3). When frames do not wait, the first symbol of a frame that
+follows a gap in which the solver fell idle is b + 1, and it uses every
+write answered before the frame's first beat. While ``m_axis_tready`` holds
+the port at symbol b, the solve of b + 2 has already started, so a write
+applies from b + 3, or from b + 4 when the port is held at sample 70 or
+later. From sample 70 on, the window has already fetched b's last sample,
+so the IFFT takes b + 1's weights, the solve of b + 2 finishes, and that of
+b + 3 starts during the hold.
 

@@ -464,22 +464,25 @@ recent tail of its channel.
 Frame latency
 -------------
 
-The frame latency is counted in core cycles, from the first ``core_clk``
-rising edge after the ``s_axis_`` handshake of a frame's first beat to the
-first ``m_axis_`` cycle with ``tvalid`` for that frame. It is defined for an
-idle block, CONTROL.enable set, ``m_axis_tready`` high, and the reference
-frame: scheme 5 (1,024 bytes), channel 0, sent without gaps, with its first
-beat at a ``mac_clk`` rising edge that coincides with a ``core_clk`` rising
-edge (the clocks realign every 20 ns, 27 core and 20 MAC cycles).
+The frame latency is the number of ``core_clk`` periods from the first
+``core_clk`` rising edge strictly after the ``s_axis_`` handshake of a
+frame's first beat to the ``core_clk`` rising edge at which
+``m_axis_tvalid`` is first registered high for that frame. A testbench that
+samples ``tvalid`` at the edges sees it high one edge later and subtracts
+one. The latency is defined for an idle block, CONTROL.enable set,
+``m_axis_tready`` high, and the reference frame: scheme 5 (1,024 bytes),
+channel 0, sent without gaps, with its first beat at a ``mac_clk`` rising
+edge that coincides with a ``core_clk`` rising edge (the clocks realign
+every 20 ns, 27 core and 20 MAC cycles).
 
-With L = 10 the frame latency is 9,853 core cycles. It was set when L was
-fixed after trial synthesis, and it does not change after that. The first
-beat's handshake passes the FIFO's synchronizers, so at other phases of
-``mac_clk`` the figure is 9,853 or 9,854 (20 phases over one MAC period were
-measured), and at the reference phase a synchronizer that resolves late adds
-one cycle (9,854, which the testbench accepts only with its late-synchronizer
-model). Most of it is the encoding of the whole frame, one information
-bit a cycle, before its first symbol is mapped.
+With L = 10 the frame latency is 9,853 core cycles (10,603 at L = 3). It was
+set when L was fixed after trial synthesis, and it does not change after
+that. The first beat's handshake passes the FIFO's synchronizers, so at
+other phases of ``mac_clk`` the figure is 9,853 or 9,854 (20 phases over one
+MAC period were measured), and at the reference phase a synchronizer that
+resolves late adds one cycle (9,854, which the testbench accepts only with
+its late-synchronizer model). Most of it is the encoding of the whole frame,
+one information bit a cycle, before its first symbol is mapped.
 
 Throughput
 ----------
