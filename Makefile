@@ -145,7 +145,7 @@ SIDELOBE_REPORT := $(VERIFY_BUILD)/sidelobe.txt
 $(SIDELOBE_REPORT): model/fltx_model.py scripts/sidelobe_check.py signoff/pending
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/sidelobe_check.py --jobs $(THREADS) > $@.new; status=$$?; \
-	  if [ $$status -eq 0 ]; then mv $@.new $@; else cat $@.new; exit $$status; fi
+	  if [ $$status -eq 0 ]; then mv $@.new $@; tail -1 $@; else cat $@.new; exit $$status; fi
 
 sidelobe-check: $(SIDELOBE_REPORT)
 	@cat $<
