@@ -86,16 +86,16 @@ handshake of a sample with ``tlast``. The payload FIFO took three forms:
    flag up until that flag falls (``read_wait``). The crossing of the read
    side's held reset is gone again.
 
-A reading of the change by a reviewer with no part in it, with a bench of
-its own over about 72,000 reset trials, found F1 to F8 (design review). F1
-and F3 were the faults that the third form mends. F4, the 480 ps margin
-between the pin's arrival at the two synchronizers, is now held by a
-constraint of 300 ps (113 ps measured). F2, a second fall within about 1 ns
-of a minimum pulse's rise with the late model, is stated in the interface
-description and not mended. F6, an AXI4-Lite handshake up to one core cycle
-into a core reset, is old behaviour, now stated. The ingress unit bench and
-``make short-resets`` pass, and 20 of the 21 handshake mutants are caught;
-``restart_unheld`` is equivalent.
+An independent reading of the change, with a bench of its own over about
+72,000 reset trials, found F1 to F8 (design review). F1 and F3 were the
+faults that the third form mends. F4, the 480 ps margin between the pin's
+arrival at the two synchronizers, is now held by a constraint of 300 ps (113
+ps measured). F2, a second fall within about 1 ns of a minimum pulse's rise
+with the late model, is stated in the interface description and not mended.
+F6, an AXI4-Lite handshake up to one core cycle into a core reset, is old
+behaviour, now stated. The ingress unit bench and ``make short-resets``
+pass, and 20 of the 21 handshake mutants are caught; ``restart_unheld`` is
+equivalent.
 
 Return figures after each reset, from the ingress unit bench's
 late-synchronizer model over 48 seeds (equal to their derivation):

@@ -78,6 +78,7 @@ Record  Run                                      Stage reached                  
                                                  floorplan tables
 019     ``main``, fresh clone of 18b3569         GDS, sign-off (faults failed)               +29.1      0          +6.1       0         0        32,440 core, 66.2%
 019     ``main``, fresh clone of b01fda1         GDS, SIGNOFF PASS, release run              +29.1      0          +6.1       0         0        32,440 core, 66.2%
+020     ``main``, fresh clone of b62cb48         GDS, SIGNOFF PASS, release run              +29.1      0          +6.1       0         0        32,440 core, 66.2%
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 
 WNS and TNS are setup figures at the slow corner with 5% OCV and the
