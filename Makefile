@@ -20,9 +20,10 @@ SIMULATION_MODELS := $(wildcard tb/models/*.sv) $(GATE_MODEL)
 
 UNIT_BUILD := $(VERIFY_BUILD)/unit
 UNIT_BENCHES := fltx_cc_solver_tb fltx_ifft64_tb fltx_cp_window_tb fltx_encoder_chain_tb fltx_ingress_tb \
-  fltx_ingress_late_tb fltx_ingress_short_tb fltx_regs_tb
+  fltx_ingress_late_tb fltx_ingress_short_tb fltx_regs_tb fltx_reset_ports_tb fltx_reset_ports_late_tb
 UNIT_TOP_fltx_ingress_late_tb := fltx_ingress_tb
 UNIT_TOP_fltx_ingress_short_tb := fltx_ingress_tb
+UNIT_TOP_fltx_reset_ports_late_tb := fltx_reset_ports_tb
 UNIT_STARTS := zeros,ones,seed1,seed2,seed3
 UNIT_FLAGS = $(VERILATOR_FLAGS) --x-initial unique --x-assign unique
 VERILATOR_FLAGS := --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS)

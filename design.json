@@ -3,6 +3,7 @@
   "files": [
     "rtl/fltx_sync.sv",
     "rtl/fltx_reset_sync.sv",
+    "rtl/fltx_reset_delay.sv",
     "rtl/fltx_clock_gate.sv",
     "rtl/fltx_memory_clock_gate.sv",
     "rtl/fltx_sram_256x32.sv",

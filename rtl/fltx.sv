@@ -49,6 +49,7 @@ module fltx #(
 
   logic clk;
   logic rst;
+  logic rst_late;
   logic mac_rst;
   logic core_rst_mac;
   logic core_fall;
@@ -95,6 +96,20 @@ module fltx #(
     .rst_n    (axil_rst_n),
     .test_mode(test_mode),
     .rst      (axil_rst)
+  );
+
+  // The register block's core part, the solver and the subcarrier buffer,
+  // which serve the AXI4-Lite slave's core requests, see the core reset two
+  // core_clk edges late, the length of one axil_clk cycle. The slave's
+  // readies follow the reset without the delay, so a ready that is high at
+  // an edge never meets that logic in reset.
+  fltx_reset_delay #(
+    .STAGES(2)
+  ) u_core_reset_delay (
+    .clk      (core_clk),
+    .rst      (rst),
+    .test_mode(test_mode),
+    .rst_late (rst_late)
   );
 
   // chains are stitched in the layout
@@ -338,7 +353,7 @@ module fltx #(
 
   fltx_subcarrier_buffer u_subcarrier (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_late),
     .test_enable(scan_en),
     .wr_req     (sc_wr_req),
     .wr_bank    (sc_wr_sel),
@@ -367,7 +382,7 @@ module fltx #(
     .LANES(LANES)
   ) u_solver (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_late),
     .test_enable(scan_en),
     .rd_valid   (sc_rd_valid),
     .rd_bank    (sc_rd_bank),
@@ -488,7 +503,8 @@ module fltx #(
     .s_axil_rready (s_axil_rready),
     .irq           (irq),
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_late),
+    .rst_early     (rst),
     .enable        (enable),
     .mu_shift      (mu_shift),
     .outer_shift   (outer_shift),

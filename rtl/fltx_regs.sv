@@ -26,6 +26,7 @@ module fltx_regs #(
 
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_early,
   output logic        enable,
   output logic [3:0]  mu_shift,
   output logic [4:0]  outer_shift,
@@ -104,9 +105,11 @@ module fltx_regs #(
   // A valid seen in the pin register is still up when ready follows,
   // because ready is raised only from idle, at least two cycles after the
   // last handshake. Ready is then high for exactly one cycle.
+  // The core logic takes its reset one axil_clk cycle after rst_early, so
+  // a ready raised here never meets that logic in reset.
   assign idle = state == IDLE && !s_axil_bvalid && !s_axil_rvalid;
-  assign accept_read = idle && !rst && arvalid_q;
-  assign accept_write = idle && !rst && !arvalid_q && awvalid_q && wvalid_q;
+  assign accept_read = idle && !rst_early && arvalid_q;
+  assign accept_write = idle && !rst_early && !arvalid_q && awvalid_q && wvalid_q;
 
   always_ff @(posedge axil_clk) begin
     if (axil_rst) begin

@@ -11,12 +11,12 @@ from check_floorplan import read_def, read_lef
 # units in the order of the data flow, west to east, then control
 UNITS = ['u_ingress', 'u_payload', 'u_rs_encoder', 'u_conv_encoder', 'u_interleaver', 'u_mapper', 'u_subcarrier',
          'u_solver.node', 'u_solver', 'u_ifft', 'u_window', 'u_egress', 'u_regs', 'u_frame_ctrl', 'resets']
-RESETS = {'u_mac_reset', 'u_core_reset', 'u_core_reset_mac', 'u_core_fall', 'u_axil_reset'}
+RESETS = {'u_mac_reset', 'u_core_reset', 'u_core_reset_mac', 'u_core_fall', 'u_axil_reset', 'u_core_reset_delay'}
 CLASSES = ['no unit', 'clock tree', 'hold buffers', 'spare cells', 'taps and end caps']
 LABELS = {
     'u_solver.node': '``u_solver`` reduction (``node_*``)',
     'u_solver': '``u_solver`` sequencer, update and clip',
-    'resets': 'reset synchronizers',
+    'resets': 'reset synchronizers and delay',
 }
 
 # units that must stand in each zone of the core, west to east. The lane

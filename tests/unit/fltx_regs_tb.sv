@@ -57,6 +57,7 @@ module fltx_regs_tb #(
   end
 
   logic        rst;
+  logic        rst_late;
   logic        axil_rst;
   logic [15:0] s_axil_awaddr;
   logic [2:0]  s_axil_awprot;
@@ -93,6 +94,15 @@ module fltx_regs_tb #(
   logic        tbl_ack;
   logic [23:0] tbl_rdata;
 
+  // the core reset as the block delivers it: the register block's core
+  // part and the solver take the synchronizer's output two edges late
+  fltx_reset_delay u_core_delay (
+    .clk      (core_clk),
+    .rst      (rst),
+    .test_mode(1'b0),
+    .rst_late (rst_late)
+  );
+
   fltx_regs #(
     .LANES(LANES)
   ) u_regs (
@@ -119,7 +129,8 @@ module fltx_regs_tb #(
     .s_axil_rready (s_axil_rready),
     .irq           (irq),
     .clk           (core_clk),
-    .rst           (rst),
+    .rst           (rst_late),
+    .rst_early     (rst),
     .enable        (enable),
     .mu_shift      (mu_shift),
     .outer_shift   (outer_shift),
@@ -241,7 +252,7 @@ module fltx_regs_tb #(
   endfunction
 
   always @(posedge core_clk) begin
-    if (rst) begin
+    if (rst_late) begin
       tbl_ack <= 1'b0;
       solver_wait <= solver_delay();
     end else if (tbl_req && !tbl_ack) begin
@@ -273,17 +284,28 @@ module fltx_regs_tb #(
   logic [7:0]  table_addr_q;
   logic [23:0] table_wdata_q;
 
+  // Judged once the delayed reset has been high at three edges in a row.
+  // Its two stages start in any state, so at first it can pulse high for
+  // up to two edges before the bench's reset reaches it.
+  logic [2:0] core_reset_seen = 3'd0;
+  logic       core_reset_applied = 1'b0;
+
   always @(posedge core_clk) begin
-    if (rst === 1'b0 && $isunknown({tbl_req, tbl_we})) begin
+    core_reset_seen <= {core_reset_seen[1:0], rst_late === 1'b1};
+    core_reset_applied <= core_reset_applied || &core_reset_seen;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_reset_applied && rst_late === 1'b0 && $isunknown({tbl_req, tbl_we})) begin
       fail("table request unknown after the core reset");
     end
-    if (!rst && table_req_q && !tbl_req && !table_ack_q) begin
+    if (core_reset_applied && !rst_late && table_req_q && !tbl_req && !table_ack_q) begin
       fail("tbl_req withdrawn before tbl_ack");
     end
-    if (!rst && table_req_q && tbl_req && {tbl_we, tbl_addr, tbl_wdata} != {table_we_q, table_addr_q, table_wdata_q}) begin
+    if (core_reset_applied && !rst_late && table_req_q && tbl_req && {tbl_we, tbl_addr, tbl_wdata} != {table_we_q, table_addr_q, table_wdata_q}) begin
       fail("table access changed while requested");
     end
-    if (!rst && !table_req_q && tbl_req && tbl_ack) begin
+    if (core_reset_applied && !rst_late && !table_req_q && tbl_req && tbl_ack) begin
       fail("tbl_req raised while tbl_ack is high");
     end
     table_req_q <= tbl_req;
