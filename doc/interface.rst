@@ -398,8 +398,8 @@ handshake of the first sample of symbol b, where S is the symbol period
 (specification, Lanes and schedule) and ceil(log2 L) the depth of the
 lanes' reduction tree. That is 288 cycles at L = 10 and 1,042 at L = 3, 158
 and 156 cycles before the first sample of b + 1. With ``bready`` high, a
-write answered up to 289 core cycles after b's first sample applies from
-b + 2, and one answered from 290 cycles on from b + 3 (1,043 and 1,044
+write answered up to 287 core cycles after b's first sample applies from
+b + 2, and one answered from 288 cycles on from b + 3 (1,041 and 1,042
 cycles at L = 3). When frames do not wait, the first symbol of a frame that
 follows a gap in which the solver fell idle is b + 1, and it uses every
 write answered before the frame's first beat. While ``m_axis_tready`` holds
