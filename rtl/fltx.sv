@@ -50,6 +50,7 @@ module fltx #(
   logic clk;
   logic rst;
   logic rst_late;
+  logic rst_span;
   logic mac_rst;
   logic core_rst_mac;
   logic core_fall;
@@ -99,17 +100,19 @@ module fltx #(
   );
 
   // The register block's core part, the solver and the subcarrier buffer,
-  // which serve the AXI4-Lite slave's core requests, see the core reset two
-  // core_clk edges late, the length of one axil_clk cycle. The slave's
-  // readies follow the reset without the delay, so a ready that is high at
-  // an edge never meets that logic in reset.
+  // which serve the AXI4-Lite slave's core requests, take the core reset two
+  // core_clk edges, one axil_clk cycle, late. The slave's readies follow the
+  // reset without the delay, so a ready that is high at an edge never meets
+  // that logic in reset. Frame control, the mapper and the IFFT, which hand
+  // them banks and samples, stay in reset until they leave it.
   fltx_reset_delay #(
     .STAGES(2)
   ) u_core_reset_delay (
     .clk      (core_clk),
     .rst      (rst),
     .test_mode(test_mode),
-    .rst_late (rst_late)
+    .rst_late (rst_late),
+    .rst_span (rst_span)
   );
 
   // chains are stitched in the layout
@@ -160,7 +163,7 @@ module fltx #(
 
   fltx_frame_ctrl u_frame_ctrl (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_span),
     .pay_wr_ready (pay_wr_ready),
     .pay_wr_bank  (pay_wr_bank),
     .pay_wr_commit(pay_wr_commit),
@@ -318,7 +321,7 @@ module fltx #(
 
   fltx_mapper u_mapper (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_span),
     .il_valid   (il_rd_valid),
     .il_bank    (il_rd_bank),
     .il_header  (il_rd_header),
@@ -424,7 +427,7 @@ module fltx #(
 
   fltx_ifft64 u_ifft (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_span),
     .test_enable(scan_en),
     .w_valid    (w_valid),
     .w_ready    (w_ready),

@@ -4,7 +4,8 @@ module fltx_reset_delay #(
   input  logic clk,
   input  logic rst,
   input  logic test_mode,
-  output logic rst_late
+  output logic rst_late,
+  output logic rst_span
 );
 
   logic [STAGES-1:0] stage;
@@ -13,7 +14,10 @@ module fltx_reset_delay #(
     stage <= {stage, rst};
   end
 
-  // the tester drives the reset directly in test mode
+  // rst_late asserts and releases STAGES edges after rst, and rst_span
+  // asserts with rst and releases with rst_late. The tester drives the reset
+  // directly in test mode
   assign rst_late = test_mode ? rst : stage[STAGES-1];
+  assign rst_span = rst || (!test_mode && |stage);
 
 endmodule

@@ -100,7 +100,8 @@ module fltx_regs_tb #(
     .clk      (core_clk),
     .rst      (rst),
     .test_mode(1'b0),
-    .rst_late (rst_late)
+    .rst_late (rst_late),
+    .rst_span ()
   );
 
   fltx_regs #(

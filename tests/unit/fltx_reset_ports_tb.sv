@@ -18,6 +18,11 @@ module fltx_reset_ports_tb;
   localparam int CORE_ACT_EDGE = 5;
   localparam int AXIL_ACT_EDGE = 3;
   localparam int MAC_ACT_EDGE = 3;
+
+  // the last edge of that reset, counted from the pin's rise
+  localparam int CORE_END_EDGE = 6;
+  localparam int AXIL_END_EDGE = 4;
+  localparam int MAC_END_EDGE = 4;
 `ifdef FLTX_SYNC_LATE
   localparam int ACT_SLACK = 1;
 `else
@@ -168,6 +173,27 @@ module fltx_reset_ports_tb;
   int      core_act_edge;
   int      axil_act_edge;
   int      mac_act_edge;
+  int      core_rise_edges;
+  int      axil_rise_edges;
+  int      mac_rise_edges;
+  int      core_end_edge;
+  int      axil_end_edge;
+  int      mac_end_edge;
+
+  always @(posedge core_rst_n) begin
+    core_rise_edges = 0;
+    core_end_edge = -1;
+  end
+
+  always @(posedge axil_rst_n) begin
+    axil_rise_edges = 0;
+    axil_end_edge = -1;
+  end
+
+  always @(posedge mac_rst_n) begin
+    mac_rise_edges = 0;
+    mac_end_edge = -1;
+  end
 
   always @(negedge core_rst_n) begin
     core_fall_time = $realtime;
@@ -193,11 +219,15 @@ module fltx_reset_ports_tb;
   // already see the flip-flops' new values.
   always @(posedge core_clk) begin
     core_edges++;
+    core_rise_edges++;
   end
 
   always @(negedge core_clk) begin
     if (core_behind_rst && core_act_edge < 0) begin
       core_act_edge = core_edges + 1;
+    end
+    if (core_behind_rst && core_rst_n) begin
+      core_end_edge = core_rise_edges + 1;
     end
   end
 
@@ -220,6 +250,7 @@ module fltx_reset_ports_tb;
 
   always @(posedge axil_clk) begin
     axil_edges++;
+    axil_rise_edges++;
   end
 
   // an axil_clk edge is sampled at the falling core_clk edge before it
@@ -228,6 +259,9 @@ module fltx_reset_ports_tb;
     if (axil_clk === 1'b0) begin
       if (axil_behind_rst && axil_act_edge < 0) begin
         axil_act_edge = axil_edges + 1;
+      end
+      if (axil_behind_rst && axil_rst_n) begin
+        axil_end_edge = axil_rise_edges + 1;
       end
       read_taken_here = s_axil_arvalid && s_axil_arready === 1'b1;
       write_taken_here = s_axil_awvalid && s_axil_awready === 1'b1;
@@ -287,11 +321,15 @@ module fltx_reset_ports_tb;
 
   always @(posedge mac_clk) begin
     mac_edges++;
+    mac_rise_edges++;
   end
 
   always @(negedge mac_clk) begin
     if (mac_behind_rst && mac_act_edge < 0) begin
       mac_act_edge = mac_edges + 1;
+    end
+    if (mac_behind_rst && mac_rst_n) begin
+      mac_end_edge = mac_rise_edges + 1;
     end
     if (monitor_on && s_axis_tvalid && s_axis_tready === 1'b1) begin
       beats_taken++;
@@ -423,6 +461,10 @@ module fltx_reset_ports_tb;
       fail($sformatf("logic behind the slave reset from the %0d-th core_clk edge after the fall, not the %0d-th",
                      core_act_edge, CORE_ACT_EDGE));
     end
+    if (core_end_edge < CORE_END_EDGE || core_end_edge > CORE_END_EDGE + ACT_SLACK) begin
+      fail($sformatf("logic behind the slave reset up to the %0d-th core_clk edge after the rise, not the %0d-th",
+                     core_end_edge, CORE_END_EDGE));
+    end
     if (!answered) begin
       return;
     end
@@ -471,10 +513,15 @@ module fltx_reset_ports_tb;
     while (dut.u_regs.axil_rst === 1'b1 || dut.u_axil_reset.rst === 1'b1) begin
       axil_edge();
     end
+    repeat (20) axil_edge();
     trials++;
     if (axil_act_edge < AXIL_ACT_EDGE || axil_act_edge > AXIL_ACT_EDGE + ACT_SLACK) begin
       fail($sformatf("slave reset from the %0d-th axil_clk edge after the fall, not the %0d-th",
                      axil_act_edge, AXIL_ACT_EDGE));
+    end
+    if (axil_end_edge < AXIL_END_EDGE || axil_end_edge > AXIL_END_EDGE + ACT_SLACK) begin
+      fail($sformatf("slave reset up to the %0d-th axil_clk edge after the rise, not the %0d-th",
+                     axil_end_edge, AXIL_END_EDGE));
     end
     reads_taken = 0;
     reads_answered = 0;
@@ -514,12 +561,16 @@ module fltx_reset_ports_tb;
         s_axis_tvalid = 1'b0;
       end
     join
+    repeat (60) @(posedge mac_clk);
     trials++;
     if (mac_act_edge < MAC_ACT_EDGE || mac_act_edge > MAC_ACT_EDGE + ACT_SLACK) begin
       fail($sformatf("write side reset from the %0d-th mac_clk edge after the fall, not the %0d-th",
                      mac_act_edge, MAC_ACT_EDGE));
     end
-    repeat (60) @(posedge mac_clk);
+    if (mac_end_edge < MAC_END_EDGE || mac_end_edge > MAC_END_EDGE + ACT_SLACK) begin
+      fail($sformatf("write side reset up to the %0d-th mac_clk edge after the rise, not the %0d-th",
+                     mac_end_edge, MAC_END_EDGE));
+    end
   endtask
 
   task automatic write_kernel();
