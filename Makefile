@@ -1,7 +1,8 @@
 include tools/tools.mk
 
-# release 1.6: the payload FIFO and egress mended, laid out on release
-# 1.5's floorplan in the run main
+# release 1.7: the core logic behind the AXI4-Lite slave takes the core
+# reset one axil_clk cycle late, laid out on release 1.5's floorplan in the
+# run main
 FLOW_RUN ?= main
 
 include flow/flow.mk
@@ -122,6 +123,39 @@ handshake-mutants:
 	THREADS=$(THREADS) sh tests/unit/handshake_mutants.sh $(HANDSHAKE_BUILD) \
 	  $$(ls tests/cases/mutants/*.patch)
 
+# a core_rst_n glitch between two edges in the workload run, at two points
+# just before the solver takes a subcarrier bank; frames must keep leaving.
+# The bench's own reset checks do not know of the forced glitch and report
+# errors after it, so only the probe's verdict is read
+CORE_GLITCH_BUILD := $(VERIFY_BUILD)/core_glitch
+CORE_GLITCH_POINTS := 5 9
+
+.PHONY: core-glitch
+
+core-glitch: $(RTL_FILES) $(GATE_MODEL) tb/fltx_tb.sv tests/unit/fltx_core_glitch.sv
+	@mkdir -p $(CORE_GLITCH_BUILD)
+	@echo 'bind fltx_tb fltx_core_glitch core_glitch();' > $(CORE_GLITCH_BUILD)/bind.sv
+	verilator $(UNIT_FLAGS) $(SIMULATION_MODELS) $(RTL_FILES) tb/fltx_tb.sv tests/unit/fltx_core_glitch.sv \
+	  $(CORE_GLITCH_BUILD)/bind.sv --top-module fltx_tb -Mdir $(CORE_GLITCH_BUILD)/obj -o sim \
+	  > $(CORE_GLITCH_BUILD)/build.log 2>&1 || { tail -20 $(CORE_GLITCH_BUILD)/build.log; exit 1; }
+	@status=0; for point in $(CORE_GLITCH_POINTS); do \
+	  $(CORE_GLITCH_BUILD)/obj/sim +test=workload +period_ns=0.7407 +glitch=$$point \
+	    > $(CORE_GLITCH_BUILD)/glitch_$$point.log 2>&1; \
+	  line=$$(grep '^CORE GLITCH' $(CORE_GLITCH_BUILD)/glitch_$$point.log); \
+	  echo "glitch $$point: $${line:-no verdict}"; \
+	  echo "$$line" | grep -q '^CORE GLITCH PASS' || status=1; done; exit $$status
+
+# mutants of the core reset delay behind the AXI4-Lite slave, each of which
+# the reset-ports bench, the bench's core reset run or the glitch run must
+# catch
+RESET_MUTANTS_BUILD := $(VERIFY_BUILD)/reset_mutants
+
+.PHONY: reset-mutants
+
+reset-mutants: $(GATE_MODEL)
+	THREADS=$(THREADS) sh tests/unit/reset_mutants.sh $(RESET_MUTANTS_BUILD) \
+	  $$(ls tests/cases/reset_mutants/*.patch)
+
 # proof that the carrier mutant of the mapper changes no subcarrier write
 PROOF_BUILD := build/mutant_proof
 
@@ -153,13 +187,14 @@ sidelobe-check: $(SIDELOBE_REPORT)
 
 # what every landing runs, in two tracks side by side. The verification
 # track: the bench with coverage and mutants, the sidelobe check, the unit
-# benches (the short resets included), the bench from random starts and with the
-# late-synchronizer model, the handshake mutants and the mutant proof. The
-# layout track: the layout at full size through detailed routing with the
+# benches (the short resets included), the bench from random starts and
+# with the late-synchronizer model, the core reset glitch, the handshake
+# mutants, the reset mutants and the mutant proof. The layout track: the layout at full size through
+# detailed routing with the
 # floorplan and scan check, early sign-off, equivalence of the synthesized
 # and routed netlists to the RTL, each lane against its own table's region,
 # the macro clock check, the spare check, the scan shift through every
-# chain, the final DEF against release 1.6's checksum and the
+# chain, the final DEF against release 1.7's checksum and the
 # specification's floorplan tables and figure against that DEF. The
 # rebuilds of earlier releases take 13 minutes or more each and run outside
 # CI.
@@ -167,9 +202,10 @@ sidelobe-check: $(SIDELOBE_REPORT)
 CI_LOGS := build/ci
 CI_LAYOUT_THREADS := 4
 CI_VERIFY_THREADS := 8
-CI_VERIFY_STEPS := bench sidelobe-check unit bench-starts bench-late handshake-mutants mutant-proof
+CI_VERIFY_STEPS := bench sidelobe-check unit bench-starts bench-late core-glitch handshake-mutants reset-mutants \
+  mutant-proof
 CI_LAYOUT_STEPS := route placed-reports floorplan-check early synth-equivalence final-equivalence lane-check \
-  macro-clocks spare-check scan-shift release-1.6 floorplan-doc
+  macro-clocks spare-check scan-shift release-1.7 floorplan-doc
 
 ci: $(GATE_MODEL)
 	@rm -rf $(CI_LOGS)
@@ -209,7 +245,7 @@ define release_check
 	@tail -1 build/history/$(1).txt | grep -q ': PASS$$'
 endef
 
-.PHONY: release-1.1 release-1.2 release-1.3 release-1.4 release-1.5
+.PHONY: release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 release-1.6
 
 release-1.1: $(HISTORY_DIR)/tree.stamp
 	@echo "make -C $(HISTORY_DIR) THREADS=$(HISTORY_THREADS) release-1.1"
@@ -271,18 +307,34 @@ release-1.5: $(RELEASE_1_5_DIR)/tree.stamp
 	@$(HISTORY_ENV) $(MAKE) -C $(RELEASE_1_5_DIR) THREADS=$(HISTORY_THREADS) final
 	$(call release_check,release-1.5,$(RELEASE_1_5_DIR)/build/flow/main/final.def,flow/release_1_5_final.sha256)
 
-# release 1.6 is this tree's own layout, held to its committed checksum.
+# release 1.6, rebuilt from its own commit like release 1.3
+RELEASE_1_6_COMMIT := b01fda1f3e45fee387db4808f73b6211168bda87
+RELEASE_1_6_DIR := build/history/release_1_6
+
+$(RELEASE_1_6_DIR)/tree.stamp:
+	@echo "history: $(RELEASE_1_6_COMMIT) in $(RELEASE_1_6_DIR)"
+	@rm -rf $(RELEASE_1_6_DIR)
+	@mkdir -p $(RELEASE_1_6_DIR)
+	git archive $(RELEASE_1_6_COMMIT) | tar -x -C $(RELEASE_1_6_DIR)
+	@touch $@
+
+release-1.6: $(RELEASE_1_6_DIR)/tree.stamp
+	@echo "make -C $(RELEASE_1_6_DIR) THREADS=$(HISTORY_THREADS) final"
+	@$(HISTORY_ENV) $(MAKE) -C $(RELEASE_1_6_DIR) THREADS=$(HISTORY_THREADS) final
+	$(call release_check,release-1.6,$(RELEASE_1_6_DIR)/build/flow/main/final.def,flow/release_1_6_final.sha256)
+
+# release 1.7 is this tree's own layout, held to its committed checksum.
 # Without that file the target fails at once instead of after a layout
-RELEASE_1_6_CHECKSUM := flow/release_1_6_final.sha256
+RELEASE_1_7_CHECKSUM := flow/release_1_7_final.sha256
 
-.PHONY: release-1.6
+.PHONY: release-1.7
 
-release-1.6: $(if $(wildcard $(RELEASE_1_6_CHECKSUM)),final)
-	@test -f $(RELEASE_1_6_CHECKSUM) || { echo "release-1.6 check: FAIL, no $(RELEASE_1_6_CHECKSUM)"; exit 1; }
+release-1.7: $(if $(wildcard $(RELEASE_1_7_CHECKSUM)),final)
+	@test -f $(RELEASE_1_7_CHECKSUM) || { echo "release-1.7 check: FAIL, no $(RELEASE_1_7_CHECKSUM)"; exit 1; }
 	@mkdir -p build/history
-	$(call release_check,release-1.6,$(FLOW_DIR)/final.def,$(RELEASE_1_6_CHECKSUM))
+	$(call release_check,release-1.7,$(FLOW_DIR)/final.def,$(RELEASE_1_7_CHECKSUM))
 
-# the whole sign-off run of release 1.6 and the project's own checks on its
+# the whole sign-off run of release 1.7 and the project's own checks on its
 # layout, with the specification's floorplan tables and figure; the views
 # come first, since sign-off holds the kept ones to them.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
