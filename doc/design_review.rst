@@ -20,8 +20,11 @@ spare, placement and tree scripts, added L1 to L5. For release 1.6 a
 reading of the payload FIFO's change for core resets (interface
 description, Reset of each domain; microarchitecture, Ingress), with its
 RTL, constraints and crossing list, worked through with a bench of its own
-over reset pulses, phases and synchronizer timings, added F1 to F8. The plan and the
-specification carry every fix below. The last column names the test or run
+over reset pulses, phases and synchronizer timings, added F1 to F8. For
+release 1.7 a reading of the delayed core reset behind the AXI4-Lite slave
+(interface description, Reset of each domain), with its RTL and the
+reset-ports bench, worked through with probes of its own, added C1 to C4.
+The plan and the specification carry every fix below. The last column names the test or run
 that covers the finding. What has been run so far is listed under Status.
 
 .. list-table::
@@ -445,11 +448,14 @@ that covers the finding. What has been run so far is listed under Status.
        and a FRAMES_OUT read OKAY with 0. The reset table still said that
        requests are refused during a core reset.
      - minor
-     - No RTL change, since withdrawing the ready earlier would cost a cycle
-       of the core reset's bound on ``m_axis_tvalid``. The interface
-       description states the case and its answers.
-     - the register unit bench (ready raised while a reset is active, and
-       requests cut by a core reset) and the ``reset_regs`` run
+     - Mended in release 1.7. The register block's core part, the solver
+       and the subcarrier buffer take the core reset two ``core_clk``
+       edges late, so a ready that is high at an edge never meets the
+       logic behind it in reset. The readies' and ``m_axis_tvalid``'s
+       bounds stay as they were.
+     - the reset-ports unit bench, the register unit bench (ready raised
+       while a reset is active, and requests cut by a core reset) and the
+       ``reset_regs`` run
    * - F7
      - The return figures after a core reset still gave 9 ``mac_clk``
        edges to the stop and a read side back after a round trip that the
@@ -465,6 +471,54 @@ that covers the finding. What has been run so far is listed under Status.
      - The reason now rests on the read side loading it at every edge
        while the stop flag is up, which outlasts its last change by 7 ns.
      - sign-off's crossings and exceptions checks
+   * - C1
+     - A 0.2 ns ``core_rst_n`` glitch between two edges, just before the
+       solver takes a subcarrier bank: the synchronized reset lasted two
+       edges and the solver's delayed reset the two after, so the solver
+       took a bank from frame control after frame control had left its
+       reset. The bank stayed taken, and 4 samples left in the next
+       120,000 cycles (release 1.6: 16,204).
+     - minor (below the minimum pulse)
+     - Frame control, the mapper and the IFFT enter reset with the core
+       and leave it with the solver (``rst_span``).
+     - ``make core-glitch``
+   * - C2
+     - A MAC or AXI4-Lite master that holds its valid into its own reset,
+       as a neighbour with a synchronizer like the block's does up to its
+       third edge: ``s_axis_tready`` and ``arready`` were high at the third
+       edge after the fall, at which the FIFO's write side and the slave
+       took their reset, so a beat was dropped and a request never
+       answered after a completed handshake (24 beats and 12 requests in
+       the reset-ports bench).
+     - minor (a neighbour that breaks the AXI reset rule)
+     - None in the RTL. The transfer is lost with the reset whether it is
+       taken at that edge or one edge earlier, and the integration notes
+       and the interface description require the MAC and the master to
+       hold their valids low while their pin is low, as AXI does. A delay
+       of the write side's and the slave's reset by one edge, released
+       with the readies, was built and dropped: its later clear of a held
+       response let the testbench's ``reset_axil`` run with the
+       late-synchronizer model take a stale response after a pulse of the
+       minimum, which the minimum length rests on.
+     - the integration notes (Resets), the interface description, and the
+       reset-ports unit bench with a MAC and a master that drop their
+       valids at the first edge of their reset
+   * - C3
+     - The specification and the microarchitecture still described one
+       functional reset a domain, and a STATUS write cut by a core reset,
+       answered SLVERR, was not among the interface's outcomes.
+     - minor
+     - Both describe the delayed resets, and the interface gives the
+       STATUS write's answer.
+     - the interface description, Reset of each domain
+   * - C4
+     - The Ordering paragraph's boundary for SOLVER, CLIP and STEP writes
+       began "With ``bready`` high", which reads as if a write were
+       answered at its response handshake, one ``axil_clk`` cycle after
+       ``bvalid`` rises.
+     - minor
+     - The paragraph counts from the edge at which ``bvalid`` rises.
+     - the interface description, Ordering
 
 Status
 ------
@@ -639,11 +693,23 @@ F3            ``make short-resets`` passes on pulses below one cycle
 F4            sign-off's constrained and slack checks pass in ``func`` on
               the release 1.6 layout with the 300 ps bound
 F5            the interface description gives the window
-F6            the register unit bench and the ``reset_regs`` run pass
+F6            the reset-ports unit bench passes from five start states, with
+              and without the late-synchronizer model, and on release 1.6's
+              RTL finds 90 of 720 requests taken in reset; the register unit
+              bench and the ``reset_regs`` run pass
 F7            the ingress unit bench measures the figures that the
               interface description gives, 48 seeds with the
               late-synchronizer model
 F8            sign-off's crossings and exceptions checks pass
+C1            ``make core-glitch`` (the glitch at two points of the workload
+              run) passes on release 1.7's RTL, as on release 1.6's, and
+              catches the mutant that releases frame control with the rest
+              of the core
+C2            stated; the dropped delay failed ``make bench-late`` in
+              ``reset_axil`` (2 of 36 runs, record 021); the reset-ports
+              unit bench passes with AXI-compliant neighbours
+C3            the documents give the delayed resets and the answer
+C4            the interface description counts from the rise of ``bvalid``
 ============  ==================================================================
 
 Three waits of the FIFO's stop and clear handshake survive as mutants in a

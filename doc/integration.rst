@@ -159,7 +159,10 @@ Resets
 asserted at any time, in any order, alone or together. Each must be held low
 across at least four rising edges of its own clock with all three clocks
 running (specification, Clocks, resets and modes). The MAC and the AXI4-Lite
-fabric may share the pin of their side and resume as soon as it rises.
+fabric may share the pin of their side and resume as soon as it rises. While
+the pin is low they must hold their valids low, as AXI requires, because the
+block's readies on that side fall only once its synchronizer has taken the
+fall.
 Assertion is asynchronous, and each pin is synchronized inside the block to
 every clock that uses it (``core_rst_n`` to ``core_clk`` and ``mac_clk``), so
 its release needs no timing relation to any clock. The

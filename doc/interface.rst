@@ -125,13 +125,17 @@ core_rst_n    Every core flip-flop is reset: the FIFO read side, the payload
               writer, the encoder, the mapper, the solver, the IFFT, the
               window, the egress and the status counters. Every tail becomes
               invalid. ``m_axis_tvalid`` falls in the cycle after the reset
-              reaches the egress. The FIFO's write side is in the MAC domain
-              and is not reset. It stops taking beats (``s_axis_tready``
-              low) and keeps every beat taken after the pin fell, which the
-              core side reads once its reset ends. The entries taken before
-              the fall are dropped. The AXI4-Lite slave raises no new ready
-              while the core is in reset (below). SRAM contents, among them
-              the kernel tables, are kept.
+              reaches the egress. The register block's core part, the solver
+              and the subcarrier buffer take the reset two ``core_clk``
+              edges after the rest of the core, and they, frame control, the
+              mapper and the IFFT leave it two edges after the rest. The FIFO's
+              write side is in the MAC domain and is not reset. It stops
+              taking beats (``s_axis_tready`` low) and keeps every beat taken
+              after the pin fell, which the core side reads once its reset
+              ends. The entries taken before the fall are dropped. The
+              AXI4-Lite slave takes no request while the logic that serves
+              it is in reset (below). SRAM contents, among them the kernel
+              tables, are kept.
 axil_rst_n    The AXI4-Lite slave and the registers of the ``axil_clk``
               domain return to their reset values (CONTROL.enable becomes 0,
               so no new frame is taken from the FIFO once the frame being
@@ -175,18 +179,28 @@ part of the same reset.
 
 The AXI4-Lite slave raises no ready (``awready``, ``wready`` and
 ``arready`` stay low) at an ``axil_clk`` edge at which the register reset
-or the core's reset is active. A ready is a register, raised one edge ahead
-of its handshake, so a request whose ready rose at the edge before the
-core's reset began still completes its handshake, up to one ``core_clk``
-cycle into that reset, and is answered as a request cut by the core reset
-below. An accepted request is always answered exactly once. If the core enters
-reset while a kernel table access is waiting for the solver, the access is
-completed with SLVERR. A response that is already offered (``bvalid`` or
-``rvalid`` high) stays offered until its handshake, through a core-only reset.
-A request that needs no core logic (a register of the ``axil_clk`` domain,
-such as ID) and was accepted before the core reset is answered OKAY with its
-value. A read of STATUS or a counter that a core reset cuts is answered
-OKAY, with the value before or after the clear. A kernel access cut by a
+or the core's synchronized reset is active. The core logic that serves the
+slave's requests is the register block's core part (STATUS and the
+counters), the solver with its kernel tables, and the subcarrier buffer
+that the solver reads. It takes the core reset two ``core_clk`` edges, one
+``axil_clk`` cycle, after the synchronized reset: from the 5th ``core_clk``
+edge after the pin falls to the 6th after it rises (the 6th and 7th when
+the synchronizer resolves late). A ready is a register, raised one edge
+ahead of its handshake, so a ready that is high at an edge was raised while
+the synchronized reset was still low one ``axil_clk`` cycle before, and no
+request is taken at an edge at which that logic is in reset. A request
+taken before its reset acts is answered as a request cut by the core reset
+below. A request that waits through the reset is taken once the readies
+rise again and is served as outside a reset. An accepted request is always
+answered exactly once. If the core enters reset while a kernel table access
+is waiting for the solver, the access is completed with SLVERR. A response
+that is already offered (``bvalid`` or ``rvalid`` high) stays offered until
+its handshake, through a core-only reset. A request that needs no core
+logic (a register of the ``axil_clk`` domain, such as ID) and was accepted
+before the core reset is answered OKAY with its value. A read of STATUS or
+a counter that a core reset cuts is answered OKAY, with the value before or
+after the clear. A STATUS write that a core reset cuts is answered OKAY if
+its clear was done before the reset, or SLVERR. A kernel access cut by a
 core reset may be answered OKAY, if it was done before the reset, or
 SLVERR.
 
@@ -213,7 +227,16 @@ The readies' reset by the core needs no hold: they follow the core's
 synchronized reset, which ends four ``core_clk`` edges after the pin rises
 (five when late). After a core pulse of the minimum length the readies are
 therefore low at the 4th and 5th ``axil_clk`` edges after the fall and can
-be high again from the 6th.
+be high again from the 6th, when the logic behind them has left its reset.
+
+In the MAC and register domains the port's ready register and the logic
+behind it take the same reset, from the 3rd edge after the pin falls (the
+4th late). The ready is still high at that edge if it was raised at the
+edge before, and a beat or request taken there is dropped by the reset with
+every other beat in the FIFO or request that the slave holds. The MAC and
+the AXI4-Lite master share ``mac_rst_n`` and ``axil_rst_n`` with the block
+and must hold their valids low while the pin is low, as AXI requires, so
+they never offer a transfer at that edge.
 
 After the last reset pin rises, ``s_axis_tready`` is high at the 30th rising
 edge of ``mac_clk`` at the latest. The core side reads again from the 34th
@@ -261,6 +284,18 @@ late-synchronizer model), and the readies from the 5th ``axil_clk`` edge
 after ``axil_rst_n`` and the 7th after ``core_rst_n``. Its runs of every
 test with the late-synchronizer model (``make bench-late``) pass. The
 ingress unit bench measures the ``s_axis_tready`` bounds at the edge itself.
+The reset-ports unit bench offers reads of STATUS, FRAMES_OUT and KERNEL
+and writes of STATUS and KERNEL at every ``core_clk`` cycle from 13 cycles
+before a ``core_rst_n`` fall to 2 after it, at three points of the cycle
+and so at both ``axil_clk`` phases, with pulses of 3.0, 4.6 and 9.0 ns. At
+every ``axil_clk`` edge it checks that no request is taken while the
+register block's core part or the solver is in reset, and it checks that
+their reset lasts from the 5th edge after the fall to the 6th after the
+rise and that each request is answered once with an answer of this section.
+It does the same around ``axil_rst_n`` and ``mac_rst_n`` falls with a
+master and a MAC that drop their valids at the first edge of the pulse, and
+checks that the slave's and the write side's logic take their reset from
+the 3rd edge after the fall to the 4th after the rise.
 
 Register map
 ------------
@@ -397,15 +432,15 @@ solve of symbol b + 2 starts S - 154 - ceil(log2 L) core cycles after the
 handshake of the first sample of symbol b, where S is the symbol period
 (specification, Lanes and schedule) and ceil(log2 L) the depth of the
 lanes' reduction tree. That is 288 cycles at L = 10 and 1,042 at L = 3, 158
-and 156 cycles before the first sample of b + 1. With ``bready`` high, a
-write answered up to 287 core cycles after b's first sample applies from
-b + 2, and one answered from 288 cycles on from b + 3 (1,041 and 1,042
-cycles at L = 3). When frames do not wait, the first symbol of a frame that
-follows a gap in which the solver fell idle is b + 1, and it uses every
-write answered before the frame's first beat. While ``m_axis_tready`` holds
-the port at symbol b, the solve of b + 2 has already started, so a write
-applies from b + 3, or from b + 4 when the port is held at sample 70 or
-later. From sample 70 on, the window has already fetched b's last sample,
-so the IFFT takes b + 1's weights, the solve of b + 2 finishes, and that of
-b + 3 starts during the hold.
+and 156 cycles before the first sample of b + 1. A write whose ``bvalid``
+rises up to 287 core cycles after b's first sample applies from b + 2, and
+one whose ``bvalid`` rises from 288 cycles on from b + 3 (1,041 and 1,042
+cycles at L = 3), whatever ``bready`` does. When frames do not wait, the
+first symbol of a frame that follows a gap in which the solver fell idle is
+b + 1, and it uses every write answered before the frame's first beat.
+While ``m_axis_tready`` holds the port at symbol b, the solve of b + 2 has
+already started, so a write applies from b + 3, or from b + 4 when the port
+is held at sample 70 or later. From sample 70 on, the window has already
+fetched b's last sample, so the IFFT takes b + 1's weights, the solve of b
++ 2 finishes, and that of b + 3 starts during the hold.
 

@@ -10,10 +10,15 @@ Conventions
 -----------
 
 Every unit in the core domain has ``clk`` (``core_clk``) and ``rst``, the
-active-high synchronous functional reset from ``fltx_reset_sync``. A pulse is
-high for one cycle. A ``valid``/``ready`` pair transfers in a cycle with
-both high, and a raised ``valid`` holds its payload until the transfer. Buses
-are little-endian. One module is in each file, named after the module.
+active-high synchronous functional reset from ``fltx_reset_sync``. The
+register block's core part, the solver and the subcarrier buffer get it two
+``core_clk`` edges late from ``u_core_reset_delay`` (``rst_late`` at the
+top), and frame control, the mapper and the IFFT get it from its first edge
+to the delayed reset's last (``rst_span``). The register block also takes
+the undelayed core reset for its readies (``rst_early``). A pulse is high
+for one cycle. A ``valid``/``ready`` pair transfers in a cycle with both
+high, and a raised ``valid`` holds its payload until the transfer. Buses are
+little-endian. One module is in each file, named after the module.
 
 ``LANES`` is the top's parameter L (3 to 10, default 10, set from trial synthesis). No other unit has a
 parameter that the top overrides except through ``LANES``.
@@ -30,6 +35,8 @@ u_mac_reset, u_core_reset, u_axil_reset     fltx_reset_sync
 u_core_reset_mac, u_core_fall               fltx_reset_sync, ``core_rst_n`` on
                                             ``mac_clk`` and its falls on
                                             ``core_clk``
+u_core_reset_delay                          fltx_reset_delay, the core reset
+                                            two ``core_clk`` edges late
 u_ingress                                   fltx_ingress, asynchronous FIFO
 u_payload                                   fltx_payload_buffer
 u_payload/u_bank0, u_bank1                  fltx_sram_256x32, macro ``u_ram``
@@ -104,7 +111,11 @@ flip-flops with asynchronous clear (``RELEASE_STAGES``), then a
 gives the payload FIFO's write side its view of ``core_rst_n`` on
 ``mac_clk``. ``u_core_fall`` has one release flip-flop, so that its output
 falls one ``core_clk`` edge after the pin rises and a second fall soon after
-a short pulse shows as a new rise. ``fltx_clock_gate`` holds an ICG cell (``clk``,
+a short pulse shows as a new rise. ``fltx_reset_delay`` passes a reset
+through ``STAGES`` plain flip-flops (``stage``) and gives it delayed
+(``rst_late``) and from its first edge to the delayed reset's last
+(``rst_span``). In ``test_mode`` both are the reset itself. Its flip-flops
+are on the scan chains. ``fltx_clock_gate`` holds an ICG cell (``clk``,
 ``enable``, ``test_enable`` on ``scan_en``, ``gclk``), ICGx1_ASAP7_75t_L.
 ``fltx_memory_clock_gate`` has the same ports and holds the stronger
 ICGx8DC_ASAP7_75t_L, which drives a macro's clock pin within the clock-path

@@ -68,37 +68,44 @@ then passes through a plain two-stage synchronizer, so the reset that the
 functional flip-flops see both asserts and releases on a clock edge. It
 asserts two clock cycles after the pin falls, once the clock runs, and
 releases four cycles after the pin rises. All functional flip-flops use this
-synchronous reset or none. ``core_rst_n`` also has a reset synchronizer on
-``mac_clk``, through which the payload FIFO's write side sees the core reset,
-and one on ``core_clk`` with a single release flip-flop, which marks each
-fall of the pin for the FIFO's read side. In ``test_mode`` the functional
-reset of each domain is taken straight from its port, so the tester controls
-it.
+synchronous reset or none. On the core side the register block's core part,
+the solver and the subcarrier buffer, which serve the AXI4-Lite slave, take it
+two ``core_clk`` edges, one ``axil_clk`` cycle, late (``fltx_reset_delay``),
+so that the slave, whose readies follow the undelayed reset, takes no request
+while the logic that serves it is in reset. Frame control, the mapper and the
+IFFT, which hand them banks and samples, enter reset with the rest of the core
+and leave it with them, so that a pulse too short for the two resets to
+overlap cannot leave a bank handed over half way. ``core_rst_n`` also has a
+reset synchronizer on ``mac_clk``, through which the payload FIFO's write side
+sees the core reset, and one on ``core_clk`` with a single release flip-flop,
+which marks each fall of the pin for the FIFO's read side. In ``test_mode``
+the functional reset of each domain is taken straight from its port, so the
+tester controls it.
 
 Each reset pin must be held low across at least four rising edges of its own
 clock, with all three clocks running. A pulse of at least 4.0 ns on
 ``mac_rst_n``, 3.0 ns on ``core_rst_n`` or 6.0 ns on ``axil_rst_n`` always
 spans them. The minimum comes from the ports, not from the payload FIFO. The
 functional reset acts from the third edge after the pin falls, the fourth when
-the synchronizer resolves late, and the ports answer it within the bounds of
-the interface description (Reset of each domain). A neighbour that shares the
-pin may resume as soon as it rises, and the ports must have answered before
-its first transfer. With a pin low across only two ``mac_clk`` edges, a MAC
-that leaves its reset can hand over a beat at the edge where the block's own
-reset first acts, and the beat is lost. An AXI4-Lite master released after
-fewer than four ``axil_clk`` edges can take a response to a request from
-before its reset. The testbench's ``reset_axil`` run holds a read and a
-write response, untaken, through a pulse of the minimum, and the master's
-next request gets its own answer; with a pulse of 2.5 ns the read takes the
-old answer. The register block also needs the core reset for at least
-two ``core_clk`` cycles, so that its AXI4-Lite side, which samples it on every
-second ``core_clk`` edge, sees it. A pin low across one edge gives that. A
-pulse between two edges may clear only one of the two reset flip-flops and
-give a single cycle. The payload FIFO needs no minimum, because it holds each
-side's reset for 15 cycles of that side's clock after the reset ends, longer
-than its stop and clear handshake takes (microarchitecture, Ingress). What a
-reset of each domain alone does at the ports is given in the interface
-description (Reset of each domain).
+the synchronizer resolves late (the fifth and sixth for the three delayed core
+units), and the ports answer it within the bounds of the interface description
+(Reset of each domain). A neighbour that shares the pin may resume as soon as
+it rises, and the ports must have answered before its first transfer. With a
+pin low across only two ``mac_clk`` edges, a MAC that leaves its reset can
+hand over a beat at the edge where the block's own reset first acts, and the
+beat is lost. An AXI4-Lite master released after fewer than four ``axil_clk``
+edges can take a response to a request from before its reset. The testbench's
+``reset_axil`` run holds a read and a write response, untaken, through a pulse
+of the minimum, and the master's next request gets its own answer; with a
+pulse of 2.5 ns the read takes the old answer. The register block also needs
+the core reset for at least two ``core_clk`` cycles, so that its AXI4-Lite
+side, which samples it on every second ``core_clk`` edge, sees it. A pin low
+across one edge gives that. A pulse between two edges may clear only one of
+the two reset flip-flops and give a single cycle. The payload FIFO needs no
+minimum, because it holds each side's reset for 15 cycles of that side's clock
+after the reset ends, longer than its stop and clear handshake takes
+(microarchitecture, Ingress). What a reset of each domain alone does at the
+ports is given in the interface description (Reset of each domain).
 
 Modes
 ~~~~~
