@@ -193,16 +193,18 @@ taken before its reset acts is answered as a request cut by the core reset
 below. A request that waits through the reset is taken once the readies
 rise again and is served as outside a reset. An accepted request is always
 answered exactly once. If the core enters reset while a kernel table access
-is waiting for the solver, the access is completed with SLVERR. A response
-that is already offered (``bvalid`` or ``rvalid`` high) stays offered until
-its handshake, through a core-only reset. A request that needs no core
-logic (a register of the ``axil_clk`` domain, such as ID) and was accepted
-before the core reset is answered OKAY with its value. A read of STATUS or
-a counter that a core reset cuts is answered OKAY, with the value before or
-after the clear. A STATUS write that a core reset cuts is answered OKAY if
-its clear was done before the reset, or SLVERR. A kernel access cut by a
-core reset may be answered OKAY, if it was done before the reset, or
-SLVERR.
+is waiting for the solver, the access is completed with SLVERR. A request
+that needs the core is answered SLVERR for the reset only when the logic
+that serves it was in reset at an ``axil_clk`` edge before the answer was
+offered. A response that is already offered (``bvalid`` or ``rvalid`` high)
+stays offered until its handshake, through a core-only reset. A request
+that needs no core logic (a register of the ``axil_clk`` domain, such as
+ID) and was accepted before the core reset is answered OKAY with its value.
+A read of STATUS or a counter that a core reset cuts is answered OKAY, with
+the value before or after the clear. A STATUS write that a core reset cuts
+is answered OKAY if its clear was done before the reset, or SLVERR. A
+kernel access cut by a core reset may be answered OKAY, if it was done
+before the reset, or SLVERR.
 
 The ports answer a reset within these bounds. A bound of N means that the
 port is low as sampled at the N-th rising edge of the named clock after the

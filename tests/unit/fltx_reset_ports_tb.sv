@@ -245,6 +245,7 @@ module fltx_reset_ports_tb;
   logic [31:0] last_rdata;
   logic [1:0]  last_bresp;
   bit          answer_cut;
+  bit          cut_before;
   bit          read_taken_here;
   bit          write_taken_here;
 
@@ -274,6 +275,9 @@ module fltx_reset_ports_tb;
         fail($sformatf("request taken at the %0d-th axil_clk edge after axil_rst_n fell, with the slave in reset",
                        axil_edges + 1));
       end
+      // a response seen here was decided at the edge before, so a cut
+      // counts the edges after the handshake up to that one
+      cut_before = behind_reset_seen;
       if (core_behind_rst) begin
         behind_reset_seen = 1'b1;
       end
@@ -296,7 +300,7 @@ module fltx_reset_ports_tb;
           writes_taken++;
         end
         if (s_axil_rvalid === 1'b1) begin
-          answer_cut = behind_reset_seen;
+          answer_cut = cut_before;
           reads_answered++;
           last_rresp = s_axil_rresp;
           last_rdata = s_axil_rdata;
@@ -305,7 +309,7 @@ module fltx_reset_ports_tb;
           end
         end
         if (s_axil_bvalid === 1'b1) begin
-          answer_cut = behind_reset_seen;
+          answer_cut = cut_before;
           writes_answered++;
           last_bresp = s_axil_bresp;
           if (writes_answered > writes_taken) begin
