@@ -44,6 +44,64 @@ if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
 } else {
   estimate_parasitics -global_routing
 }
+# A register clock gate is an ICGx1 that drives a tree buffer. The tree
+# builder times that stage faster than the routed layout does, so registers
+# behind such gates can see core_clk later than the skew limit allows after
+# the earliest register. Each gate on the way to a register later than
+# CLOCK_SKEW_AIM after the earliest one is sized up to ICGx2
+proc first_gate {pin} {
+  set cell [get_cells -of_objects $pin]
+  for {set level 0} {$level < 8} {incr level} {
+    set clock_pin ""
+    foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+      if {[get_name $input] in {CLK A}} {
+        set clock_pin $input
+      }
+    }
+    if {$clock_pin eq ""} {
+      return ""
+    }
+    set driver ""
+    foreach output [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"] {
+      set driver [get_cells -of_objects $output]
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICGx1_* [get_property $driver ref_name]]} {
+      return [get_full_name $driver]
+    }
+    set cell $driver
+  }
+  return ""
+}
+
+set arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+    continue
+  }
+  lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+}
+set arrivals [lsort -real -index 0 $arrivals]
+set earliest [lindex $arrivals 0 0]
+set late_gates {}
+foreach entry $arrivals {
+  if {[lindex $entry 0] > $earliest + $::env(CLOCK_SKEW_AIM)} {
+    set gate [first_gate [lindex $entry 1]]
+    if {$gate ne ""} {
+      dict set late_gates $gate 1
+    }
+  }
+}
+set stronger_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+foreach gate [dict keys $late_gates] {
+  [$block findInst [string map {\\ {}} $gate]] swapMaster $stronger_gate
+}
+puts [format "eco: core_clk registers from %.1f to %.1f ps, %d clock gates sized up" $earliest \
+  [lindex $arrivals end 0] [dict size $late_gates]]
+
 # In shift mode the reset pins reach the functional flip-flops through the
 # reset synchronizers' test bypass, under the same 740 ps bound as their
 # other paths. Freeing test_mode times those paths here as well, so that

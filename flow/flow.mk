@@ -342,12 +342,17 @@ $(FLOW_DIR)/13_fill_SS.spef $(FLOW_DIR)/13_fill_FF.spef &: $(FLOW_DIR)/13_fill.o
 # release 1.6 layout
 ECO_HOLD_MARGIN ?= 7
 
+# the ECO sizes up register clock gates behind which core_clk arrives more
+# than this after the earliest register, 3 ps inside the specification's
+# 30 ps for what the ECO's own rerouting moves
+CLOCK_SKEW_AIM ?= 27
+
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/13_fill.odb $(FLOW_DIR)/13_fill_SS.spef $(FLOW_DIR)/13_fill_FF.spef \
     flow/read_design.tcl $(LAYOUT_HOOKS) flow/eco.tcl FORCE
-	$(call stamp,$(DONT_USE) $(SETUP_SLACK_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_SEED) $(FILL_CELLS))
+	$(call stamp,$(DONT_USE) $(SETUP_SLACK_MARGIN) $(ECO_HOLD_MARGIN) $(CLOCK_SKEW_AIM) $(ROUTE_SEED) $(FILL_CELLS))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
-	$(call layout,eco,13_fill,final,$(TREE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(call layout,eco,13_fill,final,$(TREE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CLOCK_SKEW_AIM=$(CLOCK_SKEW_AIM) \
 	  ECO_SPEF_SLOW=$(FLOW_DIR)/13_fill_SS.spef ECO_SPEF_FAST=$(FLOW_DIR)/13_fill_FF.spef)
 	@grep '^eco' $(FLOW_DIR)/logs/final.log
 

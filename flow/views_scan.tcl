@@ -173,8 +173,9 @@ dict for {index chain} $listed {
     if {$port ne [list $clock 0]} {
       lappend failures "chain $index: [$inst getName] is clocked from '$port', not $clock"
     }
+    # the repair may buffer scan_en with inverter pairs, which keep its polarity
     set port [source_port [$inst findITerm SE]]
-    if {$port ne {scan_en 0}} {
+    if {[lindex $port 0] ne "scan_en" || [lindex $port 1] % 2} {
       lappend failures "chain $index: [$inst getName] takes its scan enable from '$port', not scan_en"
     }
   }
