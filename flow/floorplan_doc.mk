@@ -4,7 +4,7 @@ floorplan_doc_default_goal := $(.DEFAULT_GOAL)
 # DEF; a kept copy that differs fails
 FLOORPLAN_DOC_DEF ?= $(FLOW_DIR)/final.def
 FLOORPLAN_DOC_LAYOUT ?= $(FLOW_DIR)/final.odb
-FLOORPLAN_DOC_SOURCE ?= run $(FLOW_RUN), release 1.6
+FLOORPLAN_DOC_SOURCE ?= run $(FLOW_RUN), release 1.7
 FLOORPLAN_DOC_DIR := build/floorplan_doc
 FLOORPLAN_DOC_TABLES := floorplan_units.inc floorplan_macros.inc floorplan_pins.inc floorplan_lanes.inc \
   floorplan_zones.inc
