@@ -29,21 +29,27 @@ its new netlist with release 1.5's floorplan. The die, every signal pin,
 the power grid and its feed points stay as in release 1.5, and every view
 but the abstract is new (Views).
 
+Release 1.7 changes the core reset of the logic behind the AXI4-Lite slave
+(interface description, Reset of each domain), and lays out its new netlist
+with release 1.5's floorplan. The die, every signal pin, the power grid and
+its feed points stay as in release 1.6, and every view but the abstract is
+new (Views).
+
 The chains and the spare cells on this page are those of the final layout
-of release 1.6 (run ``main``, record 019), and the mean clock arrivals
-(Clocks) are from its sign-off run (record 019).
+of release 1.7 (run ``main``, record 021), and the mean clock arrivals
+(Clocks) are from its sign-off run (record 021).
 
 Views
 -----
 
 ``make views`` builds every view into ``build/views/`` from the final
 layout. The LEF, the three Liberty files and the spare map are also kept
-under ``views/``. Every view of release 1.6 replaces that of 1.5. The
-abstract comes out the same as release 1.5's, outline, pins and obstructions
-included, so the chip's wiring to the block stays as it was. The timing
-models and the parasitics follow the new layout, and the models add a setup
-arc from ``core_rst_n`` to ``mac_clk`` for the reset synchronizer that the
-payload FIFO's write side now has on that clock.
+under ``views/``. Every view of release 1.7 replaces that of 1.6. The
+abstract comes out the same as that of releases 1.5 and 1.6, outline, pins
+and obstructions included, so the chip's wiring to the block stays as it
+was. The timing models and the parasitics follow the new layout. The models
+keep the setup arc from ``core_rst_n`` to ``mac_clk`` that release 1.6 added
+for the reset synchronizer of the payload FIFO's write side.
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +88,8 @@ payload FIFO's write side now has on that clock.
      - Plain SDC for each mode and corner, with the comments of the project
        constraints. The port budgets, which the project constraints place
        from the mean clock arrival in the layout, are written as numbers.
-       That arrival differs by up to 104 ps between corners (Clocks), so
-       each corner has its own file. ``make views`` checks that no file
+       That arrival differs by up to 106 ps between corners (Clocks),
+       so each corner has its own file. ``make views`` checks that no file
        times a port more loosely than the project constraints do.
    * - Scan
      - ``fltx_scan.txt``
@@ -143,9 +149,9 @@ measures it in ``func`` at each corner:
 ==========  ============  ============  ============
 Clock       SS            TT            FF
 ==========  ============  ============  ============
-core_clk    267.7 ps      204.5 ps      168.8 ps
-axil_clk    265.1 ps      198.5 ps      160.9 ps
-mac_clk     113.3 ps      84.0 ps       67.6 ps
+core_clk    265.2 ps      202.4 ps      167.1 ps
+axil_clk    268.8 ps      201.3 ps      163.1 ps
+mac_clk     118.2 ps      87.7 ps       70.5 ps
 ==========  ============  ============  ============
 
 The clocks inside the block, the memories' early clocks among them, are
@@ -233,7 +239,7 @@ Test
 
 In ``shift`` the tester drives every clock port at 200 MHz (5.0 ns) as a
 plain clock on its port, ``test_mode`` and ``scan_en`` are 1, and the eight
-chains shift from ``scan_in`` to ``scan_out``. A full load takes 2,693
+chains shift from ``scan_in`` to ``scan_out``. A full load takes 2,694
 shift cycles, the length of the longest chain.
 
 =======  ======================  ==========  ===========  ==============
@@ -241,15 +247,17 @@ Chain    Ports                   Clock       Flip-flops   ``scan_out``
 =======  ======================  ==========  ===========  ==============
 0        ``[0]``                 mac_clk     1,435        inverted
 1        ``[1]``                 axil_clk    177          inverted
-2        ``[2]``                 core_clk    2,692        not inverted
-3 to 7   ``[3]`` to ``[7]``      core_clk    2,693 each   inverted
+2 to 6   ``[2]`` to ``[6]``      core_clk    2,693 each   inverted
+7        ``[7]``                 core_clk    2,694        not inverted
 =======  ======================  ==========  ===========  ==============
 
 The registers of release 1.4 (the STEP register in ``axil_clk`` and the
 solver's per-pair setting in ``core_clk``) make the chains longer than in
-1.3 (167, 2,688 and 2,689 flip-flops). The RTL of release 1.6 adds 15
-flip-flops to chain 0 and two to the ``core_clk`` chains (1.5: 1,420 on
-chain 0, not inverted, and 2,692 on chains 2, 4 and 6).
+1.3 (167, 2,688 and 2,689 flip-flops). The RTL of release 1.6 added 15
+flip-flops to chain 0 and two to the ``core_clk`` chains, and that of
+release 1.7 adds the two flip-flops of the core reset delay
+(``u_core_reset_delay``) to the ``core_clk`` chains (1.6: 2,692 on chain 2,
+not inverted, and 2,693 on chains 3 to 7).
 
 Every scan flip-flop inverts, because the ASAP7 scan flip-flop has only a
 QN output, so a chain of odd length returns its input inverted. The chains
@@ -262,7 +270,7 @@ layout to layout. The scan description (Views) gives the order of the
 delivered layout and must be used with its netlist.
 
 Every flip-flop is on a chain except the synchronizers, the reset
-synchronizers and the 158 spare flip-flops, whose clock, scan enable and
+synchronizers and the 174 spare flip-flops, whose clock, scan enable and
 scan input are tied low. The memories have no test access of their own.
 While ``scan_en`` is high every memory clock gate is open, and the request
 and write-enable registers at the macros' pins shift with their chains, so
@@ -275,35 +283,35 @@ proved equal to the RTL with ``scan_en`` at 0.
 Spare cells and metal-only changes
 ----------------------------------
 
-The layout carries 79 clusters of spare cells, 1,027 cells and 138.2 um2 in
+The layout carries 87 clusters of spare cells, 1,131 cells and 152.2 um2 in
 all, about 1% of the standard-cell area and counted in the utilization
-(1.5: 83 clusters, 1,079 cells). Every spare is free. Their derivation,
+(1.6: 79 clusters, 1,027 cells). Every spare is free. Their derivation,
 placement and checks are in the spare cells description.
 
 =======================  ===========  ======
 Cell                     Per cluster  Total
 =======================  ===========  ======
-``SDFHx1_ASAP7_75t_L``   2            158
-``NAND2x1_ASAP7_75t_L``  1            79
-``NOR2x1_ASAP7_75t_L``   1            79
-``AND2x2_ASAP7_75t_L``   1            79
-``OR2x2_ASAP7_75t_L``    1            79
-``XOR2x1_ASAP7_75t_L``   1            79
-``AOI22x1_ASAP7_75t_L``  1            79
-``OAI22x1_ASAP7_75t_L``  1            79
-``INVx1_ASAP7_75t_L``    2            158
-``BUFx2_ASAP7_75t_L``    1            79
-``TIELOx1_ASAP7_75t_L``  1            79
+``SDFHx1_ASAP7_75t_L``   2            174
+``NAND2x1_ASAP7_75t_L``  1            87
+``NOR2x1_ASAP7_75t_L``   1            87
+``AND2x2_ASAP7_75t_L``   1            87
+``OR2x2_ASAP7_75t_L``    1            87
+``XOR2x1_ASAP7_75t_L``   1            87
+``AOI22x1_ASAP7_75t_L``  1            87
+``OAI22x1_ASAP7_75t_L``  1            87
+``INVx1_ASAP7_75t_L``    2            174
+``BUFx2_ASAP7_75t_L``    1            87
+``TIELOx1_ASAP7_75t_L``  1            87
 =======================  ===========  ======
 
 The clusters stand on a grid of 8 columns by 6 rows over the core, at a
 pitch of 26.629 x 25.380 um from the core's lower left corner, one at the
-centre of each grid cell, with 23 more on the half-pitch lattice over the
-ingress (11), the register block (9) and the frame controller (3), and 8
+centre of each grid cell, with 30 more on the half-pitch lattice over the
+ingress (13), the register block (12) and the frame controller (5), and 9
 beside flip-flops that the others left beyond reach. Clusters whose grid
 point falls on a macro stand in the nearest channel or in the central band,
 and none is in a halo. Every placed flip-flop lies within 20 um of a
-cluster's centre (18.19 um at most). The spare map (Views) gives every
+cluster's centre (18.23 um at most). The spare map (Views) gives every
 cell's place. Its last column (``used_as``) names the function of a spare
 that a metal-only change has used, and it is empty in this release.
 

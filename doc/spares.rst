@@ -76,8 +76,8 @@ placement of the units that it names.
   registers stood spread over the middle of the lane field (its flip-flops
   over x = 51 to 163 um), and without that count the lattice put 44 points
   there and 110 clusters in all, 1.48% of the cells and over the check's
-  1.25%. On the placement of release 1.6's run main the lattice holds 11,
-  9 and 3 points, 23 in all.
+  1.25%. On the placement of release 1.7's run main the lattice holds 13,
+  12 and 5 points, 30 in all.
 - Halos and edges. A point whose cluster would reach into a macro's halo or
   past the core's edge (half a cluster, 1.8 um in x and 0.6 um in y, beyond
   the 2 um halo) moves to the nearest legal point, searched on rings 0.25 um
@@ -88,11 +88,12 @@ placement of the units that it names.
   (the reach less ``SPARE_REACH_MARGIN``, 2 um for the moves of
   legalization) gets a cluster of its own at the nearest legal point.
 
-Run main of release 1.6 has 79 clusters (48 on the base grid, 23 on the
-dense lattice and 8 for the reach), 1,027 cells and 138.2 um2. They are
-1.06% of the 13,043 um2 of cells placed ahead of them and 1.03% of the
-other 13,423 um2 of cells of the final layout. Release 1.5 had 83
-clusters, 1,079 cells and 145.2 um2, releases 1.3 and 1.4 had 78 clusters,
+Run main of release 1.7 has 87 clusters (48 on the base grid, 30 on the
+dense lattice and 9 for the reach), 1,131 cells and 152.2 um2. They are
+1.17% of the 13,037 um2 of cells placed ahead of them and 1.13% of the
+other 13,479 um2 of cells of the final layout. Release 1.6 had 79
+clusters, 1,027 cells and 138.2 um2, release 1.5 had 83 clusters, 1,079
+cells and 145.2 um2, releases 1.3 and 1.4 had 78 clusters,
 1,014 cells and 136.5 um2, and the 1.1 and 1.2 layouts, on the larger core
 of 1.0, 76 clusters and 988 cells. The settings are
 ``SPARE_REACH``, ``SPARE_DENSE``, ``SPARE_DENSE_FLOPS``,
@@ -100,9 +101,9 @@ of 1.0, 76 clusters and 988 cells. The settings are
 file.
 
 The spare check of run main reports the reach on the final layout of
-release 1.6 (record 019)::
+release 1.7 (record 021)::
 
-    reach: 17814 flip-flops, largest distance to a cluster 18.19 um (u_window.g_row\[7\].sample\[12\]$_DFF_P_ to spare_c41), 99th percentile 15.64 um, limit 20.0 um
+    reach: 17816 flip-flops, largest distance to a cluster 18.23 um (u_ifft.u_stage2.delay_q\[1\]\[6\]$_DFF_P_ to spare_c31), 99th percentile 15.21 um, limit 20.0 um
 
 Placement and protection
 ------------------------
@@ -131,7 +132,7 @@ Design for test
 ---------------
 
 Every flip-flop is on a scan chain except the synchronizers, the reset
-synchronizers and the 158 spare flip-flops. The spare flip-flops are clocked by
+synchronizers and the 174 spare flip-flops. The spare flip-flops are clocked by
 nothing until a metal-only change uses one; such a flip-flop is then clocked
 from the nearest leaf buffer of its domain's tree and is not scanned, and the
 change's record states the coverage lost. The stitcher skips ``spare_*``, the

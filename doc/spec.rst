@@ -514,6 +514,14 @@ short-reset test. Each side holds its reset for 15 cycles after it ends
 spare cells below. The sources now hold the change, and the layouts of
 releases 1.1 and 1.2 are rebuilt from the commit that signed off 1.2.
 
+Release 1.7 changes the core reset of the register block's core part, the
+solver and the subcarrier buffer after the freeze, which take it two
+``core_clk`` edges late, and of frame control, the mapper and the IFFT,
+which leave it with them (Clocks, resets and modes). The AXI4-Lite slave
+then takes no request while the logic that serves it is in reset. The
+ports' reset bounds, the schedule, the read latencies and the frame latency
+stay as they are.
+
 Release 1.6 changes the payload FIFO, the egress and the window after the
 freeze, for two failing tests of the testbench. A core reset no longer
 clears the FIFO's write pointer. The write side stops on its own view of
@@ -586,21 +594,25 @@ of the central band, and the two 64x28 macros in the band at the field's
 east end.
 
 Figures of the layout in this section are measured on the final layout of
-release 1.6, run main (record 019). Release 1.6 lays out a new netlist with
-release 1.5's floorplan, macro plan, pins, grid and flow settings. Where a
-figure of release 1.5 is given for comparison, it is from the final layout
-of run main at commit 48f18b0 (record 018, "release 1.5, the lane field
-sized to the solver"), and a figure of release 1.4 is from the final layout
-of run main at commit 23ec702 (record 016). The figure and the tables of
-macros, zones, lanes, units and pins are written from the final DEF by
-``make floorplan-doc``, which also reports whether the copies kept here
-still match the layout. Coordinates are in um from the lower left corner of
-the die.
+release 1.7, run main at commit ef271a1 (record 021). Release 1.7 lays out a
+new netlist with release 1.5's floorplan, macro plan, pins, grid and flow
+settings, and its final ECO also sizes up the register clock gates behind
+which the clock arrives late (Clock structure, Skew). Where a figure of
+release 1.6 is given for comparison, it is from the final layout of run main
+at commit b01fda1 (record 019, "release 1.6, beats kept after a core reset
+and STATUS.sent at the handshake"). A figure of release 1.5 is from the
+final layout of run main at commit 48f18b0 (record 018, "release 1.5, the
+lane field sized to the solver"), and a figure of release 1.4 is from the
+final layout of run main at commit 23ec702 (record 016). The figure and the
+tables of macros, zones, lanes, units and pins are written from the final
+DEF by ``make floorplan-doc``, which also reports whether the copies kept
+here still match the layout. Coordinates are in um from the lower left
+corner of the die.
 
 .. figure:: floorplan.svg
    :width: 100%
 
-   The final layout of release 1.6. Each 2 um square takes the colour of the
+   The final layout of release 1.7. Each 2 um square takes the colour of the
    unit with the most cell area in it, and a square with less than 15% cell
    area stays white. Macros are outlined, with a heavy line on the edge that
    carries their pins. Dashed lines outline the lanes' regions of global
@@ -639,9 +651,9 @@ of macros. At 66% these need 21,395 / 0.66 = 32,417 um2, which at 1.4:1 on
 the grid of sites and rows is a core of 213.03 x 152.28 um. The south and
 north margins are eight rows. The west and east margins are widened to 3.078
 um, so that the die, which is what the chip sees, is 1.4:1 within one site.
-Releases 1.5 and 1.6 keep this die, core and rows. The final layout of
-release 1.6 measures 66.2%, with 13,562 um2 of cells and 7,900 um2 of macros
-(release 1.5: 66.2%, with 13,563 um2 of cells). Releases 1.0 to 1.2 had a
+Releases 1.5 to 1.7 keep this die, core and rows. The final layout of
+release 1.7 measures 66.4%, with 13,631 um2 of cells and 7,900 um2 of macros
+(release 1.6: 66.2%, with 13,562 um2 of cells). Releases 1.0 to 1.2 had a
 core of 213.948 x 152.82 um (3,962 sites by 566 rows), sized in the same way
 from the first routed pass of the frozen RTL.
 
@@ -664,7 +676,7 @@ Global placement holds each bin of the rows to a cell density of 0.72. The
 limit lets the placer gather the closely connected logic of the lanes and
 the IFFT above the mean density, and it leaves about 28% of each bin for
 the cells that the later steps add beside it. On the final layout the cells
-fill 62.5% of the rows.
+fill 62.8% of the rows.
 
 Row budget
 ~~~~~~~~~~
@@ -680,7 +692,7 @@ of the units that must stand in it, at the placement density.
   two 64x28 macros and their halos and the taps, that is about 11,300 um2
   of rows.
 - East zone. The IFFT, the window and the egress keep at least about
-  5,000 um2 of rows, since their cells need 4,726 um2 at the placement
+  5,000 um2 of rows, since their cells need 4,730 um2 at the placement
   density.
 - West zone. The ingress, the payload, the encoders, the interleaver and
   the frame controller keep their rows at no more than the placement
@@ -691,14 +703,14 @@ gives the field (x = 62.4 to 154.5) 9,153 um2 of rows for 11,033 um2
 needed, while the west zone has 6,289 um2 for 1,630 um2 of its own units.
 Moving the payload and interleaver macros out of the rows into the west
 columns gives the field the west zone's spare rows. On the final layout of
-release 1.6:
+release 1.7:
 
 .. include:: floorplan_zones.inc
 
 The placed cell area counts every cell, the clock tree, hold buffers,
 spares and taps included, in the zone that holds its centre. The field
-holds 12,067 um2 of rows against the 11,039 um2 that its units need, and
-no zone is filled beyond 66.5%.
+holds 12,067 um2 of rows against the 11,077 um2 that its units need, and
+no zone is filled beyond 66.7%.
 
 Macro plan
 ~~~~~~~~~~
@@ -722,7 +734,7 @@ its height.
   and above payload bank 0 in the outer column, and bank 1's halves around
   payload bank 1 in the inner column, so every interleaver macro faces the
   same channel. The convolutional encoder that writes them and the mapper's
-  reads work from it, and 73 to 76 of each wrapper's 76 flip-flops stand in
+  reads work from it, and 69 to 76 of each wrapper's 76 flip-flops stand in
   it. The west pins (y = 47.0 to 109.6) cross the outer column on M6.
 - Kernel tables. The tables start at x = 41.948, abutting the inner
   column's back edge. They stand in pairs face to face across a 24 um lane
@@ -734,7 +746,7 @@ its height.
   at the east end of the field, across the band from each other. Tables 4
   and 5 face east into half a lane channel. Each table's address pins are
   at the band's end of the macro and its read data pins at the die's end,
-  and 43 to 49 of each wrapper's 59 flip-flops stand in the channel rows at
+  and 36 to 46 of each wrapper's 59 flip-flops stand in the channel rows at
   its pins.
 - Subcarrier pair. The two 64x28 macros are stacked in the band at the
   east end of the lane field, with their pins west. The subcarrier
@@ -786,7 +798,7 @@ Lane regions
 Each lane is placed by a region in front of its own table. The lane's group
 is its named cells (registers, clock gates and its table's wrapper) and the
 gates named by number that belong to it by the rule of the unit table (Unit
-placement), so that the group holds the whole lane, 3,758 to 4,002 cells.
+placement), so that the group holds the whole lane, 3,733 to 4,005 cells.
 Its region has two parts:
 
 - the lane's side of its table's channel, from the halo to the channel's
@@ -830,33 +842,33 @@ that the cells that drive it. The solver's lanes and its reduction tree are
 counted apart. The clock tree, the hold buffers, the spare cells and the
 taps and end caps carry no unit name and have a row each, and fill is left
 out. The cells of no unit are ties of constant outputs. Without the taps
-and end caps the layout holds 79,455 cells.
+and end caps the layout holds 79,472 cells.
 
 .. include:: floorplan_units.inc
 
 Along the data flow, the ingress, the payload and the RS encoder stand in
-the west channel between the two columns, with the RS encoder beside the
-south end of the payload banks. The convolutional encoder and the
-interleaver spread along the channel to the pins of the four interleaver
-macros. The mapper stands in two parts, a smaller one from the west channel
-to the field's west end and a larger one in the middle of the band west of
-the subcarrier macros. The frame controller stands in three groups of
-similar size, all at the height of the band's north half: in that channel,
-at the field's west end and between x = 100 and 140. The lanes stand in
-front of their tables (Lane regions), and the reduction tree and the
-solver's sequencer, update and clip stand between the north and south lanes
-in the middle of the band. The subcarrier buffer stands east of its two
-macros. The IFFT fills the south of the east zone and the rows between the
-field and the tail columns, and the window its north and the window's
-channel. The egress stands in that channel by the east pins. Most of the
-register block's AXI4-Lite registers stand along the north edge, under the
-AXI4-Lite pins and, for the read data, west of them, but the solver settings
-(SOLVER and STEP) and the enable bit of CONTROL stand in the middle of the
-band by the solver's update. Of its core-side registers, the frame counters
-and the read data stand along the north edge, from above the west columns to
-the field's west end, and the table load registers at the field's east end.
-A few far cells can stretch a unit's box well past its centre, so the spread
-is the better measure of where a unit stands.
+the west channel between the two columns, with the RS encoder and about half
+of the payload's cells at the channel's south end, beside the lower
+interleaver macros. The convolutional encoder and the interleaver spread
+along the channel to the pins of the four interleaver macros. The mapper
+stands in two parts, a smaller one from the west channel to the field's west
+end and a larger one in the band east of the subcarrier macros. The frame
+controller stands in three groups of similar size, all at the height of the
+band's north half: in that channel, at the field's west end and between
+x = 150 and 160. The lanes stand in front of their tables (Lane regions), and
+the reduction tree and the solver's sequencer, update and clip stand between
+the north and south lanes in the middle of the band. The subcarrier buffer
+stands east of its two macros. The IFFT fills the south of the east zone and
+the rows between the field and the tail columns, and the window its north
+and the window's channel. The egress stands in that channel by the east
+pins. Most of the register block's AXI4-Lite registers stand along the north
+edge, under the AXI4-Lite pins and, for the read data, west of them, but the
+solver settings (SOLVER, CLIP and STEP) stand in the middle of the band by
+the solver's update. Of its core-side registers, the frame counters and the
+read data stand along the north edge, from above the west columns to the
+middle of the field, and the table load registers toward the field's east
+end. A few far cells can stretch a unit's box well past its centre, so the
+spread is the better measure of where a unit stands.
 
 Pins
 ~~~~
@@ -943,13 +955,12 @@ straps every 5.4 um to 4.0% and the M7 mesh every 5.4 um to 3.0%. Twenty
 feed points a rail, the memories' M5 straps every 1.08 um and the two rails'
 feed points set apart brought VDD to 2.3% and VSS to 2.4%.
 
-The final layout of release 1.6, run main, draws 142.9 mW at TT on the
+The final layout of release 1.7, run main, draws 143.3 mW at TT on the
 testbench's workload, 68 mW of it the memories' allowance, with a static
-drop of 1.74% on VDD (12.2 mV, at a ``core_clk`` leaf buffer at (130.46,
-110.43) um in front of tables 3 and 4) and 1.35% on VSS (9.5 mV, at a
-``core_clk`` leaf buffer at (97.79, 125.28) um in the lane channel of
-tables 2 and 3) (record 019). Release 1.5's drew 142.8 mW, with 1.54% on VDD and 1.09% on
-VSS (record 018, 48f18b0).
+drop of 1.34% on VDD (9.38 mV, at a ``core_clk`` tree buffer at (132.84,
+110.43) um) and 1.30% on VSS (9.07 mV, at a ``core_clk`` tree buffer at
+(97.96, 34.56) um) (record 021). Release 1.6's drew
+142.9 mW, with 1.74% on VDD and 1.35% on VSS (record 019, b01fda1).
 
 The drop is analysed with each rail fed at 20 points on its M9 straps,
 where the chip's bumps must connect (integration notes, Power, lists them).
@@ -959,8 +970,8 @@ the VDD columns from a twentieth of the width and the VSS columns a tenth of
 the width east of them, and each point lies on the nearest strap of its
 rail. ``scripts/feed_points.py`` derives them from the final DEF for the
 ``[power]`` table of the sign-off configuration. The points depend only on
-the die and the M9 straps, and on the final DEF of release 1.6 the script
-gives the same 20 points a rail as on those of releases 1.4 and 1.5.
+the die and the M9 straps, and on the final DEF of release 1.7 the script
+gives the same 20 points a rail as on those of releases 1.4 to 1.6.
 
 Clock structure
 ---------------
@@ -975,7 +986,7 @@ and the other clocks is bounded without clock latency (Clocks, resets and
 modes).
 
 Unless another run is named, every measured figure in this section is from
-the final layout of release 1.6, run ``main`` (record 019). Skew, insertion
+the final layout of release 1.7, run ``main`` (record 021). Skew, insertion
 delay and slew are those of the project's clock checks, which read the
 router's extraction of that layout in ``func`` with the constraints' 5%
 on-chip variation.
@@ -994,18 +1005,20 @@ buffer of each tree stands near its port.
 Clock       Registers  Behind a    Memories  Clock       Tree cells            Cells to a
                        clock gate            gates                             register
 ==========  =========  ==========  ========  ==========  ====================  ===========
-core_clk    16,178     7,516       24        137 ICGx1,  697 BUFx12f,          8 or 9
-                                             24 ICGx8DC  6 BUFx24, 30 BUFx12
-axil_clk    181        none        none      none        29 BUFx12f (11 root   14
+core_clk    16,180     7,516       24        101 ICGx1,  740 BUFx12f,          8 or 9
+                                             36 ICGx2,   8 BUFx24, 29 BUFx12
+                                             24 ICGx8DC
+axil_clk    181        none        none      none        26 BUFx12f (11 root   14
                                                          delay)
-mac_clk     1,455      none        none      none        35 BUFx12f            3
+mac_clk     1,455      none        none      none        62 BUFx12f            4
 ==========  =========  ==========  ========  ==========  ====================  ===========
 
 The cells to a register count the gate for the 7,516 registers behind the
-137 register clock gates. The builder's report in run ``main`` counts 575
-leaf buffers in ``core_clk``, 29 in ``mac_clk`` and 14 in ``axil_clk``, so
-a leaf drives about 28, 50 and 13 registers. The 158 spare flip-flops have
-their clock pins tied low and are on no tree.
+137 register clock gates, 36 of which the final ECO sized up to ICGx2
+(Skew). The builder's report in run ``main`` counts 598 leaf buffers in
+``core_clk``, 48 in ``mac_clk`` and 11 in ``axil_clk``, so a leaf drives
+about 27, 30 and 16 registers. The 174 spare flip-flops have their clock
+pins tied low and are on no tree.
 
 The clock nets are routed on M4 to M7, which the flow sets as the router's
 clock layers at every stage from placement on. The router leaves them only
@@ -1021,13 +1034,13 @@ against 24 nm on M4. The final wire of each tree:
 Clock       Trunk nets      Other nets       Other nets by layer (um)
             (spaced rule)
 ==========  ==============  ===============  ======================================
-core_clk    9, 613 um       886, 28,237 um   M2 3,008, M3 7,631, M4 7,259,
-            (M6 and M7:                      M5 3,936, M6 3,954, M7 2,450
-            583 um)
-axil_clk    13, 131 um      17, 616 um       M2 60, M3 89, M4 82, M5 77, M6 157,
-                                             M7 151
-mac_clk     2, 164 um       34, 1,685 um     M2 347, M3 578, M4 372, M5 192,
-                                             M6 134, M7 62
+core_clk    13, 672 um      926, 28,863 um   M2 2,705, M3 7,597, M4 7,404,
+            (M6 and M7:                      M5 4,466, M6 4,220, M7 2,471
+            601 um)
+axil_clk    13, 168 um      14, 565 um       M2 49, M3 70, M4 79, M5 48, M6 237,
+                                             M7 81
+mac_clk     5, 224 um       58, 1,810 um     M2 564, M3 581, M4 275, M5 170,
+                                             M6 153, M7 66
 ==========  ==============  ===============  ======================================
 
 Skew
@@ -1043,10 +1056,16 @@ The memories are not counted in the skew. Their arrival is held separately
 
 The tree builder works to a bound of 20 ps (``CTS_MAX_SKEW``). The memory
 gates are off the clock net while the tree is built, so the builder sizes
-the trunks without them, and the memory buffers that are then hung on six
+the trunks without them, and the memory buffers that are then hung on eight
 trunk nets add their inputs and the short connections to them. The builder
-reached 13.2 ps on its own estimate, and the final layout reads 20.4 ps at
-SS (release 1.5: 15.0 ps).
+reached 18.3 ps on its own estimate, but before the final ECO the routed
+layout read 35.5 ps at SS, because the builder times a register clock gate
+(an ICGx1 driving a tree buffer) faster than the routed layout does. The
+final ECO therefore sizes up to ICGx2, on sign-off's parasitics, every ICGx1
+on the way to a register that sees ``core_clk`` more than 27 ps
+(``CLOCK_SKEW_AIM``) after the earliest one, 3 ps inside the limit to leave
+room for its own rerouting. It sized 36 gates, and the final layout reads
+27.7 ps at SS (release 1.6: 20.4 ps).
 
 Insertion delay is the late arrival of the rising edge at each register's
 clock pin:
@@ -1054,15 +1073,15 @@ clock pin:
 ==========  ======  ========  =========  ========  ========
 Clock       Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ==========  ======  ========  =========  ========  ========
-core_clk    SS      278.5     288.0      298.9     20.4
-core_clk    TT      210.3     219.2      226.3     15.9
-core_clk    FF      171.3     180.3      185.5     14.2
-axil_clk    SS      282.9     284.8      286.7     3.8
-axil_clk    TT      211.0     212.7      213.9     2.9
-axil_clk    FF      170.2     171.9      173.1     2.8
-mac_clk     SS      119.5     123.6      125.7     6.3
-mac_clk     TT      87.1      91.1       93.2      6.1
-mac_clk     FF      68.2      72.9       75.3      7.1
+core_clk    SS      271.5     286.7      299.2     27.7
+core_clk    TT      204.6     218.0      230.6     26.0
+core_clk    FF      167.2     179.4      191.9     24.7
+axil_clk    SS      285.8     288.3      289.8     4.0
+axil_clk    TT      213.5     215.2      216.3     2.8
+axil_clk    FF      172.2     173.9      174.8     2.7
+mac_clk     SS      122.1     129.2      131.3     9.1
+mac_clk     TT      91.0      95.5       97.1      6.1
+mac_clk     FF      73.5      76.4       77.9      4.4
 ==========  ======  ========  =========  ========  ========
 
 The port budgets count from the mean arrival at the port registers, which
@@ -1076,23 +1095,23 @@ The constraints limit the slew on every clock path to 60 ps at every corner
 The slew check reads it at every pin of each tree, gates and memory clock
 pins included, in both modes at SS, TT and FF, and fails on any pin over the
 limit. The largest slew at a register on the tree builder's own estimate was
-46.6 ps at SS. The worst slew at SS by pin class on the final layout:
+45.0 ps at SS. The worst slew at SS by pin class on the final layout:
 
 ==========  ==========  ==========  ==========  ==========  ==========
 Clock       Tree cell   Gate clock  Register    Memory      Worst at
             inputs      inputs      clock pins  clock pins  TT / FF
 ==========  ==========  ==========  ==========  ==========  ==========
-core_clk    48.1 ps     50.8 ps     44.3 ps     33.1 ps     39.5 /
-                                                            35.2 ps
-axil_clk    37.8 ps     none        19.9 ps     none        30.2 /
-                                                            27.2 ps
-mac_clk     47.4 ps     none        42.4 ps     none        38.6 /
-                                                            35.1 ps
+core_clk    52.0 ps     42.0 ps     45.0 ps     33.0 ps     41.0 /
+                                                            36.5 ps
+axil_clk    36.1 ps     none        24.5 ps     none        28.4 /
+                                                            25.3 ps
+mac_clk     35.0 ps     none        28.8 ps     none        28.7 /
+                                                            26.2 ps
 ==========  ==========  ==========  ==========  ==========  ==========
 
-The worst clock pin of the block is the clock input of the register clock
-gate ``u_window.g_row[58].u_gate.u_icg`` (ICGx1). ``shift`` reads the same
-figures, since the tree is the same.
+The worst clock pin of the block is the input of the leaf buffer
+``clkbuf_leaf_20_core_clk`` (BUFx12f). ``shift`` reads the same figures,
+since the tree is the same.
 
 Memory clocks
 ~~~~~~~~~~~~~
@@ -1105,7 +1124,7 @@ Each memory wrapper clocks its macro through its own gate
 rise, while ICGx8DC gives about 45 ps rise and 33 ps fall. Detailed
 placement puts the gate in the first row past the 2 um halo beside the
 macro's clock pin, so the gated net is a few um long and the macro's clock
-pin sees 32.4 to 33.1 ps at SS. ``make macro-clocks`` fails unless every
+pin sees 32.5 to 33.0 ps at SS. ``make macro-clocks`` fails unless every
 macro's ``clk`` is driven by its own wrapper's gate alone, with the gate on
 the ``core_clk`` tree and its test enable on ``scan_en``.
 
@@ -1137,8 +1156,8 @@ input capacitance of BUFx12f (1.16 fF against 2.26 fF), which matters
 because up to six memory buffers hang on one trunk net. A trunk net that
 feeds memory buffers carries their inputs and short connections on top of
 its own sinks, so its driver becomes a BUFx24, which has the input of a
-BUFx12f and keeps the net within 60 ps at SS. On the final layout six
-trunk nets are tapped, four to six stages above the leaf.
+BUFx12f and keeps the net within 60 ps at SS. On the final layout eight
+trunk nets are tapped, four to seven stages above the leaf.
 
 A gate that stands more than 60 um from its tap (``MEMORY_CLOCK_REACH``,
 measured along x and y) gets a second BUFx12 halfway along the wire
@@ -1147,10 +1166,10 @@ wire within the slew limit. The payload and interleaver macros stand in the
 west columns, far from the trunk nets that can clock them early enough. On
 sign-off's parasitics of release 1.5's first pass, the buffer of
 ``u_interleaver.u_bank0_hi`` drove 133 um to its gate at 71.8 ps of slew at
-SS. On the final layout six gates have a repeater, those of the four
-interleaver macros, of the table of lane 8 and of tail 5. They stand 74.2
-to 127.4 um from their taps, and their clock inputs see 25.7 to 36.1 ps at
-SS. Every other gate stands at most 59.4 um from its tap.
+SS. On the final layout five gates have a repeater, those of interleaver
+banks 0 hi and 1 hi, of the table of lane 2 and of tails 2 and 5. They
+stand 77.1 to 160.9 um from their taps, and their clock inputs see 26.2 to
+42.0 ps at SS. Every other gate stands at most 57.7 um from its tap.
 
 The skew check reports each macro's arrival against the mean arrival at the
 address, request and write registers of its wrapper. The planned earliness
@@ -1161,9 +1180,9 @@ check. TT is reported without a bound. Measured:
 Corner  Bound   Memories early   Worst input      Launch path    OCV (ps)
         (ps)    (ps)             hold (ps)        (ps)
 ======  ======  ===============  ===============  =============  ============
-FF      23      31.0 to 68.9     15.8 to 39.3     46.8 to 55.6   11.3 to 21.0
-TT      none    38.7 to 81.8     35.8 to 63.5     62.0 to 73.7   14.6 to 26.5
-SS      -15     52.2 to 105.2    69.3 to 106.0    87.9 to 104.3  20.5 to 36.1
+FF      23      33.5 to 80.1     10.7 to 46.5     47.7 to 59.5   12.7 to 23.8
+TT      none    40.7 to 97.3     30.9 to 74.5     63.2 to 78.4   16.4 to 29.5
+SS      -15     53.6 to 127.8    65.6 to 122.6    89.5 to 110.5  22.5 to 39.4
 ======  ======  ===============  ===============  =============  ============
 
 By memory, with the worst input's hold at FF. The feed is the distance from
@@ -1173,35 +1192,34 @@ the tapped buffer to the gate, along x and y.
 Memory                  Tapped net                Above  Feed (um)   Early at  Early at  Hold at
                                                   leaf               FF (ps)   SS (ps)   FF (ps)
 ======================  ========================  =====  ==========  ========  ========  ========
-interleaver bank 0 hi   clknet_1_0__f_core_clk    6      127.4,      59.5      93.0      30.2
+interleaver bank 0 hi   clknet_0_core_clk         7      160.9,      78.2      124.5     44.3
                                                          repeated
-interleaver bank 0 lo   clknet_1_0__f_core_clk    6      101.9,      65.6      100.0     35.9
+interleaver bank 0 lo   clknet_2_0_0_core_clk     5      57.7        51.9      84.3      26.5
+interleaver bank 1 hi   clknet_0_core_clk         7      145.4,      80.1      127.8     45.1
                                                          repeated
-interleaver bank 1 hi   clknet_1_0__f_core_clk    6      111.4,      61.8      96.7      31.0
+interleaver bank 1 lo   clknet_2_0_0_core_clk     5      42.8        54.0      88.1      29.0
+payload bank 0          clknet_3_0_0_core_clk     4      56.7        34.7      57.3      14.2
+payload bank 1          clknet_3_0_0_core_clk     4      40.6        37.6      61.2      12.9
+table of lane 0         clknet_3_0_0_core_clk     4      4.1         43.0      70.4      19.2
+table of lane 1         clknet_3_0_0_core_clk     4      24.4        40.7      66.9      18.0
+table of lane 2         clknet_2_0_0_core_clk     5      77.1,       46.4      71.5      11.3
                                                          repeated
-interleaver bank 1 lo   clknet_1_0__f_core_clk    6      86.2,       67.3      102.7     36.3
+table of lane 3         clknet_3_3_0_core_clk     4      39.1        44.7      72.6      22.4
+table of lane 4         clknet_2_2_0_core_clk     5      44.2        55.2      91.3      25.5
+table of lane 5         clknet_2_1_0_core_clk     5      55.5        55.0      89.2      29.6
+table of lane 6         clknet_1_0__f_core_clk    6      42.2        74.6      121.7     46.5
+table of lane 7         clknet_2_1_0_core_clk     5      34.8        57.5      93.0      30.9
+table of lane 8         clknet_2_0_0_core_clk     5      31.5        55.0      89.4      32.7
+table of lane 9         clknet_2_0_0_core_clk     5      40.2        53.3      88.7      24.8
+subcarrier bank 0       clknet_3_4_0_core_clk     4      21.8        33.5      53.6      10.7
+subcarrier bank 1       clknet_2_2_0_core_clk     5      40.5        51.7      88.2      31.6
+tail 0                  clknet_2_2_0_core_clk     5      43.7        59.4      92.4      35.3
+tail 1                  clknet_2_2_0_core_clk     5      31.0        57.1      92.0      23.6
+tail 2                  clknet_1_0__f_core_clk    6      92.2,       58.8      90.4      27.7
                                                          repeated
-payload bank 0          clknet_2_0_0_core_clk     5      54.2        57.8      91.7      34.0
-payload bank 1          clknet_2_0_0_core_clk     5      39.2        60.7      95.2      34.4
-table of lane 0         clknet_3_0_0_core_clk     4      17.2        39.4      62.1      15.8
-table of lane 1         clknet_3_0_0_core_clk     4      2.4         41.4      66.3      16.1
-table of lane 2         clknet_2_0_0_core_clk     5      38.6        66.8      103.3     39.3
-table of lane 3         clknet_2_0_0_core_clk     5      57.9        61.8      95.9      35.7
-table of lane 4         clknet_leaf_0_core_clk    5      29.6        60.9      96.8      32.1
-table of lane 5         clknet_2_0_0_core_clk     5      55.8        57.1      91.2      27.8
-table of lane 6         clknet_3_1_0_core_clk     4      14.5        40.0      64.3      19.0
-table of lane 7         clknet_3_1_0_core_clk     4      22.5        39.1      62.2      17.4
-table of lane 8         clknet_1_0__f_core_clk    6      74.2,       68.9      105.2     38.1
-                                                         repeated
-table of lane 9         clknet_2_0_0_core_clk     5      44.0        59.3      95.5      34.3
-subcarrier bank 0       clknet_3_2_0_core_clk     4      33.8        31.0      52.2      16.5
-subcarrier bank 1       clknet_3_2_0_core_clk     4      27.7        31.2      52.9      17.2
-tail 0                  clknet_leaf_0_core_clk    5      21.4        58.7      95.1      33.0
-tail 1                  clknet_leaf_0_core_clk    5      35.7        59.4      94.3      31.3
-tail 2                  clknet_leaf_0_core_clk    5      59.4        54.0      87.6      25.2
-tail 3                  clknet_leaf_0_core_clk    5      32.2        58.0      93.8      31.4
-tail 4                  clknet_leaf_0_core_clk    5      46.9        56.6      90.2      29.3
-tail 5                  clknet_1_0__f_core_clk    6      106.3,      61.6      96.7      29.4
+tail 3                  clknet_2_2_0_core_clk     5      55.1        58.5      90.7      33.0
+tail 4                  clknet_2_2_0_core_clk     5      42.4        57.2      91.0      32.6
+tail 5                  clknet_1_0__f_core_clk    6      102.9,      58.7      90.0      28.1
                                                          repeated
 ======================  ========================  =====  ==========  ========  ========  ========
 
@@ -1214,16 +1232,16 @@ The OCV term mostly grows with the height of the tap, because the launching
 register's clock path below the shared tree pin grows with it. Measured as
 the skew check measures earliness (late arrivals at both clock pins), it is
 the launch clock's spread between its late and early arrival below that pin.
-At FF it is 11.3 to 12.1 ps for the taps four stages above the leaf
-(16.3 ps for the table of lane 1), 15.5 to 20.3 ps for five and 19.5 to
-21.0 ps for six, more than the 7 ps from which the bounds were set. With
-the OCV and launch paths of this layout, the earliness at which each
-memory's worst input would meet hold with no slack left is 14.0 to 32.3 ps
-at FF and -25.5 to 5.1 ps at SS, against the bounds of 23 and -15 ps. The
-bound therefore catches a gate fed from too low a net, but it does not
-prove hold on its own. Hold into the memories is held by
-sign-off's hold check at FF and SS, and the hold report shows that no buffer
-was needed.
+At FF it is 12.7 to 13.2 ps for the taps four stages above the leaf (18.0 ps
+for subcarrier bank 0), 13.9 to 18.3 ps for five, 17.4 to 20.8 ps for six
+and 23.5 and 23.8 ps for the two memories tapped at seven, more than the
+7 ps from which the bounds were set. With the OCV and launch paths of this
+layout, the earliness at which each memory's worst input would meet hold
+with no slack left is 20.1 to 35.0 ps at FF and -18.8 to 8.0 ps at SS,
+against the bounds of 23 and -15 ps. The bound therefore catches a gate fed
+from too low a net, but it does not prove hold on its own. Hold into the
+memories is held by sign-off's hold check at FF and SS, and the hold report
+shows that no buffer was needed.
 
 The figures beyond the skew check (taps, feeds, gate slew, launch paths,
 OCV and hold by memory at each corner) are printed by
@@ -1236,8 +1254,8 @@ Root delay of axil_clk
 ``axil_clk`` is a clock generated from ``core_clk`` at its port, so the two
 are timed as one clock, and the difference of their insertion delays is skew
 on every path between them. The builder gives the ``axil_clk`` tree three
-levels for its 181 registers and ``core_clk`` eight or nine for 16,178, so
-on the placement estimate ``axil_clk`` reached its registers 187.2 ps before
+levels for its 181 registers and ``core_clk`` eight or nine for 16,180, so
+on the placement estimate ``axil_clk`` reached its registers 181.9 ps before
 ``core_clk`` (run ``main``). That skew would have to be made up by hold
 buffers on every path from ``axil_clk`` to ``core_clk``.
 
@@ -1249,11 +1267,11 @@ buffer adds about 16.8 ps there, so the limit stops the step at the first
 buffer count that leaves less than one buffer's delay. The step fails the
 stage if 16 buffers (``AXIL_DELAY_BUFFERS``), about 270 ps, do not close the
 gap, rather than let the layout go on with skew between the two clocks. Run
-``main`` took 11 buffers, which brought the gap from 187.2 to 5.8 ps on the
-estimate (release 1.5: 9 buffers, from 158.3 ps). The chain stands beside
+``main`` took 11 buffers, which brought the gap from 181.9 to 2.7 ps on the
+estimate (release 1.6: 11 buffers, from 187.2 ps). The chain stands beside
 the ``axil_clk`` pin at the north edge. On the final layout the ``axil_clk``
-registers are 3.2 ps earlier than the ``core_clk`` mean at SS, 6.5 ps
-earlier at TT and 8.4 ps earlier at FF.
+registers are 1.6 ps later than the ``core_clk`` mean at SS, 2.8 ps
+earlier at TT and 5.5 ps earlier at FF.
 
 The edges of the two clocks at their ports may still differ by 20 ps
 (Clocks, resets and modes), which the constraints add to the uncertainty of
@@ -1304,9 +1322,11 @@ limit (133 um at 71.8 ps in the first pass), so the repeater rule and
 feed, 107.6 um to tail 5's gate, already read 56.2 ps there. Release 1.6
 keeps the settings of release 1.5 on a new netlist, and its final layout
 passes the slew and skew checks, with the skew at SS nearer its limit than
-in release 1.5 (Skew). A later netlist or placement may need the settings
-chosen again. A layout that needs them fails the project's slew or skew
-check rather than passing unnoticed. The run records "release 1.4, solver
+in release 1.5 (20.4 against 15.0 ps). Release 1.7 keeps them on another new
+netlist, on which the skew at SS read 35.5 ps until the final ECO sized up
+the late register clock gates (Skew). A later netlist or placement may need
+the settings chosen again. A layout that needs them fails the project's
+slew or skew check rather than passing unnoticed. The run records "release 1.4, solver
 steps by carrier pair" and "release 1.5, the lane field sized to the solver"
 give these runs.
 
