@@ -21,7 +21,8 @@ SIMULATION_MODELS := $(wildcard tb/models/*.sv) $(GATE_MODEL)
 
 UNIT_BUILD := $(VERIFY_BUILD)/unit
 UNIT_BENCHES := fltx_cc_solver_tb fltx_ifft64_tb fltx_cp_window_tb fltx_encoder_chain_tb fltx_ingress_tb \
-  fltx_ingress_late_tb fltx_ingress_short_tb fltx_regs_tb fltx_reset_ports_tb fltx_reset_ports_late_tb
+  fltx_ingress_late_tb fltx_ingress_short_tb fltx_regs_tb fltx_reset_ports_tb fltx_reset_ports_late_tb \
+  fltx_reset_delay_tb
 UNIT_TOP_fltx_ingress_late_tb := fltx_ingress_tb
 UNIT_TOP_fltx_ingress_short_tb := fltx_ingress_tb
 UNIT_TOP_fltx_reset_ports_late_tb := fltx_reset_ports_tb
@@ -146,8 +147,8 @@ core-glitch: $(RTL_FILES) $(GATE_MODEL) tb/fltx_tb.sv tests/unit/fltx_core_glitc
 	  echo "$$line" | grep -q '^CORE GLITCH PASS' || status=1; done; exit $$status
 
 # mutants of the core reset delay behind the AXI4-Lite slave, each of which
-# the reset-ports bench, the bench's core reset run or the glitch run must
-# catch
+# the reset delay's unit bench, the reset-ports bench, the bench's core reset
+# run or the glitch run must catch
 RESET_MUTANTS_BUILD := $(VERIFY_BUILD)/reset_mutants
 
 .PHONY: reset-mutants

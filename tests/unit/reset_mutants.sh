@@ -25,6 +25,11 @@ run() {
   fi
   copies=$(for file in $rtl; do printf '%s ' "$work/$file"; done)
   case $bench in
+    delay)
+      top=fltx_reset_delay_tb
+      sources="$work/rtl/fltx_reset_delay.sv tests/unit/fltx_reset_delay_tb.sv"
+      arguments="--starts seed1,ones"
+      ;;
     ports)
       top=fltx_reset_ports_tb
       sources="--output-split-cfuncs 0 $models $copies tests/unit/fltx_reset_ports_tb.sv"
@@ -49,7 +54,7 @@ run() {
     echo "$name: $bench build failed"
     return 2
   fi
-  if [ "$bench" = ports ]; then
+  if [ "$bench" = ports ] || [ "$bench" = delay ]; then
     python3 tests/unit/run_starts.py --sim "$work/obj/sim" --logs "$work" --run "$bench" \
       --pass-line 'PASS' $arguments --jobs "${THREADS:-4}" > "$work/runs.txt"
   elif [ "$bench" = glitch ]; then
@@ -68,13 +73,14 @@ run() {
   fi
 }
 
-# each mutant on the reset-ports bench, then on the top-level bench's core
-# reset run, then on the core reset glitch; the first that fails catches it
+# each mutant on the reset delay's unit bench, the reset-ports bench, the
+# top-level bench's core reset run and the core reset glitch, in that order;
+# the first that fails catches it
 judge() {
   name=$1
   patch=$2
   caught=""
-  for bench in ports top glitch; do
+  for bench in delay ports top glitch; do
     run "$name" "$bench" "$patch"
     case $? in
       0) ;;
@@ -89,10 +95,10 @@ judge() {
 
 if ! judge unchanged "" > /dev/null; then
   cat "$build"/unchanged/*/runs.txt 2>/dev/null
-  echo "unchanged RTL fails the reset-ports bench, the core reset run or the glitch"
+  echo "unchanged RTL fails the delay bench, the reset-ports bench, the core reset run or the glitch"
   exit 1
 fi
-echo "unchanged: passes the three benches"
+echo "unchanged: passes the four benches"
 
 status=0
 for patch in "$@"; do

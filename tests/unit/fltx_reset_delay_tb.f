@@ -1,0 +1,2 @@
+rtl/fltx_reset_delay.sv
+tests/unit/fltx_reset_delay_tb.sv
