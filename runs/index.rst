@@ -79,6 +79,11 @@ Record  Run                                      Stage reached                  
 019     ``main``, fresh clone of 18b3569         GDS, sign-off (faults failed)               +29.1      0          +6.1       0         0        32,440 core, 66.2%
 019     ``main``, fresh clone of b01fda1         GDS, SIGNOFF PASS, release run              +29.1      0          +6.1       0         0        32,440 core, 66.2%
 020     ``main``, fresh clone of b62cb48         GDS, SIGNOFF PASS, release run              +29.1      0          +6.1       0         0        32,440 core, 66.2%
+021     ``main``, core reset delay, first RTL    GDS, sign-off timing subset passed          +33.3      0          +6.3       0         0        32,440 core
+021     ``main``, final RTL                      final, project checks (skew failed)         not timed  not timed  not timed  0         0        32,440 core
+021     ``main``, ECO sizes late clock gates     final, project checks and sign-off timing   +40.2      0          +6.6       0         0        32,440 core, 66.4%
+                                                 subset passed
+021     ``main``, fresh clone of ef271a1         GDS, SIGNOFF PASS, release run              +40.2      0          +6.6       0         0        32,440 core, 66.4%
 ======  =======================================  ==========================================  =========  =========  =========  ========  =======  ==================
 
 WNS and TNS are setup figures at the slow corner with 5% OCV and the
