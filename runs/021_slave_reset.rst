@@ -106,7 +106,11 @@ that ends a core access on the undelayed reset survived, because the bench
 allowed SLVERR when the delayed reset was seen up to the edge at which the
 answer is observed, one ``axil_clk`` cycle after the slave decided it. The
 bench now counts the edges up to the decision, and the mutant is caught (a
-KERNEL read answered SLVERR before the reset reached the solver).
+KERNEL read answered SLVERR before the reset reached the solver). With the
+reset delay's unit bench and its mutant added (below), CI's run at 1310d28
+caught all ten: four in the delay's unit bench (the bypass, no delay, the
+early release and frame control's group), five in the reset-ports bench and
+the subcarrier buffer's in ``reset_core``.
 
 The Ordering boundary
 ---------------------
@@ -221,6 +225,13 @@ um (9.38 mV), and the worst VSS node one at (97.96, 34.56) um (9.07 mV).
 own with that commit's flow: it passed in 12 min 10 s with the committed
 checksum (fa72eb9f...), beside other work on the machine.
 
+CI (``.ci/run``, fresh clone, bare environment, empty home) passed at
+1310d28 in 48 min 46 s beside the release run: the layout track in 18 min
+43 s, the verification track in 48 min 46 s, of which the reset mutants
+took 15 min 50 s. A first attempt at that commit failed in ``early``,
+because an attempt killed before had written into the same clone folder;
+CI ran again in a new folder.
+
 What was not run or not traced
 ------------------------------
 
@@ -233,3 +244,9 @@ What was not run or not traced
   not meet it.
 - A MAC or master that breaks the AXI reset rule still loses the transfer
   taken at the edge at which its domain's reset acts (C2).
+- The skew ECO leaves 2.3 ps under the limit at SS; why the tree builder's
+  estimate of the gated stages differs from the routed layout was not
+  traced.
+- The glitch run places its glitch at two points of one workload run.
+- Other lane counts than 10 were not laid out; the reset change does not
+  touch the lanes' count, and the reset-ports bench runs at L = 10.
