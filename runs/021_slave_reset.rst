@@ -145,7 +145,7 @@ the latest those behind register clock gates hung at leaf level, window rows
 that the builder times faster than the routed layout does. Without the IFFT
 the spread was still 30.9 ps. A builder bound of 12 ps instead of 20 gave
 the same tree, because the builder's reserve for routing takes up the bound
-(CTS-0911), and was not kept. Sizing the 29 late gates to ICGx2 on the same
+(tools/logs/021_clock_gate_sizing.txt), and was not kept. Sizing the 29 late gates to ICGx2 on the same
 parasitics gave 27.6 ps in a trial (ICGx3 no better). The final ECO now
 does that on sign-off's parasitics of the filled layout, for every ICGx1 on
 the way to a register later than 27 ps after the earliest (36 gates), and
