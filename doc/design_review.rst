@@ -691,7 +691,7 @@ F2            not run in the project's benches; stated in the interface
               description
 F3            ``make short-resets`` passes on pulses below one cycle
 F4            sign-off's constrained and slack checks pass in ``func`` on
-              the release 1.6 layout with the 300 ps bound
+              the release 1.7 layout with the 300 ps bound
 F5            the interface description gives the window
 F6            the reset-ports unit bench passes from five start states, with
               and without the late-synchronizer model, and on release 1.6's
